@@ -1,0 +1,616 @@
+Biberach-SUT interface
+======================
+
+Biberach-SUT takes 32-byte load/store entries from the fabric, queues them per
+port and destination, packs them into Ethernet frames with a transport header,
+keeps every data frame for replay, and sends it to the MAC one 32-byte beat per
+port clock. On the receive side it checks each frame, acts on the
+acknowledgements, negative acknowledgements (NAKs) and credits that it carries,
+and passes good payload to the receive transport. This page gives everything
+that you can see at the ports and registers of ``biberach_sut``. It is meant to
+be complete enough to verify the block from.
+
+Conventions
+-----------
+
+An entry and a beat are 256 bits (32 bytes). Byte ``i`` of a beat is bits
+``8*i+7:8*i``, and byte 0 is sent first on the wire. Multi-byte header fields
+are big-endian (network order). ``P`` is a port number, 0 to 3. ``D`` is the
+sizing constant ``DESTINATIONS`` of ``sut_pkg`` (16 in this release). A port
+has eight traffic classes, 0 to 7.
+
+All inputs are sampled on the rising edge of their clock, and all outputs
+change only after a rising edge. Every interface is registered at the block
+edge on both sides.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_fab``
+     - in
+     - Fabric clock, 1.0 GHz. Fabric ingress, registers, receive transport.
+   * - ``clk_tx0`` .. ``clk_tx3``
+     - in
+     - Transmit clock of port P, 1.0625 GHz. MAC transmit interface.
+   * - ``clk_rx0`` .. ``clk_rx3``
+     - in
+     - Receive clock of port P, 1.0625 GHz +/-100 ppm. MAC receive interface.
+   * - ``rst_fab_n``, ``rst_tx0_n`` .. ``rst_tx3_n``, ``rst_rx0_n`` .. ``rst_rx3_n``
+     - in
+     - Active-low resets, one for each clock. Assertion is asynchronous,
+       release is synchronized inside the block.
+
+All nine clocks are mutually asynchronous. The effect of each reset alone is
+given in `Resets`_.
+
+Fabric ingress (``clk_fab``)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``fab_tdata[1023:0]``
+     - in
+     - Four lanes of one entry each. Lane L is ``fab_tdata[256*L+255:256*L]``.
+   * - ``fab_tuser[31:0]``
+     - in
+     - Lane L tag in ``fab_tuser[8*L+7:8*L]``: bit 0 valid, bits 2:1 port,
+       bits 7:3 destination.
+   * - ``fab_tvalid``
+     - in
+     - A beat is offered.
+   * - ``fab_tready``
+     - out
+     - The block takes the beat when ``fab_tvalid`` and ``fab_tready`` are both
+       high. Driven straight from a register.
+
+A beat carries zero to four entries, each in its own lane, with its own valid
+bit. A lane whose valid bit is low is ignored. A beat whose lanes are all
+invalid is accepted and has no effect.
+
+The entries of one beat for one port are queued in lane order, lane 0 first.
+Entries of one port and destination are sent to the MAC in the order in which
+they were accepted. No order is defined between different destinations or
+different ports.
+
+An entry is discarded and counted in ``DISCARD_COUNT_P`` of its port when its
+destination is ``D`` or higher, or when its port's queue is being flushed (see
+`Resets`_). The beat is still accepted. Up to four entries of one beat can be
+discarded together, and the counter then grows by that number.
+
+``fab_tready`` is low while any port's staging FIFO has fewer than four free
+entries, and during the reset of ``clk_fab``. Each port has an eight-entry
+staging FIFO that drains one entry per ``clk_fab`` cycle into its queue, so a
+stream in which each port receives at most one entry per cycle on average is
+accepted at one beat per cycle, whatever the mix of ports within a beat.
+``fab_tready`` also stays low while a port's queue is full or its destination
+has reached its cap (``DEST_CAP``) and that port's staging FIFO has filled
+behind it. Note that one port whose far end stops returning credit can in this
+way stop the whole stream.
+
+Each port's queue holds 128 entries, shared among its destinations. A
+destination holds at most ``DEST_CAP_P_d`` entries (default 128).
+
+MAC transmit (``clk_txP``)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``mac_txP_data[255:0]``
+     - out
+     - Beat data.
+   * - ``mac_txP_valid``
+     - out
+     - A beat is presented.
+   * - ``mac_txP_first``
+     - out
+     - First beat of a frame (the header beat).
+   * - ``mac_txP_last``
+     - out
+     - Last beat of a frame (the FCS beat).
+   * - ``mac_txP_empty[4:0]``
+     - out
+     - Unused bytes at the top of the beat: 28 on the last beat, 0 elsewhere.
+   * - ``mac_txP_ready``
+     - in
+     - The MAC can take beats. Ready latency 2.
+
+The MAC takes every beat presented, with no handshake on the beat itself. The
+block presents a beat in cycle ``n`` only if ``mac_txP_ready`` was high in
+cycle ``n-2``. With ``mac_txP_ready`` held high, frames leave back to back with
+no idle beat between them while entries are queued and credit is available.
+
+Frame format
+------------
+
+A data frame is a header beat, 1 to 8 payload beats, and an FCS beat. A
+control frame is a header beat, one beat of zeros, and an FCS beat. The FCS
+beat holds the frame check sequence in bytes 0 to 3 and zeros elsewhere, and is
+flagged with ``_empty`` = 28. The FCS is the Ethernet CRC-32 (polynomial
+0x04C11DB7, reflected, initial value 0xFFFFFFFF, final inversion) over every
+byte of the beats before the FCS beat, with the least significant byte of the
+result in byte 0. A data frame of N payload beats is ``32*(N+1)+4`` bytes long,
+and a control frame 68 bytes.
+
+Header beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0-5
+     - Destination MAC address
+     - 02:00:00:00:00:0x where x is the destination field below
+   * - 6-11
+     - Source MAC address
+     - 02:00:00:00:01:0x where x is ``SOURCE_ID``
+   * - 12-13
+     - EtherType
+     - 0x88B5
+   * - 14
+     - Type
+     - 0 data, 1 control, 2 NAK, 3 restart request
+   * - 15
+     - Class
+     - Traffic class, 0 to 7 (data frames; 0 otherwise)
+   * - 16
+     - Destination
+     - Destination of the entries, 0 to ``D``-1 (data frames; 0 otherwise)
+   * - 17
+     - Source
+     - ``SOURCE_ID`` of the sending port
+   * - 18
+     - Length
+     - Payload beats, 1 to 8 (data frames; 1 otherwise)
+   * - 19
+     - Session
+     - The sender's current session number
+   * - 20-21
+     - Sequence
+     - Data frames: the frame's sequence number. Other frames: the sequence
+       number that the sender will give its next new data frame.
+   * - 22-23
+     - Acknowledgement
+     - The next sequence number that the sender expects to receive. All data
+       frames before it have been received.
+   * - 24-31
+     - Credit limit
+     - Byte ``24+c``: the cumulative credit limit that the sender grants for
+       class c.
+   * - restart request only: 20
+     - Echo valid
+     - 1 when byte 21 holds the far end's session
+   * - restart request only: 21
+     - Echo
+     - The last session number received from the far end
+
+A restart request carries no sequence, acknowledgement or credit fields: bytes
+20 and 21 hold the echo, and bytes 22 to 31 are zero.
+
+Link protocol
+-------------
+
+Each port runs one link with the port at the far end. Sequence numbers are 16
+bits and wrap. Credit limits and the sent counts behind them are 8 bits and
+wrap. One credit is one payload entry of its class.
+
+Transmitter
+~~~~~~~~~~~
+
+* A data frame takes the next sequence number. It is kept in the replay buffer
+  until an acknowledgement covers it. Control, NAK and restart frames take no
+  sequence number and are not kept.
+* At most 127 data frames are unacknowledged at once, and the replay buffer
+  holds at most 256 beats of header and payload. A data frame of N entries
+  starts only when N+1 beats are free in the replay buffer and fewer than 127
+  frames are outstanding.
+* A frame of class c with N entries starts only when the class has N credits:
+  ``(limit[c] - sent[c]) mod 256 >= N``. ``sent[c]`` then grows by N in the
+  same cycle.
+* An acknowledgement value ``a`` is accepted when it lies in the outstanding
+  window, ``(a - oldest) mod 65536 <= (next - oldest) mod 65536``, where
+  ``oldest`` is the oldest unacknowledged sequence number and ``next`` the next
+  one to be given. The frames before ``a`` are released. Other values are
+  ignored.
+* A credit limit ``l`` for class c is accepted when it moves forward by 1 to
+  127: ``1 <= (l - limit[c]) mod 256 <= 127``. Other values are ignored, so an
+  old copy in a replayed frame does no harm.
+* A NAK names the sequence number to replay from, in its acknowledgement field.
+  When that value lies in the outstanding window and is not ``next``, the
+  transmitter first accepts it as an acknowledgement, then resends every
+  outstanding data frame from it onwards, in order, before any new data frame.
+  A NAK that names ``next`` is taken as an acknowledgement only. A NAK outside
+  the window is ignored.
+* The replay timer restarts whenever an acknowledgement releases a frame, and
+  whenever a replay starts. When it reaches ``REPLAY_TIMEOUT`` cycles with
+  frames outstanding, every outstanding frame is resent from the oldest.
+* A replayed frame carries the current session, acknowledgement and credit
+  limits in its header, and a new FCS. Its sequence, class, destination,
+  source, length and payload are those of the first transmission.
+* When no data frame has left for ``CONTROL_INTERVAL`` cycles, a control frame
+  is sent with the current acknowledgement and credit limits. A control frame
+  is also sent, between data frames, after a frame is accepted from the far
+  end while no data frame is waiting to go.
+* A NAK frame is sent, ahead of any new data frame, whenever the receiver asks
+  for one (see below).
+
+The time from the last beat of a NAK frame at ``mac_rxP_*`` to the first beat
+of the replayed frame at ``mac_txP_*``, with the transmitter idle and
+``mac_txP_ready`` high, is at most 17 ``clk_txP`` cycles.
+
+Receiver
+~~~~~~~~
+
+* A frame is good when its FCS matches, ``mac_rxP_error`` was low on all its
+  beats, it starts with ``_first`` and ends with ``_last`` and ``_empty`` = 28,
+  its EtherType is 0x88B5, and its beat count matches its type and length.
+  Anything else is a bad frame, and is dropped and counted.
+* A good data frame whose session matches the far end's session is accepted
+  when its sequence number is the expected one. Its payload goes to the receive
+  transport, and the expected number grows by one.
+* A good data frame that is ahead of the expected number (by less than 32768)
+  shows a gap. It is dropped, and a NAK naming the expected number is asked for.
+  A data frame behind the expected number is a duplicate. It is dropped, and a
+  control frame is asked for, so that the far end learns the acknowledgement.
+* A bad frame, or a frame with ``mac_rxP_error``, asks for a NAK naming the
+  expected number.
+* While a gap persists (a NAK was asked for and no accepted frame has followed),
+  the NAK is asked for again every ``NAK_RETRY`` cycles.
+* A good control or NAK frame of the current far session delivers its
+  acknowledgement and credit limits, as does every accepted data frame. A good
+  control frame whose sequence field is ahead of the expected number asks for a
+  NAK.
+
+Link restart
+~~~~~~~~~~~~
+
+A reset of ``clk_fab``, or of port P's ``clk_txP`` or ``clk_rxP``, restarts
+port P's link. So does a good restart request received while the link is up,
+unless its session is the far end's recorded session and its echo is valid and
+equal to the port's own session (a late copy of the last exchange). On a
+restart, the port:
+
+1. takes a new session number, one more than its last (0 after a reset of
+   ``clk_txP``), and forgets the far end's session;
+2. drops all outstanding frames from its replay buffer, counts them in
+   ``FRAMES_DROPPED_TX``, and sets its next and oldest sequence numbers to 0;
+3. sets ``sent[c]`` and ``limit[c]`` to 0 for every class, so it has no credit;
+4. empties its receive FIFO of every entry received before the restart, and
+   re-bases the credit limits that it grants, so that the far end, which also
+   starts from 0, sees the credits that the receive transport has free:
+   ``INITIAL_CREDIT_c`` less the entries of class c that were delivered on
+   ``rxtP_data`` and not yet returned on ``rxtP_credit_valid``;
+5. sends a restart request every ``CONTROL_INTERVAL`` cycles, and at once
+   whenever it learns a new far session. The request carries its own session
+   and, once the port knows the far end's session and has finished step 4, an
+   echo of it.
+
+On each good restart request, the receiver records the far end's session and
+sets its expected sequence number to 0 when that session is new. A port in
+restart sends no data frames, and its receiver drops data frames. The port
+leaves restart, and the link is up, once it has received a restart request
+whose echo is its own session and has since sent a restart request that echoes
+the far end's recorded session. Received data frames whose session is not the
+far end's recorded session are always dropped. Entries still queued in the
+port's queue are not lost by a restart of the link alone, and go out once the
+link is up again. The link does not come up while ``rst_fab_n`` is asserted.
+
+MAC receive (``clk_rxP``)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``mac_rxP_data[255:0]``
+     - in
+     - Beat data.
+   * - ``mac_rxP_valid``
+     - in
+     - A beat is delivered. There is no ready: every valid beat is taken.
+   * - ``mac_rxP_first``
+     - in
+     - First beat of a frame.
+   * - ``mac_rxP_last``
+     - in
+     - Last beat of a frame.
+   * - ``mac_rxP_empty[4:0]``
+     - in
+     - Unused bytes at the top of the last beat.
+   * - ``mac_rxP_error``
+     - in
+     - The MAC saw an error in the frame. It may be high on any beat.
+
+Beats may arrive back to back at every ``clk_rxP`` cycle. A beat with ``_first``
+while a frame is open ends the open frame as bad and starts a new one.
+
+Receive transport (``clk_fab``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rxtP_data[255:0]``
+     - out
+     - One payload entry.
+   * - ``rxtP_valid``
+     - out
+     - An entry is delivered. There is no ready.
+   * - ``rxtP_last``
+     - out
+     - Last entry of a frame.
+   * - ``rxtP_class[2:0]``
+     - out
+     - The frame's class.
+   * - ``rxtP_source[4:0]``
+     - out
+     - The frame's source field.
+   * - ``rxtP_credit_valid``
+     - in
+     - The receive transport returns one credit.
+   * - ``rxtP_credit_class[2:0]``
+     - in
+     - The class of the returned credit.
+
+Only the payload of accepted data frames is delivered, once its whole frame
+has passed the FCS check, in sequence order, one entry per ``clk_fab`` cycle
+with no gap inside a frame. The receive transport must keep room for the
+credits that it has granted: the block grants, for class c,
+``INITIAL_CREDIT_c`` entries plus one for each credit returned.
+
+Register port (asynchronous)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Request, four-phase.
+   * - ``reg_write``
+     - in
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr[11:0]``
+     - in
+     - Word address.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - Acknowledge, four-phase.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is high.
+
+You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+already stable, and keep them stable until ``reg_ack`` rises. The block then
+raises ``reg_ack``, with ``reg_rdata`` stable for a read. You drop
+``reg_req``, and the block drops ``reg_ack``. The next request may start once
+``reg_ack`` is low. A write to a read-only or unused address has no effect, and
+a read of an unused address returns 0. The port is served on ``clk_fab`` and
+does not answer while ``clk_fab`` is in reset.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable. Low in functional operation.
+   * - ``test_mode``
+     - in
+     - Test mode: clock gates open, resets from the pins. Low in functional
+       operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - Eight scan chains, shifted at 100 MHz on ``clk_scan`` applied to every
+       clock pin.
+
+In the RTL the scan outputs are held low. The chains are stitched during
+implementation.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. Read-only registers are marked
+RO. Fields not listed read 0.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``BLOCK_CONFIG``
+     - RO
+     - 0x0000_0410
+     - Bits 7:0 ``D``, bits 11:8 the number of ports.
+   * - 0x004 + P
+     - ``DISCARD_COUNT_P``
+     - RO
+     - 0
+     - Entries of port P discarded at ingress, 16 bits, wrapping.
+   * - 0x008 + P
+     - ``QUEUE_LEVEL_P``
+     - RO
+     - 0
+     - Entries now in port P's queue, 0 to 128.
+   * - 0x100 + 0x40*P + d
+     - ``DEST_CAP_P_d``
+     - RW
+     - 128
+     - Bits 7:0: most entries that destination d may hold in port P's queue.
+       An entry waits in the staging FIFO while its destination is at its cap.
+
+.. list-table:: Port registers, at 0x400 + 0x100*P + offset
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``SOURCE_ID``
+     - RW
+     - 0
+     - Bits 4:0: the source field of this port's frames.
+   * - 0x01
+     - ``FILL_TIMEOUT``
+     - RW
+     - 256
+     - Bits 15:0: ``clk_txP`` cycles after its oldest entry arrives before a
+       destination with fewer than 8 entries is ready.
+   * - 0x02
+     - ``NEARLY_FULL``
+     - RW
+     - 112
+     - Bits 7:0: queue level from which the destination with the most entries
+       is ready whatever its count.
+   * - 0x03
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - 2048
+     - Bits 15:0: ``clk_txP`` cycles without progress before a timed replay.
+   * - 0x04
+     - ``CONTROL_INTERVAL``
+     - RW
+     - 512
+     - Bits 15:0: ``clk_txP`` cycles between repeated control frames and
+       restart requests.
+   * - 0x05
+     - ``NAK_RETRY``
+     - RW
+     - 512
+     - Bits 15:0: ``clk_rxP`` cycles between repeated NAK requests while a gap
+       persists.
+   * - 0x08 + c
+     - ``INITIAL_CREDIT_c``
+     - RW
+     - 64
+     - Bits 6:0: credits of class c that the receive transport grants at a
+       link restart. A write applies at the next restart.
+   * - 0x20 + d
+     - ``DEST_CLASS_d``
+     - RW
+     - 0
+     - Bits 2:0: the class of destination d. A change applies to frames picked
+       after it.
+   * - 0x40
+     - ``LINK_STATUS``
+     - RO
+     - 0
+     - Bit 0 link up, bits 15:8 own session, bits 23:16 far session.
+   * - 0x41
+     - ``FRAMES_SENT``
+     - RO
+     - 0
+     - New data frames sent, 16 bits, wrapping.
+   * - 0x42
+     - ``FRAMES_REPLAYED``
+     - RO
+     - 0
+     - Data frames sent again, 16 bits, wrapping.
+   * - 0x43
+     - ``NAKS_RECEIVED``
+     - RO
+     - 0
+     - Accepted NAKs that started a replay, 16 bits, wrapping.
+   * - 0x44
+     - ``FRAMES_RECEIVED``
+     - RO
+     - 0
+     - Data frames accepted, 16 bits, wrapping.
+   * - 0x45
+     - ``FRAMES_BAD``
+     - RO
+     - 0
+     - Bad frames dropped, 16 bits, wrapping.
+   * - 0x46
+     - ``NAKS_SENT``
+     - RO
+     - 0
+     - NAK frames sent, 16 bits, wrapping.
+   * - 0x47
+     - ``FRAMES_DROPPED_TX``
+     - RO
+     - 0
+     - Outstanding frames dropped by link restarts, 16 bits, wrapping.
+
+The counters of ``clk_txP`` and ``clk_rxP`` are copied into the ``clk_fab``
+register block continuously. A read returns a value that the counter held at
+most 16 ``clk_fab`` cycles before. Settings written on ``clk_fab`` reach the
+port clocks within 16 cycles of the port clock.
+
+Resets
+------
+
+A reset of one clock domain stops only the logic of that domain, and the
+state that it shares with another domain, which is reset as one unit on both
+sides. While logic behind a port is in reset, that port takes no transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What is lost
+     - What the other domains see
+     - When transfers resume
+   * - ``rst_fab_n``
+     - All registers (settings return to their reset values). All four queues,
+       staging FIFOs and receive FIFOs with their contents. Every counter on
+       ``clk_fab``. The credits granted to the receive transport.
+     - Every port's link restarts. The port clocks keep running, and each
+       port's transmitter drops its outstanding frames. Counters on the port
+       clocks keep their values.
+     - ``fab_tready`` rises, and the register port answers, once the reset
+       has been released and the queues' flush has finished on both sides.
+   * - ``rst_txP_n``
+     - Port P's scheduler, framer and replay buffer state, its lists of queued
+       entries, and its counters on ``clk_txP``.
+     - Port P's queue is flushed on both sides: its entries are freed and not
+       sent. Entries for port P that arrive during the flush are discarded and
+       counted. Port P's link restarts. Other ports are unaffected.
+     - Entries for port P are queued again once the flush has finished on
+       both sides. The MAC transmit interface of port P is idle during the
+       reset and sends restart requests after it.
+   * - ``rst_rxP_n``
+     - Port P's receiver state, its counters on ``clk_rxP``, and the entries
+       in port P's receive FIFO that had not been delivered (the FIFO is
+       emptied by a reset of either of its sides and by every link restart).
+     - Port P's link restarts. Port P's queue is kept. Other ports are
+       unaffected.
+     - Beats on ``mac_rxP_*`` are ignored until the reset has been released.
+       The first beat after release is taken when it has ``_first``.
