@@ -1,0 +1,544 @@
+// Transmit scheduler
+module sut_scheduler
+  import sut_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      flush,
+  input  logic                      link_up,
+  input  logic                      restart,
+
+  // Settings
+  input  logic [15:0]               fill_timeout,
+  input  logic [7:0]                nearly_full,
+  input  logic [3*DESTINATIONS-1:0] dest_class,
+
+  // Append messages
+  input  logic                      append_valid,
+  input  logic [4:0]                append_destination,
+  input  logic [6:0]                append_slot,
+
+  // Credit limits from the far end
+  input  logic                      limit_enable,
+  input  logic [63:0]               far_limit,
+
+  // Replay buffer room
+  input  logic                      released_valid,
+  input  logic [8:0]                released_beats,
+  input  logic [6:0]                outstanding,
+
+  // Slots to read, one per cycle
+  output logic                      slot_valid,
+  output logic [6:0]                slot,
+  output logic [4:0]                slot_destination,
+  input  logic                      slot_ready,
+  input  logic                      free_room,
+  input  logic                      freed,
+
+  // Picked frames, oldest first
+  output logic                      frame_valid,
+  output logic                      frame_credited,
+  output logic [4:0]                frame_destination,
+  output logic [2:0]                frame_class,
+  output logic [3:0]                frame_entries,
+  input  logic                      frame_take
+);
+
+  localparam int D = DESTINATIONS;
+  localparam int TREE_LEVELS = $clog2(D);
+  localparam int TREE_WIDTH = 1 << TREE_LEVELS;
+
+  // Bit i set when any bit below i is set
+  function automatic logic [D-1:0] lower_or(input logic [D-1:0] value);
+    logic [D-1:0] result;
+    result = value << 1;
+    for (int shift = 1; shift < D; shift = shift * 2) begin
+      result = result | (result << shift);
+    end
+    return result;
+  endfunction
+
+  // Per-destination lists
+  logic [6:0]  head [D];
+  logic [6:0]  tail [D];
+  logic [7:0]  count [D];
+  logic [15:0] timer [D];
+  logic [3:0]  entries [D];
+  logic [2:0]  class_used [D];
+  logic [D-1:0] expired;
+  logic [D-1:0] ready;
+  logic [D-1:0] eligible;
+  logic [6:0]  next_slot [QUEUE_SLOTS];
+  logic [7:0]  level;
+  logic        level_high;
+
+  // Pick and apply stages
+  logic         pick_valid;
+  logic [D-1:0] pick_select;
+  logic [D-1:0] rotate_mask;
+  logic [1:0]   spacing;
+  logic         apply_valid;
+  logic         apply_recredit;
+  logic         apply_charge;
+  logic [2:0]   apply_class;
+  logic [3:0]   apply_entries;
+  logic [4:0]   apply_destination;
+
+  // Walk of the picked list
+  logic [6:0]   walk_slot;
+  logic [3:0]   walk_remaining;
+  logic [D-1:0] walk_select;
+  logic [4:0]   walk_destination;
+  logic         walk_link;
+  logic         finish_valid;
+
+  // Credit and room
+  logic [7:0]   limit [CLASSES];
+  logic [7:0]   credit_delta [CLASSES];
+  logic [7:0]   available [CLASSES];
+  logic [8:0]   room_beats;
+  logic         table_room;
+
+  // Frame queue, two entries
+  logic [1:0]   frame_count;
+  logic [4:0]   queued_destination [2];
+  logic [2:0]   queued_class [2];
+  logic [3:0]   queued_entries [2];
+  logic [1:0]   queued_credited;
+
+  // Register the append message
+  logic         append_q;
+  logic [D-1:0] append_select;
+  logic [6:0]   append_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      append_q <= 1'b0;
+      append_select <= '0;
+      append_slot_q <= 7'd0;
+    end else begin
+      append_q <= append_valid && !flush;
+      for (int d = 0; d < D; d++) begin
+        append_select[d] <= append_destination == 5'(d);
+      end
+      append_slot_q <= append_slot;
+    end
+  end
+
+  // Decode per destination
+  logic         append_here;
+  logic [D-1:0] picked;
+  logic [D-1:0] appended;
+  logic [D-1:0] empty_after;
+  logic [D-1:0] more_than_frame;
+  logic [D-1:0] not_empty;
+  logic [D-1:0] full_list;
+  logic [D-1:0] timer_done;
+  logic [D-1:0] credit_ok;
+  logic [D-1:0] room_ok;
+  logic [3:0]   frame_size [D];
+  logic [2:0]   class_of [D];
+
+  assign append_here = append_q && !flush;
+
+  always_comb begin
+    for (int d = 0; d < D; d++) begin
+      picked[d] = pick_valid && pick_select[d];
+      appended[d] = append_here && append_select[d];
+      empty_after[d] = (count[d] == 8'd0) || (picked[d] && (count[d] == {4'd0, entries[d]}));
+      more_than_frame[d] = count[d] > {4'd0, entries[d]};
+      not_empty[d] = count[d] != 8'd0;
+      full_list[d] = count[d] >= 8'd8;
+      timer_done[d] = timer[d] >= fill_timeout;
+      frame_size[d] = (count[d] >= 8'd8) ? 4'd8 : count[d][3:0];
+      class_of[d] = dest_class[3*d +: 3];
+      credit_ok[d] = available[class_of[d]] >= {4'd0, frame_size[d]};
+      room_ok[d] = room_beats >= ({5'd0, frame_size[d]} + 9'd1);
+    end
+  end
+
+  // Find the longest list, two compare levels per register stage. Counts
+  // saturate at a full frame, because a list of 8 is ready anyway.
+  for (genvar stage = 0; stage <= TREE_LEVELS; stage++) begin : g_tree
+    localparam int NODES = TREE_WIDTH >> stage;
+    logic [3:0] node_count [NODES];
+    logic [4:0] node_index [NODES];
+
+    if (stage == 0) begin : g_leaf
+      for (genvar node = 0; node < NODES; node++) begin : g_node
+        if (node < D) begin : g_used
+          assign node_count[node] = frame_size[node];
+        end else begin : g_pad
+          assign node_count[node] = 4'd0;
+        end
+        assign node_index[node] = 5'(node);
+      end
+    end else begin : g_merge
+      for (genvar node = 0; node < NODES; node++) begin : g_node
+        logic       take_right;
+        logic [3:0] best_count;
+        logic [4:0] best_index;
+
+        assign take_right = g_tree[stage-1].node_count[2*node+1] > g_tree[stage-1].node_count[2*node];
+        assign best_count = take_right ? g_tree[stage-1].node_count[2*node+1] : g_tree[stage-1].node_count[2*node];
+        assign best_index = take_right ? g_tree[stage-1].node_index[2*node+1] : g_tree[stage-1].node_index[2*node];
+
+        if ((stage % 2 == 0) || (stage == TREE_LEVELS)) begin : g_register
+          always_ff @(posedge clk) begin
+            if (rst || flush) begin
+              node_count[node] <= 4'd0;
+              node_index[node] <= 5'd0;
+            end else begin
+              node_count[node] <= best_count;
+              node_index[node] <= best_index;
+            end
+          end
+        end else begin : g_pass
+          assign node_count[node] = best_count;
+          assign node_index[node] = best_index;
+        end
+      end
+    end
+  end
+
+  logic [D-1:0] longest_select;
+
+  always_comb begin
+    for (int d = 0; d < D; d++) begin
+      longest_select[d] = level_high && (g_tree[TREE_LEVELS].node_count[0] != 4'd0)
+                       && (g_tree[TREE_LEVELS].node_index[0] == 5'(d));
+    end
+  end
+
+  // Pick round robin among eligible destinations
+  logic         all_credited;
+  logic         can_pick;
+  logic [D-1:0] candidates;
+  logic [D-1:0] candidates_above;
+  logic [D-1:0] choose;
+  logic         pick_now;
+  logic         recredit_now;
+
+  assign all_credited = (queued_credited[0] || (frame_count == 2'd0)) && (queued_credited[1] || (frame_count != 2'd2));
+  assign can_pick = link_up && !flush && !restart && (spacing == 2'd0) && (walk_remaining == 4'd0)
+                 && (frame_count != 2'd2) && all_credited && table_room && free_room;
+  assign candidates = eligible & {D{can_pick}};
+  assign candidates_above = candidates & rotate_mask;
+  assign choose = (candidates_above != '0) ? (candidates_above & ~lower_or(candidates_above))
+                                           : (candidates & ~lower_or(candidates));
+  assign pick_now = candidates != '0;
+
+  // Charge again a queued frame that a restart left without credit
+  assign recredit_now = link_up && !flush && !restart && (spacing == 2'd0) && !pick_valid && !apply_valid
+                     && (frame_count != 2'd0) && !queued_credited[0]
+                     && (available[queued_class[0]] >= {4'd0, queued_entries[0]});
+
+  // Select the picked list
+  logic [6:0] picked_head;
+  logic [3:0] picked_entries;
+  logic [2:0] picked_class;
+  logic [4:0] picked_index;
+  logic       picked_link;
+
+  always_comb begin
+    picked_head = 7'd0;
+    picked_entries = 4'd0;
+    picked_class = 3'd0;
+    picked_index = 5'd0;
+    for (int d = 0; d < D; d++) begin
+      picked_head = picked_head | (pick_select[d] ? head[d] : 7'd0);
+      picked_entries = picked_entries | (pick_select[d] ? entries[d] : 4'd0);
+      picked_class = picked_class | (pick_select[d] ? class_used[d] : 3'd0);
+      picked_index = picked_index | (pick_select[d] ? 5'(d) : 5'd0);
+    end
+    picked_link = (pick_select & more_than_frame) != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      pick_valid <= 1'b0;
+      pick_select <= '0;
+      rotate_mask <= '0;
+      spacing <= 2'd0;
+    end else begin
+      pick_valid <= pick_now;
+      pick_select <= choose;
+      if (pick_valid) begin
+        rotate_mask <= lower_or(pick_select);
+      end
+      if (pick_now || recredit_now) begin
+        spacing <= 2'd3;
+      end else if (spacing != 2'd0) begin
+        spacing <= spacing - 2'd1;
+      end
+    end
+  end
+
+  // Update each list
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      for (int d = 0; d < D; d++) begin
+        head[d] <= 7'd0;
+        tail[d] <= 7'd0;
+        count[d] <= 8'd0;
+        timer[d] <= 16'd0;
+        entries[d] <= 4'd0;
+        class_used[d] <= 3'd0;
+      end
+      expired <= '0;
+      ready <= '0;
+      eligible <= '0;
+    end else begin
+      for (int d = 0; d < D; d++) begin
+        count[d] <= count[d] + {7'd0, appended[d]} - (picked[d] ? {4'd0, entries[d]} : 8'd0);
+        if (appended[d]) begin
+          tail[d] <= append_slot_q;
+        end
+        if (appended[d] && empty_after[d]) begin
+          head[d] <= append_slot_q;
+        end else if (finish_valid && walk_select[d]) begin
+          head[d] <= walk_slot;
+        end
+        if (picked[d] || (count[d] == 8'd0)) begin
+          timer[d] <= 16'd0;
+        end else if (timer[d] != 16'hFFFF) begin
+          timer[d] <= timer[d] + 16'd1;
+        end
+
+        // Hold the tested size and class until the pick has read them
+        if (!pick_now) begin
+          entries[d] <= frame_size[d];
+          class_used[d] <= class_of[d];
+        end
+      end
+      expired <= ~picked & not_empty & timer_done;
+      ready <= ~picked & not_empty & (full_list | expired | longest_select);
+      eligible <= ~picked & ready & not_empty & credit_ok & room_ok;
+    end
+  end
+
+  // Link each appended slot behind its list
+  logic [6:0] append_tail;
+  logic       append_link;
+
+  always_comb begin
+    append_tail = 7'd0;
+    for (int d = 0; d < D; d++) begin
+      append_tail = append_tail | (append_select[d] ? tail[d] : 7'd0);
+    end
+    append_link = append_here && ((append_select & empty_after) == '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int index = 0; index < QUEUE_SLOTS; index++) begin
+        next_slot[index] <= 7'd0;
+      end
+    end else if (append_link) begin
+      next_slot[append_tail] <= append_slot_q;
+    end
+  end
+
+  // Count queued entries until freed
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      level <= 8'd0;
+      level_high <= 1'b0;
+    end else begin
+      level <= level + {7'd0, append_here} - {7'd0, freed};
+      level_high <= level >= nearly_full;
+    end
+  end
+
+  // Walk the picked list one slot per cycle
+  logic slot_issue;
+  logic walk_on_wire;
+  logic flush_q;
+
+  assign slot_valid = walk_remaining != 4'd0;
+  assign slot = walk_slot;
+  assign slot_destination = walk_destination;
+  assign slot_issue = slot_valid && slot_ready;
+
+  // Finish the reads of the frame already on the wire through a flush, since
+  // the queue keeps its contents until the far side leaves its flush. Drop any
+  // other walk, and whatever is left when the flush ends.
+  assign walk_on_wire = (frame_count == 2'd0) && !pick_valid && !apply_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_q <= 1'b0;
+    end else begin
+      flush_q <= flush;
+    end
+  end
+
+  // Look up the successor while the issued slot is still held, because the
+  // slot is freed and may be relinked by another destination a few cycles later
+  always_ff @(posedge clk) begin
+    if (rst || (flush && !walk_on_wire) || (flush_q && !flush)) begin
+      walk_slot <= 7'd0;
+      walk_remaining <= 4'd0;
+      walk_select <= '0;
+      walk_destination <= 5'd0;
+      walk_link <= 1'b0;
+      finish_valid <= 1'b0;
+    end else if (pick_valid) begin
+      walk_slot <= picked_head;
+      walk_remaining <= picked_entries;
+      walk_select <= pick_select;
+      walk_destination <= picked_index;
+      walk_link <= picked_link;
+      finish_valid <= 1'b0;
+    end else begin
+      if (slot_issue) begin
+        walk_slot <= next_slot[walk_slot];
+        walk_remaining <= walk_remaining - 4'd1;
+      end
+      finish_valid <= slot_issue && (walk_remaining == 4'd1) && walk_link && !flush;
+    end
+  end
+
+  // Carry the pick to the credit and frame queue update
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      apply_valid <= 1'b0;
+      apply_recredit <= 1'b0;
+      apply_charge <= 1'b0;
+      apply_class <= 3'd0;
+      apply_entries <= 4'd0;
+      apply_destination <= 5'd0;
+    end else if (pick_valid) begin
+      apply_valid <= 1'b1;
+      apply_recredit <= 1'b0;
+      apply_charge <= !restart;
+      apply_class <= picked_class;
+      apply_entries <= picked_entries;
+      apply_destination <= picked_index;
+    end else if (recredit_now) begin
+      apply_valid <= 1'b1;
+      apply_recredit <= 1'b1;
+      apply_charge <= 1'b1;
+      apply_class <= queued_class[0];
+      apply_entries <= queued_entries[0];
+      apply_destination <= queued_destination[0];
+    end else begin
+      apply_valid <= 1'b0;
+      apply_recredit <= 1'b0;
+      apply_charge <= 1'b0;
+    end
+  end
+
+  // Take limits that move forward by 1 to 127
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        limit[c] <= 8'd0;
+        credit_delta[c] <= 8'd0;
+      end
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        logic [7:0] step;
+        step = far_limit[8*c +: 8] - limit[c];
+        if (limit_enable && (step != 8'd0) && !step[7]) begin
+          limit[c] <= far_limit[8*c +: 8];
+          credit_delta[c] <= step;
+        end else begin
+          credit_delta[c] <= 8'd0;
+        end
+      end
+    end
+  end
+
+  // Keep limit minus sent per class
+  logic charge;
+
+  assign charge = apply_valid && apply_charge && !restart;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        available[c] <= 8'd0;
+      end
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        available[c] <= available[c] + credit_delta[c]
+                      - ((charge && (apply_class == 3'(c))) ? {4'd0, apply_entries} : 8'd0);
+      end
+    end
+  end
+
+  // Reserve replay room at the pick and take it back on release or flush
+  logic       reserve;
+  logic [8:0] flush_return;
+
+  assign reserve = apply_valid && !apply_recredit;
+
+  always_comb begin
+    flush_return = 9'd0;
+    for (int index = 0; index < 2; index++) begin
+      if (frame_count > 2'(index)) begin
+        flush_return = flush_return + {5'd0, queued_entries[index]} + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room_beats <= 9'(REPLAY_BEATS);
+      table_room <= 1'b0;
+    end else begin
+      if (flush) begin
+        room_beats <= room_beats + (released_valid ? released_beats : 9'd0) + flush_return;
+      end else begin
+        room_beats <= room_beats + (released_valid ? released_beats : 9'd0)
+                    - (reserve ? ({5'd0, apply_entries} + 9'd1) : 9'd0);
+      end
+      table_room <= ({1'b0, outstanding} + {6'd0, frame_count} + {7'd0, pick_valid | apply_valid}) < 8'd127;
+    end
+  end
+
+  // Queue picked frames for the framer
+  logic push_index;
+
+  assign push_index = frame_count[0] && !frame_take;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      frame_count <= 2'd0;
+      queued_credited <= 2'b00;
+      for (int index = 0; index < 2; index++) begin
+        queued_destination[index] <= 5'd0;
+        queued_class[index] <= 3'd0;
+        queued_entries[index] <= 4'd0;
+      end
+    end else begin
+      if (frame_take) begin
+        queued_destination[0] <= queued_destination[1];
+        queued_class[0] <= queued_class[1];
+        queued_entries[0] <= queued_entries[1];
+        queued_credited[0] <= queued_credited[1];
+      end
+      if (reserve) begin
+        queued_destination[push_index] <= apply_destination;
+        queued_class[push_index] <= apply_class;
+        queued_entries[push_index] <= apply_entries;
+        queued_credited[push_index] <= charge;
+      end
+      if (apply_valid && apply_recredit) begin
+        queued_credited[0] <= charge;
+      end
+      if (restart) begin
+        queued_credited <= 2'b00;
+      end
+      frame_count <= frame_count + {1'b0, reserve} - {1'b0, frame_take};
+    end
+  end
+
+  assign frame_valid = frame_count != 2'd0;
+  assign frame_credited = queued_credited[0];
+  assign frame_destination = queued_destination[0];
+  assign frame_class = queued_class[0];
+  assign frame_entries = queued_entries[0];
+
+endmodule
