@@ -275,9 +275,13 @@ NAK latency
    * - Total
      - 12, against 17
 
-The receive clock can run 100 ppm fast. At 941 ps per cycle that moves an edge
-by 0.1 ps per cycle, which the crossing's third cycle covers. The header
-rewrite of a replayed frame sits in the read register stage, and adds no cycle.
+The crossing counts three ``clk_tx`` edges from the first edge that samples the
+toggle. Because ``clk_rx`` and ``clk_tx`` have no fixed phase, the toggle can
+wait up to one more cycle for that first edge, so a measured count is 12 or 13.
+The 100 ppm offset of ``clk_rx`` shortens the four receive stages by less than
+1 ps in all, which does not change the count. The header rewrite of a replayed
+frame sits in the read register stage and adds no cycle. The 13-cycle worst
+case leaves 4 cycles of the 17.
 
 Sizes
 -----
@@ -285,4 +289,453 @@ Sizes
 ``DESTINATIONS`` is set in ``sut_pkg`` from the first synthesis. The queue
 holds 128 entries per port. The replay buffer holds 256 beats of header and
 payload, so 28 full frames of 9 stored beats or 127 of the shortest. The
-receive FIFO holds 16 entries. A full frame commits with its FCS beat, and the next frame can write 8 entries while about 6 of the first drain, so at most 10 are in use.
+receive FIFO holds 16 entries. A full frame commits with its FCS beat, and its
+first entry reaches ``rxt_data`` 3 to 5 ``clk_fab`` cycles later, counting the
+phase between the clocks. The next
+frame writes its 8 entries between 1.9 and 8.5 ns after that commit, while the
+first drains at one entry per nanosecond, so 10 to 12 entries are in use at
+the peak. Delivery at 256 Gb/s is faster than the 217.6 Gb/s of payload that
+can arrive, so the FIFO never fills and needs no ready.
+
+Throughput
+----------
+
+A beat is 256 bits at 1.0625 GHz, so the MAC transmit interface carries
+272 Gb/s. A full frame is 10 beats (header, 8 payload beats, FCS beat) and
+carries 256 bytes of payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Payload rate
+   * - Full frames back to back
+     - 8/10 x 272 = 217.6 Gb/s
+   * - Full frames with one idle beat each
+     - 8/11 x 272 = 197.8 Gb/s
+   * - Full frames with two idle beats each
+     - 8/12 x 272 = 181.3 Gb/s
+   * - Frames of N entries back to back
+     - N/(N+2) x 272 Gb/s, 204.0 Gb/s for N = 6, 194.3 Gb/s for N = 5
+
+One idle beat per frame already falls below the 200 Gb/s port rate, which is
+why the framer prefetches and the MAC interface has no gap between frames. A
+port needs frames of at least 6 entries on average to carry 200 Gb/s, that is
+0.735 entries per port clock.
+
+Staging depth
+-------------
+
+Each staging FIFO drains one entry per ``clk_fab`` cycle, and ``fab_tready``
+falls while any FIFO has fewer than four free entries. The hard case is a
+stream of beats whose four entries all go to one port, with the port rotating
+0, 1, 2, 3. The table gives each FIFO's occupancy after the write of each
+cycle, with eight entries per FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Beat for port
+     - Port 0
+     - Port 1
+     - Port 2
+     - Port 3
+   * - 0
+     - 0
+     - 4
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 1
+     - 3
+     - 4
+     - 0
+     - 0
+   * - 2
+     - 2
+     - 2
+     - 3
+     - 4
+     - 0
+   * - 3
+     - 3
+     - 1
+     - 2
+     - 3
+     - 4
+   * - 4
+     - 0
+     - 4
+     - 1
+     - 2
+     - 3
+
+No FIFO ever holds more than 4 entries, so every FIFO keeps 4 free and a beat
+is taken in every cycle. Each port then gets one entry per cycle, 256 Gb/s at
+``clk_fab``. With four entries per FIFO, port 0's FIFO is full after cycle 0
+and has four free entries again only once all four have left, so the next beat
+waits at least until cycle 4. Each beat takes at least four cycles, which
+cuts the stream, and every port's share of it, to a quarter.
+
+MAC ready and skid buffer
+-------------------------
+
+``mac_tx_ready`` has a ready latency of two. Its value in cycle n-2 is
+registered at the edge that starts cycle n-1, and the output register loads
+the beat for cycle n from that registered value, so no path runs from the pin
+to the outputs within a cycle. The framer is stalled by a flag of the skid
+buffer, which is registered too. When ready falls at the pin in cycle m, no
+beat is presented in cycle m+2, and the framer stops pushing in cycle m+3. The
+beats that it pushes in cycles m+1 and m+2 go into the skid buffer, so it
+holds two beats. When
+ready rises again, the skid buffer empties first, and no idle beat appears
+between the held beats and the next ones.
+
+Replay bound and fill timer
+---------------------------
+
+The replay buffer keeps header and payload beats only, because the FCS is
+recomputed on every replay. A frame of N entries therefore takes N+1 beats: a
+full frame 9, the shortest frame 2. Since at most 127 frames are outstanding,
+the shortest frames fill 254 of the 256 beats, and no mix of frame lengths can
+overrun the buffer before the frame limit stops the port.
+
+The round trip of an acknowledgement is counted in port clocks from the first
+beat of a full data frame at ``mac_txP_data`` until the acknowledgement that
+covers it releases it. ``E`` is the delay of the MAC, PHY and channel in one
+direction, which the block does not see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Port clocks, far end busy
+     - Port clocks, far end idle
+   * - Rest of the frame after its first beat
+     - 9
+     - 9
+   * - Channel to the far end
+     - E
+     - E
+   * - Far receiver: input register, FCS, decode, sequence update
+     - 5
+     - 5
+   * - Far crossing of the receiver state into ``clk_tx``
+     - 12
+     - 12
+   * - Far transmitter: current frame ends, next header reaches the pins
+     - 12
+     - 3
+   * - Frame that carries the acknowledgement, header to FCS beat
+     - 9
+     - 2
+   * - Channel back
+     - E
+     - E
+   * - Own receiver: input register, FCS, decode, update
+     - 5
+     - 5
+   * - Own crossing into ``clk_tx``
+     - 12
+     - 12
+   * - Acceptance and release
+     - 2
+     - 2
+   * - Total
+     - 66 + 2E
+     - 50 + 2E
+
+The crossing figure of 12 is the worst case of ``sut_hold_cross``: a value that
+changes just after a transfer has started waits for that transfer's handshake
+(about 7 cycles), is then loaded, and crosses in 3 more, plus the output
+register.
+
+At full rate a port stores 9 beats in every 10 port clocks. The buffer holds
+every beat sent within the round trip while 0.9 x (66 + 2E) <= 256, so the
+round trip may reach 284 port clocks and ``E`` may reach 109 port clocks
+(102 ns) in each direction. A longer channel does not lose data, but the port
+then waits for acknowledgements and its rate drops by the factor 284 / (66 + 2E).
+With frames of N entries the frame limit binds only when (66 + 2E) / (N+2)
+exceeds 127, which needs a round trip above 381 port clocks, so the beat limit
+of full frames is the one to design for.
+
+``REPLAY_TIMEOUT`` must exceed the longest round trip, 66 + 2E, or frames are
+resent while their acknowledgement is still on its way. The timer restarts at
+every release and at every replay start, so a replay of a full buffer does not
+add to the bound. The default of 2048 allows ``E`` up to 991 port clocks. A
+lost last frame is resent after ``REPLAY_TIMEOUT`` cycles, 1.93 us at the
+default. ``NAK_RETRY`` must exceed the same round trip for the same reason.
+
+The fill timer does not stall the port through the buffer, because short frames
+meet the frame limit first, as shown above. Its lower end is set by the rate.
+With traffic spread evenly over ``D`` destinations at 0.735 entries per port
+clock, a destination gets one entry every D / 0.735 port clocks, and a frame of
+6 entries needs 5 of those intervals after its first entry. ``FILL_TIMEOUT``
+should therefore be at least 6.8 x D port clocks: 109 for 16 destinations and
+218 for 32. The default of 256 meets both. Above that, a longer timer only
+delays entries of lightly loaded destinations, and the ``NEARLY_FULL`` rule
+keeps the queue from filling while every list waits for its timer.
+
+Floorplan
+---------
+
+Utilization counts placed standard cells (taps included, fill and decap
+excluded) plus macros, over the core. At the top the partitions count as
+macros. The figures below are first estimates from the planned cell areas, and
+the placed areas replace them at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - Standard cells
+     - 4,300 um2
+     - 4,200 um2
+   * - Macros
+     - 2 x 16.72 x 84.0 = 2,809 um2
+     - 16 x 8.36 x 33.6 = 4,494 um2
+   * - Partitions
+     - none
+     - 4 x 12,257 = 49,027 um2
+   * - Sum
+     - 7,109 um2
+     - 57,722 um2
+   * - Utilization
+     - 58%
+     - 52%
+   * - Core
+     - 12,257 um2
+     - 111,003 um2
+   * - Outline
+     - 78.3 x 156.6 um, twice as high as wide
+     - 471.2 x 235.6 um, twice as wide as high
+
+The partition's core fills its outline. The four partitions in a row with
+three channels of 12 um take 4 x 78.3 + 3 x 12 = 349.1 um of the die's width.
+The row is centred, so 61 um are left at each end for the register port and
+scan logic in the west and spare area in the east. Above the row remain
+235.6 - 156.6 = 79.0 um, of which the queue strip takes 33.6 um and the
+crossbar, queue writers and ingress take the remaining 45.4 um across the
+whole width. Each port's four queue macros side by side are 33.4 um wide and
+sit above the west half of their partition, over its queue read pins. The two
+replay macros take 33.4 um of the partition's 78.3 um width in its southern
+half and leave 44.8 um between them for the transmit and receive logic.
+
+The coordinates used for the wire estimates below put the origin at the
+southwest corner of the die. Partition p spans x = 61.0 + 90.3p to
+139.3 + 90.3p and y = 0 to 156.6, and its ``clk_fab`` pin is at the middle of
+its north edge, at x = 100.2, 190.4, 280.7 and 371.0.
+
+Clock distribution
+------------------
+
+``clk_fab`` enters at the northwest corner and must reach ``u_port3``'s pin,
+371.0 + 79.0 = 450.0 um away. Its trunk runs east along the north side to the
+centre of the die at x = 235.6, then splits twice, to x = 145.3 and 325.9 and
+then to the four partition pins. Every partition pin is then exactly 450.0 um
+of wire from the root (235.6 + 90.3 + 45.1 + 79.0), with the same number of
+repeaters. The top's own taps come off the last level of the same tree at the
+same wire length.
+
+The trunk is estimated with BUFx12f repeaters every 100 um on M6 and M7,
+with the platform's RC (0.0122 kohm/um and 0.162 fF/um on average over the two
+layers) and Elmore delay for the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Repeater, per 100 um
+     - Wire, per 100 um
+     - 450 um of trunk
+   * - SS
+     - 34.5 ps
+     - 12.5 ps
+     - 212 ps
+   * - TT
+     - 25.5 ps
+     - 12.7 ps
+     - 172 ps
+   * - FF
+     - 19.6 ps
+     - 13.0 ps
+     - 147 ps
+
+With the root buffer, about 250 ps reach a partition pin at SS, within the
+budget of 380 ps. The partition adds at most 180 ps, which keeps every sink
+under the insertion limit of 600 ps.
+
+ASAP7 has one RC set, so the wire delay is the same at every corner while the
+repeater delay falls to 57% from SS to FF. A tree that balances a short branch
+against a long one with extra cells holds only at the corner where it was
+balanced (see A Global-Local Optimization Framework for Simultaneous
+Multi-Mode Multi-Corner Clock Skew Variation Reduction, Motivation). For
+example, a direct branch of 179 um to ``u_port0``, padded at SS to match the
+450 um branch to ``u_port3``, leaves ``u_port3`` 16 ps late at FF with the
+trunk on M6 and M7, and about 60 ps late with the default clock-wire RC of the
+lower layers. With equal wire length and equal repeater counts, every branch
+scales alike. The skew of ``clk_fab`` is therefore split into 50 ps inside the
+partition and 50 ps for the trunk and the top, at every corner, which sums to
+the block's limit of 100 ps and keeps the partition inside its own 80 ps.
+
+Port budgets
+------------
+
+The top's budgets count from the mean clock arrival at the registers. For
+``clk_txP`` and ``clk_rxP`` those registers are all inside the partition, so
+the partition's budget is the top's budget plus the top's wire. For
+``clk_fab``, the partition's registers can sit up to 50 ps from the top's
+mean, which is the trunk's share of the skew, so that much is added as
+alignment. The wire delays are Elmore estimates with the platform's RC on
+M4 to M7 (about 0.016 kohm/um and 0.17 fF/um) into a 4 fF pin load, rounded up
+to 5 ps. They stay the same at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Clock
+     - Top budget
+     - Top wire
+     - Alignment
+     - Partition delay
+     - Left inside
+   * - ``mac_tx_*`` outputs
+     - ``clk_tx``
+     - 420 ps
+     - 5 ps (5 um to the die edge)
+     - 0
+     - 425 ps
+     - 486 ps
+   * - ``mac_tx_ready``, ``mac_rx_*`` inputs
+     - ``clk_tx``, ``clk_rx``
+     - 420 ps
+     - 5 ps
+     - 0
+     - 425 ps
+     - 486 ps
+   * - ``rxt_*`` outputs, ``rxt_credit_*`` inputs
+     - ``clk_fab``
+     - 500 ps
+     - 20 ps (about 100 um north over the strip)
+     - 50 ps
+     - 570 ps
+     - 400 ps
+   * - ``queue_append_*``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata`` inputs; ``queue_free_*``, ``queue_ready``,
+       ``cfg_rdata`` outputs
+     - ``clk_fab``
+     - none, the top keeps 495 ps
+     - 25 ps (about 100 um to the writers and the register block)
+     - 50 ps
+     - 570 ps
+     - 400 ps
+
+The column "Left inside" is the period less 30 ps of setup uncertainty and the
+partition delay. For the ports between the two levels, the top's own share is
+what remains of 970 ps after the partition's 400 ps, the wire and the
+alignment. The fabric inputs (400 ps) and ``fab_tready`` (450 ps) reach only
+the top's registers.
+
+The queue read interface is timed against the forwarded clock
+``clk_tx_queue`` at the partition's pin. The macros' 50 ps setup and hold
+become 55 ps with the 10% derate, about 25 ps of top buffering lies between the
+pin and the four ``rclk`` pins, and the data wires are 5 to 10 ps long. The
+outputs ``queue_rd_en`` and ``queue_rd_addr`` get 60 ps of output delay for
+setup (55 + 10 - 25 = 40 ps, rounded up) and -75 ps for hold
+(25 + 55 - 5 ps). The input ``queue_rd_data`` arrives 240 ps after the
+macro clock at SS (218 ps plus the 10% derate) plus 10 ps of wire, and gets
+300 ps of input delay against ``clk_tx``, which leaves 611 ps inside.
+
+Hold buffers
+------------
+
+Hold buffers may take 8% of cell area in the partition (344 um2) and 10% at the
+top (420 um2). The estimate uses HB2xp67 (0.0729 um2, about 24 ps at FF after
+the 5% early derate), scan flops with 36 to 40 ps clock-to-output at FF after
+the derate, and 8 ps of hold uncertainty.
+
+The queue and replay macros have typical views only, so their 50 ps hold also
+applies at FF, and with the 10% derate and the uncertainty an input must stay
+63 ps after the macro's clock. A register on the macro's own leaf gives 36 to
+40 ps and needs two buffers per input. The registers that drive the macro's
+inputs therefore sit on a leaf that arrives 25 to 30 ps after the macro's
+clock at FF. Their data then arrives 61 to 70 ps after it, and one buffer at
+most is needed. At SS that leaf is about 60 ps late, which the write path
+pays from about 750 ps of setup slack (1,000 ps less 30 ps uncertainty, 55 ps
+derated setup, 84 ps clock-to-output, 20 ps of wire and the 60 ps leaf).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Partition
+     - Top
+   * - Queue macro write inputs (16 x 72), one buffer each at most
+     - none
+     - 1,152, 84.0 um2
+   * - Replay macro inputs (2 x 138), one buffer each at most
+     - 276, 20.1 um2
+     - none
+   * - MAC receive inputs, one buffer each
+     - 265, 19.3 um2
+     - none
+   * - Scan shift hops inside one tree, 10% of about 10,000 flops per level
+     - 1,000, 72.9 um2
+     - 1,000, 72.9 um2
+   * - Functional short paths, 5% of about 10,000 flops per level
+     - 500, 36.5 um2
+     - 500, 36.5 um2
+   * - Total
+     - 149 um2, 43% of 344
+     - 193 um2, 46% of 420
+
+Without the late leaf, the queue macros alone would take 2 x 84.0 = 168 um2,
+40% of the top's budget. The MAC receive inputs change at the mean clock edge
+with no minimum delay, and their registers can be clocked up to 40 ps after
+it. The 8 queue read outputs of a partition launch about when the macros'
+``rclk`` arrives and need one buffer each, 0.6 um2, which the total
+includes. Scan hops between trees, and between clock domains, go through a
+lockup latch and have half a test clock (5 ns) of hold margin, so they need no
+buffer. Crossings have no hold check. The flop counts are estimates until
+synthesis, and the shares of 10% and 5% are assumptions to check on the first
+routed database.
+
+Power grid and IR drop
+----------------------
+
+The static IR-drop limit of 3% of the supply is split into 1% inside the
+partition and 2% on the top's grid. The partition's grid is fed only at its
+M6 pins, and the top's grid delivers the partition's whole current to those
+pins. The two drops are in series on the same current path, so a cell in the
+partition sees the top's drop at the pin plus the partition's own drop from
+the pin. Sign-off of each level measures only its own part (the partition from
+ideal sources at its pins), so the parts must add up to 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At TT, 0.70 V
+     - At SS, 0.63 V
+   * - Partition, from its M6 pins
+     - 1%
+     - 7.0 mV
+     - 6.3 mV
+   * - Top, from its M7 pins to each partition pin
+     - 2%
+     - 14.0 mV
+     - 12.6 mV
+   * - Sum
+     - 3%
+     - 21.0 mV
+     - 18.9 mV
+
+The macros are counted at 6 mW per replay macro (12 mW per partition) and
+3 mW per queue macro (48 mW at the top). A project script adds the top's drop
+at each partition's pins to that partition's worst drop.

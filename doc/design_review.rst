@@ -1,0 +1,221 @@
+Biberach-SUT design review
+==========================
+
+The plan was worked through concrete cases before design work: area and pin
+counts against the floorplan, timing budgets across the boundary and the
+corners, the clock and power plans, and the design's own hazards. Every
+finding below has a failing case that can be shown, and each one is closed
+by a change in the plan and covered by a test or a run. Bench runs are runs
+of the top-level testbench, named by their ``+test=`` argument. The
+specification holds the arithmetic behind the figures.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The crossbar kept a beat until all its entries were written. Beats
+       that alternate between lanes for ports (0,0,1,1) and (2,2,3,3) take
+       two cycles each, and every port gets 128 Gb/s.
+     - High
+     - A staging FIFO per port between crossbar and queue. The project uses
+       eight entries, because four still fail (case S1 below).
+     - ``+test=crossbar``, ``+test=workload`` (``FIGURE port_gbps`` at least
+       200)
+   * - R2
+     - The queue state on ``clk_fab`` and on ``clk_tx`` had independent
+       resets. A reset of ``clk_tx`` alone with 100 entries queued leaks 100
+       slots, and the append FIFO links stale slots twice. The receive FIFO
+       had the same fault.
+     - High
+     - Each queue and each receive FIFO is one reset unit, flushed on both
+       sides by ``sut_flush_handshake``. Entries for a port in flush are
+       discarded and counted, and a reset of ``clk_fab`` restarts every link.
+     - ``+test=reset_fab``, ``+test=reset_tx``, ``+test=reset_rx`` (each reset
+       alone in mid-traffic, access in the first cycle after release, no
+       entry sent twice, the queue refills to 128)
+   * - R3
+     - No replay timer. When the last frame before an idle period fails its
+       FCS, or its NAK is lost, no later frame shows the gap and the frame is
+       never resent.
+     - High
+     - Replay timer (``REPLAY_TIMEOUT``), NAK on a bad FCS and on
+       ``mac_rx_error``, and NAK repeated every ``NAK_RETRY`` while a gap
+       persists.
+     - ``+test=errors`` (dropped last frame, lost NAK), link model
+   * - R4
+     - Acknowledgements, NAKs and credits shared one handshake crossing. A NAK
+       behind a data frame waits for the transfer in progress, about 20 port
+       clocks against 17, and a later acknowledgement can overwrite it.
+     - High
+     - Cumulative values cross through ``sut_hold_cross``, where the latest
+       wins. The NAK has its own crossing, ``sut_nak_cross``, with a sticky
+       pending flag. The path is budgeted at 12 port clocks, 13 with the phase
+       between the clocks.
+     - ``+test=nak`` (NAK right behind a data frame and a credit update,
+       ``FIGURE nak_replay_cycles`` at most 17)
+   * - R5
+     - The framer read the queue only after sending the header, leaving two or
+       three idle beats per frame: 197.8 Gb/s with one, 181.3 Gb/s with two.
+     - High
+     - The scheduler picks the next frame early and the framer prefetches its
+       entries, so frames leave back to back.
+     - ``+test=workload`` (no idle beat between full frames,
+       ``FIGURE port_gbps``)
+   * - R6
+     - The 16 queue macros have 1,152 write inputs (2,176 with the mask). Their
+       typical-only view keeps 50 ps of hold at FF, and with the derate and the
+       uncertainty 63 ps are needed against 36 to 40 ps from a register on the
+       same leaf. Two buffers per input take 168 um2, 40% of the top's hold
+       budget.
+     - High
+     - Write mask tied high. The write registers sit on a leaf 25 to 30 ps
+       after the macro's ``wclk`` at FF, so one buffer per input is enough.
+     - Hold-buffer share script on the routed top, FF hold report at the
+       macros' write pins
+   * - R7
+     - The replay bound was counted in frames. With room for 85 frames, a 26th
+       full frame overwrites an unacknowledged one. With room for 25, short
+       frames stop the port at 75 of 256 beats.
+     - Medium
+     - A frame starts only when the buffer has a beat for its header and each
+       entry and the frame table has room. The project goes further: the FCS
+       is not stored, so 127 frames of the shortest length fit, and the frame
+       limit meets the beat limit.
+     - ``+test=fill`` (short frames with late acknowledgements), the pipeline
+       model (no unacknowledged beat overwritten)
+   * - R8
+     - Credit limits and acknowledgements are cumulative and wrap. A replayed
+       frame with an old limit of 250 arriving after an update to 270 (14 after
+       the wrap) gives (250 - 6) mod 256 = 244 credits.
+     - Medium
+     - A limit is taken only when it moves forward by 1 to 127, an
+       acknowledgement only inside the outstanding window, and each class has
+       fewer than 128 credits outstanding. The project also rewrites the
+       acknowledgement and limits in the header of every replayed frame.
+     - ``+test=credits`` (old frame replayed after a credit update), link model
+   * - R9
+     - With 32 destinations the 128-entry queue holds 4 entries each, none
+       reaches 8, and the fabric stalls until the fill timers expire. The
+       4-entry frames give 181.3 Gb/s. Any 19 or more destinations fail alike.
+     - Medium
+     - ``NEARLY_FULL``: at that level the longest list is ready. ``DEST_CAP``
+       limits each destination's share.
+     - ``+test=fill`` (every destination, long fill timers, the fabric never
+       stalls for a whole timer period)
+   * - R10
+     - The FCS sat in the first 4 bytes of a full last beat, so 28 bytes
+       followed it, and a two-beat control frame of 36 bytes was a runt.
+     - Medium
+     - ``_empty`` on both MAC interfaces, the FCS as the last 4 bytes of the
+       frame, and one zero beat in control frames, so every frame is at least
+       68 bytes.
+     - Frame checker of the testbench on every ``mac_tx`` beat, all runs
+   * - R11
+     - The MAC transmit interface had no flow control. A full frame takes 312
+       bytes of line time at 200 Gb/s, 13.3 port clocks against 10 beats, so a
+       MAC that took every beat fell behind by more than 3 beats per frame.
+     - Medium
+     - ``mac_tx_ready`` with a ready latency of 2 and a two-beat skid buffer.
+     - ``+test=drain`` (MAC that drains at line rate, no beat lost, no idle
+       port while entries and credit are there)
+   * - R12
+     - ASAP7 has one RC set, so wire delay stays fixed while cell delay falls
+       by about half from SS to FF. A ``clk_fab`` trunk balanced at SS with
+       cells leaves ``u_port3`` 30 to 47 ps late at FF, 110 to 127 ps of skew
+       with the partition's own 80 ps, against 100.
+     - Medium
+     - Trunk with equal wire length and repeater count to every partition pin
+       and top tap. Skew split into 50 ps inside the partition and 50 ps for
+       the trunk and the top, at every corner.
+     - Skew script across both levels at SS, TT and FF
+   * - R13
+     - The IR-drop limit was 3% at each level, which allows 6% at a partition's
+       cells.
+     - Medium
+     - 1% in the partition from its M6 pins and 2% on the top's grid.
+     - Sign-off IR check at both levels, IR sum script
+   * - R14
+     - The partition outline gave up 2:1 although partitions of about 78 x 157
+       um fit the 2:1 die with 12 um channels, the queue strip and the
+       crossbar.
+     - Medium
+     - Both outlines 2:1, the partition tall and the die wide.
+     - Floorplan check script (outline ratio, utilization, channels, pin sides)
+   * - R15
+     - The header had no source field, yet ``rxt_source`` must be driven.
+     - Low
+     - Source field in header byte 17, set from ``SOURCE_ID``.
+     - Receive-transport model of the testbench, ``+test=workload`` and
+       ``+test=registers``
+
+Findings on the revised plan
+----------------------------
+
+The revised plan was worked through again, with the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With four-entry staging FIFOs, a beat whose four entries all go to one
+       port fills that FIFO, and ``fab_tready`` stays low until it is empty.
+       Beats rotating over ports 0, 1, 2, 3 then take four cycles each, a
+       quarter of the stream.
+     - High
+     - Eight entries per FIFO. The occupancy never exceeds 4, so a beat is
+       taken in every cycle.
+     - ``+test=crossbar`` (rotating four-entry beats at one beat per cycle)
+   * - S2
+     - A reset at one end restarted that end's link without telling the far
+       end, which kept its old sequence numbers and credits, so the two ends
+       disagreed on both.
+     - High
+     - Restart requests with session numbers and an echo of the far session.
+       A link is up only when each end has seen its own session echoed.
+     - ``+test=restart`` (``rst_tx0_n`` alone, no lost acknowledged data, no
+       duplicate), link model with the restart of one end
+   * - S3
+     - A single corrupted credit update on an idle link was never repeated, so
+       the far transmitter waited for credit forever.
+     - High
+     - A control frame every ``CONTROL_INTERVAL`` while no data frame leaves.
+       The NAK that the bad frame causes names the far end's next unsent
+       sequence, and is taken as an acknowledgement only, so its limits are
+       delivered without a replay.
+     - ``+test=credits`` (corrupted lone update recovered by the control
+       frame), ``+test=nak``
+   * - S4
+     - A replayed frame carried the credit limit of its first transmission.
+       After the limit wrapped, that old value could pass as a forward move and
+       grant credit that the receiver did not have.
+     - Medium
+     - Every replay rewrites the session, acknowledgement and limits in the
+       header, and the FCS is recomputed.
+     - ``+test=credits`` (a limit of 0 replayed after updates to 160 grants
+       nothing), link model
+   * - S5
+     - A class without credit holds its entries at the head of the stream, so
+       the whole fabric stream stops, and two chips waiting on each other's
+       credit can deadlock. One port whose far end stops returning credit
+       stops the other three in the same way.
+     - High
+     - Open. The ingress has one ``fab_tready`` for all ports and classes. The
+       fix needs credits per port and class on new ingress signals, which
+       changes the fabric interface.
+     - ``+test=credits``, a check that the other three ports keep flowing,
+       which is known to fail

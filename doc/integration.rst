@@ -1,0 +1,208 @@
+Biberach-SUT integration
+========================
+
+Biberach-SUT is delivered as two levels. The top level, ``biberach_sut``, holds
+the fabric ingress, the crossbar, the queue writers, sixteen
+``fakeregfile_128x64`` queue macros and the register port, and places four
+copies of the hardened partition ``sut_port`` (``u_port0`` to ``u_port3``) in a
+row along its south edge. Each partition holds one port's transmitter,
+receiver, crossings and two ``fakeram_256x128`` replay macros. The top routes
+on M1 to M7, the partition on M1 to M6. What the block does at its pins and
+registers is given in the interface description, and the sizes and budgets
+behind this page are derived in the specification.
+
+Views
+-----
+
+The Makefile builds the following views for each level. Every figure that
+rests on them is an estimate until the block is signed off, and every timing
+figure involving a macro rests on its typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top, ``biberach_sut``
+     - Partition, ``sut_port``
+   * - GDS
+     - Whole die, partitions included
+     - One partition
+   * - LEF
+     - Abstract with pins on the die edges and supply pins on M7
+     - Abstract with pins on its edges and supply pins on M6
+   * - Liberty
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one file per
+       corner
+     - The same three corners, each written in a session of its own from an
+       SDC without a driving cell
+   * - Netlist
+     - Verilog, with the partitions as instances of ``sut_port``
+     - Verilog
+   * - SPEF
+     - One file, because ASAP7 has one RC set for every corner
+     - One file
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+The partition's Liberty view counts the partition's clock insertion delay
+into its arcs. Use it only for the top's own timing, and time the flat
+netlist of both levels when you need the boundary paths exactly.
+
+Clocks
+------
+
+All functional clocks are mutually asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Insertion delay (estimate)
+   * - ``clk_fab``
+     - 1000 ps
+     - Northwest corner of the die
+     - About 250 ps to each partition pin at SS (budget 380 ps), at most
+       180 ps inside a partition
+   * - ``clk_tx0`` .. ``clk_tx3``
+     - 941.176 ps
+     - South edge, below partition P
+     - Inside the partition only, plus the forwarded ``clk_tx_queue`` to
+       port P's four queue macros
+   * - ``clk_rx0`` .. ``clk_rx3``
+     - 941.082 ps (+100 ppm)
+     - South edge, below partition P
+     - Inside the partition only
+   * - ``clk_scan``
+     - 10 ns
+     - Applied to every clock pin in ``shift``
+     - As the functional trees
+
+No sink sees more than 600 ps of insertion delay. The skew limit is 100 ps
+per clock across the block and 80 ps within a partition. ``clk_fab`` reaches
+every partition pin and every top tap over the same wire length, and its skew
+is split into 50 ps inside the partition and 50 ps for the trunk and the top.
+Apply each clock at its pin with the period above. A clock that is divided
+outside the block must arrive at the pin as a clock, never as data.
+
+Resets
+------
+
+Each clock has its own active-low reset pin. Assertion is asynchronous, and
+release is synchronized inside the block by ``sut_reset_sync``, two edges of
+the clock after the pin rises. The other registers take the synchronized
+reset on a clock edge, so the clock of a domain must run while its reset is
+asserted. The resets may be asserted and released in any order, and each one
+alone has the effect given in the interface description.
+
+The queue of a port is shared by ``clk_fab`` and ``clk_txP``, and its receive
+FIFO by ``clk_rxP`` and ``clk_fab``. A reset of either side flushes the shared
+state on both sides through a handshake, which finishes only while both clocks
+run. Keep every clock running when you release a reset. While port P's
+``clk_txP`` is stopped, a flush of its queue does not finish, and after a
+reset of ``clk_fab`` ``fab_tready`` stays low until it does. The link of a port
+does not come up while ``rst_fab_n`` is asserted.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers, and
+each port is driven by a BUFx4 into a 4 fF load. The outside of the block
+must meet them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block
+   * - ``fab_tdata``, ``fab_tuser``, ``fab_tvalid``
+     - ``clk_fab``
+     - 400 ps input
+   * - ``fab_tready``
+     - ``clk_fab``
+     - 450 ps output
+   * - ``mac_txP_*`` outputs and ``mac_txP_ready``
+     - ``clk_txP``
+     - 420 ps
+   * - ``mac_rxP_*``
+     - ``clk_rxP``
+     - 420 ps input
+   * - ``rxtP_*`` outputs and ``rxtP_credit_*`` inputs
+     - ``clk_fab``
+     - 500 ps
+   * - ``reg_*``
+     - none
+     - Four-phase handshake, untimed. ``reg_req`` is synchronized, and the
+       other inputs must be stable while ``reg_req`` is high.
+
+The partition's own budgets follow from these and from the top's wires, and
+the specification derives them (section Port budgets). Since the MAC clocks
+have no register at the top, the MAC budgets count from registers inside the
+partitions, and you must align the MAC's clocks with the mean arrival inside
+the partition, not with the clock pin.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. The top's grid runs from
+M1 to M7, and its supply pins are the M7 stripes, where the chip's grid feeds
+the block. Each partition's grid runs to M6 and is fed only at its M6 pins by
+the top's grid. The static IR-drop limit of 3% of the supply is split into 2%
+on the top's grid and 1% inside each partition, because a partition's cells
+see both drops in series. The grid is sized for 3 mW per queue macro and
+6 mW per replay macro in addition to the cells' own power from the workload
+run.
+
+Scan
+----
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high, and ``clk_scan``
+runs at 100 MHz on every clock pin. ``test_mode`` opens every clock gate and
+passes each reset pin straight through its synchronizer. In ``func`` mode both
+are low. There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Partition P takes chains 2P and 2P+1. Every hop between the top's tree and a
+partition's tree, or between clock domains, goes through a lockup latch. The
+chains are stitched during implementation, and the RTL holds ``scan_out``
+low.
+
+Registers
+---------
+
+``reg_addr`` is a word address. Every register and field is given in the
+interface description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range
+     - Contents
+   * - 0x000 to 0x00B
+     - ``BLOCK_CONFIG``, ``DISCARD_COUNT_P``, ``QUEUE_LEVEL_P``
+   * - 0x100 to 0x1FF
+     - ``DEST_CAP_P_d`` at 0x100 + 0x40 x P + d
+   * - 0x400 + 0x100 x P
+     - Base of port P's registers, 0x400, 0x500, 0x600 and 0x700
+
+Open items
+----------
+
+The following are open in this release:
+
+* A class that has no credit holds its entries in the stream and stops the
+  whole fabric ingress, and one port whose far end stops returning credit
+  stops the other three. Two chips waiting on each other's credit can
+  deadlock. The fix needs credits per port and class on new ingress signals.
+  The testbench keeps a check for it that is known to fail.
+* The outlines, utilizations, insertion delays, skews, wire delays and the
+  hold-buffer shares in the specification are estimates from planned areas
+  and have not been confirmed on a placed or routed database.
+* Timing at every macro rests on typical-only views with a 10% derate.
+* The top's own scan chains are not stitched yet.
+* The top's sign-off run sees each partition through its Liberty view and
+  has no register of its own on ``clk_txP`` or ``clk_rxP``. Whether its MAC
+  budgets then count from the clock pins, which would add the partition's
+  insertion delay to every MAC path, must be checked on the first top-level
+  timing run.

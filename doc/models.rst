@@ -1,0 +1,407 @@
+Protocol models
+===============
+
+Two Murphi models check the link protocol and the transmit pipeline of a port
+before the link RTL is final. ``model/link.m`` holds the frames exchanged by
+two link ends over a faulty channel. ``model/pipeline.m`` holds one port's
+transmit pipeline cycle by cycle, with its scheduler, frame table and replay
+buffer. Both are checked exhaustively with rumur at the smallest sizes at which
+requests collide. The rules they found missing are listed under `Decisions`_,
+and every counterexample is a case for the testbench (see `Bench cases`_).
+
+Running the models
+------------------
+
+You need the Debian package ``rumur`` (``apt-get install -y rumur``). Then run
+the models from the top of the repository:
+
+.. code-block:: sh
+
+   make model              # both models, calls make -C model
+   make -C model link      # link model only
+   make -C model pipeline  # pipeline model only
+   make -C model clean
+
+The Makefile writes the generated C, the verifiers and their logs into
+``build/model/``. The C is compiled with ``gcc -O2 -mcx16``. A verifier
+exits non-zero when it finds an error, so ``make`` fails. A failing run prints
+its counterexample as a trace of rules, each followed by the state variables
+that it changed.
+
+Link model
+----------
+
+Each end has a transmitter and a receiver, and each direction has its own
+channel. The model follows the "Frame format" and "Link protocol" sections of
+the interface description: data frames with sequence numbers, an
+acknowledgement and a credit limit in every header, the acknowledgement window,
+the forward-move rule for credit limits, NAKs that name the sequence to replay
+from, the periodic control frame, the link restart with sessions, the echo and
+its leave rule, and the replay header rewrite with the current session,
+acknowledgement and limit.
+
+Timers are nondeterministic. The replay timer may expire in any state with
+frames outstanding, a control frame may be sent in any state with the link up,
+a restart request in any state in restart, and the NAK may be asked for again
+in any state with a gap. The channel can lose a frame, deliver it as bad (the
+receiver then asks for a NAK), duplicate it, or swap the first two frames in
+flight. A header of a kind that the receiving state has no rule for is an error.
+
+.. list-table:: Link model sizes
+   :header-rows: 1
+
+   * - Constant
+     - Model
+     - Design
+   * - ``SEQUENCE_MODULUS``
+     - 8
+     - 65536
+   * - ``WINDOW`` (frames outstanding)
+     - 2
+     - 127
+   * - ``CREDIT_MODULUS``
+     - 8
+     - 256
+   * - ``INITIAL_CREDIT``
+     - 1
+     - 64
+   * - ``SESSION_MODULUS``
+     - 4
+     - 256
+   * - Classes, entries per frame
+     - 1, 1
+     - 8, 1 to 8
+   * - ``CHANNEL_SLOTS`` per direction
+     - 2
+     - not bounded
+   * - Data frames (end 0, end 1)
+     - 2, 0
+     - not bounded
+   * - ``FAULTS`` (loss, bad frame, duplicate, swap)
+     - 2
+     - not bounded
+   * - ``RESTARTS`` of one end alone
+     - 1
+     - not bounded
+
+The model checks these properties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Form
+   * - Payload is delivered at most once and in order, and a payload is
+       skipped only when a restart dropped it
+     - assertions at delivery
+   * - The receiver never holds more entries than it granted
+     - assertion at delivery (``held`` against ``INITIAL_CREDIT``)
+   * - The transmitter never has more credit than half the counter range
+     - invariant on ``limit - sent``
+   * - A frame is released only after the far end has delivered it
+     - assertion at release
+   * - From every state, both links can come up and every frame can be
+       delivered or dropped by a restart
+     - liveness (no deadlock, no livelock)
+
+Left out of the link model:
+
+* Data flows from end 0 only. End 1 sends control, NAK and restart frames and
+  handles acknowledgements and limits in the same code, but no data frames.
+* One class and one entry per frame. Several classes use the same rules per
+  class.
+* The crossings between a port's receiver and transmitter are taken as
+  immediate. The request counts that cross as values are covered only in the
+  sense that a repeated request is harmless.
+* A reset of ``clk_fab`` is modelled as a link restart. The loss of the entries
+  held by the receive transport is not modelled.
+* A restart in which ``clk_tx`` and ``clk_rx`` of one port are reset together
+  is not modelled (see `Decisions`_).
+
+Pipeline model
+--------------
+
+One rule is one ``clk_tx`` cycle. Its inputs are an entry arrival for a
+destination, one receive event (an acknowledgement, a NAK or a replay timer
+expiry, with its sequence number), and a credit returned by the far end. The
+model follows the "Transmit pipeline" and "Replay" sections of the plan:
+
+* The scheduler picks round robin over destinations that hold entries, whose
+  class has ``N`` credits, while ``N+1`` beats are free and fewer than
+  ``FRAME_LIMIT`` frames are admitted. The credit test and the credit update
+  are made in the pick cycle, and the pick is registered.
+* The framer sends the header, the payload beats and the FCS beat, one per
+  cycle, and writes the header and payload beats into the replay buffer at the
+  frame's start address plus the beat index.
+* The frame table is indexed by the low bits of the sequence number and holds
+  the start address and beat count. The buffer is a ring.
+* An acknowledgement releases frames and their beats. A NAK releases the frames
+  before it and asks for a replay from it. The replay timer asks for a replay
+  from the oldest frame.
+* A replay starts with one frame-table lookup cycle and then reads the buffer
+  one beat per cycle. New frames do not start while it runs.
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - Constant
+     - Model
+     - Design
+   * - ``DESTINATIONS``, ``CLASSES``
+     - 2, 1
+     - 16, 8
+   * - ``QUEUE_DEPTH`` per destination
+     - 2
+     - 128 shared
+   * - ``MAX_PAYLOAD``
+     - 2
+     - 8
+   * - ``BUFFER_BEATS``
+     - 6
+     - 256
+   * - ``TABLE_ENTRIES``, ``FRAME_LIMIT``
+     - 4, 3
+     - 128, 127
+   * - ``SEQUENCE_MODULUS``
+     - 8
+     - 65536
+   * - ``INITIAL_CREDIT``
+     - 2
+     - 64
+   * - ``NAK_BOUND`` (cycles)
+     - 6
+     - see below
+
+The model checks these properties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Form
+   * - No beat of an unacknowledged frame is overwritten
+     - assertion at every buffer write
+   * - A replayed beat still belongs to its frame
+     - assertion at every buffer read
+   * - Credit never goes negative
+     - invariant, and the range of ``available``
+   * - The far end never holds more entries than it granted
+     - assertion at the pick
+   * - No idle beat follows a frame while another frame is picked and no
+       replay is pending
+     - assertion at each frame end
+   * - A NAK that arrives during a frame or a replay is served within
+       ``NAK_BOUND`` cycles, or its frame is released first
+     - assertion every cycle
+
+``NAK_BOUND`` is the longest frame at this size (4 beats, so 3 beats left after
+the NAK), one lookup cycle, and the replayed header, with one cycle of margin.
+In the design the same path is at most 9 remaining beats of the current frame
+plus the replay start latency of the plan's "NAK latency" table.
+
+Left out of the pipeline model:
+
+* One class. Credit is held as the available count, so counter wrap is left to
+  the link model.
+* The fill timer and ``NEARLY_FULL`` are taken as met: every destination that
+  holds an entry is ready.
+* The queue read and prefetch, the MAC ready and the skid buffer. The MAC is
+  ready in every cycle.
+* The content of the header rewrite, the FCS stage and link restarts.
+
+Results
+-------
+
+Both runs were made with ``make -C model all`` on a 15-thread host. The
+complete run took 1 min 34 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``link.m``
+     - 1,406,687
+     - 6,521,521
+     - 30 s
+     - No error found, liveness proved
+   * - ``pipeline.m``
+     - 1,543,968
+     - 26,859,936
+     - 50 s
+     - No error found
+
+An earlier link model with 2 data frames each way, ``INITIAL_CREDIT`` of 2 and
+the fault kinds limited to loss and bad frames explored 72.8 million states in
+175 s and then spent over 20 minutes on the liveness proof, so it was cut down
+to the sizes above. A pipeline model with 2 classes and modular credit counters
+was stopped after 30 minutes and 73.5 million states.
+
+To show that the checks catch a broken rule, each of these rules was broken
+once in a copy of the model, and restored afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Rule broken
+     - Result
+   * - ``link.m``
+     - Credit limit taken without the forward-move test
+     - Invariant "credits never overrun" failed after 39,623 states. A stale
+       control frame lowers the limit below ``sent``.
+   * - ``link.m``
+     - Every acknowledgement taken, without the window test
+     - Failed after 46,884 states on a read of a free frame-table entry: the
+       transmitter released frames that it had never sent.
+   * - ``pipeline.m``
+     - Admission tests ``N`` free beats instead of ``N+1``
+     - Assertion "unacknowledged beat overwritten" after 17,345 states and
+       12 cycles.
+   * - ``pipeline.m``
+     - A pending replay waits behind a registered pick
+     - Assertion "NAK not served in time" after 3,344 states.
+   * - ``pipeline.m``
+     - Beats and frames reserved at the header instead of at the pick, with
+       the pick made before the framer in the cycle
+     - No error found, 1,505,088 states. One pick register is enough to keep
+       the two counts exact (see `Decisions`_).
+
+Decisions
+---------
+
+The rules below are not in the interface description or the plan as written.
+The first four are needed: with each one removed, the model fails as shown
+under `Counterexamples`_. The others are choices made where the documents are
+silent, and the RTL should follow them.
+
+1. A port takes acknowledgements, credit limits and NAKs from control, NAK and
+   data frames only while its link is up. In restart it acts only on restart
+   requests.
+2. A restart never reuses the last session number. After a reset of
+   ``clk_txP`` the transmitter takes one more than the session held on the
+   ``clk_rxP`` side (the copy carried by the "Transmitter state" crossing), and
+   takes 0 only when both sides were reset.
+3. A port keeps sending a restart request every ``CONTROL_INTERVAL`` after its
+   link comes up, until it receives a good control, NAK or data frame of the
+   far end's recorded session.
+4. The replay timer is held while a replay is pending or running, and restarts
+   when the replay ends. Otherwise a ``REPLAY_TIMEOUT`` shorter than a replay
+   restarts the replay from the oldest frame before the later frames are sent.
+5. A replay skips frames that an acknowledgement releases while it runs. A
+   frame being replayed when it is released is finished, because no new frame
+   writes the buffer before the replay ends.
+6. The sequence number and the frame-table entry are assigned when the header
+   leaves, not at the pick, so a replay never covers a picked frame that has
+   not started.
+7. The free beat count and the admitted frame count are reserved at the pick,
+   together with the credit. A pick waits in its register until the framer
+   takes it, and no second pick is made meanwhile.
+8. A pending replay goes ahead of a registered pick. The pick keeps its credit
+   and its reserved beats.
+9. A NAK that arrives during a frame is served after that frame's FCS beat. A
+   NAK during a replay restarts the replay from the named frame at the next
+   frame boundary.
+
+Note that decision 2 still allows a reused session when ``clk_txP`` and
+``clk_rxP`` are reset together. A late frame of the old session must then be
+gone before the restart exchange completes, which holds on a point-to-point
+link that does not reorder frames.
+
+Counterexamples
+---------------
+
+The traces are in ``build/model/cex-*.log`` after a run with the rule removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Rule missing
+     - Trace
+   * - Restart limits
+     - 1
+     - End 0 restarts after a reset of its receive clock. A restart request
+       that end 1 sent before it learned of the restart carries end 1's
+       current session, and end 0 records it. End 0 then takes the limit of
+       a control frame that end 1 counts from its old base. End 1 restarts
+       and re-bases its grant to 0, but end 0 keeps the old limit and sends.
+       Assertion "credit overrun at the receiver", 89,574 states. The first
+       run, before decision 3, found the same through a late restart request
+       delivered out of order.
+   * - Session reuse
+     - 2
+     - End 0, up in session 0, sends data frame 0, and end 1 acknowledges it.
+       ``clk_tx`` of end 0 is reset, so it takes session 0 again. A restart
+       request of end 1 that echoes 0 brings end 0 up at once. End 0 sends a
+       new frame 0, and a control frame of end 1 that acknowledged the old
+       frame 0 releases it. Assertion "frame released before the far end
+       received it", 158,711 states. With reordering the same reuse also gave
+       a payload delivered twice.
+   * - One-sided link up
+     - 3
+     - End 1 sends the restart request that echoes end 0 and leaves restart.
+       The request is lost. End 1 sends no more restart requests and takes
+       those of end 0 as late copies, so end 0 stays in restart for good.
+       Liveness failed after 892,728 states, with loss only.
+   * - Timer during replay
+     - 4
+     - A NAK starts a replay. The replay timer expires during the frame-table
+       lookup, and again at every lookup after it, so the replayed frame never
+       leaves. Assertion "NAK not served in time", 2,648 states.
+
+Bench cases
+-----------
+
+Each counterexample and each broken rule above gives one testbench case. The
+far end is the bench's MAC model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - Restart limits
+     - With the link up, reset ``rst_rxP_n``. While the port is in restart,
+       send it control frames of the old far session with credit limits 100
+       above the last one.
+     - After the link is up again the port sends no more entries of a class
+       than the limits granted in the new session.
+   * - Session reuse
+     - With the link up and a data frame acknowledged, reset ``rst_txP_n``.
+       Then send a restart request that echoes the port's old session, and a
+       control frame with the old acknowledgement.
+     - The port's new session differs from its old one, it does not come up
+       on the old echo, and no frame is released that the bench has not
+       acknowledged in the new session.
+   * - One-sided link up
+     - During a restart, drop the port's first restart request that carries a
+       valid echo, and keep sending restart requests from the bench.
+     - The port sends another restart request within ``CONTROL_INTERVAL``, and
+       both ends come up.
+   * - Timer during replay
+     - Set ``REPLAY_TIMEOUT`` to 16, let 20 frames go out, and drop them all.
+     - Every dropped frame is resent in order, and the replay does not loop at
+       the oldest frame.
+   * - Stale credit limit
+     - After a credit update, deliver an older control frame again.
+     - The port's limit does not move back, and it sends no entry beyond the
+       newer limit.
+   * - Acknowledgement outside the window
+     - Send a control frame whose acknowledgement is ahead of ``next``.
+     - The acknowledgement is ignored and no frame is released.
+   * - Replay buffer full
+     - Keep the far end from acknowledging while short and full frames are
+       queued, until the buffer holds 256 beats.
+     - No frame starts without ``N+1`` free beats, and a replay of every
+       outstanding frame sends the original payload.
+   * - NAK during a frame and during a replay
+     - Send a NAK while a full frame leaves, and a second NAK naming a later
+       frame while the replay runs.
+     - The replay starts after the FCS beat of the current frame, and the
+       second NAK restarts it from the named frame at the next frame
+       boundary.
