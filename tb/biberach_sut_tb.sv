@@ -1,0 +1,2859 @@
+// Biberach-SUT testbench
+`timescale 1ns/1ps
+
+module biberach_sut_tb;
+
+  import sut_pkg::*;
+  import sut_reference::*;
+
+  localparam real TX_PERIOD = 0.941176;
+  localparam real RX_PERIOD = 0.941082;
+
+  // Traffic modes of the generator
+  localparam int TRAFFIC_RANDOM = 0;
+  localparam int TRAFFIC_ROTATE = 1;
+
+  // Ready patterns of the MAC model
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_BURSTS = 1;
+
+  // Run options
+  string test_name = "workload";
+  real fab_period = 1.0;
+  logic [31:0] random_state = 32'h2545F491;
+
+  // Clocks and resets
+  logic clk_fab = 1'b0;
+  logic clk_tx [PORTS];
+  logic clk_rx [PORTS];
+  logic rst_fab_n = 1'b0;
+  logic rst_tx_n [PORTS];
+  logic rst_rx_n [PORTS];
+
+  // Fabric ingress
+  logic [1023:0] fab_tdata = '0;
+  logic [31:0] fab_tuser = '0;
+  logic fab_tvalid = 1'b0;
+  logic fab_tready;
+
+  // MAC transmit
+  logic [255:0] mac_tx_data [PORTS];
+  logic mac_tx_valid [PORTS];
+  logic mac_tx_first [PORTS];
+  logic mac_tx_last [PORTS];
+  logic [4:0] mac_tx_empty [PORTS];
+  logic mac_tx_ready [PORTS];
+
+  // MAC receive
+  logic [255:0] mac_rx_data [PORTS];
+  logic mac_rx_valid [PORTS];
+  logic mac_rx_first [PORTS];
+  logic mac_rx_last [PORTS];
+  logic [4:0] mac_rx_empty [PORTS];
+  logic mac_rx_error [PORTS];
+
+  // Receive transport
+  logic [255:0] rxt_data [PORTS];
+  logic rxt_valid [PORTS];
+  logic rxt_last [PORTS];
+  logic [2:0] rxt_class [PORTS];
+  logic [4:0] rxt_source [PORTS];
+  logic rxt_credit_valid [PORTS];
+  logic [2:0] rxt_credit_class [PORTS];
+
+  // Register port
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  // Scan
+  logic [7:0] scan_out;
+
+  biberach_sut dut (
+    .clk_fab           (clk_fab),
+    .clk_tx0           (clk_tx[0]),
+    .clk_tx1           (clk_tx[1]),
+    .clk_tx2           (clk_tx[2]),
+    .clk_tx3           (clk_tx[3]),
+    .clk_rx0           (clk_rx[0]),
+    .clk_rx1           (clk_rx[1]),
+    .clk_rx2           (clk_rx[2]),
+    .clk_rx3           (clk_rx[3]),
+    .rst_fab_n         (rst_fab_n),
+    .rst_tx0_n         (rst_tx_n[0]),
+    .rst_tx1_n         (rst_tx_n[1]),
+    .rst_tx2_n         (rst_tx_n[2]),
+    .rst_tx3_n         (rst_tx_n[3]),
+    .rst_rx0_n         (rst_rx_n[0]),
+    .rst_rx1_n         (rst_rx_n[1]),
+    .rst_rx2_n         (rst_rx_n[2]),
+    .rst_rx3_n         (rst_rx_n[3]),
+    .fab_tdata         (fab_tdata),
+    .fab_tuser         (fab_tuser),
+    .fab_tvalid        (fab_tvalid),
+    .fab_tready        (fab_tready),
+    .mac_tx0_data      (mac_tx_data[0]),
+    .mac_tx0_valid     (mac_tx_valid[0]),
+    .mac_tx0_first     (mac_tx_first[0]),
+    .mac_tx0_last      (mac_tx_last[0]),
+    .mac_tx0_empty     (mac_tx_empty[0]),
+    .mac_tx0_ready     (mac_tx_ready[0]),
+    .mac_rx0_data      (mac_rx_data[0]),
+    .mac_rx0_valid     (mac_rx_valid[0]),
+    .mac_rx0_first     (mac_rx_first[0]),
+    .mac_rx0_last      (mac_rx_last[0]),
+    .mac_rx0_empty     (mac_rx_empty[0]),
+    .mac_rx0_error     (mac_rx_error[0]),
+    .rxt0_data         (rxt_data[0]),
+    .rxt0_valid        (rxt_valid[0]),
+    .rxt0_last         (rxt_last[0]),
+    .rxt0_class        (rxt_class[0]),
+    .rxt0_source       (rxt_source[0]),
+    .rxt0_credit_valid (rxt_credit_valid[0]),
+    .rxt0_credit_class (rxt_credit_class[0]),
+    .mac_tx1_data      (mac_tx_data[1]),
+    .mac_tx1_valid     (mac_tx_valid[1]),
+    .mac_tx1_first     (mac_tx_first[1]),
+    .mac_tx1_last      (mac_tx_last[1]),
+    .mac_tx1_empty     (mac_tx_empty[1]),
+    .mac_tx1_ready     (mac_tx_ready[1]),
+    .mac_rx1_data      (mac_rx_data[1]),
+    .mac_rx1_valid     (mac_rx_valid[1]),
+    .mac_rx1_first     (mac_rx_first[1]),
+    .mac_rx1_last      (mac_rx_last[1]),
+    .mac_rx1_empty     (mac_rx_empty[1]),
+    .mac_rx1_error     (mac_rx_error[1]),
+    .rxt1_data         (rxt_data[1]),
+    .rxt1_valid        (rxt_valid[1]),
+    .rxt1_last         (rxt_last[1]),
+    .rxt1_class        (rxt_class[1]),
+    .rxt1_source       (rxt_source[1]),
+    .rxt1_credit_valid (rxt_credit_valid[1]),
+    .rxt1_credit_class (rxt_credit_class[1]),
+    .mac_tx2_data      (mac_tx_data[2]),
+    .mac_tx2_valid     (mac_tx_valid[2]),
+    .mac_tx2_first     (mac_tx_first[2]),
+    .mac_tx2_last      (mac_tx_last[2]),
+    .mac_tx2_empty     (mac_tx_empty[2]),
+    .mac_tx2_ready     (mac_tx_ready[2]),
+    .mac_rx2_data      (mac_rx_data[2]),
+    .mac_rx2_valid     (mac_rx_valid[2]),
+    .mac_rx2_first     (mac_rx_first[2]),
+    .mac_rx2_last      (mac_rx_last[2]),
+    .mac_rx2_empty     (mac_rx_empty[2]),
+    .mac_rx2_error     (mac_rx_error[2]),
+    .rxt2_data         (rxt_data[2]),
+    .rxt2_valid        (rxt_valid[2]),
+    .rxt2_last         (rxt_last[2]),
+    .rxt2_class        (rxt_class[2]),
+    .rxt2_source       (rxt_source[2]),
+    .rxt2_credit_valid (rxt_credit_valid[2]),
+    .rxt2_credit_class (rxt_credit_class[2]),
+    .mac_tx3_data      (mac_tx_data[3]),
+    .mac_tx3_valid     (mac_tx_valid[3]),
+    .mac_tx3_first     (mac_tx_first[3]),
+    .mac_tx3_last      (mac_tx_last[3]),
+    .mac_tx3_empty     (mac_tx_empty[3]),
+    .mac_tx3_ready     (mac_tx_ready[3]),
+    .mac_rx3_data      (mac_rx_data[3]),
+    .mac_rx3_valid     (mac_rx_valid[3]),
+    .mac_rx3_first     (mac_rx_first[3]),
+    .mac_rx3_last      (mac_rx_last[3]),
+    .mac_rx3_empty     (mac_rx_empty[3]),
+    .mac_rx3_error     (mac_rx_error[3]),
+    .rxt3_data         (rxt_data[3]),
+    .rxt3_valid        (rxt_valid[3]),
+    .rxt3_last         (rxt_last[3]),
+    .rxt3_class        (rxt_class[3]),
+    .rxt3_source       (rxt_source[3]),
+    .rxt3_credit_valid (rxt_credit_valid[3]),
+    .rxt3_credit_class (rxt_credit_class[3]),
+    .reg_req           (reg_req),
+    .reg_ack           (reg_ack),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_rdata         (reg_rdata),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (8'h00),
+    .scan_out          (scan_out)
+  );
+
+  // Reference model
+  entry_ledger ledger;
+  transmit_tracker trackers [PORTS];
+  credit_account credits [PORTS];
+  channel_model channels [PORTS];
+
+  // Settings as written
+  int source_id [PORTS] = '{default: 0};
+  int source_previous [PORTS] = '{default: 0};
+  realtime source_change_time [PORTS];
+  int dest_class [PORTS][DESTINATIONS] = '{default: '{default: 0}};
+  int dest_class_previous [PORTS][DESTINATIONS] = '{default: '{default: 0}};
+  realtime dest_class_change_time [PORTS];
+  int initial_credit_pending [PORTS][CLASSES];
+  int fill_timeout [PORTS];
+  int replay_timeout [PORTS];
+  int control_interval [PORTS];
+
+  // Domain state
+  bit bench_ready = 0;
+  bit checks_on = 0;
+  int fab_reset_cycles = 0;
+  realtime fab_reset_start = -1.0e9;
+  realtime fab_reset_end = -1.0e9;
+  int tx_reset_cycles [PORTS];
+  bit tx_monitor_on [PORTS];
+  bit rx_relaxed [PORTS];
+  int tx_edges [PORTS];
+  int fab_cycle = 0;
+
+  // Fabric driver and traffic generator
+  typedef struct {
+    logic [1023:0] data;
+    logic [31:0] user;
+  } fabric_beat_t;
+
+  fabric_beat_t fabric_beats [$];
+  bit fabric_enabled = 0;
+  bit traffic_on = 0;
+  int traffic_mode = TRAFFIC_RANDOM;
+  int lane_rate = 1000;
+  int port_mask = 4'hF;
+  int dest_first = 0;
+  int dest_count = DESTINATIONS;
+  int unused_rate = 0;
+  int rotate_port = 0;
+  int accept_state [PORTS];
+  int lossable_countdown [PORTS] = '{default: 0};
+  int stall_run = 0;
+  int stall_longest = 0;
+  bit stall_watch = 0;
+  int stall_with_room = 0;
+  int beats_accepted = 0;
+
+  // MAC transmit monitor
+  link_frame tx_frame [PORTS];
+  bit tx_in_frame [PORTS];
+  logic [1:0] ready_history [PORTS];
+  int ready_mode [PORTS];
+  int ready_burst [PORTS];
+  bit ready_level [PORTS];
+  bit idle_check [PORTS];
+  int idle_faults [PORTS];
+  bit rate_window = 0;
+  int window_payload_beats [PORTS];
+  int window_cycles [PORTS];
+  int window_ready_low [PORTS];
+  int window_idle [PORTS];
+  int window_frames [PORTS][4];
+
+  // NAK latency
+  bit nak_mark_pending [PORTS];
+  bit nak_armed [PORTS];
+  int nak_mark_edges [PORTS];
+  int nak_latency_last [PORTS];
+  int nak_latency_worst = 0;
+
+  // MAC receive driver
+  link_frame rx_frame [PORTS];
+  int rx_beat [PORTS];
+  bit rx_active [PORTS];
+  bit rx_release_pending [PORTS];
+  link_frame rx_last_frame [PORTS];
+  int bad_delivered [PORTS];
+  int naks_delivered [PORTS];
+
+  // Receive transport model
+  bit rxt_in_frame [PORTS];
+  int rxt_frame_class [PORTS];
+  int rxt_frame_source [PORTS];
+  int rxt_frames [PORTS];
+  int rxt_entries [PORTS];
+  int return_class [PORTS][$];
+  realtime return_due [PORTS][$];
+  logic [7:0] credit_hold [PORTS];
+  int credit_allowance [PORTS][CLASSES] = '{default: '{default: 0}};
+  int return_delay_max = 12;
+  int session_delivered [PORTS][CLASSES];
+  int grant_total [PORTS][CLASSES];
+  bit grant_known [PORTS];
+  bit grant_check_off [PORTS] = '{default: 0};
+  logic [63:0] grant_last [PORTS];
+
+  // Highest data frame of each far session whose payload reached the receive transport
+  int accepted_through [PORTS][$];
+  realtime accepted_time [PORTS][$];
+  realtime restart_time [PORTS] = '{default: 0.0};
+
+  // New data frames, with the time of their first beat, for racing register reads
+  realtime sent_times [PORTS][$];
+  int frames_sent_base [PORTS] = '{default: 0};
+  int frames_replayed_base [PORTS] = '{default: 0};
+  int naks_sent_base [PORTS] = '{default: 0};
+
+  // Random numbers
+  function automatic int random_below(int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random_state % 32'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // Clocks
+  initial begin : fab_clock
+    realtime edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + fab_period / 2.0;
+      #(edge_time - $realtime);
+      clk_fab = ~clk_fab;
+    end
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_clock
+    initial begin : tx_clock
+      realtime edge_time;
+      clk_tx[port] = 1'b0;
+      edge_time = 0.113 + 0.197 * port;
+      forever begin
+        #(edge_time - $realtime);
+        clk_tx[port] = ~clk_tx[port];
+        edge_time = edge_time + TX_PERIOD / 2.0;
+      end
+    end
+
+    initial begin : rx_clock
+      realtime edge_time;
+      clk_rx[port] = 1'b0;
+      edge_time = 0.061 + 0.229 * port;
+      forever begin
+        #(edge_time - $realtime);
+        clk_rx[port] = ~clk_rx[port];
+        edge_time = edge_time + RX_PERIOD / 2.0;
+      end
+    end
+
+    always @(posedge clk_tx[port]) begin
+      tx_edges[port]++;
+    end
+
+    // Mark the clk_tx edge count when the DUT takes the last beat of a measured NAK
+    always @(posedge clk_rx[port]) begin
+      if (nak_mark_pending[port]) begin
+        nak_mark_pending[port] = 0;
+        nak_mark_edges[port] = tx_edges[port];
+        nak_armed[port] = 1;
+      end
+    end
+
+    always @(negedge clk_tx[port]) begin
+      transmit_cycle(port);
+    end
+
+    always @(negedge clk_rx[port]) begin
+      receive_cycle(port);
+    end
+
+    always @(negedge clk_fab) begin
+      transport_cycle(port);
+    end
+  end
+
+  always @(negedge clk_fab) begin
+    fab_cycle++;
+    fabric_cycle();
+  end
+
+  // Settings mirror
+  function automatic void settings_defaults();
+    for (int port = 0; port < PORTS; port++) begin
+      source_previous[port] = source_id[port];
+      source_change_time[port] = $realtime;
+      source_id[port] = 0;
+      dest_class_change_time[port] = $realtime;
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        dest_class_previous[port][destination] = dest_class[port][destination];
+        dest_class[port][destination] = 0;
+      end
+      for (int class_id = 0; class_id < CLASSES; class_id++) begin
+        initial_credit_pending[port][class_id] = int'(DEFAULT_INITIAL_CREDIT);
+      end
+      fill_timeout[port] = int'(DEFAULT_FILL_TIMEOUT);
+      replay_timeout[port] = int'(DEFAULT_REPLAY_TIMEOUT);
+      control_interval[port] = int'(DEFAULT_CONTROL_INTERVAL);
+    end
+  endfunction
+
+  function automatic void settings_written(logic [11:0] address, logic [31:0] data);
+    int port;
+    int offset;
+    if (address < 12'h400 || address > 12'h7FF) begin
+      return;
+    end
+    port = int'(address[9:8]);
+    offset = int'(address[7:0]);
+    if (offset == int'(REG_SOURCE_ID)) begin
+      source_previous[port] = source_id[port];
+      source_change_time[port] = $realtime;
+      source_id[port] = int'(data[4:0]);
+    end else if (offset == int'(REG_FILL_TIMEOUT)) begin
+      fill_timeout[port] = int'(data[15:0]);
+    end else if (offset == int'(REG_REPLAY_TIMEOUT)) begin
+      replay_timeout[port] = int'(data[15:0]);
+    end else if (offset == int'(REG_CONTROL_INTERVAL)) begin
+      control_interval[port] = int'(data[15:0]);
+    end else if (offset >= int'(REG_INITIAL_CREDIT) && offset < int'(REG_INITIAL_CREDIT) + CLASSES) begin
+      initial_credit_pending[port][offset - int'(REG_INITIAL_CREDIT)] = int'(data[6:0]);
+    end else if (offset >= int'(REG_DEST_CLASS) && offset < int'(REG_DEST_CLASS) + DESTINATIONS) begin
+      dest_class_previous[port][offset - int'(REG_DEST_CLASS)] = dest_class[port][offset - int'(REG_DEST_CLASS)];
+      dest_class_change_time[port] = $realtime;
+      dest_class[port][offset - int'(REG_DEST_CLASS)] = int'(data[2:0]);
+    end
+  endfunction
+
+  // Fabric driver, one beat per clk_fab cycle
+  function automatic void generate_beat();
+    fabric_beat_t beat;
+    int port;
+    int destination;
+    bit any;
+    beat.data = '0;
+    beat.user = '0;
+    any = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (traffic_mode == TRAFFIC_ROTATE) begin
+        port = rotate_port;
+      end else begin
+        if (random_below(1000) >= lane_rate) begin
+          continue;
+        end
+        port = random_below(PORTS);
+        while (((port_mask >> port) & 1) == 0) begin
+          port = random_below(PORTS);
+        end
+      end
+      if (random_below(1000) < unused_rate) begin
+        destination = random_range(DESTINATIONS, 31);
+      end else begin
+        destination = dest_first + random_below(dest_count);
+      end
+      beat.user[8*lane +: 8] = {5'(destination), 2'(port), 1'b1};
+      beat.data[256*lane +: 256] = ledger.create(port, destination);
+      any = 1;
+    end
+    if (traffic_mode == TRAFFIC_ROTATE) begin
+      rotate_port = (rotate_port + 1) % PORTS;
+      while (((port_mask >> rotate_port) & 1) == 0) begin
+        rotate_port = (rotate_port + 1) % PORTS;
+      end
+    end
+    if (any || random_below(8) == 0) begin
+      fabric_beats.push_back(beat);
+    end
+  endfunction
+
+  function automatic void fabric_cycle();
+    fabric_beat_t beat;
+    bit room;
+
+    if (!bench_ready) begin
+      return;
+    end
+
+    // Track the reset of clk_fab
+    if (rst_fab_n === 1'b0) begin
+      fab_reset_cycles++;
+      if (checks_on && fab_reset_cycles > 2 && fab_tready !== 1'b0) begin
+        check_fail("fab_tready high while rst_fab_n is asserted");
+      end
+    end else begin
+      fab_reset_cycles = 0;
+    end
+
+    // Entries in the first cycles of a flush may be freed uncounted, later ones must be counted
+    for (int port = 0; port < PORTS; port++) begin
+      if (lossable_countdown[port] > 0) begin
+        lossable_countdown[port]--;
+        if (lossable_countdown[port] == 0 && accept_state[port] == ENTRY_LOSSABLE) begin
+          accept_state[port] = ENTRY_DISCARDABLE;
+        end
+      end
+    end
+
+    if (traffic_on && fabric_beats.size() < 3) begin
+      generate_beat();
+    end
+    if (!fabric_enabled || fabric_beats.size() == 0) begin
+      fab_tvalid = 1'b0;
+      fab_tuser = 32'(random_below(32'h7FFFFFFF)) | 32'h01010101;
+      fab_tdata[31:0] = 32'(random_below(32'h7FFFFFFF));
+      stall_run = 0;
+      return;
+    end
+
+    // Present the head beat and take it when fab_tready is high in this cycle
+    beat = fabric_beats[0];
+    fab_tdata = beat.data;
+    fab_tuser = beat.user;
+    fab_tvalid = 1'b1;
+    if (fab_tready === 1'b1) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (beat.user[8*lane]) begin
+          ledger.accept(beat.data[256*lane +: 256], accept_state[int'(beat.user[8*lane+1 +: 2])]);
+        end
+      end
+      void'(fabric_beats.pop_front());
+      beats_accepted++;
+      stall_run = 0;
+    end else if (rst_fab_n === 1'b1) begin
+      stall_run++;
+      if (stall_run > stall_longest) begin
+        stall_longest = stall_run;
+      end
+
+      // A stall while every queue has room breaks the one-beat-per-cycle promise
+      if (stall_watch) begin
+        room = 1;
+        for (int port = 0; port < PORTS; port++) begin
+          if (ledger.queued(port) > 96) begin
+            room = 0;
+          end
+        end
+        if (room) begin
+          stall_with_room++;
+          if (stall_with_room <= 3) begin
+            check_fail($sformatf("fab_tready low at fabric cycle %0d although every queue has room", fab_cycle));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Queue entries for one port and destination, four lanes a beat
+  function automatic void push_entries(int port, int destination, int count);
+    fabric_beat_t beat;
+    int lane;
+    lane = 0;
+    beat.data = '0;
+    beat.user = '0;
+    for (int index = 0; index < count; index++) begin
+      beat.user[8*lane +: 8] = {5'(destination), 2'(port), 1'b1};
+      beat.data[256*lane +: 256] = ledger.create(port, destination);
+      lane++;
+      if (lane == LANES || index == count - 1) begin
+        fabric_beats.push_back(beat);
+        beat.data = '0;
+        beat.user = '0;
+        lane = 0;
+      end
+    end
+  endfunction
+
+  task automatic wait_fabric_idle();
+    int guard;
+    guard = 0;
+    while (fabric_beats.size() > 0 && guard < 20000) begin
+      @(negedge clk_fab);
+      guard++;
+    end
+    if (fabric_beats.size() > 0) begin
+      check_fail($sformatf("fabric took no beat for %0d cycles", stall_run));
+    end
+  endtask
+
+  // Busy port: a destination that must be ready, with credit and replay room
+  function automatic bit port_busy(int port);
+    int far_port;
+    int class_id;
+    far_port = port ^ 1;
+    if (!trackers[port].data_mode || !trackers[far_port].data_mode) begin
+      return 0;
+    end
+    if (sequence_distance(trackers[port].oldest_known, trackers[port].next_sequence) > 16) begin
+      return 0;
+    end
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      if (ledger.waiting[port * DESTINATIONS + destination] >= 42) begin
+        class_id = dest_class[port][destination];
+        if (credits[far_port].held[class_id] <= credits[far_port].initial_credit[class_id] - 24
+            && credit_hold[far_port][class_id] == 1'b0) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // MAC transmit monitor and ready driver
+  function automatic void transmit_cycle(int port);
+    header_t header;
+    link_frame frame;
+    bit ready_now;
+
+    if (!bench_ready) begin
+      return;
+    end
+    if (rst_tx_n[port] === 1'b0) begin
+      tx_reset_cycles[port]++;
+      if (checks_on && tx_reset_cycles[port] > 3 && mac_tx_valid[port] !== 1'b0) begin
+        check_fail($sformatf("mac_tx%0d_valid high while rst_tx%0d_n is asserted", port, port));
+      end
+      tx_in_frame[port] = 0;
+    end else begin
+      tx_reset_cycles[port] = 0;
+      if (tx_monitor_on[port]) begin
+        if (mac_tx_valid[port] === 1'b1) begin
+          if (ready_history[port][1] !== 1'b1) begin
+            check_fail($sformatf("mac_tx%0d beat presented although ready was low two cycles before", port));
+          end
+          if (mac_tx_first[port] === 1'b1) begin
+            if (tx_in_frame[port]) begin
+              check_fail($sformatf("mac_tx%0d first beat inside an open frame", port));
+            end
+            tx_frame[port] = new();
+            tx_frame[port].sender = port;
+            tx_frame[port].start_time = $realtime;
+            tx_in_frame[port] = 1;
+            header = decode_header(mac_tx_data[port]);
+            if (nak_armed[port] && header.kind == int'(TYPE_DATA)) begin
+              if (header.sequence_number != trackers[port].next_sequence) begin
+                nak_latency_last[port] = tx_edges[port] - nak_mark_edges[port];
+                if (nak_latency_last[port] > nak_latency_worst) begin
+                  nak_latency_worst = nak_latency_last[port];
+                end
+                nak_armed[port] = 0;
+              end else begin
+                check_fail($sformatf("mac_tx%0d new data frame %0d ahead of the replay that a NAK asked for", port,
+                                     header.sequence_number));
+                nak_armed[port] = 0;
+              end
+            end
+          end else if (!tx_in_frame[port]) begin
+            check_fail($sformatf("mac_tx%0d beat without an open frame", port));
+          end
+          if (tx_in_frame[port]) begin
+            frame = tx_frame[port];
+            frame.beats.push_back(mac_tx_data[port]);
+            if (mac_tx_last[port] === 1'b1) begin
+              if (mac_tx_empty[port] !== FCS_EMPTY) begin
+                check_fail($sformatf("mac_tx%0d last beat has _empty %0d", port, mac_tx_empty[port]));
+              end
+            end else if (mac_tx_empty[port] !== 5'd0) begin
+              check_fail($sformatf("mac_tx%0d beat %0d has _empty %0d", port, frame.beats.size() - 1,
+                                   mac_tx_empty[port]));
+            end
+            if (rate_window && frame.beats.size() > 1 && mac_tx_last[port] !== 1'b1
+                && byte_at(frame.beats[0], 14) == int'(TYPE_DATA)) begin
+              window_payload_beats[port]++;
+            end
+            if (mac_tx_last[port] === 1'b1) begin
+              tx_in_frame[port] = 0;
+              frame.end_time = $realtime;
+              if (rate_window) begin
+                window_frames[port][byte_at(frame.beats[0], 14) % 4]++;
+              end
+              finish_frame(port, frame);
+            end else if (frame.beats.size() >= 10) begin
+              check_fail($sformatf("mac_tx%0d frame longer than 10 beats", port));
+              tx_in_frame[port] = 0;
+            end
+          end
+        end else if (mac_tx_valid[port] !== 1'b0) begin
+          check_fail($sformatf("mac_tx%0d_valid is unknown", port));
+        end else if (ready_history[port][1] === 1'b1) begin
+          if (rate_window) begin
+            window_idle[port]++;
+          end
+          if (idle_check[port] && port_busy(port)) begin
+            idle_faults[port]++;
+            if (idle_faults[port] <= 3) begin
+              check_fail($sformatf("mac_tx%0d idle with ready high, %0d entries waiting and credit available", port,
+                                   ledger.unframed(port)));
+            end
+          end
+        end
+      end
+    end
+
+    // Drive ready for this cycle
+    case (ready_mode[port])
+      READY_BURSTS: begin
+        if (ready_burst[port] == 0) begin
+          ready_level[port] = !ready_level[port];
+          ready_burst[port] = ready_level[port] ? random_range(3, 12) : random_range(1, 4);
+        end
+        ready_burst[port]--;
+        ready_now = ready_level[port];
+      end
+      default: ready_now = 1'b1;
+    endcase
+    mac_tx_ready[port] = ready_now;
+    ready_history[port] = {ready_history[port][0], ready_now};
+    if (rate_window) begin
+      window_cycles[port]++;
+      if (!ready_now) begin
+        window_ready_low[port]++;
+      end
+    end
+  endfunction
+
+  // Check a whole frame from mac_tx and pass it to the channel
+  function automatic void finish_frame(int port, link_frame frame);
+    header_t header;
+    string where;
+    int sources [2];
+    int classes [DESTINATIONS];
+    int classes_previous [DESTINATIONS];
+    int expected_beats;
+
+    header = decode_header(frame.beats[0]);
+    frame.header = header;
+    where = $sformatf("mac_tx%0d %0s frame of %0d beats from %0.3f ns", port, kind_name(header.kind), frame.beats.size(),
+                      frame.start_time);
+
+    // Framing and FCS
+    if (frame.beats.size() < 3) begin
+      check_fail($sformatf("%s of %0d beats, shorter than 68 bytes", where, frame.beats.size()));
+      return;
+    end
+    if (!frame.fcs_good()) begin
+      check_fail($sformatf("%s: FCS does not match the bytes before it", where));
+    end
+    if (frame.beats[frame.beats.size() - 1][255:32] != '0) begin
+      check_fail($sformatf("%s: FCS beat not zero above byte 3", where));
+    end
+
+    // Ethernet header
+    if (frame.beats[0][47:0] != {8'(header.destination), 32'h0, 8'h02}) begin
+      check_fail($sformatf("%s: destination MAC address %h", where, frame.beats[0][47:0]));
+    end
+    if (frame.beats[0][95:48] != {8'(header.source), 8'h01, 24'h0, 8'h02}) begin
+      check_fail($sformatf("%s: source MAC address %h", where, frame.beats[0][95:48]));
+    end
+    if (frame.beats[0][111:96] != {ETHERTYPE[7:0], ETHERTYPE[15:8]}) begin
+      check_fail($sformatf("%s: EtherType %h", where, frame.beats[0][111:96]));
+    end
+
+    // Type-dependent fields
+    if (header.kind > 3) begin
+      check_fail($sformatf("%s: unknown type", where));
+      return;
+    end
+    if (header.kind == int'(TYPE_DATA)) begin
+      if (header.length < 1 || header.length > MAX_PAYLOAD_BEATS) begin
+        check_fail($sformatf("%s: length %0d", where, header.length));
+        return;
+      end
+      expected_beats = header.length + 2;
+      if (header.destination >= DESTINATIONS) begin
+        check_fail($sformatf("%s: destination %0d", where, header.destination));
+        return;
+      end
+      if (frame.start_time > fab_reset_start + 30.0 && frame.start_time < fab_reset_end) begin
+        check_fail($sformatf("%s: sent while rst_fab_n is asserted", where));
+      end
+    end else begin
+      expected_beats = 3;
+      if (header.class_id != 0 || header.destination != 0 || header.length != 1) begin
+        check_fail($sformatf("%s: class %0d, destination %0d, length %0d", where, header.class_id,
+                             header.destination, header.length));
+      end
+      if (frame.beats.size() == 3 && frame.beats[1] != '0) begin
+        check_fail($sformatf("%s: payload beat not zero", where));
+      end
+    end
+    if (frame.beats.size() != expected_beats) begin
+      check_fail($sformatf("%s: %0d beats for length %0d", where, frame.beats.size(), header.length));
+      return;
+    end
+
+    // Link rules
+    sources[0] = source_id[port];
+    sources[1] = ($realtime - source_change_time[port] < 200.0) ? source_previous[port] : source_id[port];
+    classes = dest_class[port];
+    classes_previous = ($realtime - dest_class_change_time[port] < 200.0) ? dest_class_previous[port] : dest_class[port];
+    begin
+      int new_before;
+      new_before = trackers[port].new_frames;
+      trackers[port].observe(frame, ledger, sources, classes, classes_previous);
+      if (trackers[port].new_frames != new_before) begin
+        sent_times[port].push_back(frame.start_time);
+      end
+    end
+    if (trackers[port].restart_event) begin
+      link_restarted(port);
+    end
+    if (header.kind != int'(TYPE_RESTART)) begin
+      check_grant(port, header);
+      check_ack(port, header, frame.start_time);
+    end
+    channel_accept(port, frame);
+  endfunction
+
+  // Remember how far the receiver of a port has accepted, as its payload comes out
+  function automatic void note_accepted(int port, logic [255:0] data);
+    entry_record record;
+    int next_expected;
+    if (!entry_marked(data) || entry_destination(data) >= DESTINATIONS) begin
+      return;
+    end
+    record = ledger.last_delivered;
+    if (record == null || record.frame == null || record.frame.session != trackers[port ^ 1].session) begin
+      return;
+    end
+    next_expected = (record.frame.sequence_number + 1) % 65536;
+    if (accepted_through[port].size() > 0 && accepted_through[port][accepted_through[port].size() - 1] == next_expected) begin
+      return;
+    end
+    accepted_through[port].push_back(next_expected);
+    accepted_time[port].push_back($realtime);
+    while (accepted_time[port].size() > 2 && accepted_time[port][1] < $realtime - 300.0) begin
+      void'(accepted_through[port].pop_front());
+      void'(accepted_time[port].pop_front());
+    end
+  endfunction
+
+  // The acknowledgement in a frame covers what the port had delivered a while before, and nothing never sent
+  function automatic void check_ack(int port, header_t header, realtime start_time);
+    int far_port;
+    int lower;
+    far_port = port ^ 1;
+    if (!trackers[port].data_mode || !trackers[far_port].data_mode
+        || start_time - restart_time[port] < 300.0 || start_time - restart_time[far_port] < 300.0) begin
+      return;
+    end
+    if (sequence_distance(header.ack, trackers[far_port].next_sequence) >= 32768) begin
+      check_fail($sformatf("mac_tx%0d %s frame acknowledges %0d, port %0d has only sent up to %0d", port,
+                           kind_name(header.kind), header.ack, far_port, trackers[far_port].next_sequence));
+    end
+    lower = -1;
+    foreach (accepted_time[port][index]) begin
+      if (accepted_time[port][index] <= start_time - 60.0) begin
+        lower = accepted_through[port][index];
+      end
+    end
+    if (lower >= 0 && sequence_distance(lower, header.ack) >= 32768) begin
+      check_fail($sformatf("mac_tx%0d %s frame acknowledges %0d, though frame %0d was delivered before", port,
+                           kind_name(header.kind), header.ack, (lower + 65535) % 65536));
+    end
+  endfunction
+
+  // A port has restarted its link: frames in flight either way may be lost
+  function automatic void link_restarted(int port);
+    note($sformatf("port %0d restarted its link, session %0d", port, trackers[port].session));
+    restart_time[port] = $realtime;
+    accepted_through[port].delete();
+    accepted_time[port].delete();
+    accepted_through[port ^ 1].delete();
+    accepted_time[port ^ 1].delete();
+    ledger.allow_loss(port, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+    ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+    for (int class_id = 0; class_id < CLASSES; class_id++) begin
+      credits[port].initial_credit[class_id] = initial_credit_pending[port][class_id];
+      session_delivered[port][class_id] = 0;
+      grant_total[port][class_id] = 0;
+    end
+    grant_known[port] = 0;
+    grant_check_off[port] = 0;
+  endfunction
+
+  // The limits a port grants can never run ahead of the room its receive transport has
+  function automatic void check_grant(int port, header_t header);
+    int limit;
+    int step;
+    int bound;
+    if (grant_check_off[port]) begin
+      return;
+    end
+    for (int class_id = 0; class_id < CLASSES; class_id++) begin
+      limit = limit_of(header.limits, class_id);
+      if (!grant_known[port]) begin
+        grant_total[port][class_id] = limit;
+      end else begin
+        step = (limit - limit_of(grant_last[port], class_id) + 256) % 256;
+        if (step <= 127) begin
+          grant_total[port][class_id] += step;
+        end
+      end
+      bound = credits[port].initial_credit[class_id] - credits[port].held[class_id] + session_delivered[port][class_id];
+      if (grant_total[port][class_id] > bound) begin
+        check_fail($sformatf("mac_tx%0d %s frame: class %0d granted up to %0d in this session, room for %0d", port,
+                             kind_name(header.kind), class_id, grant_total[port][class_id], bound));
+        grant_total[port][class_id] = bound;
+      end
+    end
+    grant_known[port] = 1;
+    grant_last[port] = header.limits;
+  endfunction
+
+  // Channel: decide what happens to a frame on its way to the partner port
+  function automatic void channel_accept(int sender, link_frame frame);
+    channel_model channel;
+    link_frame copy;
+    link_frame nak;
+    header_t header;
+    logic [255:0] empty_payload [$];
+    int roll;
+    int kind;
+    int flip;
+    realtime release_time;
+
+    channel = channels[sender];
+    kind = frame.header.kind;
+    release_time = $realtime;
+
+    // Directed drops
+    if (kind == int'(TYPE_DATA) && channel.drop_data > 0) begin
+      channel.drop_data--;
+      channel.dropped++;
+      note($sformatf("channel %0d->%0d drops data frame %0d", sender, sender ^ 1, frame.header.sequence_number));
+      return;
+    end
+    if (channel.drop_kind[kind] || (kind == int'(TYPE_DATA) && frame.replay && channel.drop_replays)) begin
+      channel.dropped++;
+      return;
+    end
+
+    // Lone credit update to corrupt
+    if (channel.corrupt_credit_control && kind == int'(TYPE_CONTROL)
+        && frame.header.limits == channel.credit_reference) begin
+      channel.corrupt_credit_control = 0;
+      flip = random_below(256);
+      frame.beats[1][flip] = ~frame.beats[1][flip];
+      frame.bad = 1;
+      channel.damaged++;
+      note($sformatf("channel %0d->%0d corrupts the control frame that carries new limits", sender, sender ^ 1));
+    end else if (kind != int'(TYPE_RESTART)) begin
+      // Random damage
+      roll = random_below(1000);
+      if (roll < channel.drop_rate) begin
+        channel.dropped++;
+        return;
+      end
+      roll -= channel.drop_rate;
+      if (roll < channel.corrupt_rate) begin
+        int beat;
+        beat = random_below(frame.beats.size());
+        flip = random_below(beat == frame.beats.size() - 1 ? 32 : 256);
+        frame.beats[beat][flip] = ~frame.beats[beat][flip];
+        frame.bad = 1;
+        channel.damaged++;
+      end else begin
+        roll -= channel.corrupt_rate;
+        if (roll < channel.error_rate) begin
+          frame.error_beat = random_below(frame.beats.size());
+          frame.bad = 1;
+          channel.damaged++;
+        end else begin
+          roll -= channel.error_rate;
+          if (roll < channel.truncate_rate) begin
+            int keep;
+            keep = random_range(1, frame.beats.size() - 1);
+            while (frame.beats.size() > keep) begin
+              void'(frame.beats.pop_back());
+            end
+            frame.open_end = 1;
+            frame.bad = 1;
+            channel.damaged++;
+          end else begin
+            roll -= channel.truncate_rate;
+            if (roll < channel.malformed_rate) begin
+              malform(frame);
+              channel.damaged++;
+            end else begin
+              roll -= channel.malformed_rate;
+              if (roll < channel.delay_rate) begin
+                release_time = $realtime + random_range(20, 200);
+              end else begin
+                roll -= channel.delay_rate;
+                if (roll < channel.duplicate_rate) begin
+                  copy = frame.copy();
+                  channel.push(frame, release_time);
+                  channel.push(copy, release_time + random_range(0, 60));
+                  channel.duplicated++;
+                  return;
+                end
+                roll -= channel.duplicate_rate;
+                if (roll < channel.swap_rate && kind == int'(TYPE_DATA) && channel.swap_held == null) begin
+                  channel.swap_held = frame;
+                  channel.swap_time = $realtime;
+                  channel.swapped++;
+                  return;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+
+    channel.push(frame, release_time);
+    channel.passed++;
+    if (channel.swap_held != null && channel.swap_held != frame) begin
+      channel.push(channel.swap_held, release_time);
+      channel.swap_held = null;
+    end
+
+    // NAK right behind a data frame, built from that frame's header
+    if (channel.nak_after_data && kind == int'(TYPE_DATA) && !frame.bad) begin
+      channel.nak_after_data = 0;
+      if (frame.header.limits == channel.credit_reference) begin
+        check_fail($sformatf("data frame of port %0d ahead of the NAK carries no credit update", sender));
+      end
+      header = frame.header;
+      header.kind = int'(TYPE_NAK);
+      header.class_id = 0;
+      header.destination = 0;
+      header.length = 1;
+      header.sequence_number = (trackers[sender].next_sequence) % 65536;
+      header.ack = channel.nak_ack;
+      nak = build_frame(header, empty_payload);
+      nak.injected = 1;
+      nak.measure_nak = 1;
+      nak.sender = sender;
+      channel.push(nak, release_time);
+      channel.injected++;
+    end
+  endfunction
+
+  // Break a frame so that its FCS still matches
+  function automatic void malform(link_frame frame);
+    int roll;
+    case (random_below(4))
+      0: begin
+        frame.beats[0][8*13 +: 8] ^= 8'h01;
+        frame.seal();
+      end
+      1: begin
+        if (frame.beats.size() > 3) begin
+          void'(frame.beats.pop_back());
+          void'(frame.beats.pop_back());
+          frame.beats.push_back('0);
+        end else begin
+          frame.beats.insert(1, frame.beats[1]);
+        end
+        frame.seal();
+      end
+      2: begin
+        frame.last_empty = random_below(2) == 0 ? 0 : 27;
+      end
+      default: begin
+        roll = random_range(12, 24);
+        while (frame.beats.size() < roll) begin
+          frame.beats.insert(1, frame.beats[1]);
+        end
+        frame.seal();
+      end
+    endcase
+    frame.bad = 1;
+  endfunction
+
+  // Inject a frame built by the bench into the channel towards a port
+  function automatic void inject_frame(int sender, link_frame frame);
+    frame.injected = 1;
+    frame.sender = sender;
+    channels[sender].push(frame, $realtime);
+    channels[sender].injected++;
+  endfunction
+
+  // NAK in the name of a port, from what it last sent
+  function automatic link_frame make_nak(int sender, int ack);
+    header_t header;
+    logic [255:0] empty_payload [$];
+    header.kind = int'(TYPE_NAK);
+    header.class_id = 0;
+    header.destination = 0;
+    header.source = source_id[sender];
+    header.length = 1;
+    header.session = trackers[sender].session;
+    header.sequence_number = trackers[sender].next_sequence;
+    header.ack = ack;
+    header.limits = trackers[sender].limits_last;
+    header.echo_valid = 0;
+    header.echo = 0;
+    return build_frame(header, empty_payload);
+  endfunction
+
+  // MAC receive driver
+  function automatic void receive_cycle(int port);
+    channel_model channel;
+    link_frame frame;
+    int index;
+    int last_index;
+
+    if (!bench_ready) begin
+      return;
+    end
+    channel = channels[port ^ 1];
+
+    // Release a swapped frame that found no partner
+    if (channel.swap_held != null && $realtime - channel.swap_time > 300.0) begin
+      channel.push(channel.swap_held, $realtime);
+      channel.swap_held = null;
+    end
+
+    // Start a frame in the first cycle after a reset ends
+    if (rx_release_pending[port]) begin
+      rx_release_pending[port] = 0;
+      if (channel.frames.size() > 0) begin
+        rx_frame[port] = channel.frames.pop_front();
+      end else if (rx_last_frame[port] != null) begin
+        rx_frame[port] = rx_last_frame[port].copy();
+      end else begin
+        rx_frame[port] = make_nak(port ^ 1, 0);
+      end
+      rx_beat[port] = 0;
+      rx_active[port] = 1;
+    end
+
+    if (!rx_active[port] && channel.frames.size() > 0 && !channel.hold && channel.frames[0].release_time <= $realtime)
+    begin
+      rx_frame[port] = channel.frames.pop_front();
+      rx_beat[port] = 0;
+      rx_active[port] = 1;
+    end
+
+    if (!rx_active[port]) begin
+      mac_rx_valid[port] = 1'b0;
+      mac_rx_first[port] = 1'(random_below(2));
+      mac_rx_last[port] = 1'(random_below(2));
+      mac_rx_error[port] = 1'(random_below(2));
+      mac_rx_empty[port] = 5'(random_below(32));
+      mac_rx_data[port][63:0] = {32'(random_below(32'h7FFFFFFF)), 32'(random_below(32'h7FFFFFFF))};
+      return;
+    end
+
+    frame = rx_frame[port];
+    index = rx_beat[port];
+    last_index = frame.beats.size() - 1;
+    mac_rx_data[port] = frame.beats[index];
+    mac_rx_valid[port] = 1'b1;
+    mac_rx_first[port] = index == 0;
+    mac_rx_last[port] = index == last_index && !frame.open_end;
+    mac_rx_empty[port] = (index == last_index && !frame.open_end) ? 5'(frame.last_empty) : 5'd0;
+    mac_rx_error[port] = index == frame.error_beat;
+    rx_beat[port]++;
+    if (rx_beat[port] > last_index) begin
+      rx_active[port] = 0;
+      rx_last_frame[port] = frame;
+      receive_delivered(port, frame);
+    end
+  endfunction
+
+  // Bookkeeping when the last beat of a frame is at the mac_rx pins
+  function automatic void receive_delivered(int port, link_frame frame);
+    header_t header;
+    int sender;
+    sender = port ^ 1;
+    if (rst_rx_n[port] !== 1'b1 || !checks_on) begin
+      return;
+    end
+    if (frame.bad) begin
+      bad_delivered[port]++;
+      return;
+    end
+    header = decode_header(frame.beats[0]);
+    case (header.kind)
+      int'(TYPE_RESTART): begin
+        trackers[port].far_session_seen[header.session] = 1;
+        if (header.echo_valid == 1 && header.echo == trackers[port].session) begin
+          trackers[port].echo_received = 1;
+        end
+      end
+      default: begin
+        if (header.session == trackers[sender].session) begin
+          trackers[port].acknowledge(header.ack);
+        end
+        if (header.kind == int'(TYPE_NAK)) begin
+          naks_delivered[port]++;
+          if (frame.measure_nak) begin
+            nak_mark_pending[port] = 1;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  // Receive transport model: check each entry and return its credit later
+  function automatic void transport_cycle(int port);
+    int class_id;
+    int chosen;
+    if (!bench_ready) begin
+      return;
+    end
+    if (rst_fab_n !== 1'b1) begin
+      if (checks_on && fab_reset_cycles > 2 && rxt_valid[port] !== 1'b0) begin
+        check_fail($sformatf("rxt%0d_valid high while rst_fab_n is asserted", port));
+      end
+      rxt_in_frame[port] = 0;
+      rxt_credit_valid[port] = 1'b0;
+      return;
+    end
+    if (!checks_on) begin
+      rxt_credit_valid[port] = 1'b0;
+      return;
+    end
+
+    if (rxt_valid[port] === 1'b1) begin
+      class_id = int'(rxt_class[port]);
+      if (rxt_in_frame[port] && (class_id != rxt_frame_class[port] || int'(rxt_source[port]) != rxt_frame_source[port]))
+      begin
+        check_fail($sformatf("rxt%0d class or source changed inside a frame", port));
+      end
+      rxt_frame_class[port] = class_id;
+      rxt_frame_source[port] = int'(rxt_source[port]);
+      ledger.deliver(port, rxt_data[port], class_id, int'(rxt_source[port]));
+      note_accepted(port, rxt_data[port]);
+      credits[port].take(class_id);
+      session_delivered[port][class_id]++;
+      rxt_entries[port]++;
+      return_class[port].push_back(class_id);
+      return_due[port].push_back($realtime + random_range(1, return_delay_max) * fab_period);
+      rxt_in_frame[port] = rxt_last[port] !== 1'b1;
+      if (rxt_last[port] === 1'b1) begin
+        rxt_frames[port]++;
+      end
+    end else if (rxt_valid[port] !== 1'b0) begin
+      check_fail($sformatf("rxt%0d_valid is unknown", port));
+    end else if (rxt_in_frame[port]) begin
+      // A restart may cut the frame being delivered, so a gap then only ends it
+      if (!rx_relaxed[port]) begin
+        check_fail($sformatf("rxt%0d gap inside a frame", port));
+      end
+      rxt_in_frame[port] = 0;
+    end
+
+    // Return one credit whose delay has passed and whose class is not held
+    chosen = -1;
+    foreach (return_class[port][index]) begin
+      if (return_due[port][index] > $realtime) begin
+        break;
+      end
+      if (credit_hold[port][return_class[port][index]] == 1'b0 || credit_allowance[port][return_class[port][index]] > 0)
+      begin
+        chosen = index;
+        break;
+      end
+    end
+    if (chosen >= 0) begin
+      rxt_credit_valid[port] = 1'b1;
+      rxt_credit_class[port] = 3'(return_class[port][chosen]);
+      if (credit_hold[port][return_class[port][chosen]] == 1'b1) begin
+        credit_allowance[port][return_class[port][chosen]]--;
+      end
+      credits[port].give(return_class[port][chosen]);
+      return_class[port].delete(chosen);
+      return_due[port].delete(chosen);
+    end else begin
+      rxt_credit_valid[port] = 1'b0;
+      rxt_credit_class[port] = 3'(random_below(8));
+    end
+  endfunction
+
+  // Register port, four-phase, served by one process
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    int ticket;
+  } register_request_t;
+
+  register_request_t register_requests [$];
+  logic [31:0] register_results [int];
+  int register_posted = 0;
+  int register_served = 0;
+
+  initial begin : register_server
+    register_request_t request;
+    realtime started;
+    bit failed;
+    forever begin
+      while (register_requests.size() == 0) begin
+        @(negedge clk_fab);
+      end
+      request = register_requests.pop_front();
+      failed = 0;
+      register_results[request.ticket] = '0;
+      started = $realtime;
+      while (reg_ack !== 1'b0 && !failed) begin
+        #(0.29);
+        if ($realtime - started > 400.0) begin
+          check_fail($sformatf("reg_ack stuck high before an access to %h", request.address));
+          failed = 1;
+        end
+      end
+      reg_write = request.write;
+      reg_addr = request.address;
+      reg_wdata = request.data;
+      #(0.13);
+      reg_req = 1'b1;
+      started = $realtime;
+      while (reg_ack !== 1'b1 && !failed) begin
+        #(0.29);
+        if ($realtime - started > 400.0) begin
+          check_fail($sformatf("no reg_ack for a %0s of %h", request.write ? "write" : "read", request.address));
+          failed = 1;
+        end
+      end
+      register_results[request.ticket] = reg_rdata;
+      reg_req = 1'b0;
+      started = $realtime;
+      while (reg_ack !== 1'b0 && !failed) begin
+        #(0.29);
+        if ($realtime - started > 400.0) begin
+          check_fail($sformatf("reg_ack stays high after an access to %h", request.address));
+          failed = 1;
+        end
+      end
+      if (request.write && !failed) begin
+        settings_written(request.address, request.data);
+      end
+      reg_wdata = 32'(random_below(32'h7FFFFFFF));
+      register_served = request.ticket;
+    end
+  end
+
+  task automatic register_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
+    register_request_t request;
+    register_posted++;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.ticket = register_posted;
+    register_requests.push_back(request);
+    while (register_served < request.ticket) begin
+      @(negedge clk_fab);
+    end
+    read_data = register_results[request.ticket];
+    register_results.delete(request.ticket);
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    register_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected) begin
+      check_fail($sformatf("register %s (%h) reads %h, expected %h", name, address, value, expected));
+    end
+  endtask
+
+  function automatic logic [11:0] port_register(int port, logic [7:0] offset);
+    return 12'h400 + 12'(port) * 12'h100 + {4'h0, offset};
+  endfunction
+
+  function automatic logic [11:0] cap_register(int port, int destination);
+    return 12'h100 + 12'(port) * 12'h040 + 12'(destination);
+  endfunction
+
+  task automatic write_port(int port, logic [7:0] offset, logic [31:0] data);
+    write_register(port_register(port, offset), data);
+  endtask
+
+  task automatic read_port(int port, logic [7:0] offset, output logic [31:0] data);
+    read_register(port_register(port, offset), data);
+  endtask
+
+  // Waiting
+  task automatic wait_fab(int cycles);
+    repeat (cycles) @(negedge clk_fab);
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic wait_links_up(int timeout_ns = 20000);
+    logic [31:0] status;
+    realtime started;
+    bit all_up;
+    started = $realtime;
+    all_up = 0;
+    while (!all_up) begin
+      all_up = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        read_port(port, REG_LINK_STATUS, status);
+        if (status[0] !== 1'b1) begin
+          all_up = 0;
+        end
+      end
+      if (!all_up) begin
+        if ($realtime - started > timeout_ns) begin
+          check_fail("links did not come up");
+          return;
+        end
+        wait_fab(40);
+      end
+    end
+    note($sformatf("all links up after %0.0f ns", $realtime - started));
+  endtask
+
+  // Wait until every entry that must arrive has arrived, served by one process
+  string drain_reason = "";
+  int drain_timeout = 0;
+  int drain_posted = 0;
+  int drain_served = 0;
+
+  initial begin : drain_server
+    realtime started;
+    bit done;
+    int served;
+    forever begin
+      while (drain_served == drain_posted) begin
+        @(negedge clk_fab);
+      end
+      served = drain_posted;
+      started = $realtime;
+      done = 0;
+      while (!done) begin
+        done = fabric_beats.size() == 0;
+        for (int port = 0; port < PORTS; port++) begin
+          if (ledger.required(port) > 0) begin
+            done = 0;
+          end
+        end
+        if (!done) begin
+          if ($realtime - started > drain_timeout) begin
+            for (int port = 0; port < PORTS; port++) begin
+              if (ledger.required(port) > 0) begin
+                check_fail($sformatf("drain after %s: port %0d still owes %0d entries (%0d not yet sent)", drain_reason,
+                                     port, ledger.required(port), ledger.unframed(port)));
+              end
+            end
+            break;
+          end
+          repeat (50) @(negedge clk_fab);
+        end
+      end
+      if (done) begin
+        repeat (300) @(negedge clk_fab);
+        note($sformatf("drained after %s", drain_reason));
+      end
+      drain_served = served;
+    end
+  end
+
+  task automatic drain(string reason, int timeout_ns = 30000);
+    drain_reason = reason;
+    drain_timeout = timeout_ns;
+    drain_posted++;
+    while (drain_served < drain_posted) begin
+      @(negedge clk_fab);
+    end
+  endtask
+
+  // Retire what may be lost and check that nothing else is missing
+  task automatic close_ledger(string reason);
+    for (int port = 0; port < PORTS; port++) begin
+      ledger.close(port, reason);
+    end
+  endtask
+
+  // Settings for the run
+  function automatic int source_for(int port);
+    return 5 + 7 * port;
+  endfunction
+
+  function automatic int class_for(int port, int destination);
+    return (destination + 3 * port) % CLASSES;
+  endfunction
+
+  task automatic configure();
+    for (int port = 0; port < PORTS; port++) begin
+      write_port(port, REG_SOURCE_ID, 32'(source_for(port)));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        write_port(port, REG_DEST_CLASS + 8'(destination), 32'(class_for(port, destination)));
+      end
+    end
+  endtask
+
+  task automatic set_all_ports(logic [7:0] offset, int value);
+    for (int port = 0; port < PORTS; port++) begin
+      write_port(port, offset, 32'(value));
+    end
+  endtask
+
+  // Hold the queue of one port until it is full, then let it drain
+  task automatic check_queue_refill(int port, int destination);
+    logic [31:0] level;
+    realtime started;
+    int far_port;
+    far_port = port ^ 1;
+    note($sformatf("refilling port %0d queue to 128 entries", port));
+    credit_hold[far_port] = 8'hFF;
+    push_entries(port, destination, 64 + 128 + 12);
+    started = $realtime;
+    level = '0;
+    while (level != 32'd128) begin
+      wait_fab(60);
+      read_register(12'h008 + 12'(port), level);
+      if (level > 32'd128) begin
+        check_fail($sformatf("QUEUE_LEVEL_%0d reads %0d", port, level));
+        break;
+      end
+      if ($realtime - started > 4000.0) begin
+        check_fail($sformatf("queue of port %0d did not refill to 128 entries (QUEUE_LEVEL %0d)", port, level));
+        break;
+      end
+    end
+    if (fab_tready !== 1'b0) begin
+      check_fail($sformatf("fab_tready high with port %0d queue and staging FIFO full", port));
+    end
+    credit_hold[far_port] = 8'h00;
+    drain($sformatf("refill of port %0d", port));
+    expect_register(12'h008 + 12'(port), 32'd0, $sformatf("QUEUE_LEVEL_%0d", port));
+  endtask
+
+  // Final checks of a run
+  task automatic check_link_status();
+    logic [31:0] status;
+    for (int port = 0; port < PORTS; port++) begin
+      read_port(port, REG_LINK_STATUS, status);
+      if (status[0] !== 1'b1 || int'(status[15:8]) != trackers[port].session
+          || int'(status[23:16]) != trackers[port ^ 1].session || status[31:24] != 8'h00 || status[7:1] != 7'h00) begin
+        check_fail($sformatf("LINK_STATUS_%0d reads %h, expected up, own session %0d, far session %0d", port, status,
+                             trackers[port].session, trackers[port ^ 1].session));
+      end
+    end
+  endtask
+
+  task automatic check_counters(bit exact_receive);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(port_register(port, REG_FRAMES_SENT),
+                      32'((trackers[port].new_frames - frames_sent_base[port]) % 65536), $sformatf("FRAMES_SENT_%0d", port));
+      expect_register(port_register(port, REG_FRAMES_REPLAYED),
+                      32'((trackers[port].replayed_frames - frames_replayed_base[port]) % 65536),
+                      $sformatf("FRAMES_REPLAYED_%0d", port));
+      expect_register(port_register(port, REG_NAKS_SENT), 32'((trackers[port].nak_frames - naks_sent_base[port]) % 65536),
+                      $sformatf("NAKS_SENT_%0d", port));
+      if (exact_receive) begin
+        expect_register(port_register(port, REG_FRAMES_RECEIVED), 32'(rxt_frames[port] % 65536),
+                        $sformatf("FRAMES_RECEIVED_%0d", port));
+        expect_register(port_register(port, REG_FRAMES_BAD), 32'(bad_delivered[port] % 65536),
+                        $sformatf("FRAMES_BAD_%0d", port));
+        expect_register(port_register(port, REG_FRAMES_DROPPED_TX), 32'd0, $sformatf("FRAMES_DROPPED_TX_%0d", port));
+      end
+    end
+  endtask
+
+  task automatic check_discards(int expected [PORTS]);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(12'h004 + 12'(port), 32'(expected[port] % 65536), $sformatf("DISCARD_COUNT_%0d", port));
+    end
+  endtask
+
+  task automatic expect_clean_link();
+    for (int port = 0; port < PORTS; port++) begin
+      if (trackers[port].replayed_frames != 0 || trackers[port].nak_frames != 0) begin
+        check_fail($sformatf("port %0d replayed %0d frames and sent %0d NAKs on a clean link", port,
+                             trackers[port].replayed_frames, trackers[port].nak_frames));
+      end
+    end
+  endtask
+
+  task automatic final_checks(string reason);
+    traffic_on = 0;
+    drain(reason);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(12'h008 + 12'(port), 32'd0, $sformatf("QUEUE_LEVEL_%0d", port));
+    end
+    check_link_status();
+    close_ledger(reason);
+  endtask
+
+  task automatic finish_run();
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("port %0d: %0d accepted, %0d framed, %0d delivered, %0d lost where allowed, %0d new frames, %0d replayed, %0d NAKs, %0d restarts",
+                     port, ledger.accepted[port], ledger.framed[port], ledger.delivered[port],
+                     ledger.lost_lossable[port] + ledger.lost_discardable[port], trackers[port].new_frames,
+                     trackers[port].replayed_frames, trackers[port].nak_frames, trackers[port].restarts));
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed, the first: %s", failures, first_failure);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Resets in mid-traffic, each with an access in the first cycle after it ends
+  task automatic reset_rx(int port, int cycles);
+    note($sformatf("asserting rst_rx%0d_n for %0d cycles", port, cycles));
+    rx_relaxed[port] = 1;
+    rx_relaxed[port ^ 1] = 1;
+    ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+    rst_rx_n[port] = 1'b0;
+    repeat (cycles) @(negedge clk_rx[port]);
+    rx_release_pending[port] = 1;
+    @(negedge clk_rx[port]);
+    #(0.05);
+    rst_rx_n[port] = 1'b1;
+    note($sformatf("released rst_rx%0d_n", port));
+  endtask
+
+  task automatic reset_tx(int port, int cycles);
+    note($sformatf("asserting rst_tx%0d_n for %0d cycles", port, cycles));
+    rx_relaxed[port] = 1;
+    rx_relaxed[port ^ 1] = 1;
+    ledger.allow_loss(port, 0, ENTRY_LOSSABLE, $realtime - 100.0);
+    ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+    accept_state[port] = ENTRY_LOSSABLE;
+    lossable_countdown[port] = 8;
+    frames_sent_base[port] = trackers[port].new_frames;
+    frames_replayed_base[port] = trackers[port].replayed_frames;
+    naks_sent_base[port] = trackers[port].nak_frames;
+    trackers[port].tx_reset_pending = 1;
+    trackers[port].expect_restart_request = 1;
+    rst_tx_n[port] = 1'b0;
+    repeat (cycles) @(negedge clk_tx[port]);
+    #(0.05);
+    rst_tx_n[port] = 1'b1;
+    note($sformatf("released rst_tx%0d_n", port));
+  endtask
+
+  task automatic settle_port(int port);
+    wait_fab(200);
+    accept_state[port] = ENTRY_REQUIRED;
+  endtask
+
+  // Watch for runaway failures
+  initial begin : failure_watch
+    forever begin
+      #(100.0);
+      if (stop_requested) begin
+        finish_run();
+      end
+    end
+  end
+
+  // Run setup
+  initial begin : bench_main
+    real watchdog_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", fab_period));
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        random_state = random_state ^ 32'(seed * 32'h9E3779B9);
+      end
+    end
+    if (fab_period < 0.5 || fab_period > 20.0) begin
+      fab_period = 1.0;
+    end
+    crc_setup();
+    if (!crc_self_test()) begin
+      check_fail("CRC-32 table fails the check value of 123456789");
+    end
+    ledger = new();
+    settings_defaults();
+    for (int port = 0; port < PORTS; port++) begin
+      trackers[port] = new(port);
+      credits[port] = new(port);
+      channels[port] = new(port);
+      rst_tx_n[port] = 1'b0;
+      rst_rx_n[port] = 1'b0;
+      mac_tx_ready[port] = 1'b1;
+      mac_rx_valid[port] = 1'b0;
+      mac_rx_first[port] = 1'b0;
+      mac_rx_last[port] = 1'b0;
+      mac_rx_error[port] = 1'b0;
+      mac_rx_empty[port] = 5'd0;
+      mac_rx_data[port] = '0;
+      rxt_credit_valid[port] = 1'b0;
+      rxt_credit_class[port] = 3'd0;
+      accept_state[port] = ENTRY_REQUIRED;
+      tx_reset_cycles[port] = 0;
+      tx_monitor_on[port] = 0;
+      rx_relaxed[port] = 0;
+      tx_edges[port] = 0;
+      tx_in_frame[port] = 0;
+      ready_history[port] = 2'b11;
+      ready_mode[port] = READY_ALWAYS;
+      ready_burst[port] = 0;
+      ready_level[port] = 1'b1;
+      idle_check[port] = 0;
+      idle_faults[port] = 0;
+      window_payload_beats[port] = 0;
+      window_cycles[port] = 0;
+      window_ready_low[port] = 0;
+      nak_mark_pending[port] = 0;
+      nak_armed[port] = 0;
+      nak_mark_edges[port] = 0;
+      nak_latency_last[port] = -1;
+      rx_beat[port] = 0;
+      rx_active[port] = 0;
+      rx_release_pending[port] = 0;
+      bad_delivered[port] = 0;
+      naks_delivered[port] = 0;
+      rxt_in_frame[port] = 0;
+      rxt_frame_class[port] = 0;
+      rxt_frame_source[port] = 0;
+      rxt_frames[port] = 0;
+      rxt_entries[port] = 0;
+      credit_hold[port] = 8'h00;
+      grant_known[port] = 0;
+      grant_last[port] = '0;
+      for (int class_id = 0; class_id < CLASSES; class_id++) begin
+        session_delivered[port][class_id] = 0;
+        grant_total[port][class_id] = 0;
+      end
+    end
+
+    bench_ready = 1;
+    case (test_name)
+      "workload": watchdog_ns = 40000.0;
+      default: watchdog_ns = 60000.0;
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        check_fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    note($sformatf("run %s, clk_fab period %0.3f ns", test_name, fab_period));
+    power_on_reset(test_name != "registers");
+    case (test_name)
+      "workload": test_workload();
+      "nak": test_nak();
+      "errors": test_errors();
+      "credit": test_credit();
+      "crossbar": test_crossbar();
+      "fill": test_fill();
+      "drain": test_drain();
+      "registers": test_registers();
+      "reset_fab": test_reset_fab();
+      "reset_ports": test_reset_ports();
+      "restart_tx0": test_restart_tx0();
+      "stall_port": test_stall_port();
+      default: check_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Every domain in reset together, released in a staggered order
+  task automatic power_on_reset(bit with_beat);
+    note("asserting every reset");
+    wait_fab(4);
+    checks_on = 1;
+    fabric_enabled = 1;
+    wait_fab(20);
+    for (int port = 0; port < PORTS; port++) begin
+      @(negedge clk_rx[port]);
+      #(0.05);
+      rst_rx_n[port] = 1'b1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      @(negedge clk_tx[port]);
+      #(0.05);
+      rst_tx_n[port] = 1'b1;
+      tx_monitor_on[port] = 1;
+    end
+    if (with_beat) begin
+      push_entries(random_below(PORTS), random_below(DESTINATIONS), 4);
+    end
+    wait_fab(3);
+    @(negedge clk_fab);
+    #(0.05);
+    rst_fab_n = 1'b1;
+    fab_reset_end = $realtime;
+    note("released every reset");
+  endtask
+
+  // Standard start of a run: links up, ports configured
+  task automatic bring_up();
+    wait_links_up();
+    configure();
+    wait_fab(50);
+  endtask
+
+  // Traffic shapes
+  function automatic void traffic_random(int rate, int mask, int first, int count, int unused = 0);
+    traffic_mode = TRAFFIC_RANDOM;
+    lane_rate = rate;
+    port_mask = mask;
+    dest_first = first;
+    dest_count = count;
+    unused_rate = unused;
+    traffic_on = 1;
+  endfunction
+
+  // Beats of four entries for one port, rotating over the ports
+  function automatic void traffic_rotate(int first, int count);
+    traffic_mode = TRAFFIC_ROTATE;
+    port_mask = 4'hF;
+    dest_first = first;
+    dest_count = count;
+    unused_rate = 0;
+    traffic_on = 1;
+  endfunction
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+    wait_fabric_idle();
+  endtask
+
+  function automatic real window_rate(int port);
+    if (window_cycles[port] == 0) begin
+      return 0.0;
+    end
+    return window_payload_beats[port] * 256.0 / (window_cycles[port] * TX_PERIOD);
+  endfunction
+
+  function automatic void open_window(bit idle_checks);
+    for (int port = 0; port < PORTS; port++) begin
+      window_payload_beats[port] = 0;
+      window_cycles[port] = 0;
+      window_ready_low[port] = 0;
+      window_idle[port] = 0;
+      for (int kind = 0; kind < 4; kind++) begin
+        window_frames[port][kind] = 0;
+      end
+      idle_check[port] = idle_checks;
+    end
+    rate_window = 1;
+  endfunction
+
+  function automatic void close_window();
+    rate_window = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      idle_check[port] = 0;
+    end
+  endfunction
+
+  // Sustained traffic in both directions on all four ports
+  task automatic test_workload();
+    real lowest;
+    bring_up();
+    return_delay_max = 8;
+    note("saturating every port, four destinations each");
+    traffic_rotate(0, 4);
+    wait_ns(1500.0);
+    open_window(1);
+    wait_ns(3000.0);
+    close_window();
+    lowest = 1.0e9;
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("port %0d: %0.1f Gb/s of payload over %0d cycles, %0d idle, %0d data and %0d control frames", port,
+                     window_rate(port), window_cycles[port], window_idle[port], window_frames[port][0],
+                     window_frames[port][1]));
+      if (window_rate(port) < lowest) begin
+        lowest = window_rate(port);
+      end
+    end
+    $display("FIGURE port_gbps %0.1f", lowest);
+    traffic_stop();
+    final_checks("workload");
+    expect_clean_link();
+    check_counters(1);
+  endtask
+
+  // NAK to replay latency, alone and right behind a data frame
+  task automatic nak_trial(int port, bit behind_data);
+    int far_port;
+    int sequence_number;
+    int frames_before;
+    realtime started;
+    link_frame nak;
+    far_port = port ^ 1;
+
+    // Leave credits owed at the far end, so that its next data frame carries an update
+    if (behind_data) begin
+      credit_hold[far_port] = 8'hFF;
+      push_entries(port, 2, 8);
+      wait_fabric_idle();
+      started = $realtime;
+      while (ledger.required(port) > 0 && $realtime - started < 2000.0) begin
+        wait_fab(10);
+      end
+    end
+
+    channels[port].drop_data = 1;
+    channels[far_port].drop_kind[TYPE_NAK] = 1;
+    frames_before = trackers[port].new_frames;
+    sequence_number = trackers[port].next_sequence;
+    push_entries(port, 0, 8);
+    started = $realtime;
+    while (trackers[port].new_frames == frames_before) begin
+      wait_fab(10);
+      if ($realtime - started > 2000.0) begin
+        check_fail($sformatf("port %0d sent no frame for the NAK trial", port));
+        channels[port].drop_data = 0;
+        channels[far_port].drop_kind[TYPE_NAK] = 0;
+        return;
+      end
+    end
+    wait_fab(60 + random_below(20));
+    nak_latency_last[port] = -1;
+    if (behind_data) begin
+      channels[far_port].credit_reference = trackers[far_port].limits_last;
+      channels[far_port].drop_kind[TYPE_CONTROL] = 1;
+      credit_hold[far_port] = 8'h00;
+      wait_fab(80);
+      channels[far_port].drop_kind[TYPE_CONTROL] = 0;
+      channels[far_port].nak_ack = sequence_number;
+      channels[far_port].nak_after_data = 1;
+      push_entries(far_port, 1, 8);
+    end else begin
+      nak = make_nak(far_port, sequence_number);
+      nak.measure_nak = 1;
+      inject_frame(far_port, nak);
+    end
+    started = $realtime;
+    while (nak_latency_last[port] < 0) begin
+      wait_fab(10);
+      if ($realtime - started > 3000.0) begin
+        check_fail($sformatf("port %0d did not replay frame %0d after a NAK", port, sequence_number));
+        break;
+      end
+    end
+    note($sformatf("NAK %0s at port %0d: first replayed beat %0d clk_tx cycles after the last NAK beat",
+                   behind_data ? "behind a data frame" : "alone", port, nak_latency_last[port]));
+    channels[port].drop_data = 0;
+    channels[far_port].drop_kind[TYPE_NAK] = 0;
+    channels[far_port].nak_after_data = 0;
+    drain("NAK trial");
+  endtask
+
+  task automatic test_nak();
+    int naks_before [PORTS];
+    logic [31:0] value;
+    bring_up();
+    set_all_ports(REG_REPLAY_TIMEOUT, 65535);
+    set_all_ports(REG_CONTROL_INTERVAL, 65535);
+    set_all_ports(REG_FILL_TIMEOUT, 32);
+    for (int port = 0; port < PORTS; port++) begin
+      naks_before[port] = naks_delivered[port];
+    end
+    wait_fab(50);
+    for (int trial = 0; trial < 8; trial++) begin
+      nak_trial(trial % PORTS, trial >= PORTS);
+    end
+    $display("FIGURE nak_replay_cycles %0d", nak_latency_worst);
+    if (nak_latency_worst > 17) begin
+      check_fail($sformatf("NAK to replay took %0d clk_tx cycles, more than 17", nak_latency_worst));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      read_port(port, REG_NAKS_RECEIVED, value);
+      if (value < 32'd2 || value > 32'(naks_delivered[port] - naks_before[port] + 2)) begin
+        check_fail($sformatf("NAKS_RECEIVED_%0d reads %0d after two NAK trials", port, value));
+      end
+    end
+    window_limits();
+    set_all_ports(REG_CONTROL_INTERVAL, 512);
+    final_checks("NAK trials");
+    check_counters(1);
+  endtask
+
+  // Acknowledgements withheld: the replay buffer and the frame table bound what is outstanding
+  task automatic withhold_acks(int port, bit on);
+    for (int kind = 0; kind <= int'(TYPE_NAK); kind++) begin
+      channels[port ^ 1].drop_kind[kind] = on;
+    end
+  endtask
+
+  task automatic window_limits();
+    int outstanding;
+    note("port 2: acknowledgements withheld, full frames");
+    withhold_acks(2, 1);
+    for (int destination = 0; destination < CLASSES; destination++) begin
+      push_entries(2, destination, 40);
+    end
+    wait_fabric_idle();
+    wait_ns(1000.0);
+    outstanding = sequence_distance(trackers[2].oldest_known, trackers[2].next_sequence);
+    note($sformatf("port 2 stopped with %0d frames of 9 beats outstanding", outstanding));
+    if (outstanding != 28) begin
+      check_fail($sformatf("port 2 stopped with %0d full frames outstanding, the replay buffer holds 28", outstanding));
+    end
+    withhold_acks(2, 0);
+    push_entries(3, 0, 4);
+    drain("full replay buffer");
+
+    note("port 0: data frames lost and acknowledgements held back, one-entry frames");
+    write_port(0, REG_CONTROL_INTERVAL, 300);
+    write_port(1, REG_CONTROL_INTERVAL, 300);
+    write_port(0, REG_FILL_TIMEOUT, 4);
+    channels[0].drop_kind[TYPE_DATA] = 1;
+    channels[1].drop_kind[TYPE_NAK] = 1;
+    wait_fab(40);
+    for (int round = 0; round < 9; round++) begin
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        push_entries(0, destination, 1);
+      end
+      wait_fab(60);
+    end
+    wait_fabric_idle();
+    wait_ns(500.0);
+    outstanding = sequence_distance(trackers[0].oldest_known, trackers[0].next_sequence);
+    note($sformatf("port 0 stopped with %0d frames outstanding", outstanding));
+    if (outstanding != 127) begin
+      check_fail($sformatf("port 0 stopped with %0d short frames outstanding, expected 127", outstanding));
+    end
+    channels[0].drop_kind[TYPE_DATA] = 0;
+    channels[1].drop_kind[TYPE_NAK] = 0;
+    write_port(0, REG_FILL_TIMEOUT, 32);
+    drain("full frame table");
+  endtask
+
+  // Damaged, lost, repeated and reordered frames
+  task automatic test_errors();
+    int frames_before;
+    int replays_before;
+    realtime started;
+    realtime sent_at;
+    int class_id;
+    bring_up();
+    set_all_ports(REG_NAK_RETRY, 150);
+    set_all_ports(REG_REPLAY_TIMEOUT, 700);
+    set_all_ports(REG_CONTROL_INTERVAL, 300);
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+
+    // Random damage on every channel
+    note("random damage on all channels");
+    for (int port = 0; port < PORTS; port++) begin
+      channels[port].drop_rate = 25;
+      channels[port].corrupt_rate = 25;
+      channels[port].error_rate = 20;
+      channels[port].truncate_rate = 15;
+      channels[port].malformed_rate = 20;
+      channels[port].delay_rate = 20;
+      channels[port].duplicate_rate = 25;
+      channels[port].swap_rate = 20;
+    end
+    traffic_random(250, 4'hF, 0, DESTINATIONS);
+    wait_ns(3000.0);
+    traffic_stop();
+    wait_ns(300.0);
+    for (int port = 0; port < PORTS; port++) begin
+      channels[port].clear_faults();
+      note($sformatf("channel %0d->%0d: %0d passed, %0d dropped, %0d damaged, %0d repeated, %0d swapped", port, port ^ 1,
+                     channels[port].passed, channels[port].dropped, channels[port].damaged, channels[port].duplicated,
+                     channels[port].swapped));
+    end
+    drain("random damage");
+
+    // Last frame of a burst lost
+    note("dropping the last frame of a burst from port 0");
+    channels[0].drop_data = 1;
+    push_entries(0, 2, 8);
+    drain("dropped last frame", 8000);
+
+    // Lost NAKs, recovered by the replay timer
+    note("dropping a frame of port 2 and every NAK of port 3");
+    channels[2].drop_data = 1;
+    channels[3].drop_kind[TYPE_NAK] = 1;
+    frames_before = trackers[2].new_frames;
+    replays_before = trackers[2].replayed_frames;
+    push_entries(2, 4, 8);
+    started = $realtime;
+    while (trackers[2].new_frames == frames_before && $realtime - started < 2000.0) begin
+      wait_fab(5);
+    end
+    sent_at = $realtime;
+    while (trackers[2].replayed_frames == replays_before && $realtime - started < 5000.0) begin
+      wait_fab(5);
+    end
+    note($sformatf("port 2 replayed %0.0f clk_tx cycles after the lost frame, REPLAY_TIMEOUT %0d",
+                   ($realtime - sent_at) / TX_PERIOD, replay_timeout[2]));
+    if (trackers[2].replayed_frames == replays_before) begin
+      check_fail("port 2 never replayed with its NAKs lost");
+    end else if ($realtime - sent_at > (replay_timeout[2] + 120) * TX_PERIOD) begin
+      check_fail($sformatf("timed replay of port 2 came %0.0f ns after the frame, REPLAY_TIMEOUT is %0d cycles",
+                           $realtime - sent_at, replay_timeout[2]));
+    end
+    channels[3].drop_kind[TYPE_NAK] = 0;
+    drain("lost NAK");
+
+    // Corrupted lone credit update on an idle link, recovered by the periodic control frame
+    note("corrupting the lone credit update from port 0 to port 1");
+    class_id = class_for(1, 3);
+    credit_hold[0][class_id] = 1'b1;
+    push_entries(1, 3, 64 + 8);
+    started = $realtime;
+    while (credits[0].held[class_id] < 64 && $realtime - started < 4000.0) begin
+      wait_fab(10);
+    end
+    wait_ns(300.0);
+    if (credits[0].held[class_id] != 64) begin
+      check_fail($sformatf("rxt0 holds %0d entries of class %0d, 64 granted", credits[0].held[class_id], class_id));
+    end
+    credit_allowance[0][class_id] = 7;
+    wait_ns(300.0);
+    if (ledger.unframed(1) != 8) begin
+      check_fail($sformatf("port 1 sent with 7 credits for a destination of 8 entries (%0d left)", ledger.unframed(1)));
+    end
+    channels[0].credit_reference = trackers[0].limits_last;
+    channels[0].credit_reference[8*class_id +: 8] = channels[0].credit_reference[8*class_id +: 8] + 8'd1;
+    channels[0].corrupt_credit_control = 1;
+    credit_allowance[0][class_id] = 1;
+    started = $realtime;
+    while (ledger.unframed(1) > 0 && $realtime - started < 3000.0) begin
+      wait_fab(5);
+    end
+    note($sformatf("port 1 sent its blocked entries %0.0f ns after the last credit came back, CONTROL_INTERVAL %0d",
+                   $realtime - started, control_interval[0]));
+    if (channels[0].corrupt_credit_control) begin
+      check_fail("no control frame carried the last credit update to corrupt");
+      channels[0].corrupt_credit_control = 0;
+    end else if (ledger.unframed(1) > 0) begin
+      check_fail("port 1 never learned the credit of the corrupted update");
+    end else if ($realtime - started > (2 * control_interval[0] + 100) * TX_PERIOD) begin
+      check_fail("the credit of the corrupted update took more than two control intervals to arrive");
+    end
+    credit_hold[0] = 8'h00;
+    drain("lone credit update");
+
+    final_checks("damaged frames");
+    check_counters(1);
+  endtask
+
+  // Exhaust one class at a time, and check a replayed frame's old limits
+  task automatic wait_held(int port, int class_id, int count, int timeout_ns);
+    realtime started;
+    started = $realtime;
+    while (credits[port].held[class_id] < count && $realtime - started < timeout_ns) begin
+      wait_fab(10);
+    end
+  endtask
+
+  task automatic test_credit();
+    int class_id;
+    int delivered_before;
+    int sequence_number;
+    int frames_before;
+    realtime started;
+    logic [31:0] level;
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 200);
+    set_all_ports(REG_NAK_RETRY, 150);
+    set_all_ports(REG_REPLAY_TIMEOUT, 800);
+
+    // One class exhausted while the others flow
+    note("port 0: class of destination 2 without credit returns");
+    class_id = class_for(0, 2);
+    credit_hold[1][class_id] = 1'b1;
+    delivered_before = credits[1].delivered[class_for(0, 3)];
+    push_entries(0, 2, 100);
+    push_entries(0, 3, 40);
+    wait_held(1, class_id, 64, 3000);
+    wait_ns(500.0);
+    if (credits[1].held[class_id] != 64) begin
+      check_fail($sformatf("rxt1 holds %0d entries of class %0d with returns stopped, 64 granted",
+                           credits[1].held[class_id], class_id));
+    end
+    if (credits[1].delivered[class_for(0, 3)] - delivered_before != 40) begin
+      check_fail("class of destination 3 stalled behind an exhausted class");
+    end
+    credit_hold[1] = 8'h00;
+    drain("single class exhaustion");
+
+    // Every class exhausted on every port
+    note("every port: every class without credit returns");
+    for (int port = 0; port < PORTS; port++) begin
+      credit_hold[port] = 8'hFF;
+    end
+    for (int destination = 0; destination < CLASSES; destination++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        push_entries(port, destination, 72);
+      end
+    end
+    wait_fabric_idle();
+    wait_ns(1500.0);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int class_id_index = 0; class_id_index < CLASSES; class_id_index++) begin
+        if (credits[port].held[class_id_index] != 64) begin
+          check_fail($sformatf("rxt%0d holds %0d entries of class %0d with returns stopped, 64 granted", port,
+                               credits[port].held[class_id_index], class_id_index));
+        end
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      credit_hold[port] = 8'h00;
+    end
+    drain("exhaustion of every class");
+
+    // Old limits in a replayed frame after the grant moved on
+    note("port 1 grant of a class rebased to 0 at a restart, then moved to 160");
+    class_id = class_for(0, 5);
+    credit_hold[1][class_id] = 1'b1;
+    push_entries(0, 5, 64);
+    wait_held(1, class_id, 64, 3000);
+    reset_rx(1, 30);
+    wait_ns(100.0);
+    wait_links_up();
+    rx_relaxed[0] = 0;
+    rx_relaxed[1] = 0;
+    channels[1].drop_kind[TYPE_DATA] = 1;
+    frames_before = trackers[1].new_frames;
+    sequence_number = trackers[1].next_sequence;
+    push_entries(1, 6, 8);
+    started = $realtime;
+    while (trackers[1].new_frames == frames_before && $realtime - started < 2000.0) begin
+      wait_fab(5);
+    end
+    if (trackers[1].frames.exists(sequence_number)) begin
+      note($sformatf("port 1 frame %0d left with limit %0d for class %0d", sequence_number,
+                     limit_of(trackers[1].frames[sequence_number].header.limits, class_id), class_id));
+    end
+    credit_hold[1][class_id] = 1'b0;
+    push_entries(0, 5, 96);
+    started = $realtime;
+    while ((ledger.required(0) > 0 || return_class[1].size() > 0 || limit_of(trackers[1].limits_last, class_id) != 160)
+           && $realtime - started < 8000.0) begin
+      wait_fab(20);
+    end
+    note($sformatf("port 1 now grants %0d for class %0d", limit_of(trackers[1].limits_last, class_id), class_id));
+    if (limit_of(trackers[1].limits_last, class_id) != 160) begin
+      check_fail($sformatf("port 1 grant for class %0d reached %0d, expected 160", class_id,
+                           limit_of(trackers[1].limits_last, class_id)));
+    end
+    channels[1].drop_kind[TYPE_DATA] = 0;
+    drain("replay of a frame with old limits", 8000);
+
+    // A destination at its cap waits in the staging FIFO
+    note("every port: one destination capped at 4 entries");
+    for (int port = 0; port < PORTS; port++) begin
+      write_register(cap_register(port, (7 + 3 * port) % DESTINATIONS), 32'd4);
+      credit_hold[port ^ 1][class_for(port, (7 + 3 * port) % DESTINATIONS)] = 1'b1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      push_entries(port, (7 + 3 * port) % DESTINATIONS, 64 + 4 + 2);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      wait_held(port ^ 1, class_for(port, (7 + 3 * port) % DESTINATIONS), 64, 4000);
+    end
+    wait_ns(400.0);
+    for (int port = 0; port < PORTS; port++) begin
+      read_register(12'h008 + 12'(port), level);
+      if (level != 32'd4) begin
+        check_fail($sformatf("QUEUE_LEVEL_%0d reads %0d with destination %0d at its cap of 4", port, level,
+                             (7 + 3 * port) % DESTINATIONS));
+      end
+    end
+    if (fab_tready !== 1'b1) begin
+      check_fail("fab_tready low with two entries a port waiting at their cap");
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      credit_hold[port] = 8'h00;
+    end
+    drain("destination cap");
+    for (int port = 0; port < PORTS; port++) begin
+      write_register(cap_register(port, (7 + 3 * port) % DESTINATIONS), 32'd128);
+    end
+
+    // A new INITIAL_CREDIT applies from the next restart
+    note("port 3 grants 20 credits of one class after a restart");
+    class_id = class_for(2, 1);
+    write_port(3, REG_INITIAL_CREDIT + 8'(class_id), 20);
+    reset_rx(3, 20);
+    wait_ns(100.0);
+    wait_links_up();
+    rx_relaxed[2] = 0;
+    rx_relaxed[3] = 0;
+    credit_hold[3][class_id] = 1'b1;
+    push_entries(2, 1, 20);
+    wait_held(3, class_id, 20, 3000);
+    push_entries(2, 1, 8);
+    wait_ns(500.0);
+    if (credits[3].held[class_id] != 20) begin
+      check_fail($sformatf("rxt3 holds %0d entries of class %0d with INITIAL_CREDIT 20", credits[3].held[class_id],
+                           class_id));
+    end
+    credit_hold[3] = 8'h00;
+    drain("smaller initial credit");
+    write_port(3, REG_INITIAL_CREDIT + 8'(class_id), 64);
+
+    final_checks("credit");
+    check_counters(0);
+  endtask
+
+  // Lane conflicts and discards at the crossbar
+  task automatic test_crossbar();
+    int expected [PORTS];
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 32);
+
+    note("beats of four entries rotating over the ports");
+    stall_with_room = 0;
+    stall_watch = 1;
+    traffic_rotate(0, DESTINATIONS);
+    wait_ns(400.0);
+    traffic_stop();
+    stall_watch = 0;
+    note($sformatf("%0d stalled cycles with room in every queue", stall_with_room));
+    drain("rotating beats");
+
+    note("four entries for port 1 in every beat");
+    traffic_random(1000, 4'h2, 0, DESTINATIONS);
+    wait_ns(150.0);
+    traffic_stop();
+    drain("one port per beat");
+
+    note("random lanes, unused destinations and empty beats");
+    traffic_random(400, 4'hF, 0, DESTINATIONS, 150);
+    wait_ns(1500.0);
+    traffic_stop();
+    drain("unused destinations");
+    for (int port = 0; port < PORTS; port++) begin
+      expected[port] = ledger.expected_discards[port];
+      note($sformatf("port %0d: %0d entries for unused destinations", port, expected[port]));
+    end
+    check_discards(expected);
+
+    final_checks("crossbar");
+    expect_clean_link();
+    check_counters(1);
+  endtask
+
+  // Fill timer and nearly-full trigger
+  task automatic fill_trial(int port, int destination, int count);
+    entry_record record;
+    int key;
+    real cycles;
+    realtime started;
+    push_entries(port, destination, count);
+    wait_fabric_idle();
+    key = port * DESTINATIONS + destination;
+    record = ledger.pending[key][ledger.pending[key].size() - 1];
+    started = $realtime;
+    while (!record.framed && $realtime - started < 10000.0) begin
+      wait_fab(5);
+    end
+    if (!record.framed) begin
+      check_fail($sformatf("port %0d: %0d entries of destination %0d never sent", port, count, destination));
+      return;
+    end
+    cycles = (record.frame.sent_time - record.accept_time) / TX_PERIOD;
+    note($sformatf("port %0d: %0d entries sent %0.0f clk_tx cycles after arrival, FILL_TIMEOUT %0d", port, count, cycles,
+                   fill_timeout[port]));
+    if (cycles < fill_timeout[port] || cycles > fill_timeout[port] + 60) begin
+      check_fail($sformatf("port %0d: fill timer fired after %0.0f cycles, FILL_TIMEOUT is %0d", port, cycles,
+                           fill_timeout[port]));
+    end
+    if (record.frame.header.length != count) begin
+      check_fail($sformatf("port %0d: %0d entries went out in a frame of length %0d", port, count,
+                           record.frame.header.length));
+    end
+  endtask
+
+  // Nearly full at 20 entries on every port, with the longest list at a given destination
+  task automatic nearly_full_round(int longest [PORTS]);
+    int frames_before [PORTS];
+    sent_frame latest;
+    for (int port = 0; port < PORTS; port++) begin
+      frames_before[port] = trackers[port].new_frames;
+      push_entries(port, longest[port], 7);
+      push_entries(port, (longest[port] + 5) % DESTINATIONS, 5);
+      push_entries(port, (longest[port] + 9) % DESTINATIONS, 4);
+    end
+    wait_fabric_idle();
+    wait_ns(500.0);
+    for (int port = 0; port < PORTS; port++) begin
+      if (trackers[port].new_frames != frames_before[port]) begin
+        check_fail($sformatf("port %0d sent a frame below NEARLY_FULL with no destination ready", port));
+      end
+      push_entries(port, (longest[port] + 12) % DESTINATIONS, 4);
+    end
+    wait_fabric_idle();
+    wait_ns(400.0);
+    for (int port = 0; port < PORTS; port++) begin
+      if (trackers[port].new_frames != frames_before[port] + 1) begin
+        check_fail($sformatf("port %0d sent %0d frames at NEARLY_FULL, expected one", port,
+                             trackers[port].new_frames - frames_before[port]));
+      end else begin
+        latest = trackers[port].frames[(trackers[port].next_sequence + 65535) % 65536];
+        if (latest.header.destination != longest[port] || latest.header.length != 7) begin
+          check_fail($sformatf("port %0d at NEARLY_FULL sent destination %0d with %0d entries, expected %0d with 7", port,
+                               latest.header.destination, latest.header.length, longest[port]));
+        end
+      end
+    end
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    drain("nearly full");
+    set_all_ports(REG_FILL_TIMEOUT, 60000);
+  endtask
+
+  task automatic test_fill();
+    int longest [PORTS];
+    bring_up();
+
+    note("fill timer on lone entries");
+    for (int port = 0; port < PORTS; port++) begin
+      write_port(port, REG_FILL_TIMEOUT, 32'(100 + 70 * port));
+    end
+    wait_fab(40);
+    for (int port = 0; port < PORTS; port++) begin
+      fill_trial(port, (3 + 5 * port) % DESTINATIONS, 1 + 2 * port);
+    end
+
+    note("nearly full at 20 entries");
+    set_all_ports(REG_FILL_TIMEOUT, 60000);
+    set_all_ports(REG_NEARLY_FULL, 20);
+    wait_fab(40);
+    longest = '{13, 6, 10, 3};
+    nearly_full_round(longest);
+    longest = '{1, 15, 4, 9};
+    nearly_full_round(longest);
+    longest = '{8, 2, 14, 11};
+    nearly_full_round(longest);
+    set_all_ports(REG_NEARLY_FULL, 112);
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+
+    note("long fill timers with traffic over every destination");
+    set_all_ports(REG_FILL_TIMEOUT, 3000);
+    stall_longest = 0;
+    traffic_random(600, 4'hF, 0, DESTINATIONS);
+    wait_ns(3000.0);
+    traffic_stop();
+    note($sformatf("longest fabric stall %0d cycles", stall_longest));
+    if (stall_longest >= 2800) begin
+      check_fail($sformatf("fabric stalled for %0d cycles with FILL_TIMEOUT 3000", stall_longest));
+    end
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    final_checks("fill timer");
+    expect_clean_link();
+    check_counters(1);
+  endtask
+
+  // MAC that drops ready about a quarter of the time
+  task automatic test_drain();
+    bring_up();
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_BURSTS;
+    end
+    note("saturating every port against a MAC in bursts");
+    traffic_rotate(0, 4);
+    wait_ns(1200.0);
+    open_window(1);
+    wait_ns(3000.0);
+    close_window();
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("port %0d: %0.1f Gb/s of payload, ready low in %0d of %0d cycles", port, window_rate(port),
+                     window_ready_low[port], window_cycles[port]));
+    end
+    traffic_stop();
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_ALWAYS;
+    end
+    final_checks("bursty MAC");
+    expect_clean_link();
+    check_counters(1);
+  endtask
+
+  // Registers: reset values, settings, read-only and unused addresses
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] mask;
+    logic [31:0] reset_value;
+  } setting_t;
+
+  setting_t settings [$];
+
+  function automatic void list_settings();
+    setting_t setting;
+    settings.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        setting.address = cap_register(port, destination);
+        setting.mask = 32'h0000_00FF;
+        setting.reset_value = 32'(DEFAULT_DEST_CAP);
+        settings.push_back(setting);
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      setting.address = port_register(port, REG_SOURCE_ID);
+      setting.mask = 32'h0000_001F;
+      setting.reset_value = 32'd0;
+      settings.push_back(setting);
+      setting.address = port_register(port, REG_FILL_TIMEOUT);
+      setting.mask = 32'h0000_FFFF;
+      setting.reset_value = 32'(DEFAULT_FILL_TIMEOUT);
+      settings.push_back(setting);
+      setting.address = port_register(port, REG_NEARLY_FULL);
+      setting.mask = 32'h0000_00FF;
+      setting.reset_value = 32'(DEFAULT_NEARLY_FULL);
+      settings.push_back(setting);
+      setting.address = port_register(port, REG_REPLAY_TIMEOUT);
+      setting.mask = 32'h0000_FFFF;
+      setting.reset_value = 32'(DEFAULT_REPLAY_TIMEOUT);
+      settings.push_back(setting);
+      setting.address = port_register(port, REG_CONTROL_INTERVAL);
+      setting.mask = 32'h0000_FFFF;
+      setting.reset_value = 32'(DEFAULT_CONTROL_INTERVAL);
+      settings.push_back(setting);
+      setting.address = port_register(port, REG_NAK_RETRY);
+      setting.mask = 32'h0000_FFFF;
+      setting.reset_value = 32'(DEFAULT_NAK_RETRY);
+      settings.push_back(setting);
+      for (int class_id = 0; class_id < CLASSES; class_id++) begin
+        setting.address = port_register(port, REG_INITIAL_CREDIT + 8'(class_id));
+        setting.mask = 32'h0000_007F;
+        setting.reset_value = 32'(DEFAULT_INITIAL_CREDIT);
+        settings.push_back(setting);
+      end
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        setting.address = port_register(port, REG_DEST_CLASS + 8'(destination));
+        setting.mask = 32'h0000_0007;
+        setting.reset_value = 32'd0;
+        settings.push_back(setting);
+      end
+    end
+  endfunction
+
+  // Timers must stay nonzero while the link runs
+  function automatic logic [31:0] pattern_for(int index);
+    return (32'(index + 1) * 32'h9E37_79B9) | 32'h0000_0021;
+  endfunction
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] status [PORTS];
+    logic [11:0] unused [$];
+    realtime asked;
+    realtime answered;
+    int low;
+    int high;
+    int port;
+
+    note("reset values");
+    list_settings();
+    expect_register(12'h000, 32'h0000_0410, "BLOCK_CONFIG");
+    for (int index = 0; index < PORTS; index++) begin
+      expect_register(12'h004 + 12'(index), 32'd0, $sformatf("DISCARD_COUNT_%0d", index));
+      expect_register(12'h008 + 12'(index), 32'd0, $sformatf("QUEUE_LEVEL_%0d", index));
+      for (int offset = int'(REG_FRAMES_SENT); offset <= int'(REG_FRAMES_DROPPED_TX); offset++) begin
+        expect_register(port_register(index, 8'(offset)), 32'd0, $sformatf("port %0d counter %h", index, offset));
+      end
+    end
+    foreach (settings[index]) begin
+      expect_register(settings[index].address, settings[index].reset_value, "setting after reset");
+    end
+
+    note("settings read back what was written");
+    foreach (settings[index]) begin
+      write_register(settings[index].address, pattern_for(index));
+    end
+    foreach (settings[index]) begin
+      expect_register(settings[index].address, pattern_for(index) & settings[index].mask, "setting");
+    end
+    foreach (settings[index]) begin
+      write_register(settings[index].address, 32'hFFFF_FFFF);
+    end
+    foreach (settings[index]) begin
+      expect_register(settings[index].address, settings[index].mask, "setting of all ones");
+    end
+    foreach (settings[index]) begin
+      write_register(settings[index].address, settings[index].reset_value);
+    end
+
+    note("read-only registers ignore writes");
+    wait_links_up();
+    for (int index = 0; index < PORTS; index++) begin
+      read_port(index, REG_LINK_STATUS, status[index]);
+    end
+    write_register(12'h000, 32'hFFFF_FFFF);
+    for (int index = 0; index < PORTS; index++) begin
+      write_register(12'h004 + 12'(index), 32'hFFFF_FFFF);
+      write_register(12'h008 + 12'(index), 32'hFFFF_FFFF);
+      for (int offset = int'(REG_LINK_STATUS); offset <= int'(REG_FRAMES_DROPPED_TX); offset++) begin
+        write_register(port_register(index, 8'(offset)), 32'hFFFF_FFFF);
+      end
+    end
+    expect_register(12'h000, 32'h0000_0410, "BLOCK_CONFIG after a write");
+    for (int index = 0; index < PORTS; index++) begin
+      expect_register(12'h004 + 12'(index), 32'd0, $sformatf("DISCARD_COUNT_%0d after a write", index));
+      expect_register(12'h008 + 12'(index), 32'd0, $sformatf("QUEUE_LEVEL_%0d after a write", index));
+      expect_register(port_register(index, REG_LINK_STATUS), status[index], $sformatf("LINK_STATUS_%0d after a write", index));
+      for (int offset = int'(REG_FRAMES_SENT); offset <= int'(REG_FRAMES_DROPPED_TX); offset++) begin
+        expect_register(port_register(index, 8'(offset)), 32'd0, $sformatf("port %0d counter %h after a write", index, offset));
+      end
+    end
+
+    note("unused addresses read 0 and take no write");
+    unused = '{12'h001, 12'h003, 12'h00C, 12'h00F, 12'h010, 12'h0FF, 12'h110, 12'h12F, 12'h13F, 12'h150, 12'h17F, 12'h1D0,
+               12'h1FF, 12'h200, 12'h2AB, 12'h3FF, 12'h800, 12'h9AB, 12'hC00, 12'hFFF};
+    for (int index = 0; index < PORTS; index++) begin
+      unused.push_back(port_register(index, 8'h06));
+      unused.push_back(port_register(index, 8'h07));
+      unused.push_back(port_register(index, 8'h10));
+      unused.push_back(port_register(index, 8'h1F));
+      unused.push_back(port_register(index, 8'h30));
+      unused.push_back(port_register(index, 8'h3F));
+      unused.push_back(port_register(index, 8'h48));
+      unused.push_back(port_register(index, 8'h80));
+      unused.push_back(port_register(index, 8'hFF));
+    end
+    foreach (unused[index]) begin
+      write_register(unused[index], 32'hFFFF_FFFF);
+    end
+    foreach (unused[index]) begin
+      expect_register(unused[index], 32'd0, "unused address");
+    end
+    foreach (settings[index]) begin
+      expect_register(settings[index].address, settings[index].reset_value, "setting after writes to unused addresses");
+    end
+
+    note("counter reads racing traffic");
+    configure();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    traffic_random(400, 4'hF, 0, DESTINATIONS);
+    wait_ns(500.0);
+    for (int trial = 0; trial < 24; trial++) begin
+      port = random_below(PORTS);
+      asked = $realtime;
+      read_port(port, REG_FRAMES_SENT, value);
+      answered = $realtime;
+      low = 0;
+      high = 0;
+      foreach (sent_times[port][index]) begin
+        if (sent_times[port][index] <= asked - 16.0 * fab_period - 30.0) begin
+          low++;
+        end
+        if (sent_times[port][index] <= answered + 20.0) begin
+          high++;
+        end
+      end
+      if (int'(value) < low || int'(value) > high) begin
+        check_fail($sformatf("FRAMES_SENT_%0d read %0d while traffic ran, counter was between %0d and %0d", port, value,
+                             low, high));
+      end
+      wait_fab(random_below(30));
+    end
+    traffic_stop();
+    final_checks("registers");
+    expect_clean_link();
+    check_counters(1);
+  endtask
+
+  // Reset of clk_fab in mid-traffic
+  task automatic test_reset_fab();
+    logic [31:0] value;
+    realtime answered;
+    bit read_done;
+    int expected [PORTS];
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 200);
+    traffic_random(500, 4'hF, 0, DESTINATIONS);
+    wait_ns(1500.0);
+
+    note("asserting rst_fab_n in mid-traffic");
+    for (int port = 0; port < PORTS; port++) begin
+      ledger.allow_loss(port, 0, ENTRY_LOSSABLE, -1.0e9);
+      accept_state[port] = ENTRY_LOSSABLE;
+      rx_relaxed[port] = 1;
+    end
+    fab_reset_start = $realtime;
+    fab_reset_end = 1.0e12;
+    rst_fab_n = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      credits[port] = new(port);
+      return_class[port].delete();
+      return_due[port].delete();
+      for (int class_id = 0; class_id < CLASSES; class_id++) begin
+        session_delivered[port][class_id] = 0;
+      end
+      grant_known[port] = 0;
+      grant_check_off[port] = 1;
+    end
+    settings_defaults();
+    wait_fab(260);
+
+    // The register port must stay silent in reset and answer after it
+    read_done = 0;
+    fork
+      begin
+        read_register(12'h000, value);
+        answered = $realtime;
+        read_done = 1;
+      end
+    join_none
+    wait_fab(40);
+    if (reg_ack !== 1'b0) begin
+      check_fail("register port answered while rst_fab_n is asserted");
+    end
+    traffic_on = 0;
+    @(negedge clk_fab);
+    #(0.05);
+    for (int port = 0; port < PORTS; port++) begin
+      accept_state[port] = ENTRY_REQUIRED;
+    end
+    rst_fab_n = 1'b1;
+    fab_reset_end = $realtime;
+    note("released rst_fab_n with a fabric beat and a register read waiting");
+    while (!read_done) begin
+      wait_fab(1);
+    end
+    if (value !== 32'h0000_0410 || answered < fab_reset_end) begin
+      check_fail($sformatf("register read across the reset returned %h", value));
+    end
+    expect_register(port_register(0, REG_SOURCE_ID), 32'd0, "SOURCE_ID_0 after rst_fab_n");
+    expect_register(cap_register(3, 9), 32'd128, "DEST_CAP_3_9 after rst_fab_n");
+    wait_links_up();
+    configure();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 200);
+    wait_fab(50);
+    for (int port = 0; port < PORTS; port++) begin
+      rx_relaxed[port] = 0;
+    end
+    traffic_random(500, 4'hF, 0, DESTINATIONS);
+    wait_ns(1000.0);
+    traffic_stop();
+    drain("rst_fab_n");
+    close_ledger("rst_fab_n");
+    for (int port = 0; port < PORTS; port++) begin
+      expected[port] = 0;
+    end
+    check_discards(expected);
+    check_queue_refill(0, 4);
+    check_queue_refill(3, 12);
+    final_checks("rst_fab_n");
+    check_counters(0);
+  endtask
+
+  // Every port reset alone in mid-traffic
+  task automatic port_reset_case(bit transmit, int port);
+    logic [31:0] discards_before;
+    logic [31:0] discards_after;
+    logic [31:0] value;
+    int discardable_before;
+    int lossable_before;
+    int discarded;
+    int lost_discardable;
+    int lost_lossable;
+    traffic_random(400, 4'hF, 0, DESTINATIONS);
+    wait_ns(500.0);
+    if (transmit) begin
+      read_register(12'h004 + 12'(port), discards_before);
+      discardable_before = ledger.lost_discardable[port];
+      lossable_before = ledger.lost_lossable[port];
+      reset_tx(port, random_range(1, 60));
+      read_port(port, REG_FRAMES_SENT, value);
+      if (value > 32'd4) begin
+        check_fail($sformatf("FRAMES_SENT_%0d reads %0d right after rst_tx%0d_n", port, value, port));
+      end
+    end else begin
+      reset_rx(port, random_range(1, 60));
+    end
+    wait_ns(300.0);
+    traffic_stop();
+    wait_links_up();
+    if (transmit) begin
+      settle_port(port);
+    end
+    drain($sformatf("reset of %s%0d", transmit ? "clk_tx" : "clk_rx", port));
+    close_ledger($sformatf("reset of %s%0d", transmit ? "clk_tx" : "clk_rx", port));
+    for (int index = 0; index < PORTS; index++) begin
+      rx_relaxed[index] = 0;
+    end
+    if (transmit) begin
+      read_register(12'h004 + 12'(port), discards_after);
+      discarded = int'((discards_after - discards_before) & 32'hFFFF);
+      lost_discardable = ledger.lost_discardable[port] - discardable_before;
+      lost_lossable = ledger.lost_lossable[port] - lossable_before;
+      note($sformatf("port %0d flush: %0d discards counted, %0d entries lost in the flush window, %0d queued entries lost",
+                     port, discarded, lost_discardable, lost_lossable));
+      if (discarded < lost_discardable || discarded > lost_discardable + lost_lossable) begin
+        check_fail($sformatf("DISCARD_COUNT_%0d grew by %0d, entries lost during the flush %0d, lost before it %0d", port,
+                             discarded, lost_discardable, lost_lossable));
+      end
+    end
+    check_queue_refill(port, random_below(DESTINATIONS));
+  endtask
+
+  task automatic test_reset_ports();
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 150);
+    set_all_ports(REG_NAK_RETRY, 150);
+    set_all_ports(REG_REPLAY_TIMEOUT, 600);
+    port_reset_case(0, 0);
+    port_reset_case(1, 1);
+    port_reset_case(0, 2);
+    port_reset_case(1, 3);
+    port_reset_case(0, 1);
+    port_reset_case(1, 2);
+    port_reset_case(0, 3);
+    final_checks("port resets");
+    check_counters(0);
+  endtask
+
+  // Link restart of one end only
+  task automatic test_restart_tx0();
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 150);
+    set_all_ports(REG_NAK_RETRY, 150);
+    set_all_ports(REG_REPLAY_TIMEOUT, 600);
+    note("rst_tx0_n alone for 40 cycles");
+    port_reset_case(1, 0);
+    note("rst_tx0_n alone for one cycle");
+    traffic_random(400, 4'hF, 0, DESTINATIONS);
+    wait_ns(400.0);
+    reset_tx(0, 1);
+    wait_ns(300.0);
+    traffic_stop();
+    wait_links_up();
+    settle_port(0);
+    drain("short reset of clk_tx0");
+    close_ledger("short reset of clk_tx0");
+    check_queue_refill(0, 8);
+    final_checks("restart of one end");
+    check_counters(0);
+  endtask
+
+  // One far end stops returning credit: the other ports must keep flowing
+  task automatic test_stall_port();
+    int delivered_before [PORTS];
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    note("port 1 returns no credit for what port 0 sends");
+    credit_hold[1] = 8'hFF;
+    traffic_random(500, 4'hF, 0, DESTINATIONS);
+    wait_ns(1500.0);
+    for (int port = 0; port < PORTS; port++) begin
+      delivered_before[port] = rxt_entries[port];
+    end
+    wait_ns(1500.0);
+    for (int port = 1; port < PORTS; port++) begin
+      note($sformatf("port %0d delivered %0d entries to its far end in 1500 ns", port, rxt_entries[port ^ 1] - delivered_before[port ^ 1]));
+      if (rxt_entries[port ^ 1] - delivered_before[port ^ 1] < 300) begin
+        check_fail($sformatf("port %0d stopped while the far end of port 0 withholds credit", port));
+      end
+    end
+    credit_hold[1] = 8'h00;
+    traffic_stop();
+    final_checks("stalled far end");
+    expect_clean_link();
+    check_counters(1);
+  endtask
+
+
+endmodule
