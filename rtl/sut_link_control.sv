@@ -5,6 +5,8 @@ module sut_link_control
   input  logic        clk,
   input  logic        rst,
   input  logic        restart_hold,
+  input  logic        flush,
+  input  logic        fab_reset,
   input  logic [15:0] control_interval,
 
   // Grants of this port
@@ -21,6 +23,10 @@ module sut_link_control
   input  logic [7:0]  rx_restart_count,
   input  logic        rx_restart_echo_valid,
   input  logic [7:0]  rx_restart_echo,
+  input  logic [7:0]  rx_far_frames,
+
+  // Replay in progress
+  input  logic        replay_active,
 
   // Frames started by the framer
   input  logic        sent_restart,
@@ -59,6 +65,11 @@ module sut_link_control
   logic        ack_dirty;
   logic        limit_dirty;
   logic        grant_ok;
+  logic [3:0]  settle_count;
+  logic        session_ready;
+  logic        fab_reset_seen;
+  logic        far_heard;
+  logic [7:0]  far_frames_base;
 
   // Decode restart requests
   logic        restart_event;
@@ -71,6 +82,12 @@ module sut_link_control
   logic [63:0] limit_next;
   logic        header_sent;
   logic        interval_reset;
+  logic        going_up;
+  logic        far_frame_new;
+  logic        nak_waiting;
+  logic        repeat_ok;
+  logic        session_load;
+  logic [7:0]  session_first;
 
   assign restart_event = rx_far_valid && (rx_restart_count != restart_seen);
   assign new_far = !far_known || (rx_far_session != far_session);
@@ -78,6 +95,19 @@ module sut_link_control
   assign late_copy = far_known && (rx_far_session == far_session) && echo_match;
   assign enter = (restart_hold && !held) || (link_up && restart_event && !late_copy);
   assign got_echo_now = restart_event && echo_match && (new_far || !got_echo);
+  assign going_up = got_echo && sent_echo && !(restart_event && new_far);
+
+  // Take the first session after a reset past the last one granted
+  // Wait 16 cycles and for the end of the queue flush, so that the grant
+  // crossing holds a value taken after the reset and the clk_fab side cannot
+  // yet have re-based for session 0. Start from 0 only if clk_fab was reset too.
+  assign session_load = !session_ready && (settle_count == 4'd15) && !flush;
+  assign session_first = (fab_reset_seen || fab_reset) ? 8'd0 : grant_session + 8'd1;
+
+  // Repeat the request after link up until a frame of the far session arrives
+  assign far_frame_new = rx_far_valid && (rx_far_session == far_session) && (rx_far_frames != far_frames_base);
+  assign nak_waiting = rx_nak_request_count != nak_served;
+  assign repeat_ok = !far_heard && !nak_waiting && !replay_active;
 
   // Echo once the grant of this session has arrived
   assign echo_valid = far_known && grant_ok;
@@ -87,7 +117,7 @@ module sut_link_control
   // Grant limits go out only for the current session
   assign limit_next = grant_ok ? grant_limit : 64'd0;
   assign header_sent = sent_data || sent_control || sent_nak;
-  assign interval_reset = link_up ? (sent_data || sent_control) : sent_restart;
+  assign interval_reset = (link_up && far_heard) ? (sent_data || sent_control) : sent_restart;
 
   // Register frame requests, holding each off for the cycle after its frame started
   always_ff @(posedge clk) begin
@@ -97,10 +127,38 @@ module sut_link_control
       control_request_due <= 1'b0;
       control_idle_due <= 1'b0;
     end else begin
-      restart_due <= !link_up && !held && !restart_hold && !enter && request_pending && !sent_restart;
-      nak_due <= link_up && !enter && (rx_nak_request_count != nak_served) && !sent_nak;
+      restart_due <= (!link_up || repeat_ok) && !held && !restart_hold && !enter && request_pending && !sent_restart;
+      nak_due <= link_up && !enter && nak_waiting && !sent_nak;
       control_request_due <= link_up && !enter && (rx_control_request_count != control_served) && !sent_control;
       control_idle_due <= link_up && !enter && (interval_expired || ack_dirty || limit_dirty) && !header_sent;
+    end
+  end
+
+  // Wait out the grant crossing after a reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= 4'd0;
+      session_ready <= 1'b0;
+      fab_reset_seen <= 1'b0;
+    end else if (!session_ready) begin
+      if (settle_count != 4'd15) begin
+        settle_count <= settle_count + 4'd1;
+      end
+      if (fab_reset) begin
+        fab_reset_seen <= 1'b1;
+      end
+      if (session_load) begin
+        session_ready <= 1'b1;
+      end
+    end
+  end
+
+  // Keep the far frame count from before link up
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      far_frames_base <= 8'd0;
+    end else if (!link_up) begin
+      far_frames_base <= rx_far_frames;
     end
   end
 
@@ -115,6 +173,7 @@ module sut_link_control
       far_session <= 8'd0;
       got_echo <= 1'b0;
       sent_echo <= 1'b0;
+      far_heard <= 1'b0;
       request_pending <= 1'b0;
       echo_sent_valid <= 1'b0;
       echo_sent <= 8'd0;
@@ -123,7 +182,10 @@ module sut_link_control
       control_served <= 8'd0;
     end else begin
       restart <= enter;
-      held <= restart_hold;
+      held <= restart_hold || !session_ready;
+      if (session_load) begin
+        session <= session_first;
+      end
       if (enter || restart_hold) begin
         if (enter) begin
           session <= session + 8'd1;
@@ -132,6 +194,7 @@ module sut_link_control
         far_known <= 1'b0;
         got_echo <= 1'b0;
         sent_echo <= 1'b0;
+        far_heard <= 1'b0;
         request_pending <= !restart_hold;
         echo_sent_valid <= 1'b0;
         echo_sent <= 8'd0;
@@ -165,10 +228,21 @@ module sut_link_control
         end else if (got_echo_now || echo_changed || interval_expired) begin
           request_pending <= 1'b1;
         end
-        link_up <= got_echo && sent_echo && !(restart_event && new_far);
+        if (going_up) begin
+          request_pending <= 1'b0;
+        end
+        link_up <= going_up;
       end else begin
         if (restart_event) begin
           restart_seen <= rx_restart_count;
+        end
+        if (far_frame_new) begin
+          far_heard <= 1'b1;
+        end
+        if (sent_restart || far_heard) begin
+          request_pending <= 1'b0;
+        end else if (interval_expired) begin
+          request_pending <= 1'b1;
         end
         if (sent_nak) begin
           nak_served <= rx_nak_request_count;

@@ -382,6 +382,7 @@ module sut_port
   logic [7:0]   rx_restart_count;
   logic         rx_restart_echo_valid;
   logic [7:0]   rx_restart_echo;
+  logic [7:0]   rx_far_frames;
   logic [15:0]  rx_frames_received;
   logic [15:0]  rx_frames_bad;
 
@@ -419,6 +420,7 @@ module sut_port
     .restart_count        (rx_restart_count),
     .restart_echo_valid   (rx_restart_echo_valid),
     .restart_echo         (rx_restart_echo),
+    .far_frames           (rx_far_frames),
     .frames_received      (rx_frames_received),
     .frames_bad           (rx_frames_bad)
   );
@@ -451,7 +453,7 @@ module sut_port
   );
 
   // Receiver state and NAKs to the transmitter
-  localparam int RX_STATE_WIDTH = 16 + 1 + 8 + 16 + 64 + 8 + 8 + 8 + 1 + 8;
+  localparam int RX_STATE_WIDTH = 16 + 1 + 8 + 16 + 64 + 8 + 8 + 8 + 1 + 8 + 8;
 
   logic [15:0] tx_rx_expected;
   logic        tx_rx_far_valid;
@@ -463,6 +465,7 @@ module sut_port
   logic [7:0]  tx_rx_restart_count;
   logic        tx_rx_restart_echo_valid;
   logic [7:0]  tx_rx_restart_echo;
+  logic [7:0]  tx_rx_far_frames;
   logic        tx_nak_valid;
   logic [15:0] tx_nak_sequence;
 
@@ -473,12 +476,12 @@ module sut_port
     .source_rst      (rst_rx),
     .source_data     ({rx_expected, rx_far_valid, rx_far_session, rx_far_ack, rx_far_limit,
                        rx_nak_request_count, rx_control_request_count, rx_restart_count,
-                       rx_restart_echo_valid, rx_restart_echo}),
+                       rx_restart_echo_valid, rx_restart_echo, rx_far_frames}),
     .destination_clk (clk_tx),
     .destination_rst (rst_tx),
     .destination_data({tx_rx_expected, tx_rx_far_valid, tx_rx_far_session, tx_rx_far_ack, tx_rx_far_limit,
                        tx_rx_nak_request_count, tx_rx_control_request_count, tx_rx_restart_count,
-                       tx_rx_restart_echo_valid, tx_rx_restart_echo})
+                       tx_rx_restart_echo_valid, tx_rx_restart_echo, tx_rx_far_frames})
   );
 
   sut_nak_cross u_nak_cross (
@@ -507,6 +510,7 @@ module sut_port
     .test_mode               (test_mode),
     .queue_flush             (tx_queue_flush),
     .link_restart            (link_restart),
+    .fab_reset               (fab_reset_seen),
     .append_valid            (append_valid),
     .append_destination      (append_destination),
     .append_slot             (append_slot),
@@ -543,6 +547,7 @@ module sut_port
     .rx_restart_count        (tx_rx_restart_count),
     .rx_restart_echo_valid   (tx_rx_restart_echo_valid),
     .rx_restart_echo         (tx_rx_restart_echo),
+    .rx_far_frames           (tx_rx_far_frames),
     .nak_valid               (tx_nak_valid),
     .nak_sequence            (tx_nak_sequence),
     .link_up                 (tx_link_up),

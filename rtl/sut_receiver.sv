@@ -45,6 +45,7 @@ module sut_receiver
   output logic [7:0]   restart_count,
   output logic         restart_echo_valid,
   output logic [7:0]   restart_echo,
+  output logic [7:0]   far_frames,
 
   // Counters
   output logic [15:0]  frames_received,
@@ -340,6 +341,7 @@ module sut_receiver
   logic       nak_asked;
   logic       gap_closed;
   logic [1:0] bad_seen;
+  logic       far_counted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,12 +350,27 @@ module sut_receiver
       nak_asked <= 1'b0;
       gap_closed <= 1'b0;
       bad_seen <= '0;
+      far_counted <= 1'b0;
     end else begin
       accepted <= accept;
       duplicated <= duplicate;
       nak_asked <= nak_now;
       gap_closed <= accept || control_level || (restart && far_new) || forget;
       bad_seen <= bad_count;
+      far_counted <= good && !header_restart && end_far_match;
+    end
+  end
+
+  // Count frames of the recorded far session
+  // The count restarts with each new far session. A frame ends at most every
+  // third cycle, so the late increment never meets the restart that follows.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      far_frames <= '0;
+    end else if (restart && far_new) begin
+      far_frames <= '0;
+    end else if (far_counted) begin
+      far_frames <= far_frames + 8'd1;
     end
   end
 

@@ -328,9 +328,9 @@ module sut_replay
     end
   end
 
-  // Time the replay
+  // Time the replay, held at zero while one is pending or running
   always_ff @(posedge clk) begin
-    if (rst || restart || release_now || arm_nak || timer_fire || (outstanding == 7'd0)) begin
+    if (rst || restart || release_now || arm_nak || timer_fire || replay_active || (outstanding == 7'd0)) begin
       replay_timer <= 16'd0;
       replay_expired <= 1'b0;
     end else begin

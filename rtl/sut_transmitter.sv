@@ -7,6 +7,7 @@ module sut_transmitter
   input  logic                        test_mode,
   input  logic                        queue_flush,
   input  logic                        link_restart,
+  input  logic                        fab_reset,
 
   // Append messages from clk_fab
   input  logic                        append_valid,
@@ -57,6 +58,7 @@ module sut_transmitter
   input  logic [7:0]                  rx_restart_count,
   input  logic                        rx_restart_echo_valid,
   input  logic [7:0]                  rx_restart_echo,
+  input  logic [7:0]                  rx_far_frames,
 
   // Received NAK, one pulse each
   input  logic                        nak_valid,
@@ -75,6 +77,7 @@ module sut_transmitter
   // Register settings and crossing values on entry
   logic                      flush;
   logic                      restart_hold;
+  logic                      fab_reset_q;
   logic [4:0]                source_id_q;
   logic [15:0]               fill_timeout_q;
   logic [7:0]                nearly_full_q;
@@ -94,11 +97,13 @@ module sut_transmitter
   logic [7:0]                rx_restart_count_q;
   logic                      rx_restart_echo_valid_q;
   logic [7:0]                rx_restart_echo_q;
+  logic [7:0]                rx_far_frames_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flush <= 1'b1;
       restart_hold <= 1'b1;
+      fab_reset_q <= 1'b0;
       append_ready <= 1'b0;
       source_id_q <= 5'd0;
       fill_timeout_q <= DEFAULT_FILL_TIMEOUT;
@@ -119,9 +124,11 @@ module sut_transmitter
       rx_restart_count_q <= 8'd0;
       rx_restart_echo_valid_q <= 1'b0;
       rx_restart_echo_q <= 8'd0;
+      rx_far_frames_q <= 8'd0;
     end else begin
       flush <= queue_flush;
       restart_hold <= link_restart || queue_flush;
+      fab_reset_q <= fab_reset;
       append_ready <= !queue_flush;
       source_id_q <= source_id;
       fill_timeout_q <= fill_timeout;
@@ -142,6 +149,7 @@ module sut_transmitter
       rx_restart_count_q <= rx_restart_count;
       rx_restart_echo_valid_q <= rx_restart_echo_valid;
       rx_restart_echo_q <= rx_restart_echo;
+      rx_far_frames_q <= rx_far_frames;
     end
   end
 
@@ -160,11 +168,14 @@ module sut_transmitter
   logic        sent_nak;
   logic        sent_control;
   logic        sent_data;
+  logic        replay_active;
 
   sut_link_control u_link_control (
     .clk                     (clk),
     .rst                     (rst),
     .restart_hold            (restart_hold),
+    .flush                   (flush),
+    .fab_reset               (fab_reset_q),
     .control_interval        (control_interval_q),
     .grant_valid             (grant_valid_q),
     .grant_session           (grant_session_q),
@@ -177,6 +188,8 @@ module sut_transmitter
     .rx_restart_count        (rx_restart_count_q),
     .rx_restart_echo_valid   (rx_restart_echo_valid_q),
     .rx_restart_echo         (rx_restart_echo_q),
+    .rx_far_frames           (rx_far_frames_q),
+    .replay_active           (replay_active),
     .sent_restart            (sent_restart),
     .sent_nak                (sent_nak),
     .sent_control            (sent_control),
@@ -247,7 +260,6 @@ module sut_transmitter
   // Replay buffer
   logic [15:0]  next_sequence;
   logic [7:0]   write_address;
-  logic         replay_active;
   logic         replay_ready;
   logic [7:0]   replay_address;
   logic [3:0]   replay_beats;
