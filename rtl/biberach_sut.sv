@@ -146,7 +146,8 @@ module biberach_sut
   logic                                     rst_fab;
   logic [PORTS-1:0]                         queue_ready;
   logic [PORTS-1:0]                         port_started;
-  logic                                     ports_started;
+  logic [4:0]                               start_count;
+  logic                                     start_hold;
 
   logic                                     beat_valid;
   logic [LANES-1:0][ENTRY_BITS-1:0]         beat_data;
@@ -196,23 +197,26 @@ module biberach_sut
     .rst      (rst_fab)
   );
 
-  // Hold the fabric and the register port until every queue has finished its first flush
+  // Hold the stream after a fabric reset until the queues have flushed. Give up after 32 cycles,
+  // because a port held in its own reset never finishes its flush and must not stop the others.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       port_started <= '0;
-    end else begin
+      start_count <= 5'd0;
+      start_hold <= 1'b1;
+    end else if (start_hold) begin
       port_started <= port_started | queue_ready;
+      start_count <= start_count + 5'd1;
+      start_hold <= !(&(port_started | queue_ready)) && start_count != 5'd31;
     end
   end
-
-  assign ports_started = &port_started;
 
   // Fabric ingress
   sut_fabric_ingress u_fabric_ingress (
     .clk              (clk_fab),
     .rst              (rst_fab),
     .test_mode        (test_mode),
-    .enable           (ports_started),
+    .enable           (!start_hold),
     .room             (staging_room),
     .fab_tdata        (fab_tdata),
     .fab_tuser        (fab_tuser),
@@ -281,7 +285,6 @@ module biberach_sut
   sut_register_port u_register_port (
     .clk            (clk_fab),
     .rst            (rst_fab),
-    .enable         (ports_started),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -4,7 +4,6 @@ module sut_register_port
 (
   input  logic                                     clk,
   input  logic                                     rst,
-  input  logic                                     enable,
 
   // Four-phase request from the pins
   input  logic                                     reg_req,
@@ -63,7 +62,7 @@ module sut_register_port
 
   // Take the other inputs once the request is seen, since they are held stable while it is high
   always_ff @(posedge clk) begin
-    if (state == IDLE && request && enable) begin
+    if (state == IDLE && request) begin
       write <= reg_write;
       address <= reg_addr;
       write_data <= reg_wdata;
@@ -113,7 +112,7 @@ module sut_register_port
       cfg_valid <= '0;
       case (state)
         IDLE: begin
-          if (request && enable) begin
+          if (request) begin
             state <= ACCESS;
           end
         end
