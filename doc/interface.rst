@@ -87,15 +87,56 @@ destination is ``D`` or higher, or when its port's queue is being flushed (see
 `Resets`_). The beat is still accepted. Up to four entries of one beat can be
 discarded together, and the counter then grows by that number.
 
-``fab_tready`` is low while any port's staging FIFO has fewer than four free
-entries, and during the reset of ``clk_fab``. Each port has an eight-entry
-staging FIFO that drains one entry per ``clk_fab`` cycle into its queue, so a
-stream in which each port receives at most one entry per cycle on average is
-accepted at one beat per cycle, whatever the mix of ports within a beat.
-``fab_tready`` also stays low while a port's queue is full or its destination
-has reached its cap (``DEST_CAP``) and that port's staging FIFO has filled
-behind it. Note that one port whose far end stops returning credit can in this
-way stop the whole stream.
+Each port has an eight-entry staging FIFO that drains one entry per
+``clk_fab`` cycle into its queue. ``fab_tready`` is low in the cycle after any
+port's staging FIFO is left with fewer than four free entries. The free
+entries are counted after that cycle's write and that cycle's drain, so a FIFO
+that holds five entries, takes none and drains one leaves ``fab_tready`` high.
+Because ``fab_tready`` comes from a register, the block can take one more beat
+in the cycle in which a FIFO crosses the limit. That beat is held in a skid
+register, and ``fab_tready`` stays low until the skid register is empty. The
+FIFO of a port whose queue is being flushed stores nothing and never holds
+``fab_tready`` low.
+
+The table gives the accepted rate with ``fab_tvalid`` held high and every
+queue taking one entry per cycle (no queue full, no destination at its cap),
+measured in simulation over 200 000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Beats per cycle
+     - Entries per port per cycle
+   * - Four entries per beat, all for one port, port rotating 0, 1, 2, 3
+     - 1.00
+     - 1.00
+   * - Four entries per beat, one for each port, in any lane order
+     - 1.00
+     - 1.00
+   * - Four entries per beat, each for a random port
+     - 0.77
+     - 0.77
+   * - Three entries per beat on average, each for a random port
+     - 0.94
+     - 0.71
+   * - Two entries per beat on average, each for a random port
+     - 0.997
+     - 0.50
+
+A stream of beats that rotate over the ports, or that carry at most one entry
+for each port, is accepted at one beat per cycle. A random mix runs slower.
+Each queue takes one entry per ``clk_fab`` cycle, so a port that receives one
+entry per cycle on average has no slack. A burst that lifts its FIFO above
+four entries is worked off only in cycles in which that port receives nothing,
+and the whole stream waits meanwhile. A lighter random load leaves slack for
+the bursts.
+
+A port whose queue is full, or whose head entry waits for a destination that
+has reached its cap (``DEST_CAP``), stops draining its staging FIFO. Once that
+FIFO holds more than four entries, ``fab_tready`` stays low for every port.
+Note that one port whose far end stops returning credit can in this way stop
+the whole stream.
 
 Each port's queue holds 128 entries, shared among its destinations. A
 destination holds at most ``DEST_CAP_P_d`` entries (default 128).
@@ -285,8 +326,8 @@ unless its session is the far end's recorded session and its echo is valid and
 equal to the port's own session (a late copy of the last exchange). On a
 restart, the port:
 
-1. takes a new session number, one more than its last (0 after a reset of
-   ``clk_txP``), and forgets the far end's session;
+1. takes a new session number, one more than its last (see below for a reset
+   of ``clk_txP``), and forgets the far end's session;
 2. drops all outstanding frames from its replay buffer, counts them in
    ``FRAMES_DROPPED_TX``, and sets its next and oldest sequence numbers to 0;
 3. sets ``sent[c]`` and ``limit[c]`` to 0 for every class, so it has no credit;
@@ -309,6 +350,36 @@ the far end's recorded session. Received data frames whose session is not the
 far end's recorded session are always dropped. Entries still queued in the
 port's queue are not lost by a restart of the link alone, and go out once the
 link is up again. The link does not come up while ``rst_fab_n`` is asserted.
+
+The last restart request of an exchange can be lost. The far end then stays in
+restart, and the port, already up, takes the far end's further requests as
+late copies. To avoid this, a port whose link has come up keeps sending a
+restart request, with its session and the echo, every ``CONTROL_INTERVAL``
+cycles counted from its last request, until it receives a good data, control
+or NAK frame of the far end's recorded session. These repeats go out at frame
+boundaries, after any pending NAK frame and replay and ahead of new data
+frames, and data and control frames are sent as normal between them. While
+they go on, the control frame interval is also counted from the last restart
+request. A far end that is up takes each repeat as a late copy, so the
+exchange ends once both ends are up and each has received a frame of the
+other.
+
+A new session never repeats the previous one, so that a late request that
+echoes the old session can't bring the link up and an old acknowledgement
+can't release a frame of the new session. A reset of ``clk_txP`` clears the
+port's own session number, but not the ``clk_fab`` record of the session for
+which the credit limits were last re-based (step 4). After such a reset the
+port takes one more than that recorded session. It reads the record once it
+has crossed to ``clk_txP``, at least 16 ``clk_txP`` cycles after the reset and
+not before the queue flush has finished on the ``clk_txP`` side, and sends no
+restart request before then.
+
+Note that a reset of ``clk_fab`` clears that record as well. When
+``rst_fab_n`` and ``rst_txP_n`` are both asserted, the port starts again from
+session 0, or from session 1 when ``rst_fab_n`` was released before
+``rst_txP_n``, and the new session can repeat one used before the resets. A
+late frame of the old session must then be gone before the new exchange
+completes, which holds on a point-to-point link that does not reorder frames.
 
 MAC receive (``clk_rxP``)
 -------------------------
@@ -595,14 +666,16 @@ sides. While logic behind a port is in reset, that port takes no transfer.
      - Every port's link restarts. The port clocks keep running, and each
        port's transmitter drops its outstanding frames. Counters on the port
        clocks keep their values.
-     - ``fab_tready`` rises, and the register port answers, once the reset
-       has been released and the queues' flush has finished on both sides.
+     - The register port answers as soon as the reset has been released.
+       ``fab_tready`` rises once every queue has finished its flush, or
+       earlier when a port can't finish it (see below).
    * - ``rst_txP_n``
      - Port P's scheduler, framer and replay buffer state, its lists of queued
        entries, and its counters on ``clk_txP``.
      - Port P's queue is flushed on both sides: its entries are freed and not
        sent. Entries for port P that arrive during the flush are discarded and
-       counted. Port P's link restarts. Other ports are unaffected.
+       counted. Port P's link restarts. ``fab_tready``, the register port and
+       the other ports are unaffected.
      - Entries for port P are queued again once the flush has finished on
        both sides. The MAC transmit interface of port P is idle during the
        reset and sends restart requests after it.
@@ -614,3 +687,13 @@ sides. While logic behind a port is in reset, that port takes no transfer.
        unaffected.
      - Beats on ``mac_rxP_*`` are ignored until the reset has been released.
        The first beat after release is taken when it has ``_first``.
+
+The release of ``rst_fab_n`` starts a flush of every port's queue, and
+``fab_tready`` waits for the last flush to finish. With every port clock
+running, ``fab_tready`` rises about 13 ``clk_fab`` cycles after the release, so
+a beat that you offer at the release is queued. A port whose ``rst_txP_n`` is
+still asserted, or whose ``clk_txP`` is stopped, can't finish its flush.
+``fab_tready`` then rises 35 cycles after the release, and that port's entries
+are discarded and counted until its own flush has finished on both sides. The
+register port does not wait for any flush. Once ``fab_tready`` has risen, a
+later ``rst_txP_n`` does not lower it.
