@@ -265,6 +265,7 @@ module biberach_sut_tb;
   int rx_beat [PORTS];
   bit rx_active [PORTS];
   bit rx_release_pending [PORTS];
+  int rx_gap_rate = 0;
   link_frame rx_last_frame [PORTS];
   int bad_delivered [PORTS];
   int naks_delivered [PORTS];
@@ -574,7 +575,7 @@ module biberach_sut_tb;
     end
   endtask
 
-  // Busy port: a destination that must be ready, with credit and replay room
+  // A port must be busy while a destination is surely ready, with credit and replay room
   function automatic bit port_busy(int port);
     int far_port;
     int class_id;
@@ -899,7 +900,7 @@ module biberach_sut_tb;
     grant_last[port] = header.limits;
   endfunction
 
-  // Channel: decide what happens to a frame on its way to the partner port
+  // Decide what happens to a frame on its way to the partner port
   function automatic void channel_accept(int sender, link_frame frame);
     channel_model channel;
     link_frame copy;
@@ -920,6 +921,13 @@ module biberach_sut_tb;
       channel.drop_data--;
       channel.dropped++;
       note($sformatf("channel %0d->%0d drops data frame %0d", sender, sender ^ 1, frame.header.sequence_number));
+      return;
+    end
+    if (channel.drop_echo_restart && kind == int'(TYPE_RESTART) && frame.header.echo_valid == 1) begin
+      channel.drop_echo_restart = 0;
+      channel.dropped++;
+      note($sformatf("channel %0d->%0d drops the restart request that echoes session %0d", sender, sender ^ 1,
+                     frame.header.echo));
       return;
     end
     if (channel.drop_kind[kind] || (kind == int'(TYPE_DATA) && frame.replay && channel.drop_replays)) begin
@@ -1069,11 +1077,11 @@ module biberach_sut_tb;
     channels[sender].injected++;
   endfunction
 
-  // NAK in the name of a port, from what it last sent
-  function automatic link_frame make_nak(int sender, int ack);
+  // Control or NAK frame in the name of a port, from what it last sent
+  function automatic link_frame make_control(int sender, int kind, int ack, logic [63:0] limits);
     header_t header;
     logic [255:0] empty_payload [$];
-    header.kind = int'(TYPE_NAK);
+    header.kind = kind;
     header.class_id = 0;
     header.destination = 0;
     header.source = source_id[sender];
@@ -1081,10 +1089,14 @@ module biberach_sut_tb;
     header.session = trackers[sender].session;
     header.sequence_number = trackers[sender].next_sequence;
     header.ack = ack;
-    header.limits = trackers[sender].limits_last;
+    header.limits = limits;
     header.echo_valid = 0;
     header.echo = 0;
     return build_frame(header, empty_payload);
+  endfunction
+
+  function automatic link_frame make_nak(int sender, int ack);
+    return make_control(sender, int'(TYPE_NAK), ack, trackers[sender].limits_last);
   endfunction
 
   // MAC receive driver
@@ -1126,7 +1138,8 @@ module biberach_sut_tb;
       rx_active[port] = 1;
     end
 
-    if (!rx_active[port]) begin
+    // Leave an idle cycle inside a frame now and then, as a MAC may
+    if (!rx_active[port] || (rx_beat[port] > 0 && random_below(1000) < rx_gap_rate)) begin
       mac_rx_valid[port] = 1'b0;
       mac_rx_first[port] = 1'(random_below(2));
       mac_rx_last[port] = 1'(random_below(2));
@@ -1176,6 +1189,9 @@ module biberach_sut_tb;
       default: begin
         if (header.session == trackers[sender].session) begin
           trackers[port].acknowledge(header.ack);
+          if (trackers[port].data_mode && trackers[port].far_heard_time < 0.0) begin
+            trackers[port].far_heard_time = $realtime;
+          end
         end
         if (header.kind == int'(TYPE_NAK)) begin
           naks_delivered[port]++;
@@ -1187,7 +1203,7 @@ module biberach_sut_tb;
     endcase
   endfunction
 
-  // Receive transport model: check each entry and return its credit later
+  // Check each delivered entry and return its credit later
   function automatic void transport_cycle(int port);
     int class_id;
     int chosen;
@@ -1723,6 +1739,9 @@ module biberach_sut_tb;
     end
 
     bench_ready = 1;
+    if (test_name != "workload" && test_name != "drain" && test_name != "nak") begin
+      rx_gap_rate = 30;
+    end
     case (test_name)
       "workload": watchdog_ns = 40000.0;
       default: watchdog_ns = 60000.0;
@@ -1784,7 +1803,7 @@ module biberach_sut_tb;
     note("released every reset");
   endtask
 
-  // Standard start of a run: links up, ports configured
+  // Bring the links up and configure the ports
   task automatic bring_up();
     wait_links_up();
     configure();
@@ -1963,10 +1982,54 @@ module biberach_sut_tb;
         check_fail($sformatf("NAKS_RECEIVED_%0d reads %0d after two NAK trials", port, value));
       end
     end
+    window_rules();
     window_limits();
     set_all_ports(REG_CONTROL_INTERVAL, 512);
     final_checks("NAK trials");
     check_counters(1);
+  endtask
+
+  // Acknowledgements and NAKs outside the outstanding window are ignored
+  task automatic expect_no_replay(int port, string reason);
+    int replays_before;
+    replays_before = trackers[port].replayed_frames;
+    wait_ns(300.0);
+    if (trackers[port].replayed_frames != replays_before) begin
+      check_fail($sformatf("port %0d replayed after %s", port, reason));
+    end
+  endtask
+
+  task automatic window_rules();
+    int sequence_number;
+    int frames_before;
+    realtime started;
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("port %0d: NAKs and acknowledgements outside the window", port));
+      inject_frame(port ^ 1, make_nak(port ^ 1, trackers[port].next_sequence));
+      expect_no_replay(port, "a NAK that names the next frame");
+      inject_frame(port ^ 1, make_nak(port ^ 1, (trackers[port].next_sequence + 7) % 65536));
+      expect_no_replay(port, "a NAK ahead of the window");
+
+      // Lose a frame, then try to release it with acknowledgements outside the window
+      channels[port].drop_data = 1;
+      channels[port ^ 1].drop_kind[TYPE_NAK] = 1;
+      frames_before = trackers[port].new_frames;
+      sequence_number = trackers[port].next_sequence;
+      push_entries(port, 5, 8);
+      started = $realtime;
+      while (trackers[port].new_frames == frames_before && $realtime - started < 2000.0) begin
+        wait_fab(10);
+      end
+      inject_frame(port ^ 1, make_control(port ^ 1, int'(TYPE_CONTROL), (sequence_number + 40) % 65536,
+                                          trackers[port ^ 1].limits_last));
+      inject_frame(port ^ 1, make_control(port ^ 1, int'(TYPE_CONTROL), (sequence_number + 65000) % 65536,
+                                          trackers[port ^ 1].limits_last));
+      inject_frame(port ^ 1, make_nak(port ^ 1, (sequence_number + 65535) % 65536));
+      expect_no_replay(port, "acknowledgements and a NAK outside the window");
+      channels[port ^ 1].drop_kind[TYPE_NAK] = 0;
+      inject_frame(port ^ 1, make_nak(port ^ 1, sequence_number));
+      drain("acknowledgements outside the window", 4000);
+    end
   endtask
 
   // Acknowledgements withheld: the replay buffer and the frame table bound what is outstanding
@@ -1978,6 +2041,9 @@ module biberach_sut_tb;
 
   task automatic window_limits();
     int outstanding;
+    int sequence_number;
+    int frames_before;
+    realtime started;
     note("port 2: acknowledgements withheld, full frames");
     withhold_acks(2, 1);
     for (int destination = 0; destination < CLASSES; destination++) begin
@@ -1993,6 +2059,59 @@ module biberach_sut_tb;
     withhold_acks(2, 0);
     push_entries(3, 0, 4);
     drain("full replay buffer");
+
+    note("port 3: acknowledgements held back, frames of mixed length, then a NAK for all of them");
+    channels[3].drop_kind[TYPE_DATA] = 1;
+    channels[2].drop_kind[TYPE_NAK] = 1;
+    write_port(3, REG_FILL_TIMEOUT, 24);
+    for (int round = 0; round < 20; round++) begin
+      push_entries(3, round % CLASSES, 1 + (5 * round) % 8);
+      push_entries(3, (round + 3) % CLASSES, 8);
+      wait_fab(30);
+    end
+    wait_fabric_idle();
+    wait_ns(800.0);
+    note($sformatf("port 3 stopped with %0d beats in its replay buffer", trackers[3].outstanding_beats()));
+    if (trackers[3].outstanding_beats() < 256 - 8) begin
+      check_fail($sformatf("port 3 stopped with %0d beats outstanding and more entries waiting",
+                           trackers[3].outstanding_beats()));
+    end
+    inject_frame(2, make_nak(2, trackers[3].oldest_known));
+    wait_ns(600.0);
+    channels[3].drop_kind[TYPE_DATA] = 0;
+    channels[2].drop_kind[TYPE_NAK] = 0;
+    inject_frame(2, make_nak(2, trackers[3].oldest_known));
+    write_port(3, REG_FILL_TIMEOUT, 32);
+    drain("replay of a full buffer");
+
+    note("port 1: NAK while a full frame leaves, and a later NAK during the replay");
+    channels[1].drop_data = 10;
+    channels[0].drop_kind[TYPE_NAK] = 1;
+    sequence_number = trackers[1].next_sequence;
+    frames_before = trackers[1].new_frames;
+    for (int destination = 0; destination < 8; destination++) begin
+      push_entries(1, destination, 16);
+    end
+    started = $realtime;
+    while (trackers[1].new_frames < frames_before + 11 && $realtime - started < 3000.0) begin
+      wait_fab(1);
+    end
+    while (tx_in_frame[1] == 0 && $realtime - started < 3000.0) begin
+      wait_fab(1);
+    end
+    inject_frame(0, make_nak(0, sequence_number));
+
+    // Name a later frame only once port 0 has acknowledged the frames before it
+    while (sequence_distance(sequence_number, trackers[1].oldest_known) < 2 && $realtime - started < 3000.0) begin
+      wait_fab(1);
+    end
+    if (!trackers[1].replay_active) begin
+      check_fail("port 1 replay over before the second NAK");
+    end
+    inject_frame(0, make_nak(0, trackers[1].oldest_known));
+    wait_ns(200.0);
+    channels[0].drop_kind[TYPE_NAK] = 0;
+    drain("NAKs during a frame and during a replay");
 
     note("port 0: data frames lost and acknowledgements held back, one-entry frames");
     write_port(0, REG_CONTROL_INTERVAL, 300);
@@ -2089,6 +2208,16 @@ module biberach_sut_tb;
     channels[3].drop_kind[TYPE_NAK] = 0;
     drain("lost NAK");
 
+    // A replay timer shorter than the replay itself
+    note("port 1: REPLAY_TIMEOUT 16 and twenty frames lost");
+    write_port(1, REG_REPLAY_TIMEOUT, 16);
+    channels[1].drop_data = 20;
+    for (int destination = 0; destination < 10; destination++) begin
+      push_entries(1, destination, 16);
+    end
+    drain("short replay timer", 10000);
+    write_port(1, REG_REPLAY_TIMEOUT, 700);
+
     // Corrupted lone credit update on an idle link, recovered by the periodic control frame
     note("corrupting the lone credit update from port 0 to port 1");
     class_id = class_for(1, 3);
@@ -2143,6 +2272,7 @@ module biberach_sut_tb;
 
   task automatic test_credit();
     int class_id;
+    logic [63:0] limits;
     int delivered_before;
     int sequence_number;
     int frames_before;
@@ -2197,6 +2327,35 @@ module biberach_sut_tb;
       credit_hold[port] = 8'h00;
     end
     drain("exhaustion of every class");
+
+    // Limits that move back or jump by 128 or more are ignored
+    note("every port: forged limits outside the forward window");
+    for (int port = 0; port < PORTS; port++) begin
+      credit_hold[port ^ 1] = 8'hFF;
+      push_entries(port, 4, 64 + 16);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      wait_held(port ^ 1, class_for(port, 4), 64, 3000);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      class_id = class_for(port, 4);
+      limits = trackers[port ^ 1].limits_last;
+      limits[8*class_id +: 8] = limits[8*class_id +: 8] + 8'd128;
+      inject_frame(port ^ 1, make_control(port ^ 1, int'(TYPE_CONTROL), trackers[port ^ 1].ack_last, limits));
+      limits[8*class_id +: 8] = limits[8*class_id +: 8] + 8'd72;
+      inject_frame(port ^ 1, make_control(port ^ 1, int'(TYPE_CONTROL), trackers[port ^ 1].ack_last, limits));
+    end
+    wait_ns(500.0);
+    for (int port = 0; port < PORTS; port++) begin
+      if (credits[port ^ 1].held[class_for(port, 4)] != 64) begin
+        check_fail($sformatf("port %0d used a forged limit: rxt%0d holds %0d entries of class %0d", port, port ^ 1,
+                             credits[port ^ 1].held[class_for(port, 4)], class_for(port, 4)));
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      credit_hold[port] = 8'h00;
+    end
+    drain("forged limits");
 
     // Old limits in a replayed frame after the grant moved on
     note("port 1 grant of a class rebased to 0 at a restart, then moved to 160");
@@ -2466,7 +2625,7 @@ module biberach_sut_tb;
     check_counters(1);
   endtask
 
-  // Registers: reset values, settings, read-only and unused addresses
+  // Register reset values, settings, read-only and unused addresses
   typedef struct {
     logic [11:0] address;
     logic [31:0] mask;
@@ -2652,18 +2811,12 @@ module biberach_sut_tb;
   endtask
 
   // Reset of clk_fab in mid-traffic
-  task automatic test_reset_fab();
+  // Reset clk_fab for some cycles, with a fabric beat waiting and, if asked, a register read across it
+  task automatic reset_fab(int cycles, bit read_across);
     logic [31:0] value;
     realtime answered;
     bit read_done;
-    int expected [PORTS];
-    bring_up();
-    set_all_ports(REG_FILL_TIMEOUT, 64);
-    set_all_ports(REG_CONTROL_INTERVAL, 200);
-    traffic_random(500, 4'hF, 0, DESTINATIONS);
-    wait_ns(1500.0);
-
-    note("asserting rst_fab_n in mid-traffic");
+    note($sformatf("asserting rst_fab_n for %0d cycles in mid-traffic", cycles));
     for (int port = 0; port < PORTS; port++) begin
       ledger.allow_loss(port, 0, ENTRY_LOSSABLE, -1.0e9);
       accept_state[port] = ENTRY_LOSSABLE;
@@ -2683,20 +2836,25 @@ module biberach_sut_tb;
       grant_check_off[port] = 1;
     end
     settings_defaults();
-    wait_fab(260);
+    read_done = 1;
+    if (read_across) begin
+      wait_fab(cycles - 40);
 
-    // The register port must stay silent in reset and answer after it
-    read_done = 0;
-    fork
-      begin
-        read_register(12'h000, value);
-        answered = $realtime;
-        read_done = 1;
+      // The register port must stay silent in reset and answer after it
+      read_done = 0;
+      fork
+        begin
+          read_register(12'h000, value);
+          answered = $realtime;
+          read_done = 1;
+        end
+      join_none
+      wait_fab(40);
+      if (reg_ack !== 1'b0) begin
+        check_fail("register port answered while rst_fab_n is asserted");
       end
-    join_none
-    wait_fab(40);
-    if (reg_ack !== 1'b0) begin
-      check_fail("register port answered while rst_fab_n is asserted");
+    end else begin
+      wait_fab(cycles);
     end
     traffic_on = 0;
     @(negedge clk_fab);
@@ -2706,11 +2864,11 @@ module biberach_sut_tb;
     end
     rst_fab_n = 1'b1;
     fab_reset_end = $realtime;
-    note("released rst_fab_n with a fabric beat and a register read waiting");
+    note("released rst_fab_n with a fabric beat waiting");
     while (!read_done) begin
       wait_fab(1);
     end
-    if (value !== 32'h0000_0410 || answered < fab_reset_end) begin
+    if (read_across && (value !== 32'h0000_0410 || answered < fab_reset_end)) begin
       check_fail($sformatf("register read across the reset returned %h", value));
     end
     expect_register(port_register(0, REG_SOURCE_ID), 32'd0, "SOURCE_ID_0 after rst_fab_n");
@@ -2723,8 +2881,25 @@ module biberach_sut_tb;
     for (int port = 0; port < PORTS; port++) begin
       rx_relaxed[port] = 0;
     end
+  endtask
+
+  task automatic test_reset_fab();
+    int expected [PORTS];
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 200);
+
+    // Saturate every port, so that a frame is on every wire when the reset hits
+    traffic_rotate(0, DESTINATIONS);
+    wait_ns(1500.0);
+    reset_fab(300, 1);
     traffic_random(500, 4'hF, 0, DESTINATIONS);
     wait_ns(1000.0);
+    traffic_rotate(0, DESTINATIONS);
+    wait_ns(700.0);
+    reset_fab(12, 0);
+    traffic_random(500, 4'hF, 0, DESTINATIONS);
+    wait_ns(500.0);
     traffic_stop();
     drain("rst_fab_n");
     close_ledger("rst_fab_n");
@@ -2740,6 +2915,9 @@ module biberach_sut_tb;
 
   // Every port reset alone in mid-traffic
   task automatic port_reset_case(bit transmit, int port);
+    int far_session;
+    logic [63:0] stale_limits;
+    link_frame stale;
     logic [31:0] discards_before;
     logic [31:0] discards_after;
     logic [31:0] value;
@@ -2760,11 +2938,31 @@ module biberach_sut_tb;
         check_fail($sformatf("FRAMES_SENT_%0d reads %0d right after rst_tx%0d_n", port, value, port));
       end
     end else begin
+      // Lose the first restart request that echoes the far session, on every other port
+      channels[port].drop_echo_restart = port % 2 == 0;
+      far_session = trackers[port ^ 1].session;
+      stale_limits = trackers[port ^ 1].limits_last;
       reset_rx(port, random_range(1, 60));
+
+      // Offer control frames of the old far session with limits far ahead while the port restarts
+      for (int class_id = 0; class_id < CLASSES; class_id++) begin
+        stale_limits[8*class_id +: 8] = stale_limits[8*class_id +: 8] + 8'd100;
+      end
+      for (int copy = 0; copy < 2; copy++) begin
+        stale = make_control(port ^ 1, int'(TYPE_CONTROL), trackers[port ^ 1].ack_last, stale_limits);
+        stale.header.session = far_session;
+        stale.beats[0][8*19 +: 8] = 8'(far_session);
+        stale.seal();
+        inject_frame(port ^ 1, stale);
+      end
     end
     wait_ns(300.0);
     traffic_stop();
     wait_links_up();
+    if (channels[port].drop_echo_restart) begin
+      check_fail($sformatf("port %0d sent no restart request with an echo", port));
+      channels[port].drop_echo_restart = 0;
+    end
     if (transmit) begin
       settle_port(port);
     end

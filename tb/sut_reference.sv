@@ -627,6 +627,7 @@ package sut_reference;
     bit drop_replays = 0;
     bit hold = 0;
     bit nak_after_data = 0;
+    bit drop_echo_restart = 0;
     int nak_ack = 0;
     bit corrupt_credit_control = 0;
     logic [63:0] credit_reference;
@@ -688,6 +689,7 @@ package sut_reference;
     bit replay_active = 0;
     int replay_last = 0;
     bit restart_event = 0;
+    realtime far_heard_time = -1.0;
     bit expect_restart_request = 0;
 
     // Counts
@@ -715,6 +717,7 @@ package sut_reference;
       echo_sent = 0;
       replay_active = 0;
       tx_reset_pending = 0;
+      far_heard_time = -1.0;
       restarts++;
     endfunction
 
@@ -751,8 +754,9 @@ package sut_reference;
       if (session < 0 || header.session != session || (tx_reset_pending && header.kind == int'(TYPE_RESTART))) begin
         if (session >= 0) begin
           if (tx_reset_pending) begin
-            if (header.session != 0) begin
-              check_fail($sformatf("%s: session %0d after a reset of clk_tx, expected 0", where, header.session));
+            if (header.session != (session + 1) % 256) begin
+              check_fail($sformatf("%s: session %0d after a reset of clk_tx, expected %0d, one more than the session last re-based",
+                                   where, header.session, (session + 1) % 256));
             end
           end else if (header.session != (session + 1) % 256) begin
             check_fail($sformatf("%s: session went from %0d to %0d, expected one more", where, session, header.session));
@@ -763,10 +767,10 @@ package sut_reference;
         end
         new_session(header.session);
         restart_event = 1;
-      end else if (header.kind == int'(TYPE_RESTART) && data_mode) begin
-        check_fail($sformatf("%s: restart request in session %0d after the link was up, with no new session", where,
-                             session));
-        restart_event = 1;
+      end else if (header.kind == int'(TYPE_RESTART) && far_heard_time >= 0.0
+                   && frame.start_time - far_heard_time > 100.0) begin
+        check_fail($sformatf("%s: restart request in session %0d, after the link was up and the far end was heard",
+                             where, session));
       end
       if (expect_restart_request && header.kind != int'(TYPE_RESTART)) begin
         check_fail($sformatf("%s: first frame after a reset of clk_tx is not a restart request", where));
@@ -857,6 +861,10 @@ package sut_reference;
         if (sequence_distance(oldest_known, next_sequence) >= 127) begin
           check_fail($sformatf("%s: more than 126 frames unacknowledged before it", where));
         end
+        if (outstanding_beats() + header.length + 1 > 256) begin
+          check_fail($sformatf("%s: %0d beats in the replay buffer with this frame", where,
+                               outstanding_beats() + header.length + 1));
+        end
         record = new();
         record.sequence_number = header.sequence_number;
         record.session = session;
@@ -908,6 +916,21 @@ package sut_reference;
       replay_active = (header.sequence_number + 1) % 65536 != next_sequence;
       replay_last = header.sequence_number;
       replayed_frames++;
+    endfunction
+
+    // Header and payload beats of the frames that the far end has not acknowledged
+    function int outstanding_beats();
+      int beats;
+      int sequence_number;
+      beats = 0;
+      sequence_number = oldest_known;
+      while (sequence_number != next_sequence) begin
+        if (frames.exists(sequence_number)) begin
+          beats += frames[sequence_number].header.length + 1;
+        end
+        sequence_number = (sequence_number + 1) % 65536;
+      end
+      return beats;
     endfunction
 
     function bit acked_through(int sequence_number);
