@@ -144,6 +144,7 @@ module biberach_sut
 );
 
   logic                                     rst_fab;
+  logic [PORTS-1:0]                         port_queue_ready;
   logic [PORTS-1:0]                         queue_ready;
   logic [PORTS-1:0]                         port_started;
   logic [4:0]                               start_count;
@@ -196,6 +197,16 @@ module biberach_sut
     .test_mode(test_mode),
     .rst      (rst_fab)
   );
+
+  // Register each partition's queue ready once at the top. It reaches the writer's clock gate and
+  // the crossbar across the die, and one cycle of lag is harmless: a flushing partition drops appends.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      queue_ready <= '0;
+    end else begin
+      queue_ready <= port_queue_ready;
+    end
+  end
 
   // Hold the stream after a fabric reset until the queues have flushed. Give up after 32 cycles,
   // because a port held in its own reset never finishes its flush and must not stop the others.
@@ -338,7 +349,7 @@ module biberach_sut
     .queue_free_valid        (free_valid[0]),
     .queue_free_destination  (free_destination[0]),
     .queue_free_slot         (free_slot[0]),
-    .queue_ready             (queue_ready[0]),
+    .queue_ready             (port_queue_ready[0]),
     .cfg_valid               (cfg_valid[0]),
     .cfg_write               (cfg_write),
     .cfg_addr                (cfg_addr),
@@ -398,7 +409,7 @@ module biberach_sut
     .queue_free_valid        (free_valid[1]),
     .queue_free_destination  (free_destination[1]),
     .queue_free_slot         (free_slot[1]),
-    .queue_ready             (queue_ready[1]),
+    .queue_ready             (port_queue_ready[1]),
     .cfg_valid               (cfg_valid[1]),
     .cfg_write               (cfg_write),
     .cfg_addr                (cfg_addr),
@@ -458,7 +469,7 @@ module biberach_sut
     .queue_free_valid        (free_valid[2]),
     .queue_free_destination  (free_destination[2]),
     .queue_free_slot         (free_slot[2]),
-    .queue_ready             (queue_ready[2]),
+    .queue_ready             (port_queue_ready[2]),
     .cfg_valid               (cfg_valid[2]),
     .cfg_write               (cfg_write),
     .cfg_addr                (cfg_addr),
@@ -518,7 +529,7 @@ module biberach_sut
     .queue_free_valid        (free_valid[3]),
     .queue_free_destination  (free_destination[3]),
     .queue_free_slot         (free_slot[3]),
-    .queue_ready             (queue_ready[3]),
+    .queue_ready             (port_queue_ready[3]),
     .cfg_valid               (cfg_valid[3]),
     .cfg_write               (cfg_write),
     .cfg_addr                (cfg_addr),
