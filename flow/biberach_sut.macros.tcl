@@ -1,0 +1,74 @@
+# Partitions and queue macros of the top level
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / 1000.0}]
+set core_bottom [expr {[$core yMin] / 1000.0}]
+set core_width [expr {[$core dx] / 1000.0}]
+set core_height [expr {[$core dy] / 1000.0}]
+
+# Find the partitions and each port's queue macros
+set partitions {}
+set queues {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[regexp {^u_port(\d)$} $name -> port]} {
+    dict set partitions $port $inst
+  } elseif {[regexp {^u_queue_ram(\d)\.} $name -> port]} {
+    dict lappend queues $port $inst
+  }
+}
+if {[dict size $partitions] != 4} {
+  error "floorplan: expected four partitions, found [dict size $partitions]"
+}
+
+# Put the partitions in a row along the south edge, port 0 in the west,
+# centred, with equal channels between them
+set partition_width [expr {[[[dict get $partitions 0] getMaster] getWidth] / 1000.0}]
+set partition_height [expr {[[[dict get $partitions 0] getMaster] getHeight] / 1000.0}]
+set row_width [expr {4 * $partition_width + 3 * $channel_width}]
+if {$row_width > $core_width} {
+  error "floorplan: the partitions need $row_width um, the core is $core_width um wide"
+}
+set row_left [expr {$core_left + round(($core_width - $row_width) / 2 / 0.054) * 0.054}]
+set spans {}
+foreach port {0 1 2 3} {
+  set x [expr {$row_left + $port * ($partition_width + $channel_width)}]
+  place_macro -macro_name u_port$port -orientation R0 -location [list $x $core_bottom]
+  dict set spans $port [list $x [expr {$x + $partition_width}]]
+}
+
+# Stand each port's four queue macros in a strip above the queue read pins
+# at the west end of its partition. The kit's pins are on the west edge, so
+# pairs face each other across a channel for the write registers.
+set strip_bottom [expr {$core_bottom + $partition_height + 2 * $macro_halo}]
+foreach port {0 1 2 3} {
+  set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $queues $port]]
+  if {[llength $members] != 4} {
+    error "floorplan: expected four queue macros for port $port, found [llength $members]"
+  }
+  set width [expr {[[[lindex $members 0] getMaster] getWidth] / 1000.0}]
+  set x [expr {[lindex [dict get $spans $port] 0] + $macro_halo}]
+  foreach inst $members orientation {MY R0 MY R0} gap [list $channel_width [expr {2 * $macro_halo}] $channel_width 0] {
+    place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $strip_bottom]
+    set x [expr {$x + $width + $gap}]
+  }
+}
+
+# Add each port's pins below and above its partition, and the fabric in the
+# middle of the north edge, over the inner ends of ports 1 and 2
+set die_width [expr {[[$block getDieArea] dx] / 1000.0}]
+set fabric_reach [expr {0.3 * $partition_width}]
+foreach port {0 1 2 3} {
+  lassign [dict get $spans $port] left right
+  set middle [expr {($left + $right) / 2}]
+  lappend pin_plan [list bottom [expr {$left / $die_width}] [expr {$middle / $die_width}] \
+    [list mac_tx${port}_* clk_tx$port rst_tx${port}_n]]
+  lappend pin_plan [list bottom [expr {$middle / $die_width}] [expr {$right / $die_width}] \
+    [list mac_rx${port}_* clk_rx$port rst_rx${port}_n]]
+  set rxt_left [expr {$port == 2 ? $left + $fabric_reach : $left}]
+  set rxt_right [expr {$port == 1 ? $right - $fabric_reach : $right}]
+  lappend pin_plan [list top [expr {$rxt_left / $die_width}] [expr {$rxt_right / $die_width}] [list rxt${port}_*]]
+}
+set fabric_left [expr {[lindex [dict get $spans 1] 1] - $fabric_reach}]
+set fabric_right [expr {[lindex [dict get $spans 2] 0] + $fabric_reach}]
+lappend pin_plan [list top [expr {$fabric_left / $die_width}] [expr {$fabric_right / $die_width}] {fab_*}]

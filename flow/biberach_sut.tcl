@@ -1,0 +1,49 @@
+# Top level settings
+
+# Design and views. Each partition is placed from its abstract and timing views.
+set design biberach_sut
+set blackboxes {sut_port}
+set blocks {sut_port}
+set partition_views build/sut_port
+set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $partition_views/sut_port.lef]
+set macro_libs {}
+foreach corner {SS TT FF} {
+  dict set macro_libs $corner [list $platform/lib/NLDM/fakeregfile_128x64.lib $partition_views/sut_port_$corner.lib]
+}
+set sdc_func constraints/biberach_sut.func.sdc
+set sdc_shift constraints/biberach_sut.shift.sdc
+
+# Synthesis. The partition's RTL is read for its ports, and its replay
+# macros must be known for that.
+set synth_period_ps 1000
+set synth_macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram_256x128.lib]
+set linear_modules {sut_crc32}
+
+# Floorplan. Port buffers and repair add about repair_growth to the cell area.
+set utilization 0.52
+set repair_growth 1.10
+set height_per_width 0.5
+set core_margin 2.16
+set macro_halo 2.0
+set channel_width 10.8
+set top_layer M7
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M3 M5}
+
+# Pin plan of the fixed pins, as in the partition settings. Each port's pins
+# are added once its partition is placed.
+set pin_plan {
+  {left 0.05 0.80 {reg_* scan_* test_mode rst_fab_n}}
+  {left 0.90 0.98 {clk_fab}}
+}
+
+# Power grid
+set grid_layers {M5 M6 M7}
+set grid_pin_layer M7
+
+# Placement and scan. The top's flops run ahead of each partition chain.
+set placement_density 0.60
+set scan_chains 8
+set scan_tail partition
+set clock_order {clk_fab}
+set synchronizer_patterns {*sync*}

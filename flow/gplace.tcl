@@ -1,0 +1,44 @@
+# Global placement and scan stitching
+
+source flow/common.tcl
+source flow/$::env(LEVEL).tcl
+source flow/scan.tcl
+set out build/$design
+set_thread_count $threads
+read_db $out/3_pdn.odb
+read_views {SS FF}
+read_sdc $sdc_func
+set_wire_values
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Place with the scan enable still open, so the chains follow the flops
+global_placement -density $placement_density -pad_left 1 -pad_right 1
+
+# Find each chain's head net, at its scan input, and its tail pin: the scan
+# output, or the scan input of the partition that the chain runs on into
+set heads {}
+set tails {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  lappend heads $net
+  if {$scan_tail eq "port"} {
+    lappend tails [$block findBTerm "scan_out\[$index\]"]
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend tails $iterm
+    }
+  }
+}
+if {[llength $tails] != $scan_chains} {
+  error "gplace: found [llength $tails] scan chain tails, expected $scan_chains"
+}
+stitch_scan_chains $heads $tails $scan_tail $clock_order $synchronizer_patterns
+
+# Connect the new cells to the supplies
+global_connect
+
+write_db $out/4_1_gplace.odb
+puts "gplace: wrote $out/4_1_gplace.odb"

@@ -1,0 +1,48 @@
+# Port partition settings
+
+# Design and views
+set design sut_port
+set blackboxes {}
+set blocks {}
+set macro_lefs [list $platform/lef/fakeram_256x128.lef]
+set macro_libs [dict create \
+  SS $platform/lib/NLDM/fakeram_256x128.lib \
+  TT $platform/lib/NLDM/fakeram_256x128.lib \
+  FF $platform/lib/NLDM/fakeram_256x128.lib]
+set sdc_func constraints/sut_port.func.sdc
+set sdc_shift constraints/sut_port.shift.sdc
+
+# Synthesis
+set synth_period_ps 941
+set synth_macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib]
+set linear_modules {sut_crc32}
+
+# Floorplan. Port buffers and repair add about repair_growth to the cell area.
+set utilization 0.58
+set repair_growth 1.03
+set height_per_width 2.0
+set core_margin 2.16
+set macro_halo 2.0
+set top_layer M6
+set horizontal_pin_layers {M4}
+set vertical_pin_layers {M3 M5}
+
+# Pin plan: edge, span as fractions of the edge from its west or south end, ports
+set pin_plan {
+  {bottom 0.02 0.48 {mac_tx_* clk_tx rst_tx_n}}
+  {bottom 0.52 0.98 {mac_rx_* clk_rx rst_rx_n}}
+  {top 0.02 0.52 {queue_rd_* clk_tx_queue}}
+  {top 0.52 0.66 {queue_append_* queue_free_* queue_ready cfg_* clk_fab rst_fab_n scan_* test_mode}}
+  {top 0.66 0.98 {rxt_*}}
+}
+
+# Power grid
+set grid_layers {M5 M6}
+set grid_pin_layer M6
+
+# Placement and scan
+set placement_density 0.66
+set scan_chains 2
+set scan_tail port
+set clock_order {clk_tx clk_fab clk_rx}
+set synchronizer_patterns {*sync*}
