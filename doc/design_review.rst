@@ -39,9 +39,9 @@ Findings on the plan
      - Each queue and each receive FIFO is one reset unit, flushed on both
        sides by ``sut_flush_handshake``. Entries for a port in flush are
        discarded and counted, and a reset of ``clk_fab`` restarts every link.
-     - ``+test=reset_fab``, ``+test=reset_tx``, ``+test=reset_rx`` (each reset
-       alone in mid-traffic, access in the first cycle after release, no
-       entry sent twice, the queue refills to 128)
+     - ``+test=reset_fab``, ``+test=reset_ports`` (each reset alone in
+       mid-traffic, access in the first cycle after release, no entry sent
+       twice, the queue refills to 128)
    * - R3
      - No replay timer. When the last frame before an idle period fails its
        FCS, or its NAK is lost, no later frame shows the gap and the frame is
@@ -101,7 +101,7 @@ Findings on the plan
        acknowledgement only inside the outstanding window, and each class has
        fewer than 128 credits outstanding. The project also rewrites the
        acknowledgement and limits in the header of every replayed frame.
-     - ``+test=credits`` (old frame replayed after a credit update), link model
+     - ``+test=credit`` (old frame replayed after a credit update), link model
    * - R9
      - With 32 destinations the 128-entry queue holds 4 entries each, none
        reaches 8, and the fabric stalls until the fill timers expire. The
@@ -187,8 +187,9 @@ The revised plan was worked through again, with the same method.
      - High
      - Restart requests with session numbers and an echo of the far session.
        A link is up only when each end has seen its own session echoed.
-     - ``+test=restart`` (``rst_tx0_n`` alone, no lost acknowledged data, no
-       duplicate), link model with the restart of one end
+     - ``+test=restart_tx0`` (``rst_tx0_n`` alone, no lost acknowledged data,
+       no duplicate), ``+test=reset_ports``, link model with the restart of
+       one end
    * - S3
      - A single corrupted credit update on an idle link was never repeated, so
        the far transmitter waited for credit forever.
@@ -197,8 +198,8 @@ The revised plan was worked through again, with the same method.
        The NAK that the bad frame causes names the far end's next unsent
        sequence, and is taken as an acknowledgement only, so its limits are
        delivered without a replay.
-     - ``+test=credits`` (corrupted lone update recovered by the control
-       frame), ``+test=nak``
+     - ``+test=errors`` (corrupted lone update recovered by the control
+       frame)
    * - S4
      - A replayed frame carried the credit limit of its first transmission.
        After the limit wrapped, that old value could pass as a forward move and
@@ -206,7 +207,7 @@ The revised plan was worked through again, with the same method.
      - Medium
      - Every replay rewrites the session, acknowledgement and limits in the
        header, and the FCS is recomputed.
-     - ``+test=credits`` (a limit of 0 replayed after updates to 160 grants
+     - ``+test=credit`` (a limit of 0 replayed after updates to 160 grants
        nothing), link model
    * - S5
      - A class without credit holds its entries at the head of the stream, so
@@ -217,5 +218,63 @@ The revised plan was worked through again, with the same method.
      - Open. The ingress has one ``fab_tready`` for all ports and classes. The
        fix needs credits per port and class on new ingress signals, which
        changes the fabric interface.
-     - ``+test=credits``, a check that the other three ports keep flowing,
-       which is known to fail
+     - ``+test=stall_port``, a check that the other three ports keep
+       flowing, which fails by design while the case is open
+
+Findings from the models and placement
+--------------------------------------
+
+The protocol models and the first placement of both levels gave five more
+findings. The model traces are described in the protocol models document,
+under its counterexamples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A port in restart took the limits of a control frame of the far end's
+       old session. The far end then re-based its grant to 0, and the port
+       sent entries against the old limit.
+     - High
+     - A port takes acknowledgements, limits and NAKs only while its link is
+       up, and in restart acts only on restart requests.
+     - Link model, ``+test=reset_ports``
+   * - M2
+     - A port whose ``clk_tx`` was reset took its old session again, came up
+       on the far end's old echo, and released a frame on an acknowledgement
+       of the old session.
+     - High
+     - After a reset of ``clk_tx`` the port takes one more than
+       ``grant_session``, the session last re-based on ``clk_fab``.
+     - Link model, ``+test=restart_tx0``, ``+test=reset_ports``
+   * - M3
+     - The restart request that echoed the far end was lost, and the far end,
+       already up, sent no further request, so the port stayed in restart.
+     - High
+     - A port whose link is up repeats its restart request every
+       ``CONTROL_INTERVAL`` until a good data, control or NAK frame of the
+       far session arrives.
+     - Link model, ``+test=reset_ports`` and ``+test=restart_tx0`` (restart
+       request with a valid echo dropped)
+   * - M4
+     - The replay timer expired during the frame-table lookup of a replay,
+       and again at every lookup after it, so the replay never left.
+     - High
+     - The replay timer is held at zero during a replay and restarts when the
+       replay ends.
+     - Pipeline model, ``+test=errors`` (``REPLAY_TIMEOUT`` of 16 with twenty
+       frames lost)
+   * - P1
+     - A combinational path from each partition's ``queue_ready`` across the
+       die into the queue writer's clock gate missed ``clk_fab`` by 66.8 ps
+       at SS.
+     - High
+     - ``queue_ready`` is registered once at the top. The cycle of lag is
+       harmless because a flushing partition drops appends.
+     - Top-level timing at SS, ``+test=reset_fab``, ``+test=reset_ports``

@@ -475,7 +475,7 @@ Register port (asynchronous)
      - Acknowledge, four-phase.
    * - ``reg_rdata[31:0]``
      - out
-     - Read data, valid while ``reg_ack`` is high.
+     - Read data, valid while ``reg_ack`` is high. A write returns 0.
 
 You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 already stable, and keep them stable until ``reg_ack`` rises. The block then
@@ -603,7 +603,8 @@ RO. Fields not listed read 0.
      - ``LINK_STATUS``
      - RO
      - 0
-     - Bit 0 link up, bits 15:8 own session, bits 23:16 far session.
+     - Bit 0 link up, bits 15:8 own session, bits 23:16 far session (0 while
+       no far session is recorded).
    * - 0x41
      - ``FRAMES_SENT``
      - RO
@@ -644,6 +645,46 @@ The counters of ``clk_txP`` and ``clk_rxP`` are copied into the ``clk_fab``
 register block continuously. A read returns a value that the counter held at
 most 16 ``clk_fab`` cycles before. Settings written on ``clk_fab`` reach the
 port clocks within 16 cycles of the port clock.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Several entries of one beat for one port
+     - Queued in lane order, lane 0 first.
+   * - A discarded entry and other entries of the same beat for its port
+     - The others are queued in lane order, and the discard is counted.
+   * - The free of a slot and a new append of the same slot
+     - They can't meet. A slot is freed only after its entry has been read
+       from the queue, and it is allocated again only after the free has
+       reached the free map.
+   * - A replay and a new data frame on the replay buffer
+     - The replay goes first. A frame already on the wire finishes, and no new
+       data frame starts until the replay has ended.
+   * - A NAK received during a frame
+     - The frame finishes. The replay starts at the next frame boundary.
+   * - A NAK received during a replay
+     - The replay restarts from the NAK's sequence number at the next frame
+       boundary.
+   * - A NAK that arrives as a new data frame starts
+     - The new frame is included in the replay.
+   * - Several NAK or control frame requests before one is served
+     - One NAK frame, or one control frame, answers them all.
+   * - A register read and an update of the counter that it reads
+     - The read returns the value before or after the update. Both are
+       correct.
+   * - A register write and traffic that uses the setting
+     - The new value applies in the port clock within 16 cycles. A frame
+       already picked keeps the old value.
+   * - A credit return and a delivery of the same class in one cycle
+     - Both are counted.
 
 Resets
 ------

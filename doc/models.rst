@@ -115,7 +115,7 @@ Left out of the link model:
   sense that a repeated request is harmless.
 * A reset of ``clk_fab`` is modelled as a link restart. The loss of the entries
   held by the receive transport is not modelled.
-* A restart in which ``clk_tx`` and ``clk_rx`` of one port are reset together
+* A restart in which ``clk_tx`` and ``clk_fab`` of one port are reset together
   is not modelled (see `Decisions`_).
 
 Pipeline model
@@ -273,21 +273,25 @@ once in a copy of the model, and restored afterwards.
 Decisions
 ---------
 
-The rules below are not in the interface description or the plan as written.
-The first four are needed: with each one removed, the model fails as shown
-under `Counterexamples`_. The others are choices made where the documents are
-silent, and the RTL should follow them.
+The rules below were not in the interface description or the plan when the
+models were written. The first four are needed: with each one removed, the
+model fails as shown under `Counterexamples`_. The others are choices made
+where the documents were silent. All nine are now in the RTL, and decisions 1
+to 4 are described below as built.
 
 1. A port takes acknowledgements, credit limits and NAKs from control, NAK and
    data frames only while its link is up. In restart it acts only on restart
    requests.
 2. A restart never reuses the last session number. After a reset of
-   ``clk_txP`` the transmitter takes one more than the session held on the
-   ``clk_rxP`` side (the copy carried by the "Transmitter state" crossing), and
-   takes 0 only when both sides were reset.
-3. A port keeps sending a restart request every ``CONTROL_INTERVAL`` after its
-   link comes up, until it receives a good control, NAK or data frame of the
-   far end's recorded session.
+   ``clk_txP`` the transmitter takes one more than ``grant_session``, the
+   ``clk_fab`` record of the session last re-based. It reads that value at
+   least 16 ``clk_tx`` cycles after the reset and after the queue flush, so
+   the grant crossing holds a value taken after the reset. When ``clk_fab``
+   was reset too, the transmitter starts from 0, or from 1 when
+   ``grant_session`` already holds session 0.
+3. A port whose link is up repeats its restart request every
+   ``CONTROL_INTERVAL`` until it receives a good data, control or NAK frame of
+   the far session.
 4. The replay timer is held while a replay is pending or running, and restarts
    when the replay ends. Otherwise a ``REPLAY_TIMEOUT`` shorter than a replay
    restarts the replay from the oldest frame before the later frames are sent.
@@ -299,17 +303,21 @@ silent, and the RTL should follow them.
    not started.
 7. The free beat count and the admitted frame count are reserved at the pick,
    together with the credit. A pick waits in its register until the framer
-   takes it, and no second pick is made meanwhile.
+   takes it. Picks are spaced 4 cycles apart, so each pick sees the
+   reservation of the one before it.
 8. A pending replay goes ahead of a registered pick. The pick keeps its credit
    and its reserved beats.
 9. A NAK that arrives during a frame is served after that frame's FCS beat. A
    NAK during a replay restarts the replay from the named frame at the next
    frame boundary.
 
-Note that decision 2 still allows a reused session when ``clk_txP`` and
-``clk_rxP`` are reset together. A late frame of the old session must then be
-gone before the restart exchange completes, which holds on a point-to-point
-link that does not reorder frames.
+Note that decision 2 still allows a reused session in two cases. When
+``clk_txP`` and ``clk_fab`` are reset together, the count starts again from 0.
+A late frame of the old session must then be gone before the restart exchange
+completes, which holds on a point-to-point link that does not reorder frames.
+A reset of ``clk_txP`` right after a restart, before the ``clk_fab`` side has
+re-based, can take the same session again. That session never came up, so no
+frame of it can be acknowledged, but the case is not covered by a bench run.
 
 Counterexamples
 ---------------

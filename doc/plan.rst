@@ -129,16 +129,27 @@ flops have an asynchronous reset. All other registers take the synchronized
 reset synchronously, because the kit's scan flops have no reset pin.
 
 Shared state is reset as one unit by ``sut_flush_handshake``. It is used twice
-in each partition: for the queue (``clk_fab`` and ``clk_tx``) and for the
-receive FIFO (``clk_rx`` and ``clk_fab``). Each side has a flush output that
-holds its part of the shared state empty. A reset of either side starts a
-flush. The side that starts it raises a request, the other side enters flush
-and answers, the request falls only once the answer has been seen, and the
-answering side leaves flush when the request falls. The starting side leaves
-flush last, once it sees that the answer has fallen. A reset pulse of any
-length thus flushes both sides, and the side that writes the shared state is
-released last. For the queue, the ``clk_fab`` side's state is the top's
-``sut_queue_writer`` and the crossbar's discard, both driven by the
+in each partition: for the queue (``clk_fab`` writes, ``clk_tx`` reads) and
+for the receive FIFO (``clk_rx`` writes, ``clk_fab`` reads). Each side has a
+flush output that holds its part of the shared state idle, and a clear output
+that empties the shared pointers.
+
+The handshake is a strict four-phase one, and the writing side always raises
+the request. A reset of the writing side raises it directly. A reset of the
+reading side raises only a wake level, which prompts the writing side to raise
+the request. The reading side enters flush and answers, and the writing side
+drops the request once it sees the answer. The reading side leaves flush one
+cycle after the request falls and then drops its answer. The writing side
+leaves flush once it sees the answer low, so it is always released last. The
+extra cycle on the reading side covers the skew between the request
+synchronizer and those of the pointers that the flush clears.
+
+The shared pointers are cleared only once the other side has answered (the
+writing side while it drops the request, the reading side while it is in
+flush and sees the request). A side that is only in its own reset keeps its
+pointers, so a running side never sees a pointer jump back. A reset pulse of
+any length flushes both sides. For the queue, the ``clk_fab`` side's state is
+the top's ``sut_queue_writer`` and the crossbar's discard, both driven by the
 partition's ``queue_ready``.
 
 Crossings
@@ -152,22 +163,22 @@ Crossings
      - Scheme
    * - Append messages
      - ``clk_fab`` to ``clk_tx``
-     - ``sut_async_fifo``, 8 entries, Gray pointers. The transmitter takes
-       one message in every cycle that it is not flushing, so the FIFO can't
-       overflow while ``clk_tx`` is faster than ``clk_fab``.
+     - ``sut_async_fifo``, 8 entries, Gray pointers and an output register.
+       The transmitter takes one message in every cycle that it is not
+       flushing, so the FIFO can't overflow while ``clk_tx`` is faster than
+       ``clk_fab``.
    * - Free messages
      - ``clk_tx`` to ``clk_fab``
      - ``sut_async_fifo``, 8 entries. The transmitter holds a free while the
        FIFO is full.
    * - Settings
      - ``clk_fab`` to ``clk_tx``, ``clk_fab`` to ``clk_rx``
-     - ``sut_hold_cross``: a holding register and a toggle handshake that
-       repeats without end, so the latest value wins.
+     - ``sut_hold_cross`` (see below)
    * - Grants (limits and their session)
      - ``clk_fab`` to ``clk_tx``
      - ``sut_hold_cross``
    * - Receiver state (expected sequence, far session, acknowledgement,
-       limits, request counts, restart echo)
+       limits, request counts, restart echo, count of far frames)
      - ``clk_rx`` to ``clk_tx``
      - ``sut_hold_cross``
    * - Transmitter state (session, link up)
@@ -180,9 +191,10 @@ Crossings
      - ``clk_rx`` to ``clk_tx``
      - ``sut_nak_cross``: its own toggle and holding register, with a sticky
        pending flag, so a NAK never waits behind other state.
-   * - Receive FIFO pointers
+   * - Receive FIFO state
      - ``clk_rx`` to ``clk_fab``, back
-     - Gray pointers in ``sut_rx_fifo``
+     - ``sut_rx_fifo``: a Gray count of committed frames forward, a Gray read
+       pointer back
    * - Register request
      - pin to ``clk_fab``
      - ``sut_sync`` on ``reg_req``; the other register inputs are held stable
@@ -191,10 +203,60 @@ Crossings
      - every pair above
      - ``sut_sync`` in ``sut_flush_handshake``
 
+``sut_hold_cross`` loads a holding register in the source domain and moves
+it with a toggle handshake that repeats without end, so the latest value wins.
+The holding register has no reset. A source reset does not stop the
+handshake, so the source's reset values keep flowing, and the destination
+shows the crossing's default value during its own reset. The copy follows any
+source value within 3 source cycles plus 6 destination cycles, and each
+synchronizer can add one cycle when it resolves late. Without those cycles this
+is about 9.2 ``clk_tx`` cycles for settings and 8.8 ``clk_fab`` cycles for
+counters.
+
+The receive FIFO can't cross entry pointers, because one commit adds up to 8
+entries at once and a Gray pointer may change by one step only. It crosses
+the count of committed frames instead, and the read pointer comes back in Gray
+code. The append FIFO has an output register, so a message reaches the
+transmitter one cycle after its two synchronizer stages.
+
+The receiver state also carries an 8-bit count of good frames of the far
+session other than restart requests. A port whose link is up repeats its
+restart request every ``CONTROL_INTERVAL`` until this count moves.
+
 A request count (NAK, control frame, restart) crosses as a value. The
 transmitter acts once whenever the count differs from the one it last served,
 so several requests that meet in one handshake give one frame, which is what
 they ask for.
+
+Fabric ingress and queue writers
+--------------------------------
+
+``fab_tready`` comes from a register. It is high only when the skid buffer is
+empty and every staging FIFO has at least 4 free entries after this cycle's
+write and drain. After a reset of ``clk_fab`` it is held low until every
+port's queue has finished its flush, or for 32 cycles at most, because a port
+held in its own reset never finishes its flush and must not stop the others.
+
+Each partition's ``queue_ready`` is registered once at the top before it
+reaches the queue writers and the crossbar. It crosses the die into the
+writer's clock gate, and the cycle of lag is harmless because a flushing
+partition drops appends anyway. A writer takes frees only while its queue is
+ready.
+
+``DISCARD_COUNT_P`` counts these entries:
+
+* entries with a destination at or above ``D``,
+* entries for a port whose queue is flushing,
+* the contents of the staging FIFO when a flush starts,
+* an append presented to the writer while the queue is flushing.
+
+A cap written below the current occupancy of a destination holds that
+destination until frees bring its occupancy under the cap. A cap of 0 blocks
+the destination and, once one of its entries is at the head of the staging
+FIFO, the whole port. ``QUEUE_LEVEL_P`` lags the queue by one cycle.
+
+Writes return 0 on ``reg_rdata``. The data registers of the datapath have no
+reset, and every control register has one.
 
 Queue read
 ----------
@@ -209,29 +271,48 @@ back to back. A slot is freed once its data is in the prefetch buffer.
 
 The write of an entry into the queue macro is complete one ``clk_fab`` edge
 after the append message leaves the top. The message then crosses two
-synchronizer stages of ``clk_tx`` before the scheduler can see it, so the
-read never overtakes the write.
+synchronizer stages of ``clk_tx`` and the FIFO's output register before the
+scheduler can see it, so the read never overtakes the write.
 
 Transmit pipeline
 -----------------
 
 The scheduler keeps, per destination, head, tail and count, plus a 128-entry
-next-slot table, and a fill timer that runs while the list is not empty and
-restarts when a frame takes the list's entries. A destination is ready when it
-holds 8 entries, when its timer has reached ``FILL_TIMEOUT``, or when it holds
-the most entries while the port's queue level is at or above ``NEARLY_FULL``.
-A frame takes ``min(count, 8)`` entries. The pick is round robin over ready
-destinations whose class has that many credits, while the link is up, the
-replay buffer has ``min(count, 8) + 1`` free beats, and fewer than 127 frames
-are outstanding. The credit test and the ``sent[c]`` update are made in the
-same cycle. The pick is registered before any entry is read.
+next-slot table, and a fill timer. The timer starts when the list becomes
+non-empty, restarts at each pick of the destination, and saturates. A
+destination is ready when it holds 8 entries, when its timer has reached
+``FILL_TIMEOUT``, or when it holds the most entries while the port's queue
+level is at or above ``NEARLY_FULL``. The queue level counts the entries
+appended and not yet freed. The search for the longest list compares counts
+saturated at 8, breaks ties toward the lowest destination, and can be 2 to 3
+cycles stale.
+
+A frame takes ``min(count, 8)`` entries, with the count as it was sampled two
+cycles before the pick. The pick is round robin over ready destinations whose
+class has that many credits, while the link is up, the replay buffer has
+``min(count, 8) + 1`` free beats, and fewer than 127 frames are outstanding.
+The beats, the frame count and the credit are reserved at the pick, and the
+pick is registered before any entry is read. Picks are spaced 4 cycles apart,
+so the credit and room tests always see the previous pick's reservation.
+Because of that spacing, one-entry frames sent back to back leave one idle
+beat each.
 
 The framer sends the header, the payload beats and the FCS beat. The CRC
 register is seeded with 0xFFFFFFFF at the header and folds every beat that
 leaves. The FCS beat sends its inverse. Each header and payload beat of a data
 frame is also written into the replay buffer at the frame's start address plus
-its index, in the cycle that it leaves. NAK, control and restart frames are
-built from registers and are not stored.
+its index, in the cycle that it leaves. The sequence number and the
+frame-table entry are assigned when the header leaves, not at the pick. NAK,
+control and restart frames are built from registers and are not stored.
+
+Besides the periodic control frame, a control frame is sent when the
+acknowledgement or the granted limits have changed since the last header,
+unless a credited data frame is waiting to carry them. Every credit return
+therefore produces a control frame on an otherwise idle link. The
+``CONTROL_INTERVAL`` timer is reset by data frames (new or replayed), control
+frames and restart requests, but not by NAK frames. Requested and idle control
+frames wait while a replay runs. Byte 21 of a restart request is 0 when its
+echo is not valid.
 
 The MAC interface has a ready latency of two. ``mac_tx_ready`` is registered on
 entry, and the output stage keeps a skid buffer of two beats, so the framer
@@ -245,8 +326,68 @@ number, each with the frame's start address in the replay buffer and its beat
 count (2 to 9). The buffer is a ring of 256 beats. A replay reads the frame
 table, then the buffer, one beat per cycle, rewrites bytes 19 and 22 to 31 of
 the header with the current session, acknowledgement and limits, and sends the
-beats through the same FCS stage as new frames. New frames are not started
+beats through the same FCS stage as new frames. Each replayed frame has one
+idle beat before its header, for the buffer read. New frames are not started
 while a replay runs, because the buffer has one port.
+
+The order of service follows from that:
+
+* A pending replay goes ahead of a picked frame, which keeps its reservation.
+* A NAK is served after the current frame. A NAK during a replay restarts the
+  replay from the named frame at the next frame boundary.
+* A NAK that arms a replay in the cycle a data frame starts includes that
+  frame in the replay.
+* A replay skips the frames that an acknowledgement releases while it runs.
+
+The replay timer is held at zero while a replay runs and while no frame is
+outstanding. It restarts at every release and when a replay ends.
+
+Restart and queue flush
+-----------------------
+
+At a link restart, up to two frames picked but not started keep their
+prefetched entries and their reservation of buffer beats, but lose their
+credit. They are charged again, oldest first, once the link is up.
+
+On ``queue_flush`` the lists, the picked frames that have not started and all
+pending frees are dropped. A data frame already on the wire finishes its reads
+and goes out. Only if the flush ends before its reads are done is that frame
+sent with zero entries and an uninverted CRC, so the far end rejects it.
+
+Receive path
+------------
+
+The receiver opens a frame at a beat with ``mac_rx_first``. Beats without
+``_first`` while no frame is open are ignored and are not counted. A frame
+is bad, and counted in ``FRAMES_BAD``, when its FCS fails, when
+``mac_rx_error`` is set, when its type is above 3, or when a control, NAK or
+restart frame does not have length 1 and exactly 3 beats. The echo of a
+restart request is valid when byte 20 equals 1.
+
+A data frame of a session other than the recorded far session, or one that
+arrives while the link is down, is dropped silently, with no NAK and no
+control request. If the receive FIFO overflows or is flushed during a frame,
+the frame is dropped and a NAK is requested, but the frame is not counted as
+bad. A NAK or control frame is taken only when it carries the recorded far
+session.
+
+The gap state, which repeats the NAK request every ``NAK_RETRY``, is cleared
+by an accepted data frame, by a control frame whose sequence equals the
+expected number, and by a new or forgotten far session. The acknowledgement and the limits
+received are reset when a new far session is recorded, and while no far
+session is recorded, any session counts as new. When the far session is
+forgotten in the same cycle as a restart request arrives, the forgetting
+wins. ``LINK_STATUS[23:16]`` reads 0 while no far session is recorded, and
+``cfg_rdata`` changes only on reads.
+
+The receive FIFO decides delivery once per frame, at its first entry, so a
+frame of the old session that is being delivered when the session changes is
+still delivered in full. ``sut_rx_credit`` re-bases the granted limits when
+the transmitter's session changes and also when the ``clk_fab`` side of the
+queue flush is active. The re-base waits until no frame is being delivered,
+and ``grant_valid`` is low while it waits. The transmitter's ``link_restart``
+is the reset level of ``clk_rx`` or ``clk_fab``, synchronized into
+``clk_tx``.
 
 NAK latency
 -----------
@@ -286,13 +427,18 @@ case leaves 4 cycles of the 17.
 Sizes
 -----
 
-``DESTINATIONS`` is set in ``sut_pkg`` from the first synthesis. The queue
-holds 128 entries per port. The replay buffer holds 256 beats of header and
+``DESTINATIONS`` is 16 in ``sut_pkg``. The plan allowed about 24,000 cells
+per partition and 17,000 at the top. The 256-bit datapath needs far more than
+that at any ``DESTINATIONS`` from 8 to 32 (see `Floorplan`_), so the cell
+budget can't decide the value. A value of 8 would come nearest, but a trial
+at 8 failed five bench runs whose cause is not yet known. This release
+therefore keeps 16, and the choice stays open.
+
+The queue holds 128 entries per port. The replay buffer holds 256 beats of header and
 payload, so 28 full frames of 9 stored beats or 127 of the shortest. The
 receive FIFO holds 16 entries. A full frame commits with its FCS beat, and its
 first entry reaches ``rxt_data`` 3 to 5 ``clk_fab`` cycles later, counting the
-phase between the clocks. The next
-frame writes its 8 entries between 1.9 and 8.5 ns after that commit, while the
+phase between the clocks. The next frame writes its 8 entries between 1.9 and 8.5 ns after that commit, while the
 first drains at one entry per nanosecond, so 10 to 12 entries are in use at
 the peak. Delivery at 256 Gb/s is faster than the 217.6 Gb/s of payload that
 can arrive, so the FIFO never fills and needs no ready.
@@ -483,36 +629,62 @@ Floorplan
 
 Utilization counts placed standard cells (taps included, fill and decap
 excluded) plus macros, over the core. At the top the partitions count as
-macros. The figures below are first estimates from the planned cell areas, and
-the placed areas replace them at RTL freeze.
+macros. The table gives the first estimates from the planned cell areas next
+to the placed figures at ``DESTINATIONS`` = 16.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Partition
-     - Top
+     - Partition, estimate
+     - Partition, placed
+     - Top, estimate
+     - Top, placed
    * - Standard cells
      - 4,300 um2
+     - 74,680 cells, 10,899 um2
      - 4,200 um2
+     - 59,186 cells, 9,961 um2
    * - Macros
      - 2 x 16.72 x 84.0 = 2,809 um2
+     - 2,809 um2
      - 16 x 8.36 x 33.6 = 4,494 um2
+     - 4,494 um2
    * - Partitions
      - none
+     - none
      - 4 x 12,257 = 49,027 um2
+     - four placed partitions
    * - Sum
      - 7,109 um2
+     -
      - 57,722 um2
+     -
    * - Utilization
      - 58%
+     - 57.7%
      - 52%
+     - 52.1%
    * - Core
      - 12,257 um2
+     - 109.3 x 218.7 um
      - 111,003 um2
+     - 667.7 x 334.3 um
    * - Outline
      - 78.3 x 156.6 um, twice as high as wide
+     - 2:1, tall
      - 471.2 x 235.6 um, twice as wide as high
+     - 2:1, wide
+
+First synthesis gave 73,017 cells and 9,693 um2 for ``sut_port`` and 51,883
+cells and 8,112 um2 for the top. The estimates were low because each level
+holds about 13,800 flops. In the partition they sit in the receive FIFO
+(16 entries of 273 bits), the 256-bit beat registers of the datapath, the
+frame table and the holding registers of the crossings. At the top they sit in
+the two-beat skid buffer and the register of the 1,056-bit stream and in the
+four staging FIFOs of 8 x 261 bits. The outlines and coordinates below are
+those of the estimate and are kept for the wire and clock estimates that
+follow.
 
 The partition's core fills its outline. The four partitions in a row with
 three channels of 12 um take 4 x 78.3 + 3 x 12 = 349.1 um of the die's width.
@@ -585,71 +757,66 @@ the block's limit of 100 ps and keeps the partition inside its own 80 ps.
 Port budgets
 ------------
 
-The top's budgets count from the mean clock arrival at the registers. For
-``clk_txP`` and ``clk_rxP`` those registers are all inside the partition, so
-the partition's budget is the top's budget plus the top's wire. For
-``clk_fab``, the partition's registers can sit up to 50 ps from the top's
-mean, which is the trunk's share of the skew, so that much is added as
-alignment. The wire delays are Elmore estimates with the platform's RC on
-M4 to M7 (about 0.016 kohm/um and 0.17 fF/um) into a 4 fF pin load, rounded up
-to 5 ps. They stay the same at every corner.
+The partition's input and output delays in ``constraints/sut_port.func.sdc``
+count from the mean clock arrival at the partition's registers. They are
+derived from the top's budgets and from the top's own paths as placed, with
+ideal clocks, and must be revisited once the clock trees are built. An input
+delay is what the top and the wire use before the partition pin. An output
+delay is what the top still needs after the partition pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition ports
      - Clock
-     - Top budget
-     - Top wire
-     - Alignment
-     - Partition delay
-     - Left inside
+     - Delay
+     - Derivation
    * - ``mac_tx_*`` outputs
      - ``clk_tx``
-     - 420 ps
-     - 5 ps (5 um to the die edge)
-     - 0
-     - 425 ps
-     - 486 ps
+     - 560 ps
+     - Top budget 420 ps, top path 95 ps, and 40 ps for the top's clock
+       insertion
    * - ``mac_tx_ready``, ``mac_rx_*`` inputs
      - ``clk_tx``, ``clk_rx``
-     - 420 ps
-     - 5 ps
-     - 0
-     - 425 ps
-     - 486 ps
-   * - ``rxt_*`` outputs, ``rxt_credit_*`` inputs
+     - 530 ps
+     - Top budget 420 ps and top path 110 ps
+   * - ``rxt_*`` outputs
      - ``clk_fab``
-     - 500 ps
-     - 20 ps (about 100 um north over the strip)
-     - 50 ps
-     - 570 ps
-     - 400 ps
-   * - ``queue_append_*``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
-       ``cfg_wdata`` inputs; ``queue_free_*``, ``queue_ready``,
-       ``cfg_rdata`` outputs
+     - 620 ps
+     - Top budget 500 ps, top path 90 ps, and 30 ps of skew
+   * - ``rxt_credit_*`` inputs
      - ``clk_fab``
-     - none, the top keeps 495 ps
-     - 25 ps (about 100 um to the writers and the register block)
-     - 50 ps
-     - 570 ps
+     - 640 ps
+     - Top budget 500 ps, top path 105 ps, and 30 ps of skew
+   * - ``queue_append_*`` inputs
+     - ``clk_fab``
+     - 300 ps
+     - Top path 240 ps and 60 ps
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` inputs
+     - ``clk_fab``
+     - 650 ps
+     - Top path 630 ps and 20 ps
+   * - ``queue_free_*``, ``cfg_rdata`` outputs
+     - ``clk_fab``
      - 400 ps
-
-The column "Left inside" is the period less 30 ps of setup uncertainty and the
-partition delay. For the ports between the two levels, the top's own share is
-what remains of 970 ps after the partition's 400 ps, the wire and the
-alignment. The fabric inputs (400 ps) and ``fab_tready`` (450 ps) reach only
-the top's registers.
+     - What the top needs after the pin
+   * - ``queue_ready`` output
+     - ``clk_fab``
+     - 600 ps
+     - What the top needs after the pin, up to its register
+   * - ``queue_rd_en``, ``queue_rd_addr`` outputs
+     - ``clk_tx_queue``
+     - 110 ps max, -60 ps min
+     - Against the macros' ``rclk`` through the top's buffering
+   * - ``queue_rd_data`` inputs
+     - ``clk_tx_queue``
+     - 260 ps max, 190 ps min
+     - 240 ps clock-to-output at SS and 10 ps of wire, 196 ps early
 
 The queue read interface is timed against the forwarded clock
-``clk_tx_queue`` at the partition's pin. The macros' 50 ps setup and hold
-become 55 ps with the 10% derate, about 25 ps of top buffering lies between the
-pin and the four ``rclk`` pins, and the data wires are 5 to 10 ps long. The
-outputs ``queue_rd_en`` and ``queue_rd_addr`` get 60 ps of output delay for
-setup (55 + 10 - 25 = 40 ps, rounded up) and -75 ps for hold
-(25 + 55 - 5 ps). The input ``queue_rd_data`` arrives 240 ps after the
-macro clock at SS (218 ps plus the 10% derate) plus 10 ps of wire, and gets
-300 ps of input delay against ``clk_tx``, which leaves 611 ps inside.
+``clk_tx_queue`` at the partition's pin, so the top's buffering between that
+pin and the four ``rclk`` pins is part of the delay. The fabric inputs
+(400 ps) and ``fab_tready`` (450 ps) reach only the top's registers.
 
 Hold buffers
 ------------
