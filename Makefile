@@ -22,6 +22,7 @@ PROGRESS := { grep --line-buffered -E '^[a-z]+: |ERROR|^Error' || true; }
 all: $(LEVELS)
 
 model:
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage

@@ -1,0 +1,81 @@
+Runs
+====
+
+Every run that decided something is listed here, newest last. The record of
+the placement runs is in ``2026-12-20-placement.rst``. Slack is at the
+SS corner with ideal clocks until the clock trees are built. Hold, overflow and
+DRC are not reached before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 2026-12-20 placement, first
+     - 126003d (RTL), flow uncommitted
+     - ``sut_port``
+     - placement
+     - +5.1
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 10,886
+   * - 2026-12-20 placement, first
+     - 126003d (RTL), flow uncommitted
+     - ``biberach_sut``
+     - placement
+     - +2.5
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 9,968
+   * - 2026-12-20 placement, second
+     - 821854f and aa12e93 (RTL), flow uncommitted
+     - ``sut_port``
+     - placement
+     - +4.2
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 10,899
+   * - 2026-12-20 placement, second
+     - 821854f and aa12e93 (RTL), flow uncommitted
+     - ``biberach_sut``
+     - placement
+     - -66.8
+     - -456.0
+     - not reached
+     - not reached
+     - not reached
+     - 9,961
+   * - 2026-12-20 placement, release
+     - 3643f7e
+     - ``sut_port``
+     - placement
+     - +4.2
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 10,899
+   * - 2026-12-20 placement, release
+     - 3643f7e
+     - ``biberach_sut``
+     - placement
+     - +7.6
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 10,053
