@@ -18,7 +18,7 @@ YOSYS := $(RUN) yosys -q
 OPENROAD := $(RUN) openroad -exit -no_init -threads $(THREADS)
 PROGRESS := { grep --line-buffered -E '^[a-z]+: |ERROR|^Error' || true; }
 
-.PHONY: all model check test ci ci-flow clean FORCE $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+.PHONY: all model check test ci ci-flow clean xcheck xcheck-test FORCE $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 all: $(LEVELS)
 
 model:
@@ -114,7 +114,15 @@ ci-flow:
 # Bench under sign-off, then the partition's flow and the early checks
 ci:
 	signoff run signoff/biberach_sut.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench
+	$(MAKE) xcheck xcheck-test
 	$(MAKE) ci-flow
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Four-state reset check of the top level in Icarus, and its test
+xcheck:
+	$(RUN) scripts/reset_xcheck.sh
+
+xcheck-test:
+	$(RUN) tests/reset_xcheck_test.sh

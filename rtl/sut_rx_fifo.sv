@@ -199,6 +199,16 @@ module sut_rx_fifo
   always_ff @(posedge read_clk) begin
     if (active) begin
       rxt_data <= read_entry.data;
+    end
+  end
+
+  // Clear the frame tags at reset, since they are outputs that the receive transport may decode
+  always_ff @(posedge read_clk) begin
+    if (read_rst) begin
+      rxt_last <= 1'b0;
+      rxt_class <= '0;
+      rxt_source <= '0;
+    end else if (active) begin
       rxt_last <= read_entry.last;
       rxt_class <= read_entry.class_number;
       rxt_source <= read_entry.source;
