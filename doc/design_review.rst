@@ -278,3 +278,11 @@ under its counterexamples.
      - ``queue_ready`` is registered once at the top. The cycle of lag is
        harmless because a flushing partition drops appends.
      - Top-level timing at SS, ``+test=reset_fab``, ``+test=reset_ports``
+   * - X1
+     - The frame tags of the receive transport (``rxtP_last``, ``_class`` and
+       ``_source``) had no reset and stayed unknown after reset until the
+       first delivery, on all four ports.
+     - Medium
+     - The three tags are cleared by the ``clk_fab`` reset of the port. The
+       data bus keeps no reset.
+     - Four-state reset simulation (``make xcheck``), in CI

@@ -47,7 +47,8 @@ platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the bench (`lock,design,bench`), the partition's flow through global placement, the floorplan and constraint checks, and `signoff run --early` on both levels |
+| `make ci` | The test command: sign-off of the bench (`lock,design,bench`), the four-state reset simulation and its test, the partition's flow through global placement, the floorplan and constraint checks, and `signoff run --early` on both levels |
+| `make xcheck` | Four-state reset simulation in Icarus: no control output is unknown after reset (35 checked, 0 unknown at 83c85dd) |
 | `make sut_port`, `make biberach_sut` | Synthesis, floorplan, power grid and placement of a level, into `build/LEVEL/` |
 | `make model` | The Murphi models of the link and the transmit pipeline |
 
@@ -77,8 +78,8 @@ met at SS (ideal clocks). Open, each with its figure in `signoff/pending` or
 the run record:
 
 - clock trees, hold repair, routing, GDS and the full sign-off run at both
-  levels, and the project's own scripts that go with them (scan shift, four-state
-  reset simulation, flat timing, skew, TT hold, hold-buffer share, IR sum);
+  levels, and the project's own scripts that go with them (scan shift, flat
+  timing, skew, TT hold, hold-buffer share, IR sum);
 - the fabric's single ready lets one port without credit stop the whole stream
   (the bench run `stall_port` fails on it by design, and mutants wait until
   every run passes);
