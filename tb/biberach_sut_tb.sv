@@ -9,6 +9,10 @@ module biberach_sut_tb;
   localparam real TX_PERIOD = 0.941176;
   localparam real RX_PERIOD = 0.941082;
 
+  // Sizes that follow the package
+  localparam logic [31:0] BLOCK_CONFIG = {20'd0, 4'(PORTS), 8'(DESTINATIONS)};
+  localparam int TAG_DESTINATIONS = 1 << DEST_BITS;
+
   // Traffic modes of the generator
   localparam int TRAFFIC_RANDOM = 0;
   localparam int TRAFFIC_ROTATE = 1;
@@ -446,8 +450,8 @@ module biberach_sut_tb;
           port = random_below(PORTS);
         end
       end
-      if (random_below(1000) < unused_rate) begin
-        destination = random_range(DESTINATIONS, 31);
+      if (DESTINATIONS < TAG_DESTINATIONS && random_below(1000) < unused_rate) begin
+        destination = random_range(DESTINATIONS, TAG_DESTINATIONS - 1);
       end else begin
         destination = dest_first + random_below(dest_count);
       end
@@ -1494,6 +1498,11 @@ module biberach_sut_tb;
     return (destination + 3 * port) % CLASSES;
   endfunction
 
+  // Place a destination in sixteenths of the destination range, so that every size gets a valid spread
+  function automatic int scaled_destination(int sixteenths);
+    return sixteenths * DESTINATIONS / 16;
+  endfunction
+
   task automatic configure();
     for (int port = 0; port < PORTS; port++) begin
       write_port(port, REG_SOURCE_ID, 32'(source_for(port)));
@@ -2120,11 +2129,13 @@ module biberach_sut_tb;
     channels[0].drop_kind[TYPE_DATA] = 1;
     channels[1].drop_kind[TYPE_NAK] = 1;
     wait_fab(40);
-    for (int round = 0; round < 9; round++) begin
+
+    // Offer more one-entry frames than may be outstanding, and give every round time to leave before the next
+    for (int round = 0; round < (144 + DESTINATIONS - 1) / DESTINATIONS; round++) begin
       for (int destination = 0; destination < DESTINATIONS; destination++) begin
         push_entries(0, destination, 1);
       end
-      wait_fab(60);
+      wait_fab(DESTINATIONS > 16 ? 4 * DESTINATIONS : 60);
     end
     wait_fabric_idle();
     wait_ns(500.0);
@@ -2212,8 +2223,8 @@ module biberach_sut_tb;
     note("port 1: REPLAY_TIMEOUT 16 and twenty frames lost");
     write_port(1, REG_REPLAY_TIMEOUT, 16);
     channels[1].drop_data = 20;
-    for (int destination = 0; destination < 10; destination++) begin
-      push_entries(1, destination, 16);
+    for (int index = 0; index < 10; index++) begin
+      push_entries(1, index % DESTINATIONS, 16);
     end
     drain("short replay timer", 10000);
     write_port(1, REG_REPLAY_TIMEOUT, 700);
@@ -2522,14 +2533,16 @@ module biberach_sut_tb;
   endtask
 
   // Nearly full at 20 entries on every port, with the longest list at a given destination
-  task automatic nearly_full_round(int longest [PORTS]);
+  task automatic nearly_full_round(int positions [PORTS]);
+    int longest [PORTS];
     int frames_before [PORTS];
     sent_frame latest;
     for (int port = 0; port < PORTS; port++) begin
+      longest[port] = scaled_destination(positions[port]);
       frames_before[port] = trackers[port].new_frames;
       push_entries(port, longest[port], 7);
-      push_entries(port, (longest[port] + 5) % DESTINATIONS, 5);
-      push_entries(port, (longest[port] + 9) % DESTINATIONS, 4);
+      push_entries(port, (longest[port] + scaled_destination(5)) % DESTINATIONS, 5);
+      push_entries(port, (longest[port] + scaled_destination(9)) % DESTINATIONS, 4);
     end
     wait_fabric_idle();
     wait_ns(500.0);
@@ -2537,7 +2550,7 @@ module biberach_sut_tb;
       if (trackers[port].new_frames != frames_before[port]) begin
         check_fail($sformatf("port %0d sent a frame below NEARLY_FULL with no destination ready", port));
       end
-      push_entries(port, (longest[port] + 12) % DESTINATIONS, 4);
+      push_entries(port, (longest[port] + scaled_destination(12)) % DESTINATIONS, 4);
     end
     wait_fabric_idle();
     wait_ns(400.0);
@@ -2559,7 +2572,7 @@ module biberach_sut_tb;
   endtask
 
   task automatic test_fill();
-    int longest [PORTS];
+    int positions [PORTS];
     bring_up();
 
     note("fill timer on lone entries");
@@ -2575,12 +2588,12 @@ module biberach_sut_tb;
     set_all_ports(REG_FILL_TIMEOUT, 60000);
     set_all_ports(REG_NEARLY_FULL, 20);
     wait_fab(40);
-    longest = '{13, 6, 10, 3};
-    nearly_full_round(longest);
-    longest = '{1, 15, 4, 9};
-    nearly_full_round(longest);
-    longest = '{8, 2, 14, 11};
-    nearly_full_round(longest);
+    positions = '{13, 6, 10, 3};
+    nearly_full_round(positions);
+    positions = '{1, 15, 4, 9};
+    nearly_full_round(positions);
+    positions = '{8, 2, 14, 11};
+    nearly_full_round(positions);
     set_all_ports(REG_NEARLY_FULL, 112);
     set_all_ports(REG_FILL_TIMEOUT, 64);
 
@@ -2702,7 +2715,7 @@ module biberach_sut_tb;
 
     note("reset values");
     list_settings();
-    expect_register(12'h000, 32'h0000_0410, "BLOCK_CONFIG");
+    expect_register(12'h000, BLOCK_CONFIG, "BLOCK_CONFIG");
     for (int index = 0; index < PORTS; index++) begin
       expect_register(12'h004 + 12'(index), 32'd0, $sformatf("DISCARD_COUNT_%0d", index));
       expect_register(12'h008 + 12'(index), 32'd0, $sformatf("QUEUE_LEVEL_%0d", index));
@@ -2744,7 +2757,7 @@ module biberach_sut_tb;
         write_register(port_register(index, 8'(offset)), 32'hFFFF_FFFF);
       end
     end
-    expect_register(12'h000, 32'h0000_0410, "BLOCK_CONFIG after a write");
+    expect_register(12'h000, BLOCK_CONFIG, "BLOCK_CONFIG after a write");
     for (int index = 0; index < PORTS; index++) begin
       expect_register(12'h004 + 12'(index), 32'd0, $sformatf("DISCARD_COUNT_%0d after a write", index));
       expect_register(12'h008 + 12'(index), 32'd0, $sformatf("QUEUE_LEVEL_%0d after a write", index));
@@ -2755,15 +2768,18 @@ module biberach_sut_tb;
     end
 
     note("unused addresses read 0 and take no write");
-    unused = '{12'h001, 12'h003, 12'h00C, 12'h00F, 12'h010, 12'h0FF, 12'h110, 12'h12F, 12'h13F, 12'h150, 12'h17F, 12'h1D0,
-               12'h1FF, 12'h200, 12'h2AB, 12'h3FF, 12'h800, 12'h9AB, 12'hC00, 12'hFFF};
+    unused = '{12'h001, 12'h003, 12'h00C, 12'h00F, 12'h010, 12'h0FF, 12'h12F, 12'h13F, 12'h17F, 12'h1FF, 12'h200,
+               12'h2AB, 12'h3FF, 12'h800, 12'h9AB, 12'hC00, 12'hFFF};
     for (int index = 0; index < PORTS; index++) begin
+      unused.push_back(cap_register(index, DESTINATIONS));
       unused.push_back(port_register(index, 8'h06));
       unused.push_back(port_register(index, 8'h07));
       unused.push_back(port_register(index, 8'h10));
       unused.push_back(port_register(index, 8'h1F));
-      unused.push_back(port_register(index, 8'h30));
-      unused.push_back(port_register(index, 8'h3F));
+      if (int'(REG_DEST_CLASS) + DESTINATIONS < int'(REG_LINK_STATUS)) begin
+        unused.push_back(port_register(index, REG_DEST_CLASS + 8'(DESTINATIONS)));
+        unused.push_back(port_register(index, 8'h3F));
+      end
       unused.push_back(port_register(index, 8'h48));
       unused.push_back(port_register(index, 8'h80));
       unused.push_back(port_register(index, 8'hFF));
@@ -2868,11 +2884,12 @@ module biberach_sut_tb;
     while (!read_done) begin
       wait_fab(1);
     end
-    if (read_across && (value !== 32'h0000_0410 || answered < fab_reset_end)) begin
+    if (read_across && (value !== BLOCK_CONFIG || answered < fab_reset_end)) begin
       check_fail($sformatf("register read across the reset returned %h", value));
     end
     expect_register(port_register(0, REG_SOURCE_ID), 32'd0, "SOURCE_ID_0 after rst_fab_n");
-    expect_register(cap_register(3, 9), 32'd128, "DEST_CAP_3_9 after rst_fab_n");
+    expect_register(cap_register(3, scaled_destination(9)), 32'd128,
+                    $sformatf("DEST_CAP_3_%0d after rst_fab_n", scaled_destination(9)));
     wait_links_up();
     configure();
     set_all_ports(REG_FILL_TIMEOUT, 64);
@@ -2907,8 +2924,8 @@ module biberach_sut_tb;
       expected[port] = 0;
     end
     check_discards(expected);
-    check_queue_refill(0, 4);
-    check_queue_refill(3, 12);
+    check_queue_refill(0, scaled_destination(4));
+    check_queue_refill(3, scaled_destination(12));
     final_checks("rst_fab_n");
     check_counters(0);
   endtask
@@ -3022,7 +3039,7 @@ module biberach_sut_tb;
     settle_port(0);
     drain("short reset of clk_tx0");
     close_ledger("short reset of clk_tx0");
-    check_queue_refill(0, 8);
+    check_queue_refill(0, scaled_destination(8));
     final_checks("restart of one end");
     check_counters(0);
   endtask
