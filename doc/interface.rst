@@ -16,7 +16,7 @@ Conventions
 An entry and a beat are 256 bits (32 bytes). Byte ``i`` of a beat is bits
 ``8*i+7:8*i``, and byte 0 is sent first on the wire. Multi-byte header fields
 are big-endian (network order). ``P`` is a port number, 0 to 3. ``D`` is the
-sizing constant ``DESTINATIONS`` of ``sut_pkg`` (16 in this release). A port
+sizing constant ``DESTINATIONS`` of ``sut_pkg`` (8 in this release). A port
 has eight traffic classes, 0 to 7.
 
 All inputs are sampled on the rising edge of their clock, and all outputs
@@ -526,7 +526,7 @@ RO. Fields not listed read 0.
    * - 0x000
      - ``BLOCK_CONFIG``
      - RO
-     - 0x0000_0410
+     - 0x0000_0408
      - Bits 7:0 ``D``, bits 11:8 the number of ports.
    * - 0x004 + P
      - ``DISCARD_COUNT_P``

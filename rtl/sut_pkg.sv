@@ -2,7 +2,7 @@
 package sut_pkg;
 
   // Sizing
-  localparam int DESTINATIONS = 16;
+  localparam int DESTINATIONS = 8;
   localparam int PORTS = 4;
   localparam int LANES = 4;
   localparam int CLASSES = 8;
