@@ -40,10 +40,10 @@ because a flushing partition drops appends and the writer resets its free map
 a cycle later. The bench gave the same result before and after (11 of 12 runs,
 ``stall_port`` failing by design).
 
-Third run: the release run of this session
-------------------------------------------
+Third run: DESTINATIONS 16
+--------------------------
 
-The release run of this session rebuilt both levels from commit 3643f7e with
+The third run rebuilt both levels from commit 3643f7e with
 ``make -j2 CPUS=4-11 biberach_sut`` in 30 minutes on 4 threads a run. The
 partition repeated the second run exactly, as it should with the thread count
 pinned. The top now meets setup at SS with 7.6 ps to spare. Its worst paths
@@ -57,9 +57,9 @@ or the staging FIFO's read select:
    g_writer[0].u_queue_writer         13.6         0  g_writer[0].u_queue_writer.head_destination[0]$_DFF_P_/QN -> g_writer[0].u_queue_writer.head_destination[1]$_DFF_P_/D
    (ports)                            31.5         0  u_port1/rxt_class[0] -> rxt1_class[0]
 
-.. image:: 2026-12-20-placement/biberach_sut_place.png
+.. image:: 2026-12-20-placement/biberach_sut_place_d16.png
 
-.. image:: 2026-12-20-placement/sut_port_place.png
+.. image:: 2026-12-20-placement/sut_port_place_d16.png
 
 
 .. list-table::
@@ -102,9 +102,80 @@ or the staging FIFO's read select:
      - 8 of 1,728 or 1,729 flops, 8 lockup latches
      - 8 of 1,728 or 1,729 flops, 8 lockup latches
 
-The partition's worst path is in the replay unit, from ``moved_last`` to
-``replay_expired``, with an AND4x1 driving a 252 ps slew at the end. Its
-margin is thin, and the clock tree will take some of it.
+Fourth run: DESTINATIONS 8, the release run
+--------------------------------------------
+
+``DESTINATIONS`` may be set anywhere from 8 to 32, and the planned counts
+(24,000 cells per partition, 17,000 at the top) are far below what the 256-bit
+datapath needs at any setting, so the value nearest the plan is 8. A first
+trial at 8 failed five bench runs. All five were bench assumptions of 16
+destinations (a hard-coded ``BLOCK_CONFIG``, refill and nearly-full
+destinations above 7, too few one-entry frames to reach 127 outstanding), and
+the bench now derives them from the constant and passes the same runs at 8, 16
+and 32. The release run rebuilt both levels from commit d8e543b with
+``make -j2 CPUS=4-11 biberach_sut`` in 31 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sut_port``, 16
+     - ``sut_port``, 8
+     - ``biberach_sut``, 16
+     - ``biberach_sut``, 8
+   * - Synthesized cells
+     - 73,017
+     - 68,944
+     - 52,273
+     - 46,896
+   * - Placed cells, scan flops
+     - 74,680, 13,895
+     - 70,504, 13,341
+     - 59,756, 13,830
+     - 53,879, 13,222
+   * - Cell area (um2)
+     - 10,899
+     - 10,362
+     - 10,053
+     - 9,356
+   * - Core (um)
+     - 109.3 x 218.7
+     - 107.1 x 214.4
+     - 667.9 x 334.3
+     - 654.5 x 327.2
+   * - Utilization
+     - 57.7%
+     - 57.7%
+     - 52.2%
+     - 52.3%
+   * - WNS, TNS at SS (ps)
+     - +4.2, 0
+     - +1.5, 0
+     - +7.6, 0
+     - +11.2, 0
+   * - Scan chains
+     - 2, 2 lockup latches
+     - 2 of 6,670 and 6,671 flops, 2 lockup latches
+     - 8, 8 lockup latches
+     - 8 of 1,652 or 1,653 flops, 8 lockup latches
+
+.. code-block:: text
+
+   sut_port
+   u_transmitter                       1.5         0  u_transmitter.u_framer.skid_count[1]$_SDFFE_PP0P_/QN -> u_transmitter.ram_write_data[152]$_SDFFE_PP0P_/D
+   u_transmitter.u_replay              2.1         0  u_transmitter.u_framer.stage2_valid$_SDFF_PP0_/QN -> u_transmitter.u_replay.frame_start[97][3]$_SDFFCE_PN0P_/D
+   biberach_sut
+   g_writer[3].u_queue_writer         11.2         0  g_writer[3].u_queue_writer.head_destination[0]$_DFF_P_/QN -> g_writer[3].u_queue_writer.queue_append_destination[1]$_DFFE_PP_/D
+   g_writer[2].u_queue_writer         19.9         0  g_writer[2].u_queue_writer.free_map[6]$_SDFF_PP1_/QN -> g_writer[2].u_queue_writer.free_map[104]$_SDFF_PP1_/D
+
+.. image:: 2026-12-20-placement/biberach_sut_place.png
+
+.. image:: 2026-12-20-placement/sut_port_place.png
+
+The partition's worst paths run from the framer's skid count into the replay
+buffer's write data and frame table, with a few picoseconds to spare. The
+clock tree will take some of that margin, and these paths are the first to
+pipeline if it does.
 
 What was not checked
 --------------------

@@ -59,7 +59,7 @@ DRC are not reached before routing.
      - not reached
      - not reached
      - 9,961
-   * - 2026-12-20 placement, release
+   * - 2026-12-20 placement, third (16 destinations)
      - 3643f7e
      - ``sut_port``
      - placement
@@ -69,7 +69,7 @@ DRC are not reached before routing.
      - not reached
      - not reached
      - 10,899
-   * - 2026-12-20 placement, release
+   * - 2026-12-20 placement, third (16 destinations)
      - 3643f7e
      - ``biberach_sut``
      - placement
@@ -79,3 +79,23 @@ DRC are not reached before routing.
      - not reached
      - not reached
      - 10,053
+   * - 2026-12-20 placement, release (8 destinations)
+     - d8e543b
+     - ``sut_port``
+     - placement
+     - +1.5
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 10,362
+   * - 2026-12-20 placement, release (8 destinations)
+     - d8e543b
+     - ``biberach_sut``
+     - placement
+     - +11.2
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 9,356

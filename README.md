@@ -20,18 +20,18 @@ open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
-The release run is recorded in `runs/2026-12-20-placement.rst`: commit 3643f7e, both levels placed at SS with ideal clocks. The bench figures come from `signoff run signoff/biberach_sut.toml --only lock,design,bench` at the same commit, in which 11 of the 12 runs pass.
+The release run is recorded in `runs/2026-12-20-placement.rst`: commit d8e543b (`DESTINATIONS` = 8), both levels placed at SS with ideal clocks. The bench figures come from `signoff run signoff/biberach_sut.toml --only lock,design,bench` at the same commit, in which 11 of the 12 runs pass.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Port clocks, setup at SS, placed, ideal clocks | 941.176 ps | +4.2 ps | +171.9 ps | release run |
-| Fabric clock, setup at SS, placed, ideal clocks | 1000 ps | +51.3 ps | +7.6 ps | release run |
-| Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.5 Gb/s | bench `+test=workload` |
-| NAK to first replayed beat | at most 17 port clocks | | 12 | bench `+test=nak` |
-| Utilization | 58% partition, 52% top | 57.7% | 52.2% | release run |
-| Outline | 2:1 | 109.3 x 218.7 um | 667.9 x 334.3 um | release run |
-| SLVT share of cells | at most 28% | 0.05% | 0.1% | release run |
-| Cells, synthesized, buffers included (planned 48,000 and 34,000, 1.5 times allowed without buffers) | 72,000 and 51,000 | 73,017 | 52,273 | release run |
+| Port clocks, setup at SS, placed, ideal clocks | 941.176 ps | +1.5 ps | +186.5 ps | release run |
+| Fabric clock, setup at SS, placed, ideal clocks | 1000 ps | +59.9 ps | +11.2 ps | release run |
+| Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.6 Gb/s | bench `+test=workload` |
+| NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
+| Utilization | 58% partition, 52% top | 57.7% | 52.3% | release run |
+| Outline | 2:1 | 107.1 x 214.4 um | 654.5 x 327.2 um | release run |
+| SLVT share of cells | at most 28% | 0.04% | 0.1% | release run |
+| Cells, synthesized, buffers included (planned 48,000 and 34,000, 1.5 times allowed without buffers) | 72,000 and 51,000 | 68,944 | 46,896 | release run |
 | Hold at SS, TT and FF, both modes | met | not yet run | not yet run | needs clock trees |
 | Insertion delay, skew | 600 ps, 100 ps block, 80 ps partition | not yet run | not yet run | needs clock trees |
 | Hold buffers | 8% partition, 10% top | not yet run | not yet run | needs routing |
@@ -83,7 +83,6 @@ the run record:
 - the fabric's single ready lets one port without credit stop the whole stream
   (the bench run `stall_port` fails on it by design, and mutants wait until
   every run passes);
-- `DESTINATIONS` stays at its planned 16: the cell counts are about three times
-  the plan at any setting, and a trial at 8 failed five bench runs whose cause
-  is not yet settled;
+- the cell counts are about three times the plan at any `DESTINATIONS`, and 8,
+  the nearest, is used;
 - coverage is measured from RTL freeze on, which is not declared yet.
