@@ -14,9 +14,12 @@ behind this page are derived in the specification.
 Views
 -----
 
-The Makefile builds the following views for each level. Every figure that
-rests on them is an estimate until the block is signed off, and every timing
-figure involving a macro rests on its typical-only view.
+The views below are the hand-off of each level. This release builds only the
+partition's LEF and its Liberty views for the three corners
+(``make sut_port-abstract``), from the placed partition with ideal clocks. The
+GDS, netlists, SPEF and final views come with the clock trees and routing.
+Every figure that rests on a view is an estimate until the block is signed
+off, and every timing figure involving a macro rests on its typical-only view.
 
 .. list-table::
    :header-rows: 1
