@@ -45,8 +45,9 @@ set fab_arrival [at_mean_arrival clk_fab]
 set fabric_inputs [get_ports {fab_tdata[*] fab_tuser[*] fab_tvalid}]
 set_input_delay {*}$fab_arrival -max 400 $fabric_inputs
 set_input_delay {*}$fab_arrival -min 0 $fabric_inputs
-set_output_delay {*}$fab_arrival -max 450 [get_ports fab_tready]
-set_output_delay {*}$fab_arrival -min 0 [get_ports fab_tready]
+set fabric_outputs [get_ports {fab_tready fab_credit[*]}]
+set_output_delay {*}$fab_arrival -max 450 $fabric_outputs
+set_output_delay {*}$fab_arrival -min 0 $fabric_outputs
 
 # MAC transmit and receive of each port. Their registers sit inside the
 # partition, which the top level sees only through its timing view, so the

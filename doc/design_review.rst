@@ -215,11 +215,16 @@ The revised plan was worked through again, with the same method.
        credit can deadlock. One port whose far end stops returning credit
        stops the other three in the same way.
      - High
-     - Open. The ingress has one ``fab_tready`` for all ports and classes. The
-       fix needs credits per port and class on new ingress signals, which
-       changes the fabric interface.
-     - ``+test=stall_port``, a check that the other three ports keep
-       flowing, which fails by design while the case is open
+     - Eight slot credits per port on ``fab_credit``, returned as entries
+       leave the staging FIFO and held while the port's queue flushes, so
+       ``fab_tready`` no longer depends on any port. Credits per class are
+       still open, so within one port a class without credit blocks the
+       others (specification, Fabric ingress and queue writers).
+     - ``+test=stall_port`` (the other three ports deliver at least 300
+       entries each in 1500 ns), the credit checks of the bench's fabric in
+       every run, ``+test=reset_fab`` (credits after each reset, none for a
+       port held in its own reset), ``+test=credit`` (a beat beyond the
+       credits waits and loses nothing)
 
 Findings from the models and placement
 --------------------------------------

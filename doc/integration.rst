@@ -117,9 +117,11 @@ The queue of a port is shared by ``clk_fab`` and ``clk_txP``, and its receive
 FIFO by ``clk_rxP`` and ``clk_fab``. A reset of either side flushes the shared
 state on both sides through a handshake, which finishes only while both clocks
 run. Keep every clock running when you release a reset. While port P's
-``clk_txP`` is stopped, a flush of its queue does not finish, and after a
-reset of ``clk_fab`` ``fab_tready`` stays low until it does. The link of a port
-does not come up while ``rst_fab_n`` is asserted.
+``clk_txP`` is stopped, a flush of its queue does not finish, and port P
+returns no slot credit on ``fab_credit`` until it does. The other ports are
+not held up. Clear the fabric's credit counts while ``rst_fab_n`` is
+asserted. The link of a port does not come up while ``rst_fab_n`` is
+asserted.
 
 Port budgets
 ------------
@@ -137,7 +139,7 @@ must meet them.
    * - ``fab_tdata``, ``fab_tuser``, ``fab_tvalid``
      - ``clk_fab``
      - 400 ps input
-   * - ``fab_tready``
+   * - ``fab_tready``, ``fab_credit``
      - ``clk_fab``
      - 450 ps output
    * - ``mac_txP_*`` outputs and ``mac_txP_ready``

@@ -72,6 +72,10 @@ Fabric ingress (``clk_fab``)
      - out
      - The block takes the beat when ``fab_tvalid`` and ``fab_tready`` are both
        high. Driven straight from a register.
+   * - ``fab_credit[3:0]``
+     - out
+     - Bit P high returns one slot credit of port P. Driven straight from a
+       register.
 
 A beat carries zero to four entries, each in its own lane, with its own valid
 bit. A lane whose valid bit is low is ignored. A beat whose lanes are all
@@ -87,56 +91,72 @@ destination is ``D`` or higher, or when its port's queue is being flushed (see
 `Resets`_). The beat is still accepted. Up to four entries of one beat can be
 discarded together, and the counter then grows by that number.
 
-Each port has an eight-entry staging FIFO that drains one entry per
-``clk_fab`` cycle into its queue. ``fab_tready`` is low in the cycle after any
-port's staging FIFO is left with fewer than four free entries. The free
-entries are counted after that cycle's write and that cycle's drain, so a FIFO
-that holds five entries, takes none and drains one leaves ``fab_tready`` high.
-Because ``fab_tready`` comes from a register, the block can take one more beat
-in the cycle in which a FIFO crosses the limit. That beat is held in a skid
-register, and ``fab_tready`` stays low until the skid register is empty. The
-FIFO of a port whose queue is being flushed stores nothing and never holds
-``fab_tready`` low.
+Slot credits
+~~~~~~~~~~~~
 
-The table gives the accepted rate with ``fab_tvalid`` held high and every
-queue taking one entry per cycle (no queue full, no destination at its cap),
-measured in simulation over 200 000 cycles.
+Each port has an eight-entry staging FIFO that drains one entry per
+``clk_fab`` cycle into its queue. The fabric keeps a count of credits for each
+port, and it may send an entry to port P only while it holds a credit of port
+P. Every valid lane spends one credit of its port when the beat is taken,
+whatever its destination. The block returns the credit on ``fab_credit[P]``
+when the entry leaves the staging FIFO, either into the queue or because it is
+discarded. Each high bit is one credit, and the bits of different ports are
+independent.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stream
-     - Beats per cycle
-     - Entries per port per cycle
-   * - Four entries per beat, all for one port, port rotating 0, 1, 2, 3
-     - 1.00
-     - 1.00
-   * - Four entries per beat, one for each port, in any lane order
-     - 1.00
-     - 1.00
-   * - Four entries per beat, each for a random port
-     - 0.77
-     - 0.77
-   * - Three entries per beat on average, each for a random port
-     - 0.94
-     - 0.71
-   * - Two entries per beat on average, each for a random port
-     - 0.997
-     - 0.50
+   * - Event
+     - Credits of port P that the fabric holds
+   * - While ``rst_fab_n`` is asserted
+     - 0 for every port. Clear the fabric's counts while the reset is
+       asserted. ``fab_credit`` is low.
+   * - After the release of ``rst_fab_n``
+     - Rises to 8, one credit a cycle, once port P's queue has finished its
+       flush, never before the sixth ``clk_fab`` cycle after the release.
+       With every port clock running, the first credit comes 13 cycles and
+       the last 21 cycles after the release.
+   * - While port P's queue flushes (a reset of ``rst_txP_n``, or a port held
+       in its own reset after ``rst_fab_n``)
+     - Only what it held when the flush began. No credit of port P is
+       returned from the tenth ``clk_fab`` cycle after ``rst_txP_n`` falls
+       until the flush has finished on both sides.
+   * - After that flush
+     - Rises to 8, as the credits of every entry sent to port P come back.
+   * - Reset of ``rst_rxP_n``
+     - Unaffected.
+   * - Whenever the block holds no entry of port P and no reset is under way
+     - 8.
 
-A stream of beats that rotate over the ports, or that carry at most one entry
-for each port, is accepted at one beat per cycle. A random mix runs slower.
-Each queue takes one entry per ``clk_fab`` cycle, so a port that receives one
-entry per cycle on average has no slack. A burst that lifts its FIFO above
-four entries is worked off only in cycles in which that port receives nothing,
-and the whole stream waits meanwhile. A lighter random load leaves slack for
-the bursts.
+Because the fabric never sends more entries than a staging FIFO can hold,
+``fab_tready`` does not depend on any port. A port whose queue is full, or
+whose head entry waits for a destination at its cap (``DEST_CAP``), stops
+draining its staging FIFO and so stops returning credits. The fabric then
+keeps that port's entries, and the other ports keep flowing. Entries that the
+fabric sends to a port in flush with the credits that it still holds are
+discarded and counted.
 
-A port whose queue is full, or whose head entry waits for a destination that
-has reached its cap (``DEST_CAP``), stops draining its staging FIFO. Once that
-FIFO holds more than four entries, ``fab_tready`` stays low for every port.
-Note that one port whose far end stops returning credit can in this way stop
-the whole stream.
+A credit comes back at the earliest in the third cycle after the cycle in
+which its entry was taken. A fabric that acts on a credit in the cycle in
+which it sees it can send one entry per cycle to every port, including beats
+of four entries for one port that rotate over the ports. The eight credits
+leave room for two more cycles in the fabric's own loop before that rotating
+stream slows down. A random mix is taken at the rate at which the fabric fills
+its lanes for ports that hold credits. No random mix has been measured.
+
+``fab_tready`` comes from a register. It is low during a reset of
+``clk_fab`` and rises in the third cycle after the release (see `Resets`_).
+After that it falls only when the fabric breaks the credit rule. An entry sent
+without a credit is a protocol error. The block then holds its beat until that
+port's staging FIFO has room for it, takes at most one more beat into its skid
+register, and keeps ``fab_tready`` low for every port meanwhile. No entry is
+lost.
+
+Credits are counted per port, not per class. Within one port, a destination
+whose class has no credit at the far end, or that is at its cap, holds its
+entries at the head of the port's staging FIFO, and the port's other
+destinations and classes wait behind it. ``DEST_CAP`` keeps such a destination
+from taking the whole queue, but not from blocking the staging FIFO.
 
 Each port's queue holds 128 entries, shared among its destinations. A
 destination holds at most ``DEST_CAP_P_d`` entries (default 128).
@@ -691,7 +711,9 @@ Resets
 
 A reset of one clock domain stops only the logic of that domain, and the
 state that it shares with another domain, which is reset as one unit on both
-sides. While logic behind a port is in reset, that port takes no transfer.
+sides. While logic behind a port is in reset, that port takes no transfer. For
+the fabric ingress this is kept by the slot credits, which a port returns only
+once its queue is out of flush.
 
 .. list-table::
    :header-rows: 1
@@ -703,23 +725,26 @@ sides. While logic behind a port is in reset, that port takes no transfer.
    * - ``rst_fab_n``
      - All registers (settings return to their reset values). All four queues,
        staging FIFOs and receive FIFOs with their contents. Every counter on
-       ``clk_fab``. The credits granted to the receive transport.
+       ``clk_fab``. The credits granted to the receive transport, and the
+       slot credits of the fabric.
      - Every port's link restarts. The port clocks keep running, and each
        port's transmitter drops its outstanding frames. Counters on the port
        clocks keep their values.
-     - The register port answers as soon as the reset has been released.
-       ``fab_tready`` rises once every queue has finished its flush, or
-       earlier when a port can't finish it (see below).
+     - The register port and ``fab_tready`` answer as soon as the reset has
+       been released. Each port returns its eight slot credits once its own
+       queue flush has finished (see below).
    * - ``rst_txP_n``
      - Port P's scheduler, framer and replay buffer state, its lists of queued
        entries, and its counters on ``clk_txP``.
      - Port P's queue is flushed on both sides: its entries are freed and not
-       sent. Entries for port P that arrive during the flush are discarded and
-       counted. Port P's link restarts. ``fab_tready``, the register port and
-       the other ports are unaffected.
-     - Entries for port P are queued again once the flush has finished on
-       both sides. The MAC transmit interface of port P is idle during the
-       reset and sends restart requests after it.
+       sent. Port P returns no slot credit during the flush, and entries that
+       the fabric sends it with the credits that it still holds are discarded
+       and counted. Port P's link restarts. ``fab_tready``, the register port
+       and the other ports are unaffected.
+     - Once the flush has finished on both sides, port P returns the credits
+       of every entry sent to it, and its entries are queued again. The MAC
+       transmit interface of port P is idle during the reset and sends
+       restart requests after it.
    * - ``rst_rxP_n``
      - Port P's receiver state, its counters on ``clk_rxP``, and the entries
        in port P's receive FIFO that had not been delivered (the FIFO is
@@ -729,12 +754,10 @@ sides. While logic behind a port is in reset, that port takes no transfer.
      - Beats on ``mac_rxP_*`` are ignored until the reset has been released.
        The first beat after release is taken when it has ``_first``.
 
-The release of ``rst_fab_n`` starts a flush of every port's queue, and
-``fab_tready`` waits for the last flush to finish. With every port clock
-running, ``fab_tready`` rises about 13 ``clk_fab`` cycles after the release, so
-a beat that you offer at the release is queued. A port whose ``rst_txP_n`` is
-still asserted, or whose ``clk_txP`` is stopped, can't finish its flush.
-``fab_tready`` then rises 35 cycles after the release, and that port's entries
-are discarded and counted until its own flush has finished on both sides. The
-register port does not wait for any flush. Once ``fab_tready`` has risen, a
-later ``rst_txP_n`` does not lower it.
+The release of ``rst_fab_n`` starts a flush of every port's queue. Neither
+``fab_tready`` nor the register port waits for it, and each port's credits
+follow once its own flush has finished, as given under `Slot credits`_. A port
+whose ``rst_txP_n`` is still asserted, or whose ``clk_txP`` is stopped, can't
+finish its flush, and returns no credit, so it receives no entry, until its
+own flush has finished on both sides. A later ``rst_txP_n`` does not lower
+``fab_tready``.

@@ -31,7 +31,8 @@ Units
      - ``clk_fab``
      - Routes the lanes of a beat into an eight-entry staging FIFO per port,
        in lane order. Discards and counts entries for unused destinations and
-       for ports whose queue is flushing.
+       for ports whose queue is flushing. Returns a slot credit on
+       ``fab_credit`` for every entry that leaves a staging FIFO.
    * - ``sut_queue_writer``
      - top
      - ``clk_fab``
@@ -231,11 +232,45 @@ they ask for.
 Fabric ingress and queue writers
 --------------------------------
 
-``fab_tready`` comes from a register. It is high only when the skid buffer is
-empty and every staging FIFO has at least 4 free entries after this cycle's
-write and drain. After a reset of ``clk_fab`` it is held low until every
-port's queue has finished its flush, or for 32 cycles at most, because a port
-held in its own reset never finishes its flush and must not stop the others.
+``fab_tready`` comes from a register and is high whenever the skid buffer is
+empty. It does not wait for the queues' flush after a reset of ``clk_fab``,
+because each port returns its credits only once its own flush is done.
+
+The staging FIFOs are kept from overflowing by slot credits, not by
+``fab_tready``. Each port has 8 credits, one for each entry of its staging
+FIFO. A credit is returned when its entry leaves the staging FIFO, taken by
+the writer or discarded, and not when its queue slot is freed, because an
+entry also waits in the staging FIFO while its destination is at its cap with
+free slots in the queue. The crossbar keeps a count of the credits that it
+owes each port and returns one per cycle on ``fab_credit`` from a register. A
+pop reaches only the last multiplexer before that register, and discards
+reach the count a cycle later through a step register. The count is set to 8
+by a reset of ``clk_fab``, and nothing is returned while the port's registered
+``queue_ready`` is low, so a port in flush or in its own reset receives no
+more entries than the fabric already held credits for.
+
+The crossbar still takes a beat only when every open port's staging FIFO has
+room for its entries of the beat. While the fabric keeps to its credits this
+always holds, so the skid buffer fills only when the fabric breaks the rule,
+and the stream then waits rather than losing entries. A credit comes back in
+the third cycle after the cycle in which its entry was taken (ingress
+register, staging write, pop, credit register). For beats of four entries
+that rotate over the ports, the fourth credit of a beat returns in the sixth
+cycle, and a fabric that sends the next beat for the same port four cycles
+later holds 6 of the 8 credits, or 4 if it acts on credits two cycles late.
+The bench's fabric can take its credits late (``+credit_delay``). Its crossbar
+run keeps one beat per cycle with a delay of 2 cycles, and with 3 it waits for
+credit while every queue has room.
+
+The credits are per port. The queue and the staging FIFO of one port are
+shared by all its classes, so a class without credit at the far end still
+blocks the port's other classes once one of its entries waits at the head of
+the staging FIFO, and two chips whose requests and responses share a port can
+still wait on each other. Reserving room per class needs either a staging FIFO
+per class or credits per destination that the fabric keeps against the caps.
+Either one changes the fabric interface again (the fabric would have to know
+the class of each destination, or keep ``D`` counts per port), and this
+specification does not yet choose between them.
 
 Each partition's ``queue_ready`` is registered once at the top before it
 reaches the queue writers and the crossbar. It crosses the die into the
@@ -491,8 +526,8 @@ port needs frames of at least 6 entries on average to carry 200 Gb/s, that is
 Staging depth
 -------------
 
-Each staging FIFO drains one entry per ``clk_fab`` cycle, and ``fab_tready``
-falls while any FIFO has fewer than four free entries. The hard case is a
+Each staging FIFO drains one entry per ``clk_fab`` cycle, and the fabric
+holds one credit for each of its entries. The hard case is a
 stream of beats whose four entries all go to one port, with the port rotating
 0, 1, 2, 3. The table gives each FIFO's occupancy after the write of each
 cycle, with eight entries per FIFO.
@@ -537,12 +572,14 @@ cycle, with eight entries per FIFO.
      - 2
      - 3
 
-No FIFO ever holds more than 4 entries, so every FIFO keeps 4 free and a beat
-is taken in every cycle. Each port then gets one entry per cycle, 256 Gb/s at
-``clk_fab``. With four entries per FIFO, port 0's FIFO is full after cycle 0
-and has four free entries again only once all four have left, so the next beat
-waits at least until cycle 4. Each beat takes at least four cycles, which
-cuts the stream, and every port's share of it, to a quarter.
+No FIFO ever holds more than 4 entries, and the credits of a beat's entries
+come back in the third to sixth cycle after it, so the fabric holds at least 4
+credits of a port whenever that port's next beat is due, and a beat is taken
+in every cycle. Each port then gets one entry per cycle, 256 Gb/s at
+``clk_fab``. With four entries per FIFO, and so four credits, the credits of
+port 0's beat of cycle 0 come back in cycles 3 to 6, and its next beat waits
+until cycle 6. Each round of four beats then takes six cycles, which cuts the
+stream, and every port's share of it, to two thirds.
 
 MAC ready and skid buffer
 -------------------------
@@ -834,7 +871,8 @@ delay is what the top still needs after the partition pin.
 The queue read interface is timed against the forwarded clock
 ``clk_tx_queue`` at the partition's pin, so the top's buffering between that
 pin and the four ``rclk`` pins is part of the delay. The fabric inputs
-(400 ps) and ``fab_tready`` (450 ps) reach only the top's registers.
+(400 ps), ``fab_tready`` and ``fab_credit`` (450 ps) reach only the top's
+registers.
 
 Hold buffers
 ------------

@@ -27,6 +27,7 @@ module biberach_sut
   input  logic [31:0]   fab_tuser,
   input  logic          fab_tvalid,
   output logic          fab_tready,
+  output logic [3:0]    fab_credit,
 
   // Port 0 MAC transmit
   output logic [255:0]  mac_tx0_data,
@@ -146,9 +147,6 @@ module biberach_sut
   logic                                     rst_fab;
   logic [PORTS-1:0]                         port_queue_ready;
   logic [PORTS-1:0]                         queue_ready;
-  logic [PORTS-1:0]                         port_started;
-  logic [4:0]                               start_count;
-  logic                                     start_hold;
 
   logic                                     beat_valid;
   logic [LANES-1:0][ENTRY_BITS-1:0]         beat_data;
@@ -158,7 +156,6 @@ module biberach_sut
   logic [PORTS-1:0][2:0]                    beat_port_count;
   logic [PORTS-1:0][2:0]                    beat_port_invalid;
   logic                                     beat_pop;
-  logic                                     staging_room;
 
   logic [PORTS-1:0]                         head_valid;
   logic [PORTS-1:0][DEST_BITS-1:0]          head_destination;
@@ -208,27 +205,11 @@ module biberach_sut
     end
   end
 
-  // Hold the stream after a fabric reset until the queues have flushed. Give up after 32 cycles,
-  // because a port held in its own reset never finishes its flush and must not stop the others.
-  always_ff @(posedge clk_fab) begin
-    if (rst_fab) begin
-      port_started <= '0;
-      start_count <= 5'd0;
-      start_hold <= 1'b1;
-    end else if (start_hold) begin
-      port_started <= port_started | queue_ready;
-      start_count <= start_count + 5'd1;
-      start_hold <= !(&(port_started | queue_ready)) && start_count != 5'd31;
-    end
-  end
-
   // Fabric ingress
   sut_fabric_ingress u_fabric_ingress (
     .clk              (clk_fab),
     .rst              (rst_fab),
     .test_mode        (test_mode),
-    .enable           (!start_hold),
-    .room             (staging_room),
     .fab_tdata        (fab_tdata),
     .fab_tuser        (fab_tuser),
     .fab_tvalid       (fab_tvalid),
@@ -257,12 +238,12 @@ module biberach_sut
     .beat_port_count  (beat_port_count),
     .beat_port_invalid(beat_port_invalid),
     .beat_pop         (beat_pop),
-    .staging_room     (staging_room),
     .head_valid       (head_valid),
     .head_destination (head_destination),
     .head_data        (head_data),
     .head_pop         (head_pop),
     .writer_dropped   (writer_dropped),
+    .slot_credit      (fab_credit),
     .discard_count    (discard_count)
   );
 

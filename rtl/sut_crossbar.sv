@@ -16,7 +16,6 @@ module sut_crossbar
   input  logic [PORTS-1:0][2:0]                beat_port_count,
   input  logic [PORTS-1:0][2:0]                beat_port_invalid,
   output logic                                 beat_pop,
-  output logic                                 staging_room,
 
   // Staging heads to the queue writers
   output logic [PORTS-1:0]                     head_valid,
@@ -24,6 +23,9 @@ module sut_crossbar
   output logic [PORTS-1:0][ENTRY_BITS-1:0]     head_data,
   input  logic [PORTS-1:0]                     head_pop,
   input  logic [PORTS-1:0]                     writer_dropped,
+
+  // Slot credits to the fabric
+  output logic [PORTS-1:0]                     slot_credit,
 
   // Discard counters
   output logic [PORTS-1:0][15:0]               discard_count
@@ -34,15 +36,16 @@ module sut_crossbar
   logic [PORTS-1:0][3:0] staging_level;
   logic [PORTS-1:0]      port_room;
   logic [PORTS-1:0]      port_write;
-  logic [PORTS-1:0]      open_hold;
-  logic [PORTS-1:0]      open_pop;
-  logic [PORTS-1:0]      open_write_hold;
-  logic [PORTS-1:0]      open_write_pop;
-  logic [PORTS-1:0]      port_open;
   logic [PORTS-1:0][3:0] discard_now;
   logic [PORTS-1:0][3:0] discard_step;
+  logic [PORTS-1:0][3:0] credit_now;
+  logic [PORTS-1:0][3:0] credit_step;
+  logic [PORTS-1:0][3:0] credit_owed;
+  logic [PORTS-1:0][3:0] credit_waiting;
+  logic [PORTS-1:0]      credit_spare;
 
-  // Take the beat only when every open port can store all of its entries
+  // Take the beat only when every open port can store all of its entries. The slot credits keep this
+  // true, and a fabric that sends without credit stalls the stream behind the skid register.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       port_room[port] = !queue_ready[port] || 4'(beat_port_count[port]) + staging_level[port] <= 4'(STAGING_ENTRIES);
@@ -50,26 +53,6 @@ module sut_crossbar
   end
 
   assign beat_pop = beat_valid && &port_room;
-
-  // Take new beats at the pins only while every FIFO keeps four entries free after this cycle. Select
-  // among precomputed levels, so the late write and pop only drive the last mux.
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      open_hold[port] = staging_level[port] <= 4'(STAGING_ENTRIES - LANES);
-      open_pop[port] = staging_level[port] <= 4'(STAGING_ENTRIES - LANES + 1);
-      open_write_hold[port] = staging_level[port] + 4'(beat_port_count[port]) <= 4'(STAGING_ENTRIES - LANES);
-      open_write_pop[port] = staging_level[port] + 4'(beat_port_count[port]) <= 4'(STAGING_ENTRIES - LANES + 1);
-      if (!queue_ready[port]) begin
-        port_open[port] = 1'b1;
-      end else if (port_write[port]) begin
-        port_open[port] = head_pop[port] ? open_write_pop[port] : open_write_hold[port];
-      end else begin
-        port_open[port] = head_pop[port] ? open_pop[port] : open_hold[port];
-      end
-    end
-  end
-
-  assign staging_room = &port_open;
 
   // Staging FIFOs
   for (genvar port = 0; port < PORTS; port++) begin : g_port
@@ -94,19 +77,21 @@ module sut_crossbar
     );
   end
 
-  // Count discards, flushed staging entries included
+  // Count the entries discarded on the way in, flushed staging entries included. Each of them also
+  // gives its slot credit back.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      discard_now[port] = 4'(writer_dropped[port]);
+      credit_now[port] = 4'd0;
       if (beat_pop) begin
-        discard_now[port] = discard_now[port] + 4'(beat_port_invalid[port]);
+        credit_now[port] = 4'(beat_port_invalid[port]);
       end
       if (!queue_ready[port]) begin
-        discard_now[port] = discard_now[port] + staging_level[port];
+        credit_now[port] = credit_now[port] + staging_level[port];
         if (beat_pop) begin
-          discard_now[port] = discard_now[port] + 4'(beat_port_count[port]);
+          credit_now[port] = credit_now[port] + 4'(beat_port_count[port]);
         end
       end
+      discard_now[port] = credit_now[port] + 4'(writer_dropped[port]);
     end
   end
 
@@ -119,6 +104,31 @@ module sut_crossbar
       discard_step <= discard_now;
       for (int port = 0; port < PORTS; port++) begin
         discard_count[port] <= discard_count[port] + 16'(discard_step[port]);
+      end
+    end
+  end
+
+  // Return one credit per entry popped or discarded, the discards a cycle late through the step
+  // register so that only the late pop reaches the last mux. Hold a port's credits while its queue
+  // flushes, because no entry may reach a port in reset. A fabric reset owes every staging slot, and
+  // each port returns them once its own flush is done.
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      credit_waiting[port] = credit_owed[port] + credit_step[port];
+      credit_spare[port] = queue_ready[port] && credit_waiting[port] != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_step <= '0;
+      credit_owed <= {PORTS{4'(STAGING_ENTRIES)}};
+      slot_credit <= '0;
+    end else begin
+      credit_step <= credit_now;
+      for (int port = 0; port < PORTS; port++) begin
+        slot_credit[port] <= head_pop[port] || credit_spare[port];
+        credit_owed[port] <= head_pop[port] ? credit_waiting[port] : credit_waiting[port] - 4'(credit_spare[port]);
       end
     end
   end

@@ -5,8 +5,6 @@ module sut_fabric_ingress
   input  logic                                clk,
   input  logic                                rst,
   input  logic                                test_mode,
-  input  logic                                enable,
-  input  logic                                room,
 
   // Fabric stream
   input  logic [LANES*ENTRY_BITS-1:0]         fab_tdata,
@@ -112,7 +110,7 @@ module sut_fabric_ingress
         head_valid <= skid_valid || accept;
       end
       skid_valid <= skid_valid_next;
-      ready <= enable && room && !skid_valid_next;
+      ready <= !skid_valid_next;
     end
   end
 

@@ -40,6 +40,7 @@ module biberach_sut_tb;
   logic [31:0] fab_tuser = '0;
   logic fab_tvalid = 1'b0;
   logic fab_tready;
+  logic [3:0] fab_credit;
 
   // MAC transmit
   logic [255:0] mac_tx_data [PORTS];
@@ -100,6 +101,7 @@ module biberach_sut_tb;
     .fab_tuser         (fab_tuser),
     .fab_tvalid        (fab_tvalid),
     .fab_tready        (fab_tready),
+    .fab_credit        (fab_credit),
     .mac_tx0_data      (mac_tx_data[0]),
     .mac_tx0_valid     (mac_tx_valid[0]),
     .mac_tx0_first     (mac_tx_first[0]),
@@ -241,6 +243,22 @@ module biberach_sut_tb;
   bit stall_watch = 0;
   int stall_with_room = 0;
   int beats_accepted = 0;
+
+  // Slot credits held by the fabric driver, and the returns since the last release of rst_fab_n
+  localparam int SLOT_CREDITS = 8;
+  int fabric_credit [PORTS] = '{default: 0};
+  int credit_returned [PORTS] = '{default: 0};
+  int credit_spent [PORTS] = '{default: 0};
+  int credit_dry [PORTS] = '{default: 0};
+  int tx_reset_fab_cycles [PORTS] = '{default: 0};
+  bit credit_short = 0;
+
+  // With +credit_delay=N the driver uses each credit N cycles after it sees it, as a slower fabric would
+  int credit_delay = 0;
+  bit credit_late [PORTS][$];
+
+  // Send beats whatever the credits, to break the credit rule on purpose
+  bit credit_ignore = 0;
 
   // MAC transmit monitor
   link_frame tx_frame [PORTS];
@@ -437,15 +455,22 @@ module biberach_sut_tb;
     end
   endfunction
 
-  // Fabric driver, one beat per clk_fab cycle
+  // Fabric driver, one beat per clk_fab cycle. A lane goes only to a port for which the driver holds a
+  // credit, and a beat made up ahead waits until every one of its lanes is credited.
   function automatic void generate_beat();
     fabric_beat_t beat;
     int port;
     int destination;
+    int used [PORTS];
     bit any;
     beat.data = '0;
     beat.user = '0;
     any = 0;
+    used = '{default: 0};
+    if (traffic_mode == TRAFFIC_ROTATE && fabric_credit[rotate_port] < LANES) begin
+      credit_short = 1;
+      return;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (traffic_mode == TRAFFIC_ROTATE) begin
         port = rotate_port;
@@ -457,6 +482,10 @@ module biberach_sut_tb;
         while (((port_mask >> port) & 1) == 0) begin
           port = random_below(PORTS);
         end
+        if (used[port] >= fabric_credit[port]) begin
+          credit_short = 1;
+          continue;
+        end
       end
       if (DESTINATIONS < TAG_DESTINATIONS && random_below(1000) < unused_rate) begin
         destination = random_range(DESTINATIONS, TAG_DESTINATIONS - 1);
@@ -465,6 +494,7 @@ module biberach_sut_tb;
       end
       beat.user[8*lane +: 8] = {5'(destination), 2'(port), 1'b1};
       beat.data[256*lane +: 256] = ledger.create(port, destination);
+      used[port]++;
       any = 1;
     end
     if (traffic_mode == TRAFFIC_ROTATE) begin
@@ -478,9 +508,78 @@ module biberach_sut_tb;
     end
   endfunction
 
+  function automatic bit beat_credited(fabric_beat_t beat);
+    int needed [PORTS];
+    needed = '{default: 0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (beat.user[8*lane]) begin
+        needed[int'(beat.user[8*lane+1 +: 2])]++;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (needed[port] > fabric_credit[port]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Take the credits of this cycle. None may come in a reset, from a port in its own reset, or beyond
+  // the staging slots that the block has.
+  function automatic void take_credits();
+    for (int port = 0; port < PORTS; port++) begin
+      if (rst_tx_n[port] === 1'b0) begin
+        tx_reset_fab_cycles[port]++;
+      end else begin
+        tx_reset_fab_cycles[port] = 0;
+      end
+      if (rst_fab_n !== 1'b1) begin
+        if (checks_on && fab_reset_cycles > 2 && fab_credit[port] !== 1'b0) begin
+          check_fail($sformatf("fab_credit[%0d] high while rst_fab_n is asserted", port));
+        end
+        fabric_credit[port] = 0;
+        credit_returned[port] = 0;
+        credit_spent[port] = 0;
+        credit_late[port].delete();
+        continue;
+      end
+      if (fab_credit[port] === 1'b1) begin
+        if (checks_on && tx_reset_fab_cycles[port] > 10) begin
+          check_fail($sformatf("fab_credit[%0d] returned a credit %0d cycles into rst_tx%0d_n", port,
+                               tx_reset_fab_cycles[port], port));
+        end
+        if (credit_returned[port] - credit_spent[port] >= SLOT_CREDITS) begin
+          check_fail($sformatf("fab_credit[%0d] returned credit %0d, beyond the %0d staging slots", port,
+                               credit_returned[port] - credit_spent[port] + 1, SLOT_CREDITS));
+          credit_late[port].push_back(1'b0);
+        end else begin
+          credit_returned[port]++;
+          credit_late[port].push_back(1'b1);
+        end
+      end else begin
+        if (checks_on && fab_credit[port] !== 1'b0) begin
+          check_fail($sformatf("fab_credit[%0d] unknown after reset", port));
+        end
+        credit_late[port].push_back(1'b0);
+      end
+      while (credit_late[port].size() > credit_delay) begin
+        fabric_credit[port] += int'(credit_late[port].pop_front());
+      end
+    end
+  endfunction
+
+  // A wait while every queue has room breaks the one-beat-per-cycle promise
+  function automatic bit every_queue_has_room();
+    for (int port = 0; port < PORTS; port++) begin
+      if (ledger.queued(port) > 96) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic void fabric_cycle();
     fabric_beat_t beat;
-    bit room;
 
     if (!bench_ready) begin
       return;
@@ -495,6 +594,7 @@ module biberach_sut_tb;
     end else begin
       fab_reset_cycles = 0;
     end
+    take_credits();
 
     // Entries in the first cycles of a flush may be freed uncounted, later ones must be counted
     for (int port = 0; port < PORTS; port++) begin
@@ -506,10 +606,32 @@ module biberach_sut_tb;
       end
     end
 
-    if (traffic_on && fabric_beats.size() < 3) begin
+    // Count the cycles that each port offered traffic waits without credit
+    for (int port = 0; port < PORTS; port++) begin
+      if (traffic_on && ((port_mask >> port) & 1) == 1 && fabric_credit[port] == 0 && rst_fab_n === 1'b1) begin
+        credit_dry[port]++;
+        if (credit_dry[port] > stall_longest) begin
+          stall_longest = credit_dry[port];
+        end
+      end else begin
+        credit_dry[port] = 0;
+      end
+    end
+
+    credit_short = 0;
+    if (traffic_on && fabric_enabled && rst_fab_n === 1'b1 && fabric_beats.size() == 0) begin
       generate_beat();
     end
-    if (!fabric_enabled || fabric_beats.size() == 0) begin
+    if (fabric_enabled && fabric_beats.size() > 0 && !credit_ignore && !beat_credited(fabric_beats[0])) begin
+      credit_short = 1;
+    end
+    if (credit_short && stall_watch && rst_fab_n === 1'b1 && every_queue_has_room()) begin
+      stall_with_room++;
+      if (stall_with_room <= 3) begin
+        check_fail($sformatf("fabric held a beat for credit at fabric cycle %0d although every queue has room", fab_cycle));
+      end
+    end
+    if (!fabric_enabled || fabric_beats.size() == 0 || !(credit_ignore || beat_credited(fabric_beats[0]))) begin
       fab_tvalid = 1'b0;
       fab_tuser = 32'(random_below(32'h7FFFFFFF)) | 32'h01010101;
       fab_tdata[31:0] = 32'(random_below(32'h7FFFFFFF));
@@ -525,6 +647,8 @@ module biberach_sut_tb;
     if (fab_tready === 1'b1) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (beat.user[8*lane]) begin
+          fabric_credit[int'(beat.user[8*lane+1 +: 2])]--;
+          credit_spent[int'(beat.user[8*lane+1 +: 2])]++;
           ledger.accept(beat.data[256*lane +: 256], accept_state[int'(beat.user[8*lane+1 +: 2])]);
         end
       end
@@ -536,20 +660,10 @@ module biberach_sut_tb;
       if (stall_run > stall_longest) begin
         stall_longest = stall_run;
       end
-
-      // A stall while every queue has room breaks the one-beat-per-cycle promise
-      if (stall_watch) begin
-        room = 1;
-        for (int port = 0; port < PORTS; port++) begin
-          if (ledger.queued(port) > 96) begin
-            room = 0;
-          end
-        end
-        if (room) begin
-          stall_with_room++;
-          if (stall_with_room <= 3) begin
-            check_fail($sformatf("fab_tready low at fabric cycle %0d although every queue has room", fab_cycle));
-          end
+      if (stall_watch && every_queue_has_room()) begin
+        stall_with_room++;
+        if (stall_with_room <= 3) begin
+          check_fail($sformatf("fab_tready low at fabric cycle %0d although every queue has room", fab_cycle));
         end
       end
     end
@@ -1525,10 +1639,72 @@ module biberach_sut_tb;
       if (done) begin
         repeat (300) @(negedge clk_fab);
         note($sformatf("drained after %s", drain_reason));
+        check_credits_home(drain_reason);
       end
       drain_served = served;
     end
   end
+
+  // With nothing left in the block, every credit is back: one for each entry sent, and the staging slots
+  function automatic void check_credits_home(string reason);
+    for (int port = 0; port < PORTS; port++) begin
+      if (rst_fab_n === 1'b1 && rst_tx_n[port] === 1'b1
+          && (fabric_credit[port] != SLOT_CREDITS || credit_returned[port] != credit_spent[port] + SLOT_CREDITS)) begin
+        check_fail($sformatf("drain after %s: port %0d returned %0d credits for %0d entries, %0d held, expected all %0d",
+                             reason, port, credit_returned[port], credit_spent[port], fabric_credit[port], SLOT_CREDITS));
+      end
+    end
+  endfunction
+
+  // After the release of rst_fab_n, fab_tready rises at once, and each port whose own reset is over gives
+  // back its staging slots once its queue has flushed. The flush crosses to clk_tx and back, which takes at
+  // least 6 clk_fab cycles.
+  task automatic expect_credit_restart(int limit_cycles);
+    int cycles;
+    int ready_cycles;
+    int first_credit;
+    bit complete;
+    cycles = 0;
+    ready_cycles = 0;
+    first_credit = 0;
+    complete = 0;
+    while (!complete && cycles < limit_cycles) begin
+      wait_fab(1);
+      cycles++;
+      if (ready_cycles == 0 && fab_tready === 1'b1) begin
+        ready_cycles = cycles;
+        if (cycles > 3) begin
+          check_fail($sformatf("fab_tready rose %0d cycles after the release of rst_fab_n, 3 at most", cycles));
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (credit_returned[port] > 0 && first_credit == 0) begin
+          first_credit = cycles;
+          if (cycles < 6) begin
+            check_fail($sformatf("fab_credit[%0d] returned a credit %0d cycles after the release of rst_fab_n, before its queue can have flushed",
+                                 port, cycles));
+          end
+        end
+      end
+      complete = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        if (rst_tx_n[port] === 1'b1 && credit_returned[port] < SLOT_CREDITS) begin
+          complete = 0;
+        end
+      end
+    end
+    if (complete) begin
+      note($sformatf("fab_tready rose %0d cycles after the release of rst_fab_n, the first slot credit came after %0d and the last of every port out of its own reset after %0d",
+                     ready_cycles, first_credit, cycles));
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (rst_tx_n[port] === 1'b1 && credit_returned[port] < SLOT_CREDITS) begin
+          check_fail($sformatf("port %0d returned %0d of %0d slot credits in %0d cycles after the release of rst_fab_n", port,
+                               credit_returned[port], SLOT_CREDITS, cycles));
+        end
+      end
+    end
+  endtask
 
   task automatic drain(string reason, int timeout_ns = 30000);
     drain_reason = reason;
@@ -1600,8 +1776,12 @@ module biberach_sut_tb;
         break;
       end
     end
-    if (fab_tready !== 1'b0) begin
-      check_fail($sformatf("fab_tready high with port %0d queue and staging FIFO full", port));
+    if (fabric_credit[port] != 0) begin
+      check_fail($sformatf("fabric holds %0d credits of port %0d with its queue and staging FIFO full", fabric_credit[port],
+                           port));
+    end
+    if (fab_tready !== 1'b1) begin
+      check_fail($sformatf("fab_tready low with only the queue of port %0d full", port));
     end
     credit_hold[far_port] = 8'h00;
     drain($sformatf("refill of port %0d", port));
@@ -1736,6 +1916,7 @@ module biberach_sut_tb;
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", fab_period));
+    void'($value$plusargs("credit_delay=%d", credit_delay));
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) begin
@@ -1871,6 +2052,7 @@ module biberach_sut_tb;
     rst_fab_n = 1'b1;
     fab_reset_end = $realtime;
     note("released every reset");
+    expect_credit_restart(100);
   endtask
 
   // Bring the links up and configure the ports
@@ -2541,6 +2723,24 @@ module biberach_sut_tb;
     if (fab_tready !== 1'b1) begin
       check_fail("fab_tready low with two entries a port waiting at their cap");
     end
+
+    // A beat beyond the credits waits at the crossbar, and the stream waits behind it
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("port %0d: a beat beyond its credits while its staging FIFO is blocked", port));
+      credit_ignore = 1;
+      push_entries(port, (7 + 3 * port) % DESTINATIONS, 8);
+      push_entries((port + 1) % PORTS, (8 + 3 * ((port + 1) % PORTS)) % DESTINATIONS, 4);
+      wait_fab(20);
+      credit_ignore = 0;
+      if (fab_tready !== 1'b0) begin
+        check_fail($sformatf("fab_tready high with a beat beyond the credits of port %0d held at the crossbar", port));
+      end
+      credit_hold[port ^ 1][class_for(port, (7 + 3 * port) % DESTINATIONS)] = 1'b0;
+      started = $realtime;
+      while (fab_tready !== 1'b1 && $realtime - started < 2000.0) begin
+        wait_fab(10);
+      end
+    end
     for (int port = 0; port < PORTS; port++) begin
       credit_hold[port] = 8'h00;
     end
@@ -3043,6 +3243,7 @@ module biberach_sut_tb;
     rst_fab_n = 1'b1;
     fab_reset_end = $realtime;
     note("released rst_fab_n with a fabric beat waiting");
+    expect_credit_restart(100);
     while (!read_done) begin
       wait_fab(1);
     end
@@ -3060,6 +3261,25 @@ module biberach_sut_tb;
     for (int port = 0; port < PORTS; port++) begin
       rx_relaxed[port] = 0;
     end
+  endtask
+
+  // A port held in its own reset across a reset of clk_fab gets no credit until its flush is done
+  task automatic reset_fab_port_held(int port);
+    note($sformatf("rst_tx%0d_n held across a reset of clk_fab", port));
+    traffic_random(300, 4'hF, 0, DESTINATIONS);
+    wait_ns(300.0);
+    fork
+      reset_tx(port, 300);
+    join_none
+    wait_fab(10);
+
+    // With rst_fab_n released first, the port starts again from session 1
+    trackers[port].session = 0;
+    reset_fab(40, 0);
+    settle_port(port);
+    traffic_stop();
+    drain($sformatf("rst_tx%0d_n across rst_fab_n", port));
+    close_ledger($sformatf("rst_tx%0d_n across rst_fab_n", port));
   endtask
 
   task automatic test_reset_fab();
@@ -3088,6 +3308,7 @@ module biberach_sut_tb;
     check_discards(expected);
     check_queue_refill(0, scaled_destination(4));
     check_queue_refill(3, scaled_destination(12));
+    reset_fab_port_held(2);
     final_checks("rst_fab_n");
     check_counters(0);
   endtask

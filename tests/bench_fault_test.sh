@@ -101,5 +101,17 @@ expect_caught fault_free_slot drain "refill|never delivered|corrupted"
 # Odd counts of dropped frames one short
 expect_caught fault_dropped restart_tx0 "FRAMES_DROPPED_TX"
 
+# One slot credit too many after reset
+expect_caught fault_credit_extra nak "beyond the 8 staging slots"
+
+# Credits returned while a port's queue flushes
+expect_caught fault_credit_flush restart_tx0 "into rst_tx|before its queue can have flushed"
+
+# No credit back for discarded entries
+expect_caught fault_credit_lost crossbar "returned .* credits for .* entries"
+
+# A beat beyond the credits written over a full staging FIFO
+expect_caught fault_staging_room credit "beyond the credits of port 0"
+
 echo "test: $passed passed, $failed failed"
 [ $failed -eq 0 ]
