@@ -5,7 +5,8 @@ The plan was worked through concrete cases before design work: area and pin
 counts against the floorplan, timing budgets across the boundary and the
 corners, the clock and power plans, and the design's own hazards. Every
 finding below has a failing case that can be shown, and each one is closed
-by a change in the plan and covered by a test or a run. Bench runs are runs
+by a change in the plan and covered by a test or a run, except where its row
+says that it is open. Bench runs are runs
 of the top-level testbench, named by their ``+test=`` argument. The
 specification holds the arithmetic behind the figures.
 
@@ -209,22 +210,34 @@ The revised plan was worked through again, with the same method.
        header, and the FCS is recomputed.
      - ``+test=credit`` (a limit of 0 replayed after updates to 160 grants
        nothing), link model
-   * - S5
-     - A class without credit holds its entries at the head of the stream, so
-       the whole fabric stream stops, and two chips waiting on each other's
-       credit can deadlock. One port whose far end stops returning credit
-       stops the other three in the same way.
+   * - S5a
+     - One port whose far end stops returning credit filled its staging FIFO
+       and lowered the shared ``fab_tready``, so it stopped the other three
+       ports.
      - High
      - Eight slot credits per port on ``fab_credit``, returned as entries
-       leave the staging FIFO and held while the port's queue flushes, so
-       ``fab_tready`` no longer depends on any port. Credits per class are
-       still open, so within one port a class without credit blocks the
-       others (specification, Fabric ingress and queue writers).
-     - ``+test=stall_port`` (the other three ports deliver at least 300
-       entries each in 1500 ns), the credit checks of the bench's fabric in
-       every run, ``+test=reset_fab`` (credits after each reset, none for a
-       port held in its own reset), ``+test=credit`` (a beat beyond the
-       credits waits and loses nothing)
+       leave the staging FIFO and held from a port's transmit reset until its
+       queue has been through a flush, so ``fab_tready`` no longer depends on
+       any port. Closed.
+     - ``+test=stall_port``, first part (the other three ports deliver at
+       least 300 entries each in 1500 ns), the credit checks of the bench's
+       fabric in every run, ``+test=reset_fab`` (credits after each reset,
+       none for a port held in its own reset), ``+test=restart_tx0`` (no
+       credit and no entry beyond those held while ``clk_tx0`` is stopped
+       across its reset), ``+test=credit`` (a beat beyond the credits waits,
+       loses nothing and sets ``CREDIT_ERROR``)
+   * - S5b
+     - A class without credit at the far end holds its entries at the head of
+       its port's staging FIFO. Once it has filled the queue, the port returns
+       no credit and its other classes stop, so two chips whose requests and
+       responses share a port can deadlock.
+     - High
+     - Open. Credits are per port. Reserving room per class needs a staging
+       FIFO per class or credits per destination, and either one changes the
+       fabric interface again.
+     - ``+test=stall_port``, second part (port 0 must deliver 40 entries of
+       one class while another class of port 0 waits for far-end credit),
+       which fails by design while the case is open
 
 Findings from the models and placement
 --------------------------------------

@@ -119,7 +119,11 @@ state on both sides through a handshake, which finishes only while both clocks
 run. Keep every clock running when you release a reset. While port P's
 ``clk_txP`` is stopped, a flush of its queue does not finish, and port P
 returns no slot credit on ``fab_credit`` until it does. The other ports are
-not held up. Clear the fabric's credit counts while ``rst_fab_n`` is
+not held up. You can assert ``rst_txP_n`` while ``clk_txP`` is stopped, for
+example after the PMA has lost lock. The top level synchronizes the reset pin
+into ``clk_fab`` and keeps port P's queue in flush from it, so port P takes no
+more entries than the fabric held credits for, and it receives entries again
+only once ``clk_txP`` runs and the flush has finished. Clear the fabric's credit counts while ``rst_fab_n`` is
 asserted. The link of a port does not come up while ``rst_fab_n`` is
 asserted.
 
@@ -198,7 +202,8 @@ interface description.
    * - Range
      - Contents
    * - 0x000 to 0x00B
-     - ``BLOCK_CONFIG``, ``DISCARD_COUNT_P``, ``QUEUE_LEVEL_P``
+     - ``BLOCK_CONFIG``, ``CREDIT_ERROR``, ``DISCARD_COUNT_P``,
+       ``QUEUE_LEVEL_P``
    * - 0x100 to 0x1FF
      - ``DEST_CAP_P_d`` at 0x100 + 0x40 x P + d
    * - 0x400 + 0x100 x P
@@ -209,11 +214,12 @@ Open items
 
 The following are open in this release:
 
-* A class that has no credit holds its entries in the stream and stops the
-  whole fabric ingress, and one port whose far end stops returning credit
-  stops the other three. Two chips waiting on each other's credit can
-  deadlock. The fix needs credits per port and class on new ingress signals.
-  The testbench keeps a check for it that is known to fail.
+* Slot credits are per port, not per class. A class without credit at the
+  far end that fills its port's queue, or reaches its cap, with its next entry
+  at the head of the staging FIFO stops the other classes of that port, and
+  two chips whose requests and responses share a port can deadlock. Other
+  ports keep flowing. The fix changes the fabric interface again. The
+  testbench run ``stall_port`` checks the case and is known to fail on it.
 * The outlines, utilizations, insertion delays, skews, wire delays and the
   hold-buffer shares in the specification are estimates from planned areas
   and have not been confirmed on a placed or routed database.

@@ -98,10 +98,16 @@ Each port has an eight-entry staging FIFO that drains one entry per
 ``clk_fab`` cycle into its queue. The fabric keeps a count of credits for each
 port, and it may send an entry to port P only while it holds a credit of port
 P. Every valid lane spends one credit of its port when the beat is taken,
-whatever its destination. The block returns the credit on ``fab_credit[P]``
-when the entry leaves the staging FIFO, either into the queue or because it is
-discarded. Each high bit is one credit, and the bits of different ports are
-independent.
+whatever its destination. Each high bit of ``fab_credit`` returns one credit,
+and the bits of different ports are independent.
+
+Port P returns at most one credit per cycle. The credit of an entry that the
+queue writer takes from the staging FIFO comes in the cycle after it is
+taken, at the earliest in the third cycle after the cycle in which the fabric
+drove the entry. The credit of a discarded entry (a destination at or above ``D``, or a
+port in flush) is owed and comes in a later cycle in which port P returns no
+other credit, at the earliest also in the third cycle. While port P pops one
+entry per cycle, its owed credits wait.
 
 .. list-table::
    :header-rows: 1
@@ -110,53 +116,108 @@ independent.
      - Credits of port P that the fabric holds
    * - While ``rst_fab_n`` is asserted
      - 0 for every port. Clear the fabric's counts while the reset is
-       asserted. ``fab_credit`` is low.
+       asserted, and ignore ``fab_credit`` meanwhile. ``fab_credit`` is low
+       from the first ``clk_fab`` edge after ``rst_fab_n`` falls.
    * - After the release of ``rst_fab_n``
      - Rises to 8, one credit a cycle, once port P's queue has finished its
-       flush, never before the sixth ``clk_fab`` cycle after the release.
-       With every port clock running, the first credit comes 13 cycles and
-       the last 21 cycles after the release.
-   * - While port P's queue flushes (a reset of ``rst_txP_n``, or a port held
-       in its own reset after ``rst_fab_n``)
-     - Only what it held when the flush began. No credit of port P is
-       returned from the tenth ``clk_fab`` cycle after ``rst_txP_n`` falls
-       until the flush has finished on both sides.
+       flush. The first credit comes no earlier than the sixth and no later
+       than the sixteenth ``clk_fab`` cycle after the release, and every port
+       out of its own reset has returned all 8 by the twenty-third. These
+       bounds hold with each ``clk_txP`` at its nominal period and a reset of
+       at least 10 cycles. The bench measures 13 or 14 and 21.
+   * - From ``rst_txP_n`` until port P's queue has been through a flush
+     - What it held when the reset began, and the credits returned before
+       the fifth ``clk_fab`` edge of the reset. ``fab_credit[P]`` is low from
+       the fifth ``clk_fab`` edge after ``rst_txP_n`` falls until the flush
+       that follows the reset has finished on both sides, whether ``clk_txP``
+       runs or not.
    * - After that flush
-     - Rises to 8, as the credits of every entry sent to port P come back.
+     - Rises to 8, one credit a cycle, as the credits of every entry sent to
+       port P come back.
    * - Reset of ``rst_rxP_n``
      - Unaffected.
-   * - Whenever the block holds no entry of port P and no reset is under way
-     - 8.
+   * - No reset under way
+     - 8, at the latest 9 cycles after the last entry of port P has left the
+       staging FIFO or its flush has ended.
 
 Because the fabric never sends more entries than a staging FIFO can hold,
 ``fab_tready`` does not depend on any port. A port whose queue is full, or
 whose head entry waits for a destination at its cap (``DEST_CAP``), stops
 draining its staging FIFO and so stops returning credits. The fabric then
-keeps that port's entries, and the other ports keep flowing. Entries that the
-fabric sends to a port in flush with the credits that it still holds are
-discarded and counted.
+keeps that port's entries, and the other ports keep flowing.
 
-A credit comes back at the earliest in the third cycle after the cycle in
-which its entry was taken. A fabric that acts on a credit in the cycle in
-which it sees it can send one entry per cycle to every port, including beats
-of four entries for one port that rotate over the ports. The eight credits
-leave room for two more cycles in the fabric's own loop before that rotating
-stream slows down. A random mix is taken at the rate at which the fabric fills
-its lanes for ports that hold credits. No random mix has been measured.
+Credit turnaround
+~~~~~~~~~~~~~~~~~
+
+The turnaround ``d`` of the fabric is the number of cycles from the cycle in
+which it sees a credit high on ``fab_credit[P]`` to the cycle in which it
+drives an entry for port P with that credit. A fabric that registers
+``fab_credit`` and drives ``fab_tvalid`` from a register has ``d`` = 2, and
+the interface budgets do not allow less than 1. The rates of this
+description hold for ``d`` up to 2, so the fabric must use a credit seen in
+cycle ``c`` for an entry driven in cycle ``c + 2`` at the latest. With eight
+credits a port then takes one entry per cycle, in beats of four entries for
+one port that rotate over the ports as well as in beats that carry one entry
+for each port.
+
+A slower fabric gets the rates in the table, in entries per port per cycle.
+At ``clk_fab`` of 1 GHz, 200 Gb/s of payload is 0.78125 entries per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Entries per port per cycle
+     - One beat per cycle up to
+     - 200 Gb/s per port up to
+   * - Four entries per beat, all for one port, port rotating
+     - min(1, 8 / (6 + ``d``))
+     - ``d`` = 2
+     - ``d`` = 4
+   * - One entry for each port in every beat
+     - min(1, 8 / (3 + ``d``))
+     - ``d`` = 5
+     - ``d`` = 7
+
+A random mix is taken at the rate at which the fabric fills its lanes for
+ports that hold credits. No random mix has been measured.
+
+Protocol errors
+~~~~~~~~~~~~~~~
 
 ``fab_tready`` comes from a register. It is low during a reset of
 ``clk_fab`` and rises in the third cycle after the release (see `Resets`_).
 After that it falls only when the fabric breaks the credit rule. An entry sent
-without a credit is a protocol error. The block then holds its beat until that
-port's staging FIFO has room for it, takes at most one more beat into its skid
-register, and keeps ``fab_tready`` low for every port meanwhile. No entry is
-lost.
+without a credit is a protocol error, and the block handles it by the state
+of its port:
+
+* Port P open. The block holds the beat until port P's staging FIFO has room
+  for it, takes at most one more beat into its skid register, and keeps
+  ``fab_tready`` low for every port meanwhile. No entry is lost.
+* Port P in flush, or the entry's destination at or above ``D``. The entry is
+  discarded and counted at once, and its credit is owed like any other. The
+  owed count of a port stops at 8, so the credits beyond it are lost.
+
+In both cases the fabric's count for port P is wrong from then on, and is
+right again only after a reset of ``clk_fab``. Bit P of ``CREDIT_ERROR`` is
+set when port P's staging FIFO has no room for a beat, or when port P owes
+more than 8 credits. Either one happens only when the fabric breaks the rule,
+but not every error shows in this way. An entry for a destination at or above
+``D`` sent without credit to an open port, for example, is discarded and
+leaves the fabric one credit too many without setting the bit.
+
+Classes
+~~~~~~~
 
 Credits are counted per port, not per class. Within one port, a destination
 whose class has no credit at the far end, or that is at its cap, holds its
 entries at the head of the port's staging FIFO, and the port's other
-destinations and classes wait behind it. ``DEST_CAP`` keeps such a destination
-from taking the whole queue, but not from blocking the staging FIFO.
+destinations and classes wait behind it. Once such a destination has filled
+the queue, or reached its cap with its next entry at the head of the staging
+FIFO, port P returns no more credits until the far end returns credit. Two
+chips whose requests and responses share a port can then wait on each other.
+``DEST_CAP_P_d`` leaves queue room for the other destinations only when it is
+set below 128, and it never keeps the staging FIFO free.
 
 Each port's queue holds 128 entries, shared among its destinations. A
 destination holds at most ``DEST_CAP_P_d`` entries (default 128).
@@ -548,6 +609,13 @@ RO. Fields not listed read 0.
      - RO
      - 0x0000_0408
      - Bits 7:0 ``D``, bits 11:8 the number of ports.
+   * - 0x001
+     - ``CREDIT_ERROR``
+     - RO
+     - 0
+     - Bit P is set when the fabric has sent port P an entry without a
+       credit and the block has seen it (see `Protocol errors`_). Cleared
+       only by ``rst_fab_n``.
    * - 0x004 + P
      - ``DISCARD_COUNT_P``
      - RO
@@ -711,9 +779,14 @@ Resets
 
 A reset of one clock domain stops only the logic of that domain, and the
 state that it shares with another domain, which is reset as one unit on both
-sides. While logic behind a port is in reset, that port takes no transfer. For
-the fabric ingress this is kept by the slot credits, which a port returns only
-once its queue is out of flush.
+sides. While logic behind a port is in reset, that port takes no transfer.
+At the fabric ingress, port P holds its queue in flush from the fourth
+``clk_fab`` edge after ``rst_txP_n`` falls at the latest, whether ``clk_txP`` runs or not,
+until the flush that follows the reset has finished on both sides. Entries
+taken for port P before then can reach its queue and are freed by the
+flush. Entries that the fabric sends later, with the credits that it still
+holds, are discarded and counted. There are at most 8 of them, because port P
+returns no credit from the fifth edge on.
 
 .. list-table::
    :header-rows: 1
@@ -737,10 +810,10 @@ once its queue is out of flush.
      - Port P's scheduler, framer and replay buffer state, its lists of queued
        entries, and its counters on ``clk_txP``.
      - Port P's queue is flushed on both sides: its entries are freed and not
-       sent. Port P returns no slot credit during the flush, and entries that
-       the fabric sends it with the credits that it still holds are discarded
-       and counted. Port P's link restarts. ``fab_tready``, the register port
-       and the other ports are unaffected.
+       sent. Port P returns no slot credit until the flush has finished, and
+       entries that the fabric sends it with the credits that it still holds
+       are discarded and counted (see above). Port P's link restarts.
+       ``fab_tready``, the register port and the other ports are unaffected.
      - Once the flush has finished on both sides, port P returns the credits
        of every entry sent to it, and its entries are queued again. The MAC
        transmit interface of port P is idle during the reset and sends

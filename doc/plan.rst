@@ -247,7 +247,9 @@ pop reaches only the last multiplexer before that register, and discards
 reach the count a cycle later through a step register. The count is set to 8
 by a reset of ``clk_fab``, and nothing is returned while the port's registered
 ``queue_ready`` is low, so a port in flush or in its own reset receives no
-more entries than the fabric already held credits for.
+more entries than the fabric already held credits for. The count stops at 8,
+which only a fabric that breaks the rule can reach, and a sticky bit per port
+in ``CREDIT_ERROR`` records that case and a beat that finds no staging room.
 
 The crossbar still takes a beat only when every open port's staging FIFO has
 room for its entries of the beat. While the fabric keeps to its credits this
@@ -257,9 +259,13 @@ the third cycle after the cycle in which its entry was taken (ingress
 register, staging write, pop, credit register). For beats of four entries
 that rotate over the ports, the fourth credit of a beat returns in the sixth
 cycle, and a fabric that sends the next beat for the same port four cycles
-later holds 6 of the 8 credits, or 4 if it acts on credits two cycles late.
-The bench's fabric can take its credits late (``+credit_delay``). Its crossbar
-run keeps one beat per cycle with a delay of 2 cycles, and with 3 it waits for
+later holds 6 of the 8 credits if it acts on a credit in the cycle in which it
+sees it. The interface budgets rule that out, because ``fab_credit`` leaves a
+register 450 ps into the cycle. A fabric that registers the credits and drives
+a registered beat acts two cycles late and holds 4, which is just enough for
+one beat per cycle. The bench's fabric takes its credits late by
+``+credit_delay`` cycles, 2 in the workload and crossbar runs. The crossbar run
+keeps one beat per cycle with a delay of 2 cycles, and with 3 it waits for
 credit while every queue has room.
 
 The credits are per port. The queue and the staging FIFO of one port are
@@ -277,6 +283,15 @@ reaches the queue writers and the crossbar. It crosses the die into the
 writer's clock gate, and the cycle of lag is harmless because a flushing
 partition drops appends anyway. A writer takes frees only while its queue is
 ready.
+
+A partition starts the flush of its queue after ``rst_txP_n`` only on a
+``clk_txP`` edge, so with ``clk_txP`` stopped its ``queue_ready`` stays high.
+The top therefore brings each ``rst_txP_n`` pin into ``clk_fab`` through a
+``sut_reset_sync`` and a ``sut_sync``, and holds the registered
+``queue_ready`` low from the synchronized level until the partition's
+``queue_ready`` has fallen and risen again after the reset's release. The
+crossbar and the writer then treat the port as flushing within four edges of
+the pin, with or without ``clk_txP``. The partition is not changed.
 
 ``DISCARD_COUNT_P`` counts these entries:
 

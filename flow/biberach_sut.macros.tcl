@@ -108,7 +108,8 @@ set fabric_left [expr {[lindex [dict get $spans 1] 1] - $fabric_reach}]
 set fabric_right [expr {[lindex [dict get $spans 2] 0] + $fabric_reach}]
 
 # Order the fabric pins by bit slice, the four lanes' bit k side by side, with
-# the lane tags and the handshake in the middle, evenly over the fabric span.
+# the lane tags, the handshake and the slot credits in the middle, evenly over
+# the fabric span.
 # The pin placer had packed them one track apart in the middle of the span,
 # in the order of their names, before any cell was placed.
 set names {}
@@ -118,6 +119,9 @@ for {set bit 0} {$bit < 256} {incr bit} {
       lappend names "fab_tuser\[$index\]"
     }
     lappend names fab_tvalid fab_tready
+    for {set port 0} {$port < 4} {incr port} {
+      lappend names "fab_credit\[$port\]"
+    }
   }
   for {set lane 0} {$lane < 4} {incr lane} {
     lappend names "fab_tdata\[[expr {$lane * 256 + $bit}]\]"

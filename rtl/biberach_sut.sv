@@ -147,6 +147,12 @@ module biberach_sut
   logic                                     rst_fab;
   logic [PORTS-1:0]                         port_queue_ready;
   logic [PORTS-1:0]                         queue_ready;
+  logic [PORTS-1:0]                         tx_reset_pin_n;
+  logic [PORTS-1:0]                         tx_reset;
+  logic [PORTS-1:0]                         tx_reset_seen;
+  logic [PORTS-1:0]                         tx_hold;
+  logic [PORTS-1:0]                         tx_hold_flushed;
+  logic [PORTS-1:0]                         credit_error;
 
   logic                                     beat_valid;
   logic [LANES-1:0][ENTRY_BITS-1:0]         beat_data;
@@ -195,13 +201,46 @@ module biberach_sut
     .rst      (rst_fab)
   );
 
+  // Bring each port's transmit reset into clk_fab. The pin clears the reset synchronizer at once,
+  // which keeps even a short pulse for two edges, and the second synchronizer makes its assertion
+  // synchronous, because the level feeds the crossbar and the writers as data.
+  assign tx_reset_pin_n = {rst_tx3_n, rst_tx2_n, rst_tx1_n, rst_tx0_n};
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_tx_reset
+    sut_reset_sync u_reset (
+      .clk      (clk_fab),
+      .rst_n    (tx_reset_pin_n[port]),
+      .test_mode(test_mode),
+      .rst      (tx_reset[port])
+    );
+
+    sut_sync u_seen (
+      .clk(clk_fab),
+      .d  (tx_reset[port]),
+      .q  (tx_reset_seen[port])
+    );
+  end
+
+  // Hold a port off the fabric from its transmit reset until its queue has been through a flush.
+  // The partition starts that flush only on a clk_txP edge, so with clk_txP stopped its own queue
+  // ready stays high, and the hold alone keeps entries and credits away from the port.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      tx_hold <= tx_reset_seen;
+      tx_hold_flushed <= '0;
+    end else begin
+      tx_hold <= tx_reset_seen | (tx_hold & ~(tx_hold_flushed & port_queue_ready));
+      tx_hold_flushed <= tx_hold & (tx_hold_flushed | ~port_queue_ready);
+    end
+  end
+
   // Register each partition's queue ready once at the top. It reaches the writer's clock gate and
   // the crossbar across the die, and one cycle of lag is harmless: a flushing partition drops appends.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       queue_ready <= '0;
     end else begin
-      queue_ready <= port_queue_ready;
+      queue_ready <= port_queue_ready & ~tx_reset_seen & ~tx_hold;
     end
   end
 
@@ -244,6 +283,7 @@ module biberach_sut
     .head_pop         (head_pop),
     .writer_dropped   (writer_dropped),
     .slot_credit      (fab_credit),
+    .credit_error     (credit_error),
     .discard_count    (discard_count)
   );
 
@@ -284,6 +324,7 @@ module biberach_sut
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .discard_count  (discard_count),
+    .credit_error   (credit_error),
     .queue_level    (queue_level),
     .destination_cap(destination_cap),
     .cfg_valid      (cfg_valid),

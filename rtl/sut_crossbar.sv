@@ -26,6 +26,7 @@ module sut_crossbar
 
   // Slot credits to the fabric
   output logic [PORTS-1:0]                     slot_credit,
+  output logic [PORTS-1:0]                     credit_error,
 
   // Discard counters
   output logic [PORTS-1:0][15:0]               discard_count
@@ -41,8 +42,11 @@ module sut_crossbar
   logic [PORTS-1:0][3:0] credit_now;
   logic [PORTS-1:0][3:0] credit_step;
   logic [PORTS-1:0][3:0] credit_owed;
-  logic [PORTS-1:0][3:0] credit_waiting;
+  logic [PORTS-1:0][4:0] credit_waiting;
+  logic [PORTS-1:0][4:0] credit_left;
   logic [PORTS-1:0]      credit_spare;
+  logic [PORTS-1:0]      credit_over;
+  logic [PORTS-1:0]      credit_short;
 
   // Take the beat only when every open port can store all of its entries. The slot credits keep this
   // true, and a fabric that sends without credit stalls the stream behind the skid register.
@@ -114,8 +118,19 @@ module sut_crossbar
   // each port returns them once its own flush is done.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      credit_waiting[port] = credit_owed[port] + credit_step[port];
-      credit_spare[port] = queue_ready[port] && credit_waiting[port] != 4'd0;
+      credit_waiting[port] = 5'(credit_owed[port]) + 5'(credit_step[port]);
+      credit_spare[port] = queue_ready[port] && credit_waiting[port] != 5'd0;
+      credit_left[port] = credit_waiting[port] - 5'(credit_spare[port]);
+    end
+  end
+
+  // Flag a fabric that breaks the credit rule: a beat that an open port has no room for, or more
+  // credits owed than a port has slots. Clamp the count there, so that it can't wrap.
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      credit_short[port] = beat_valid && !port_room[port];
+      credit_over[port] = head_pop[port] ? credit_waiting[port] > 5'(STAGING_ENTRIES)
+                                         : credit_left[port] > 5'(STAGING_ENTRIES);
     end
   end
 
@@ -124,11 +139,17 @@ module sut_crossbar
       credit_step <= '0;
       credit_owed <= {PORTS{4'(STAGING_ENTRIES)}};
       slot_credit <= '0;
+      credit_error <= '0;
     end else begin
       credit_step <= credit_now;
       for (int port = 0; port < PORTS; port++) begin
         slot_credit[port] <= head_pop[port] || credit_spare[port];
-        credit_owed[port] <= head_pop[port] ? credit_waiting[port] : credit_waiting[port] - 4'(credit_spare[port]);
+        if (credit_over[port]) begin
+          credit_owed[port] <= 4'(STAGING_ENTRIES);
+        end else begin
+          credit_owed[port] <= head_pop[port] ? 4'(credit_waiting[port]) : 4'(credit_left[port]);
+        end
+        credit_error[port] <= credit_error[port] || credit_short[port] || credit_over[port];
       end
     end
   end

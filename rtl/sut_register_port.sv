@@ -15,6 +15,7 @@ module sut_register_port
 
   // Top registers
   input  logic [PORTS-1:0][15:0]                   discard_count,
+  input  logic [PORTS-1:0]                         credit_error,
   input  logic [PORTS-1:0][7:0]                    queue_level,
   output logic [PORTS-1:0][DESTINATIONS-1:0][7:0]  destination_cap,
 
@@ -91,6 +92,8 @@ module sut_register_port
     if (address[11:8] == 4'h0) begin
       if (address[7:0] == 8'h00) begin
         read_value = BLOCK_CONFIG;
+      end else if (address[7:0] == 8'h01) begin
+        read_value = 32'(credit_error);
       end else if (address[7:2] == 6'h01) begin
         read_value = 32'(discard_count[address[1:0]]);
       end else if (address[7:2] == 6'h02) begin

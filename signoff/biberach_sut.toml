@@ -60,6 +60,18 @@ modes = ["func"]
 reason = "asserted asynchronously and released through the top's own sut_reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_tx*_n"]
+to = ["g_tx_reset*u_reset*"]
+modes = ["func"]
+reason = "each port's transmit reset pin, asserted asynchronously into a sut_reset_sync on clk_fab at the top"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_tx_reset*u_reset.stage[1]"]
+reason = "the asynchronously asserted level of that sut_reset_sync, taken into clk_fab logic through a sut_sync"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_fab_n", "rst_tx*_n", "rst_rx*_n"]
 modes = ["shift"]

@@ -246,6 +246,12 @@ module biberach_sut_tb;
 
   // Slot credits held by the fabric driver, and the returns since the last release of rst_fab_n
   localparam int SLOT_CREDITS = 8;
+
+  // Bounds of the interface: the last credit of a port in its own reset, and the first and last
+  // credit after a release of rst_fab_n that follows a reset of at least 10 cycles
+  localparam int TX_RESET_CREDIT_CYCLES = 5;
+  localparam int FAB_RESET_FIRST_CREDIT = 16;
+  localparam int FAB_RESET_LAST_CREDIT = 23;
   int fabric_credit [PORTS] = '{default: 0};
   int credit_returned [PORTS] = '{default: 0};
   int credit_spent [PORTS] = '{default: 0};
@@ -253,7 +259,8 @@ module biberach_sut_tb;
   int tx_reset_fab_cycles [PORTS] = '{default: 0};
   bit credit_short = 0;
 
-  // With +credit_delay=N the driver uses each credit N cycles after it sees it, as a slower fabric would
+  // With +credit_delay=N the driver uses each credit N cycles after it sees it, as a slower fabric would.
+  // The throughput runs default to 2, a fabric that registers fab_credit and then drives a registered beat.
   int credit_delay = 0;
   bit credit_late [PORTS][$];
 
@@ -354,6 +361,9 @@ module biberach_sut_tb;
     end
   end
 
+  // A stopped transmit clock stays low, as after a PMA loses lock
+  bit tx_clock_stop [PORTS] = '{default: 0};
+
   for (genvar port = 0; port < PORTS; port++) begin : g_clock
     initial begin : tx_clock
       realtime edge_time;
@@ -361,7 +371,9 @@ module biberach_sut_tb;
       edge_time = 0.113 + 0.197 * port;
       forever begin
         #(edge_time - $realtime);
-        clk_tx[port] = ~clk_tx[port];
+        if (!tx_clock_stop[port] || clk_tx[port] == 1'b1) begin
+          clk_tx[port] = ~clk_tx[port];
+        end
         edge_time = edge_time + TX_PERIOD / 2.0;
       end
     end
@@ -544,7 +556,7 @@ module biberach_sut_tb;
         continue;
       end
       if (fab_credit[port] === 1'b1) begin
-        if (checks_on && tx_reset_fab_cycles[port] > 10) begin
+        if (checks_on && tx_reset_fab_cycles[port] > TX_RESET_CREDIT_CYCLES) begin
           check_fail($sformatf("fab_credit[%0d] returned a credit %0d cycles into rst_tx%0d_n", port,
                                tx_reset_fab_cycles[port], port));
         end
@@ -1684,6 +1696,10 @@ module biberach_sut_tb;
             check_fail($sformatf("fab_credit[%0d] returned a credit %0d cycles after the release of rst_fab_n, before its queue can have flushed",
                                  port, cycles));
           end
+          if (cycles > FAB_RESET_FIRST_CREDIT) begin
+            check_fail($sformatf("fab_credit[%0d] returned its first credit %0d cycles after the release of rst_fab_n, %0d at most",
+                                 port, cycles, FAB_RESET_FIRST_CREDIT));
+          end
         end
       end
       complete = 1;
@@ -1916,6 +1932,9 @@ module biberach_sut_tb;
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", fab_period));
+    if (test_name == "workload" || test_name == "crossbar") begin
+      credit_delay = 2;
+    end
     void'($value$plusargs("credit_delay=%d", credit_delay));
     begin
       int seed;
@@ -2005,7 +2024,8 @@ module biberach_sut_tb;
       end
     join_none
 
-    note($sformatf("run %s, clk_fab period %0.3f ns", test_name, fab_period));
+    note($sformatf("run %s, clk_fab period %0.3f ns, fabric credit turnaround %0d cycles", test_name, fab_period,
+                   credit_delay));
     power_on_reset(test_name != "registers");
     case (test_name)
       "workload": test_workload();
@@ -2052,7 +2072,7 @@ module biberach_sut_tb;
     rst_fab_n = 1'b1;
     fab_reset_end = $realtime;
     note("released every reset");
-    expect_credit_restart(100);
+    expect_credit_restart(FAB_RESET_LAST_CREDIT);
   endtask
 
   // Bring the links up and configure the ports
@@ -2725,6 +2745,7 @@ module biberach_sut_tb;
     end
 
     // A beat beyond the credits waits at the crossbar, and the stream waits behind it
+    expect_register(12'h001, 32'd0, "CREDIT_ERROR before any beat beyond the credits");
     for (int port = 0; port < PORTS; port++) begin
       note($sformatf("port %0d: a beat beyond its credits while its staging FIFO is blocked", port));
       credit_ignore = 1;
@@ -2740,6 +2761,7 @@ module biberach_sut_tb;
       while (fab_tready !== 1'b1 && $realtime - started < 2000.0) begin
         wait_fab(10);
       end
+      expect_register(12'h001, 32'((1 << (port + 1)) - 1), $sformatf("CREDIT_ERROR after a beat beyond the credits of port %0d", port));
     end
     for (int port = 0; port < PORTS; port++) begin
       credit_hold[port] = 8'h00;
@@ -3112,6 +3134,7 @@ module biberach_sut_tb;
       read_port(index, REG_LINK_STATUS, status[index]);
     end
     write_register(12'h000, 32'hFFFF_FFFF);
+    write_register(12'h001, 32'hFFFF_FFFF);
     for (int index = 0; index < PORTS; index++) begin
       write_register(12'h004 + 12'(index), 32'hFFFF_FFFF);
       write_register(12'h008 + 12'(index), 32'hFFFF_FFFF);
@@ -3120,6 +3143,7 @@ module biberach_sut_tb;
       end
     end
     expect_register(12'h000, BLOCK_CONFIG, "BLOCK_CONFIG after a write");
+    expect_register(12'h001, 32'd0, "CREDIT_ERROR after a write");
     for (int index = 0; index < PORTS; index++) begin
       expect_register(12'h004 + 12'(index), 32'd0, $sformatf("DISCARD_COUNT_%0d after a write", index));
       expect_register(12'h008 + 12'(index), 32'd0, $sformatf("QUEUE_LEVEL_%0d after a write", index));
@@ -3130,7 +3154,7 @@ module biberach_sut_tb;
     end
 
     note("unused addresses read 0 and take no write");
-    unused = '{12'h001, 12'h003, 12'h00C, 12'h00F, 12'h010, 12'h0FF, 12'h12F, 12'h13F, 12'h17F, 12'h1FF, 12'h200,
+    unused = '{12'h002, 12'h003, 12'h00C, 12'h00F, 12'h010, 12'h0FF, 12'h12F, 12'h13F, 12'h17F, 12'h1FF, 12'h200,
                12'h2AB, 12'h3FF, 12'h800, 12'h9AB, 12'hC00, 12'hFFF};
     for (int index = 0; index < PORTS; index++) begin
       unused.push_back(cap_register(index, DESTINATIONS));
@@ -3243,7 +3267,7 @@ module biberach_sut_tb;
     rst_fab_n = 1'b1;
     fab_reset_end = $realtime;
     note("released rst_fab_n with a fabric beat waiting");
-    expect_credit_restart(100);
+    expect_credit_restart(FAB_RESET_LAST_CREDIT);
     while (!read_done) begin
       wait_fab(1);
     end
@@ -3423,6 +3447,7 @@ module biberach_sut_tb;
     drain("short reset of clk_tx0");
     close_ledger("short reset of clk_tx0");
     check_queue_refill(0, scaled_destination(8));
+    clock_stop_case(0);
     for (int port = 0; port < PORTS; port++) begin
       far_session_echo(port, 8'hA5 ^ (8'h11 * 8'(port)));
     end
@@ -3430,6 +3455,94 @@ module biberach_sut_tb;
     dropped_at_restart(1, 18);
     final_checks("restart of one end");
     check_counters(0);
+  endtask
+
+  // A transmit reset that comes after clk_txP has stopped. The port must take no entry beyond the
+  // credits that the fabric held, and return no credit until clk_txP runs again and its flush is done.
+  task automatic clock_stop_case(int port);
+    logic [31:0] discards_before;
+    logic [31:0] discards_after;
+    int discardable_before;
+    int lossable_before;
+    int discarded;
+    int lost_discardable;
+    int lost_lossable;
+    int held;
+    int spent_before;
+    int returned_before;
+    int taken;
+    int returned;
+
+    note($sformatf("clk_tx%0d stops, then rst_tx%0d_n is asserted", port, port));
+    traffic_random(400, 4'hF, 0, DESTINATIONS);
+    wait_ns(500.0);
+    read_register(12'h004 + 12'(port), discards_before);
+    discardable_before = ledger.lost_discardable[port];
+    lossable_before = ledger.lost_lossable[port];
+
+    // Mark what the port holds as lossable, as a reset would, before its clock stops
+    rx_relaxed[port] = 1;
+    rx_relaxed[port ^ 1] = 1;
+    ledger.allow_loss(port, 0, ENTRY_LOSSABLE, $realtime - 100.0);
+    ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+    accept_state[port] = ENTRY_LOSSABLE;
+    frames_sent_base[port] = trackers[port].new_frames;
+    frames_replayed_base[port] = trackers[port].replayed_frames;
+    naks_sent_base[port] = trackers[port].nak_frames;
+    trackers[port].tx_reset_pending = 1;
+    trackers[port].expect_restart_request = 1;
+    tx_clock_stop[port] = 1;
+    wait_ns(5.0);
+
+    // Assert the reset with the clock stopped, and count what the port takes and returns. The monitor
+    // sees no clk_tx edge in the reset, so drop the frame that the stop cut short here.
+    rst_tx_n[port] = 1'b0;
+    tx_in_frame[port] = 0;
+    lossable_countdown[port] = 8;
+    wait_fab(TX_RESET_CREDIT_CYCLES);
+    held = fabric_credit[port];
+    spent_before = credit_spent[port];
+    returned_before = credit_returned[port];
+    wait_fab(300);
+    #(0.05);
+    rst_tx_n[port] = 1'b1;
+    note($sformatf("released rst_tx%0d_n with clk_tx%0d still stopped", port, port));
+    wait_fab(100);
+    taken = credit_spent[port] - spent_before;
+    returned = credit_returned[port] - returned_before;
+    note($sformatf("port %0d with clk_tx%0d stopped: %0d credits returned and %0d entries taken in 400 cycles from the %0dth cycle of rst_tx%0d_n, the fabric held %0d credits",
+                   port, port, returned, taken, TX_RESET_CREDIT_CYCLES, port, held));
+    if (returned != 0 || taken > held) begin
+      check_fail($sformatf("port %0d returned %0d credits and took %0d entries with %0d credits held while clk_tx%0d was stopped across its reset",
+                           port, returned, taken, held, port));
+    end
+
+    // Start the clock again, which lets the flush run
+    tx_clock_stop[port] = 0;
+    wait_ns(300.0);
+    traffic_stop();
+    wait_links_up();
+    settle_port(port);
+    drain($sformatf("reset of clk_tx%0d while stopped", port));
+    close_ledger($sformatf("reset of clk_tx%0d while stopped", port));
+    for (int index = 0; index < PORTS; index++) begin
+      rx_relaxed[index] = 0;
+    end
+    if (fabric_credit[port] != SLOT_CREDITS) begin
+      check_fail($sformatf("fabric holds %0d credits of port %0d after its flush, %0d expected", fabric_credit[port], port,
+                           SLOT_CREDITS));
+    end
+    read_register(12'h004 + 12'(port), discards_after);
+    discarded = int'((discards_after - discards_before) & 32'hFFFF);
+    lost_discardable = ledger.lost_discardable[port] - discardable_before;
+    lost_lossable = ledger.lost_lossable[port] - lossable_before;
+    note($sformatf("port %0d flush with clk_tx%0d stopped: %0d discards counted, %0d entries lost in the flush window, %0d queued entries lost",
+                   port, port, discarded, lost_discardable, lost_lossable));
+    if (discarded < lost_discardable || discarded > lost_discardable + lost_lossable) begin
+      check_fail($sformatf("DISCARD_COUNT_%0d grew by %0d, entries lost during the flush %0d, lost before it %0d", port,
+                           discarded, lost_discardable, lost_lossable));
+    end
+    check_queue_refill(port, scaled_destination(3));
   endtask
 
   // A port records a far session of any value, echoes it and shows it in LINK_STATUS
@@ -3530,9 +3643,17 @@ module biberach_sut_tb;
                     $sformatf("FRAMES_DROPPED_TX_%0d", far_port));
   endtask
 
-  // One far end stops returning credit: the other ports must keep flowing
+  // One far end stops returning credit: the other ports must keep flowing. Then one class of port 0
+  // fills its queue and staging FIFO, and its other classes must keep flowing. The second part fails
+  // while credits are per port only.
   task automatic test_stall_port();
     int delivered_before [PORTS];
+    int class_id;
+    int other_class;
+    int other_before;
+    int other_delivered;
+    int class_entries;
+    realtime started;
     bring_up();
     set_all_ports(REG_FILL_TIMEOUT, 64);
     note("port 1 returns no credit for what port 0 sends");
@@ -3551,6 +3672,37 @@ module biberach_sut_tb;
     end
     credit_hold[1] = 8'h00;
     traffic_stop();
+    drain("stalled far end");
+
+    note("port 0: class of destination 2 without far-end credit fills the queue and the staging FIFO");
+    class_id = class_for(0, 2);
+    other_class = class_for(0, 3);
+    credit_hold[1][class_id] = 1'b1;
+
+    // Send one entry at a time while the fabric holds a credit, so that none waits in the fabric
+    class_entries = 0;
+    started = $realtime;
+    while ($realtime - started < 2000.0) begin
+      if (fabric_beats.size() == 0 && fabric_credit[0] > 0) begin
+        push_entries(0, 2, 1);
+        class_entries++;
+        started = $realtime;
+      end
+      wait_fab(1);
+    end
+    note($sformatf("port 0 took %0d entries of class %0d and then returned no credit for 2000 ns", class_entries,
+                   class_id));
+    other_before = credits[1].delivered[other_class];
+    push_entries(0, 3, 40);
+    wait_ns(1500.0);
+    other_delivered = credits[1].delivered[other_class] - other_before;
+    note($sformatf("port 0 delivered %0d of 40 entries of class %0d while class %0d waits for far-end credit, the fabric holds %0d credits of port 0",
+                   other_delivered, other_class, class_id, fabric_credit[0]));
+    if (other_delivered != 40) begin
+      check_fail($sformatf("port 0 delivered %0d of 40 entries of class %0d behind class %0d without far-end credit",
+                           other_delivered, other_class, class_id));
+    end
+    credit_hold[1] = 8'h00;
     final_checks("stalled far end");
     expect_clean_link();
     check_counters(1);

@@ -113,5 +113,11 @@ expect_caught fault_credit_lost crossbar "returned .* credits for .* entries"
 # A beat beyond the credits written over a full staging FIFO
 expect_caught fault_staging_room credit "beyond the credits of port 0"
 
+# Credit errors never flagged
+expect_caught fault_credit_error credit "CREDIT_ERROR after a beat beyond"
+
+# No hold of a port in its transmit reset at the top
+expect_caught fault_tx_hold restart_tx0 "while clk_tx0 was stopped|into rst_tx0_n"
+
 echo "test: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -38,7 +38,7 @@ of the 12 runs pass.
 | Fabric clock, setup at SS | 1000 ps | +56.6 ps after global routing | +0.1 ps after the tree | second pass |
 | Hold at FF, functional mode, estimated wires | met | +14.8 ps after global routing | +13.7 ps on `clk_fab`; -44.8 ps at the MAC outputs, where a session with several corners takes the slow arrival | second pass |
 | Hold at SS, TT and FF, both modes, extracted | met | not yet run | not yet run | needs the routed databases |
-| Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.6 Gb/s | bench `+test=workload` |
+| Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.5 Gb/s | bench `+test=workload`, fabric credit turnaround of 2 cycles |
 | NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
 | Insertion delay | at most 600 ps | 394.8 ps (clk_tx) | 644.1 ps (clk_fab) | second pass, SS |
 | Skew | 80 ps partition, 100 ps block | 114.9 ps clk_tx, 83.1 ps clk_rx, 74.9 ps clk_fab | 197.6 ps clk_fab, top's registers | second pass, SS |
@@ -61,7 +61,7 @@ platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off of the bench (`lock,design,bench`), the four-state reset simulation and its test, the tests of the physical-target and IR-sum checks, the partition's flow through global placement, the floorplan and constraint checks, and `signoff run --early` on both levels |
-| `make xcheck` | Four-state reset simulation in Icarus: no control output is unknown after reset (35 checked, 0 unknown at 83c85dd) |
+| `make xcheck` | Four-state reset simulation in Icarus: no control output is unknown after reset (36 checked, 0 unknown) |
 | `make sut_port`, `make biberach_sut` | A level from synthesis through floorplan, grid, placement, clock tree, global and detailed routing, hold ECO in both modes, fill and GDS, into `build/LEVEL/`; `make LEVEL-STAGE` stops after one stage (`synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
 | `make sut_port-abstract` | The partition's LEF, its Liberty views (one corner a session) and its mean register arrivals for the top's SDC |
 | `make sut_port-early` | The same views from the partition's global route, on which the top is placed and routed before its hold ECO |
@@ -112,9 +112,11 @@ run records:
   length is not built by hand;
 - the partition's skew is over 80 ps on `clk_tx` (114.9 ps, memories
   included);
-- the fabric's single ready lets one port without credit stop the whole stream
-  (the bench run `stall_port` fails on it by design, so mutants, coverage and
-  gate simulation cannot pass under the sign-off command yet);
+- slot credits are per port, not per class, so a class without far-end
+  credit that fills its port's queue stops the other classes of that port
+  (one port no longer stops the others); the second part of the bench run
+  `stall_port` fails on it by design, so mutants, coverage and gate
+  simulation cannot pass under the sign-off command yet;
 - the cell counts are about three times the plan at any `DESTINATIONS`, and 8,
   the nearest, is used;
 - the sign-off command's `rtl` check failed on the partition's netlist of the
