@@ -27,6 +27,7 @@ module biberach_sut
   input  logic [31:0]   fab_tuser,
   input  logic          fab_tvalid,
   output logic          fab_tready,
+  output logic [3:0]    fab_credit,
 
   // Port 0 MAC transmit
   output logic [255:0]  mac_tx0_data,
@@ -146,9 +147,12 @@ module biberach_sut
   logic                                     rst_fab;
   logic [PORTS-1:0]                         port_queue_ready;
   logic [PORTS-1:0]                         queue_ready;
-  logic [PORTS-1:0]                         port_started;
-  logic [4:0]                               start_count;
-  logic                                     start_hold;
+  logic [PORTS-1:0]                         tx_reset_pin_n;
+  logic [PORTS-1:0]                         tx_reset;
+  logic [PORTS-1:0]                         tx_reset_seen;
+  logic [PORTS-1:0]                         tx_hold;
+  logic [PORTS-1:0]                         tx_hold_flushed;
+  logic [PORTS-1:0]                         credit_error;
 
   logic                                     beat_valid;
   logic [LANES-1:0][ENTRY_BITS-1:0]         beat_data;
@@ -158,7 +162,6 @@ module biberach_sut
   logic [PORTS-1:0][2:0]                    beat_port_count;
   logic [PORTS-1:0][2:0]                    beat_port_invalid;
   logic                                     beat_pop;
-  logic                                     staging_room;
 
   logic [PORTS-1:0]                         head_valid;
   logic [PORTS-1:0][DEST_BITS-1:0]          head_destination;
@@ -198,27 +201,46 @@ module biberach_sut
     .rst      (rst_fab)
   );
 
+  // Bring each port's transmit reset into clk_fab. The pin clears the reset synchronizer at once,
+  // which keeps even a short pulse for two edges, and the second synchronizer makes its assertion
+  // synchronous, because the level feeds the crossbar and the writers as data.
+  assign tx_reset_pin_n = {rst_tx3_n, rst_tx2_n, rst_tx1_n, rst_tx0_n};
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_tx_reset
+    sut_reset_sync u_reset (
+      .clk      (clk_fab),
+      .rst_n    (tx_reset_pin_n[port]),
+      .test_mode(test_mode),
+      .rst      (tx_reset[port])
+    );
+
+    sut_sync u_seen (
+      .clk(clk_fab),
+      .d  (tx_reset[port]),
+      .q  (tx_reset_seen[port])
+    );
+  end
+
+  // Hold a port off the fabric from its transmit reset until its queue has been through a flush.
+  // The partition starts that flush only on a clk_txP edge, so with clk_txP stopped its own queue
+  // ready stays high, and the hold alone keeps entries and credits away from the port.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      tx_hold <= tx_reset_seen;
+      tx_hold_flushed <= '0;
+    end else begin
+      tx_hold <= tx_reset_seen | (tx_hold & ~(tx_hold_flushed & port_queue_ready));
+      tx_hold_flushed <= tx_hold & (tx_hold_flushed | ~port_queue_ready);
+    end
+  end
+
   // Register each partition's queue ready once at the top. It reaches the writer's clock gate and
   // the crossbar across the die, and one cycle of lag is harmless: a flushing partition drops appends.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       queue_ready <= '0;
     end else begin
-      queue_ready <= port_queue_ready;
-    end
-  end
-
-  // Hold the stream after a fabric reset until the queues have flushed. Give up after 32 cycles,
-  // because a port held in its own reset never finishes its flush and must not stop the others.
-  always_ff @(posedge clk_fab) begin
-    if (rst_fab) begin
-      port_started <= '0;
-      start_count <= 5'd0;
-      start_hold <= 1'b1;
-    end else if (start_hold) begin
-      port_started <= port_started | queue_ready;
-      start_count <= start_count + 5'd1;
-      start_hold <= !(&(port_started | queue_ready)) && start_count != 5'd31;
+      queue_ready <= port_queue_ready & ~tx_reset_seen & ~tx_hold;
     end
   end
 
@@ -227,8 +249,6 @@ module biberach_sut
     .clk              (clk_fab),
     .rst              (rst_fab),
     .test_mode        (test_mode),
-    .enable           (!start_hold),
-    .room             (staging_room),
     .fab_tdata        (fab_tdata),
     .fab_tuser        (fab_tuser),
     .fab_tvalid       (fab_tvalid),
@@ -257,12 +277,13 @@ module biberach_sut
     .beat_port_count  (beat_port_count),
     .beat_port_invalid(beat_port_invalid),
     .beat_pop         (beat_pop),
-    .staging_room     (staging_room),
     .head_valid       (head_valid),
     .head_destination (head_destination),
     .head_data        (head_data),
     .head_pop         (head_pop),
     .writer_dropped   (writer_dropped),
+    .slot_credit      (fab_credit),
+    .credit_error     (credit_error),
     .discard_count    (discard_count)
   );
 
@@ -303,6 +324,7 @@ module biberach_sut
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .discard_count  (discard_count),
+    .credit_error   (credit_error),
     .queue_level    (queue_level),
     .destination_cap(destination_cap),
     .cfg_valid      (cfg_valid),

@@ -40,6 +40,7 @@ module biberach_sut_tb;
   logic [31:0] fab_tuser = '0;
   logic fab_tvalid = 1'b0;
   logic fab_tready;
+  logic [3:0] fab_credit;
 
   // MAC transmit
   logic [255:0] mac_tx_data [PORTS];
@@ -100,6 +101,7 @@ module biberach_sut_tb;
     .fab_tuser         (fab_tuser),
     .fab_tvalid        (fab_tvalid),
     .fab_tready        (fab_tready),
+    .fab_credit        (fab_credit),
     .mac_tx0_data      (mac_tx_data[0]),
     .mac_tx0_valid     (mac_tx_valid[0]),
     .mac_tx0_first     (mac_tx_first[0]),
@@ -242,6 +244,29 @@ module biberach_sut_tb;
   int stall_with_room = 0;
   int beats_accepted = 0;
 
+  // Slot credits held by the fabric driver, and the returns since the last release of rst_fab_n
+  localparam int SLOT_CREDITS = 8;
+
+  // Bounds of the interface: the last credit of a port in its own reset, and the first and last
+  // credit after a release of rst_fab_n that follows a reset of at least 10 cycles
+  localparam int TX_RESET_CREDIT_CYCLES = 5;
+  localparam int FAB_RESET_FIRST_CREDIT = 16;
+  localparam int FAB_RESET_LAST_CREDIT = 23;
+  int fabric_credit [PORTS] = '{default: 0};
+  int credit_returned [PORTS] = '{default: 0};
+  int credit_spent [PORTS] = '{default: 0};
+  int credit_dry [PORTS] = '{default: 0};
+  int tx_reset_fab_cycles [PORTS] = '{default: 0};
+  bit credit_short = 0;
+
+  // With +credit_delay=N the driver uses each credit N cycles after it sees it, as a slower fabric would.
+  // The throughput runs default to 2, a fabric that registers fab_credit and then drives a registered beat.
+  int credit_delay = 0;
+  bit credit_late [PORTS][$];
+
+  // Send beats whatever the credits, to break the credit rule on purpose
+  bit credit_ignore = 0;
+
   // MAC transmit monitor
   link_frame tx_frame [PORTS];
   bit tx_in_frame [PORTS];
@@ -336,6 +361,9 @@ module biberach_sut_tb;
     end
   end
 
+  // A stopped transmit clock stays low, as after a PMA loses lock
+  bit tx_clock_stop [PORTS] = '{default: 0};
+
   for (genvar port = 0; port < PORTS; port++) begin : g_clock
     initial begin : tx_clock
       realtime edge_time;
@@ -343,7 +371,9 @@ module biberach_sut_tb;
       edge_time = 0.113 + 0.197 * port;
       forever begin
         #(edge_time - $realtime);
-        clk_tx[port] = ~clk_tx[port];
+        if (!tx_clock_stop[port] || clk_tx[port] == 1'b1) begin
+          clk_tx[port] = ~clk_tx[port];
+        end
         edge_time = edge_time + TX_PERIOD / 2.0;
       end
     end
@@ -437,15 +467,22 @@ module biberach_sut_tb;
     end
   endfunction
 
-  // Fabric driver, one beat per clk_fab cycle
+  // Fabric driver, one beat per clk_fab cycle. A lane goes only to a port for which the driver holds a
+  // credit, and a beat made up ahead waits until every one of its lanes is credited.
   function automatic void generate_beat();
     fabric_beat_t beat;
     int port;
     int destination;
+    int used [PORTS];
     bit any;
     beat.data = '0;
     beat.user = '0;
     any = 0;
+    used = '{default: 0};
+    if (traffic_mode == TRAFFIC_ROTATE && fabric_credit[rotate_port] < LANES) begin
+      credit_short = 1;
+      return;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (traffic_mode == TRAFFIC_ROTATE) begin
         port = rotate_port;
@@ -457,6 +494,10 @@ module biberach_sut_tb;
         while (((port_mask >> port) & 1) == 0) begin
           port = random_below(PORTS);
         end
+        if (used[port] >= fabric_credit[port]) begin
+          credit_short = 1;
+          continue;
+        end
       end
       if (DESTINATIONS < TAG_DESTINATIONS && random_below(1000) < unused_rate) begin
         destination = random_range(DESTINATIONS, TAG_DESTINATIONS - 1);
@@ -465,6 +506,7 @@ module biberach_sut_tb;
       end
       beat.user[8*lane +: 8] = {5'(destination), 2'(port), 1'b1};
       beat.data[256*lane +: 256] = ledger.create(port, destination);
+      used[port]++;
       any = 1;
     end
     if (traffic_mode == TRAFFIC_ROTATE) begin
@@ -478,9 +520,78 @@ module biberach_sut_tb;
     end
   endfunction
 
+  function automatic bit beat_credited(fabric_beat_t beat);
+    int needed [PORTS];
+    needed = '{default: 0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (beat.user[8*lane]) begin
+        needed[int'(beat.user[8*lane+1 +: 2])]++;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (needed[port] > fabric_credit[port]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Take the credits of this cycle. None may come in a reset, from a port in its own reset, or beyond
+  // the staging slots that the block has.
+  function automatic void take_credits();
+    for (int port = 0; port < PORTS; port++) begin
+      if (rst_tx_n[port] === 1'b0) begin
+        tx_reset_fab_cycles[port]++;
+      end else begin
+        tx_reset_fab_cycles[port] = 0;
+      end
+      if (rst_fab_n !== 1'b1) begin
+        if (checks_on && fab_reset_cycles > 2 && fab_credit[port] !== 1'b0) begin
+          check_fail($sformatf("fab_credit[%0d] high while rst_fab_n is asserted", port));
+        end
+        fabric_credit[port] = 0;
+        credit_returned[port] = 0;
+        credit_spent[port] = 0;
+        credit_late[port].delete();
+        continue;
+      end
+      if (fab_credit[port] === 1'b1) begin
+        if (checks_on && tx_reset_fab_cycles[port] > TX_RESET_CREDIT_CYCLES) begin
+          check_fail($sformatf("fab_credit[%0d] returned a credit %0d cycles into rst_tx%0d_n", port,
+                               tx_reset_fab_cycles[port], port));
+        end
+        if (credit_returned[port] - credit_spent[port] >= SLOT_CREDITS) begin
+          check_fail($sformatf("fab_credit[%0d] returned credit %0d, beyond the %0d staging slots", port,
+                               credit_returned[port] - credit_spent[port] + 1, SLOT_CREDITS));
+          credit_late[port].push_back(1'b0);
+        end else begin
+          credit_returned[port]++;
+          credit_late[port].push_back(1'b1);
+        end
+      end else begin
+        if (checks_on && fab_credit[port] !== 1'b0) begin
+          check_fail($sformatf("fab_credit[%0d] unknown after reset", port));
+        end
+        credit_late[port].push_back(1'b0);
+      end
+      while (credit_late[port].size() > credit_delay) begin
+        fabric_credit[port] += int'(credit_late[port].pop_front());
+      end
+    end
+  endfunction
+
+  // A wait while every queue has room breaks the one-beat-per-cycle promise
+  function automatic bit every_queue_has_room();
+    for (int port = 0; port < PORTS; port++) begin
+      if (ledger.queued(port) > 96) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic void fabric_cycle();
     fabric_beat_t beat;
-    bit room;
 
     if (!bench_ready) begin
       return;
@@ -495,6 +606,7 @@ module biberach_sut_tb;
     end else begin
       fab_reset_cycles = 0;
     end
+    take_credits();
 
     // Entries in the first cycles of a flush may be freed uncounted, later ones must be counted
     for (int port = 0; port < PORTS; port++) begin
@@ -506,10 +618,32 @@ module biberach_sut_tb;
       end
     end
 
-    if (traffic_on && fabric_beats.size() < 3) begin
+    // Count the cycles that each port offered traffic waits without credit
+    for (int port = 0; port < PORTS; port++) begin
+      if (traffic_on && ((port_mask >> port) & 1) == 1 && fabric_credit[port] == 0 && rst_fab_n === 1'b1) begin
+        credit_dry[port]++;
+        if (credit_dry[port] > stall_longest) begin
+          stall_longest = credit_dry[port];
+        end
+      end else begin
+        credit_dry[port] = 0;
+      end
+    end
+
+    credit_short = 0;
+    if (traffic_on && fabric_enabled && rst_fab_n === 1'b1 && fabric_beats.size() == 0) begin
       generate_beat();
     end
-    if (!fabric_enabled || fabric_beats.size() == 0) begin
+    if (fabric_enabled && fabric_beats.size() > 0 && !credit_ignore && !beat_credited(fabric_beats[0])) begin
+      credit_short = 1;
+    end
+    if (credit_short && stall_watch && rst_fab_n === 1'b1 && every_queue_has_room()) begin
+      stall_with_room++;
+      if (stall_with_room <= 3) begin
+        check_fail($sformatf("fabric held a beat for credit at fabric cycle %0d although every queue has room", fab_cycle));
+      end
+    end
+    if (!fabric_enabled || fabric_beats.size() == 0 || !(credit_ignore || beat_credited(fabric_beats[0]))) begin
       fab_tvalid = 1'b0;
       fab_tuser = 32'(random_below(32'h7FFFFFFF)) | 32'h01010101;
       fab_tdata[31:0] = 32'(random_below(32'h7FFFFFFF));
@@ -525,6 +659,8 @@ module biberach_sut_tb;
     if (fab_tready === 1'b1) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (beat.user[8*lane]) begin
+          fabric_credit[int'(beat.user[8*lane+1 +: 2])]--;
+          credit_spent[int'(beat.user[8*lane+1 +: 2])]++;
           ledger.accept(beat.data[256*lane +: 256], accept_state[int'(beat.user[8*lane+1 +: 2])]);
         end
       end
@@ -536,20 +672,10 @@ module biberach_sut_tb;
       if (stall_run > stall_longest) begin
         stall_longest = stall_run;
       end
-
-      // A stall while every queue has room breaks the one-beat-per-cycle promise
-      if (stall_watch) begin
-        room = 1;
-        for (int port = 0; port < PORTS; port++) begin
-          if (ledger.queued(port) > 96) begin
-            room = 0;
-          end
-        end
-        if (room) begin
-          stall_with_room++;
-          if (stall_with_room <= 3) begin
-            check_fail($sformatf("fab_tready low at fabric cycle %0d although every queue has room", fab_cycle));
-          end
+      if (stall_watch && every_queue_has_room()) begin
+        stall_with_room++;
+        if (stall_with_room <= 3) begin
+          check_fail($sformatf("fab_tready low at fabric cycle %0d although every queue has room", fab_cycle));
         end
       end
     end
@@ -1525,10 +1651,76 @@ module biberach_sut_tb;
       if (done) begin
         repeat (300) @(negedge clk_fab);
         note($sformatf("drained after %s", drain_reason));
+        check_credits_home(drain_reason);
       end
       drain_served = served;
     end
   end
+
+  // With nothing left in the block, every credit is back: one for each entry sent, and the staging slots
+  function automatic void check_credits_home(string reason);
+    for (int port = 0; port < PORTS; port++) begin
+      if (rst_fab_n === 1'b1 && rst_tx_n[port] === 1'b1
+          && (fabric_credit[port] != SLOT_CREDITS || credit_returned[port] != credit_spent[port] + SLOT_CREDITS)) begin
+        check_fail($sformatf("drain after %s: port %0d returned %0d credits for %0d entries, %0d held, expected all %0d",
+                             reason, port, credit_returned[port], credit_spent[port], fabric_credit[port], SLOT_CREDITS));
+      end
+    end
+  endfunction
+
+  // After the release of rst_fab_n, fab_tready rises at once, and each port whose own reset is over gives
+  // back its staging slots once its queue has flushed. The flush crosses to clk_tx and back, which takes at
+  // least 6 clk_fab cycles.
+  task automatic expect_credit_restart(int limit_cycles);
+    int cycles;
+    int ready_cycles;
+    int first_credit;
+    bit complete;
+    cycles = 0;
+    ready_cycles = 0;
+    first_credit = 0;
+    complete = 0;
+    while (!complete && cycles < limit_cycles) begin
+      wait_fab(1);
+      cycles++;
+      if (ready_cycles == 0 && fab_tready === 1'b1) begin
+        ready_cycles = cycles;
+        if (cycles > 3) begin
+          check_fail($sformatf("fab_tready rose %0d cycles after the release of rst_fab_n, 3 at most", cycles));
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (credit_returned[port] > 0 && first_credit == 0) begin
+          first_credit = cycles;
+          if (cycles < 6) begin
+            check_fail($sformatf("fab_credit[%0d] returned a credit %0d cycles after the release of rst_fab_n, before its queue can have flushed",
+                                 port, cycles));
+          end
+          if (cycles > FAB_RESET_FIRST_CREDIT) begin
+            check_fail($sformatf("fab_credit[%0d] returned its first credit %0d cycles after the release of rst_fab_n, %0d at most",
+                                 port, cycles, FAB_RESET_FIRST_CREDIT));
+          end
+        end
+      end
+      complete = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        if (rst_tx_n[port] === 1'b1 && credit_returned[port] < SLOT_CREDITS) begin
+          complete = 0;
+        end
+      end
+    end
+    if (complete) begin
+      note($sformatf("fab_tready rose %0d cycles after the release of rst_fab_n, the first slot credit came after %0d and the last of every port out of its own reset after %0d",
+                     ready_cycles, first_credit, cycles));
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (rst_tx_n[port] === 1'b1 && credit_returned[port] < SLOT_CREDITS) begin
+          check_fail($sformatf("port %0d returned %0d of %0d slot credits in %0d cycles after the release of rst_fab_n", port,
+                               credit_returned[port], SLOT_CREDITS, cycles));
+        end
+      end
+    end
+  endtask
 
   task automatic drain(string reason, int timeout_ns = 30000);
     drain_reason = reason;
@@ -1600,8 +1792,12 @@ module biberach_sut_tb;
         break;
       end
     end
-    if (fab_tready !== 1'b0) begin
-      check_fail($sformatf("fab_tready high with port %0d queue and staging FIFO full", port));
+    if (fabric_credit[port] != 0) begin
+      check_fail($sformatf("fabric holds %0d credits of port %0d with its queue and staging FIFO full", fabric_credit[port],
+                           port));
+    end
+    if (fab_tready !== 1'b1) begin
+      check_fail($sformatf("fab_tready low with only the queue of port %0d full", port));
     end
     credit_hold[far_port] = 8'h00;
     drain($sformatf("refill of port %0d", port));
@@ -1736,6 +1932,10 @@ module biberach_sut_tb;
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", fab_period));
+    if (test_name == "workload" || test_name == "crossbar") begin
+      credit_delay = 2;
+    end
+    void'($value$plusargs("credit_delay=%d", credit_delay));
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) begin
@@ -1824,7 +2024,8 @@ module biberach_sut_tb;
       end
     join_none
 
-    note($sformatf("run %s, clk_fab period %0.3f ns", test_name, fab_period));
+    note($sformatf("run %s, clk_fab period %0.3f ns, fabric credit turnaround %0d cycles", test_name, fab_period,
+                   credit_delay));
     power_on_reset(test_name != "registers");
     case (test_name)
       "workload": test_workload();
@@ -1871,6 +2072,7 @@ module biberach_sut_tb;
     rst_fab_n = 1'b1;
     fab_reset_end = $realtime;
     note("released every reset");
+    expect_credit_restart(FAB_RESET_LAST_CREDIT);
   endtask
 
   // Bring the links up and configure the ports
@@ -2541,6 +2743,26 @@ module biberach_sut_tb;
     if (fab_tready !== 1'b1) begin
       check_fail("fab_tready low with two entries a port waiting at their cap");
     end
+
+    // A beat beyond the credits waits at the crossbar, and the stream waits behind it
+    expect_register(12'h001, 32'd0, "CREDIT_ERROR before any beat beyond the credits");
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("port %0d: a beat beyond its credits while its staging FIFO is blocked", port));
+      credit_ignore = 1;
+      push_entries(port, (7 + 3 * port) % DESTINATIONS, 8);
+      push_entries((port + 1) % PORTS, (8 + 3 * ((port + 1) % PORTS)) % DESTINATIONS, 4);
+      wait_fab(20);
+      credit_ignore = 0;
+      if (fab_tready !== 1'b0) begin
+        check_fail($sformatf("fab_tready high with a beat beyond the credits of port %0d held at the crossbar", port));
+      end
+      credit_hold[port ^ 1][class_for(port, (7 + 3 * port) % DESTINATIONS)] = 1'b0;
+      started = $realtime;
+      while (fab_tready !== 1'b1 && $realtime - started < 2000.0) begin
+        wait_fab(10);
+      end
+      expect_register(12'h001, 32'((1 << (port + 1)) - 1), $sformatf("CREDIT_ERROR after a beat beyond the credits of port %0d", port));
+    end
     for (int port = 0; port < PORTS; port++) begin
       credit_hold[port] = 8'h00;
     end
@@ -2912,6 +3134,7 @@ module biberach_sut_tb;
       read_port(index, REG_LINK_STATUS, status[index]);
     end
     write_register(12'h000, 32'hFFFF_FFFF);
+    write_register(12'h001, 32'hFFFF_FFFF);
     for (int index = 0; index < PORTS; index++) begin
       write_register(12'h004 + 12'(index), 32'hFFFF_FFFF);
       write_register(12'h008 + 12'(index), 32'hFFFF_FFFF);
@@ -2920,6 +3143,7 @@ module biberach_sut_tb;
       end
     end
     expect_register(12'h000, BLOCK_CONFIG, "BLOCK_CONFIG after a write");
+    expect_register(12'h001, 32'd0, "CREDIT_ERROR after a write");
     for (int index = 0; index < PORTS; index++) begin
       expect_register(12'h004 + 12'(index), 32'd0, $sformatf("DISCARD_COUNT_%0d after a write", index));
       expect_register(12'h008 + 12'(index), 32'd0, $sformatf("QUEUE_LEVEL_%0d after a write", index));
@@ -2930,7 +3154,7 @@ module biberach_sut_tb;
     end
 
     note("unused addresses read 0 and take no write");
-    unused = '{12'h001, 12'h003, 12'h00C, 12'h00F, 12'h010, 12'h0FF, 12'h12F, 12'h13F, 12'h17F, 12'h1FF, 12'h200,
+    unused = '{12'h002, 12'h003, 12'h00C, 12'h00F, 12'h010, 12'h0FF, 12'h12F, 12'h13F, 12'h17F, 12'h1FF, 12'h200,
                12'h2AB, 12'h3FF, 12'h800, 12'h9AB, 12'hC00, 12'hFFF};
     for (int index = 0; index < PORTS; index++) begin
       unused.push_back(cap_register(index, DESTINATIONS));
@@ -3043,6 +3267,7 @@ module biberach_sut_tb;
     rst_fab_n = 1'b1;
     fab_reset_end = $realtime;
     note("released rst_fab_n with a fabric beat waiting");
+    expect_credit_restart(FAB_RESET_LAST_CREDIT);
     while (!read_done) begin
       wait_fab(1);
     end
@@ -3060,6 +3285,25 @@ module biberach_sut_tb;
     for (int port = 0; port < PORTS; port++) begin
       rx_relaxed[port] = 0;
     end
+  endtask
+
+  // A port held in its own reset across a reset of clk_fab gets no credit until its flush is done
+  task automatic reset_fab_port_held(int port);
+    note($sformatf("rst_tx%0d_n held across a reset of clk_fab", port));
+    traffic_random(300, 4'hF, 0, DESTINATIONS);
+    wait_ns(300.0);
+    fork
+      reset_tx(port, 300);
+    join_none
+    wait_fab(10);
+
+    // With rst_fab_n released first, the port starts again from session 1
+    trackers[port].session = 0;
+    reset_fab(40, 0);
+    settle_port(port);
+    traffic_stop();
+    drain($sformatf("rst_tx%0d_n across rst_fab_n", port));
+    close_ledger($sformatf("rst_tx%0d_n across rst_fab_n", port));
   endtask
 
   task automatic test_reset_fab();
@@ -3088,6 +3332,7 @@ module biberach_sut_tb;
     check_discards(expected);
     check_queue_refill(0, scaled_destination(4));
     check_queue_refill(3, scaled_destination(12));
+    reset_fab_port_held(2);
     final_checks("rst_fab_n");
     check_counters(0);
   endtask
@@ -3202,6 +3447,7 @@ module biberach_sut_tb;
     drain("short reset of clk_tx0");
     close_ledger("short reset of clk_tx0");
     check_queue_refill(0, scaled_destination(8));
+    clock_stop_case(0);
     for (int port = 0; port < PORTS; port++) begin
       far_session_echo(port, 8'hA5 ^ (8'h11 * 8'(port)));
     end
@@ -3209,6 +3455,94 @@ module biberach_sut_tb;
     dropped_at_restart(1, 18);
     final_checks("restart of one end");
     check_counters(0);
+  endtask
+
+  // A transmit reset that comes after clk_txP has stopped. The port must take no entry beyond the
+  // credits that the fabric held, and return no credit until clk_txP runs again and its flush is done.
+  task automatic clock_stop_case(int port);
+    logic [31:0] discards_before;
+    logic [31:0] discards_after;
+    int discardable_before;
+    int lossable_before;
+    int discarded;
+    int lost_discardable;
+    int lost_lossable;
+    int held;
+    int spent_before;
+    int returned_before;
+    int taken;
+    int returned;
+
+    note($sformatf("clk_tx%0d stops, then rst_tx%0d_n is asserted", port, port));
+    traffic_random(400, 4'hF, 0, DESTINATIONS);
+    wait_ns(500.0);
+    read_register(12'h004 + 12'(port), discards_before);
+    discardable_before = ledger.lost_discardable[port];
+    lossable_before = ledger.lost_lossable[port];
+
+    // Mark what the port holds as lossable, as a reset would, before its clock stops
+    rx_relaxed[port] = 1;
+    rx_relaxed[port ^ 1] = 1;
+    ledger.allow_loss(port, 0, ENTRY_LOSSABLE, $realtime - 100.0);
+    ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+    accept_state[port] = ENTRY_LOSSABLE;
+    frames_sent_base[port] = trackers[port].new_frames;
+    frames_replayed_base[port] = trackers[port].replayed_frames;
+    naks_sent_base[port] = trackers[port].nak_frames;
+    trackers[port].tx_reset_pending = 1;
+    trackers[port].expect_restart_request = 1;
+    tx_clock_stop[port] = 1;
+    wait_ns(5.0);
+
+    // Assert the reset with the clock stopped, and count what the port takes and returns. The monitor
+    // sees no clk_tx edge in the reset, so drop the frame that the stop cut short here.
+    rst_tx_n[port] = 1'b0;
+    tx_in_frame[port] = 0;
+    lossable_countdown[port] = 8;
+    wait_fab(TX_RESET_CREDIT_CYCLES);
+    held = fabric_credit[port];
+    spent_before = credit_spent[port];
+    returned_before = credit_returned[port];
+    wait_fab(300);
+    #(0.05);
+    rst_tx_n[port] = 1'b1;
+    note($sformatf("released rst_tx%0d_n with clk_tx%0d still stopped", port, port));
+    wait_fab(100);
+    taken = credit_spent[port] - spent_before;
+    returned = credit_returned[port] - returned_before;
+    note($sformatf("port %0d with clk_tx%0d stopped: %0d credits returned and %0d entries taken in 400 cycles from the %0dth cycle of rst_tx%0d_n, the fabric held %0d credits",
+                   port, port, returned, taken, TX_RESET_CREDIT_CYCLES, port, held));
+    if (returned != 0 || taken > held) begin
+      check_fail($sformatf("port %0d returned %0d credits and took %0d entries with %0d credits held while clk_tx%0d was stopped across its reset",
+                           port, returned, taken, held, port));
+    end
+
+    // Start the clock again, which lets the flush run
+    tx_clock_stop[port] = 0;
+    wait_ns(300.0);
+    traffic_stop();
+    wait_links_up();
+    settle_port(port);
+    drain($sformatf("reset of clk_tx%0d while stopped", port));
+    close_ledger($sformatf("reset of clk_tx%0d while stopped", port));
+    for (int index = 0; index < PORTS; index++) begin
+      rx_relaxed[index] = 0;
+    end
+    if (fabric_credit[port] != SLOT_CREDITS) begin
+      check_fail($sformatf("fabric holds %0d credits of port %0d after its flush, %0d expected", fabric_credit[port], port,
+                           SLOT_CREDITS));
+    end
+    read_register(12'h004 + 12'(port), discards_after);
+    discarded = int'((discards_after - discards_before) & 32'hFFFF);
+    lost_discardable = ledger.lost_discardable[port] - discardable_before;
+    lost_lossable = ledger.lost_lossable[port] - lossable_before;
+    note($sformatf("port %0d flush with clk_tx%0d stopped: %0d discards counted, %0d entries lost in the flush window, %0d queued entries lost",
+                   port, port, discarded, lost_discardable, lost_lossable));
+    if (discarded < lost_discardable || discarded > lost_discardable + lost_lossable) begin
+      check_fail($sformatf("DISCARD_COUNT_%0d grew by %0d, entries lost during the flush %0d, lost before it %0d", port,
+                           discarded, lost_discardable, lost_lossable));
+    end
+    check_queue_refill(port, scaled_destination(3));
   endtask
 
   // A port records a far session of any value, echoes it and shows it in LINK_STATUS
@@ -3309,9 +3643,17 @@ module biberach_sut_tb;
                     $sformatf("FRAMES_DROPPED_TX_%0d", far_port));
   endtask
 
-  // One far end stops returning credit: the other ports must keep flowing
+  // One far end stops returning credit: the other ports must keep flowing. Then one class of port 0
+  // fills its queue and staging FIFO, and its other classes must keep flowing. The second part fails
+  // while credits are per port only.
   task automatic test_stall_port();
     int delivered_before [PORTS];
+    int class_id;
+    int other_class;
+    int other_before;
+    int other_delivered;
+    int class_entries;
+    realtime started;
     bring_up();
     set_all_ports(REG_FILL_TIMEOUT, 64);
     note("port 1 returns no credit for what port 0 sends");
@@ -3330,6 +3672,37 @@ module biberach_sut_tb;
     end
     credit_hold[1] = 8'h00;
     traffic_stop();
+    drain("stalled far end");
+
+    note("port 0: class of destination 2 without far-end credit fills the queue and the staging FIFO");
+    class_id = class_for(0, 2);
+    other_class = class_for(0, 3);
+    credit_hold[1][class_id] = 1'b1;
+
+    // Send one entry at a time while the fabric holds a credit, so that none waits in the fabric
+    class_entries = 0;
+    started = $realtime;
+    while ($realtime - started < 2000.0) begin
+      if (fabric_beats.size() == 0 && fabric_credit[0] > 0) begin
+        push_entries(0, 2, 1);
+        class_entries++;
+        started = $realtime;
+      end
+      wait_fab(1);
+    end
+    note($sformatf("port 0 took %0d entries of class %0d and then returned no credit for 2000 ns", class_entries,
+                   class_id));
+    other_before = credits[1].delivered[other_class];
+    push_entries(0, 3, 40);
+    wait_ns(1500.0);
+    other_delivered = credits[1].delivered[other_class] - other_before;
+    note($sformatf("port 0 delivered %0d of 40 entries of class %0d while class %0d waits for far-end credit, the fabric holds %0d credits of port 0",
+                   other_delivered, other_class, class_id, fabric_credit[0]));
+    if (other_delivered != 40) begin
+      check_fail($sformatf("port 0 delivered %0d of 40 entries of class %0d behind class %0d without far-end credit",
+                           other_delivered, other_class, class_id));
+    end
+    credit_hold[1] = 8'h00;
     final_checks("stalled far end");
     expect_clean_link();
     check_counters(1);
