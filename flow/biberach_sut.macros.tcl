@@ -73,7 +73,7 @@ foreach port {0 1 2 3} {
   set partition_bottom [[$inst getBBox] yMin]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getITermCount] != 1 || [llength [$net getBTerms]] != 1} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
       continue
     }
     set box [$iterm getBBox]
@@ -87,7 +87,11 @@ foreach port {0 1 2 3} {
     set bterm [lindex [$net getBTerms] 0]
     place_pin -pin_name [$bterm getName] -layer $layer -location [list $x 0] \
       -pin_size [list $width [expr {2 * $width}]] -force_to_die_boundary
-    $net setDoNotTouch 1
+    # Keep a net free of buffers only where the partition is its one load.
+    # Each rst_txP_n also reaches the top's own reset synchronizer.
+    if {[$net getITermCount] == 1} {
+      $net setDoNotTouch 1
+    }
     incr aligned
   }
 }

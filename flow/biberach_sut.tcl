@@ -47,8 +47,33 @@ set pin_plan {
 set grid_layers {M5 M6 M7}
 set grid_pin_layer M7
 
+# Repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the rule
+# against fractional drives bars with every other xp cell. Each fabric input
+# needs about 70 ps of hold at SS against the mean clock arrival, one HB4xp67
+# where the second pass used chains of three BUFx2, and those chains were 7,592
+# of the 9,974 hold buffers, packed into the crossbar under the fabric pins.
+# Synthesis keeps the rule, so the delay cells stay out of mapping.
+if {[info commands ::ord::get_db] ne ""} {
+  set fractional {}
+  foreach lef $cell_lefs {
+    set handle [open $lef]
+    foreach {line name} [regexp -all -inline -line {^MACRO (\S*xp\S*)$} [read $handle]] {
+      if {![string match HB* $name]} {
+        lappend fractional $name
+      }
+    }
+    close $handle
+  }
+  set dont_use [concat [lsearch -all -inline -exact -not $dont_use {*xp*_ASAP7*}] $fractional]
+}
+
 # Placement and scan. The top's flops run ahead of each partition chain.
-set placement_density 0.60
+# The crossbar packs to the target density under the fabric pins, and its
+# and-or trees carry many pins per cell. At 0.60 that block held 48.5% cell
+# area after the tree and global routing did not converge there. A first
+# global route of ten congestion iterations on the placement read 3,359 of
+# overflow at 0.60 and 2,517 at 0.45.
+set placement_density 0.45
 set scan_chains 8
 set scan_tail partition
 set clock_order {clk_fab}
