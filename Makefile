@@ -185,10 +185,12 @@ ci-flow:
 	$(RUN) signoff run signoff/sut_port.toml --early $(BUILD)/sut_port/4_1_gplace.odb -j $(THREADS)
 	$(RUN) signoff run signoff/biberach_sut.toml --early $(BUILD)/biberach_sut/1_synth.v -j $(THREADS)
 
-# Bench under sign-off, then the partition's flow and the early checks
+# Bench, coverage and mutants under sign-off, then the partition's flow and
+# the early checks
+CI_THREADS := 12
 ci:
-	signoff run signoff/biberach_sut.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench
-	$(MAKE) xcheck xcheck-test check-physical-test ir-levels-test
+	signoff run signoff/biberach_sut.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff/ci-bench
+	$(MAKE) xcheck xcheck-test check-physical-test ir-levels-test stall-class-test
 	$(MAKE) ci-flow
 
 clean:
@@ -206,6 +208,16 @@ xcheck-test:
 .PHONY: bench-test
 bench-test:
 	$(RUN) tests/bench_fault_test.sh
+
+# The bench run of a class without far-end credit, left out of the sign-off
+# configuration because it fails while slot credits are per port
+.PHONY: stall-class
+stall-class:
+	$(RUN) scripts/stall_class.sh
+
+.PHONY: stall-class-test
+stall-class-test:
+	$(RUN) tests/stall_class_test.sh
 
 # Package bump feed points of the top level's supply, for the sign-off
 # command's static IR drop
@@ -234,7 +246,7 @@ hold-tt-test:
 # Sign-off of both levels from their GDS: the sign-off command on each level,
 # the partition first because the top needs its verdict, then the project's
 # own scripts. Every check runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS := xcheck scan-shift flat-timing clock-tree hold-tt check-physical ir-levels
+SIGNOFF_CHECKS := xcheck stall-class scan-shift flat-timing clock-tree hold-tt check-physical ir-levels
 .PHONY: signoff
 signoff: sut_port-final biberach_sut-final
 	status=0; \

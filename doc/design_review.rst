@@ -219,8 +219,8 @@ The revised plan was worked through again, with the same method.
        leave the staging FIFO and held from a port's transmit reset until its
        queue has been through a flush, so ``fab_tready`` no longer depends on
        any port. Closed.
-     - ``+test=stall_port``, first part (the other three ports deliver at
-       least 300 entries each in 1500 ns), the credit checks of the bench's
+     - ``+test=stall_port`` (the other three ports deliver at least 300
+       entries each in 1500 ns), the credit checks of the bench's
        fabric in every run, ``+test=reset_fab`` (credits after each reset,
        none for a port held in its own reset), ``+test=restart_tx0`` (no
        credit and no entry beyond those held while ``clk_tx0`` is stopped
@@ -235,9 +235,10 @@ The revised plan was worked through again, with the same method.
      - Open. Credits are per port. Reserving room per class needs a staging
        FIFO per class or credits per destination, and either one changes the
        fabric interface again.
-     - ``+test=stall_port``, second part (port 0 must deliver 40 entries of
-       one class while another class of port 0 waits for far-end credit),
-       which fails by design while the case is open
+     - ``+test=stall_class`` (port 0 must deliver 40 entries of one class
+       while another class of port 0 waits for far-end credit), which fails
+       by design while the case is open and is run by ``make stall-class``,
+       outside the sign-off configuration
 
 Findings from the models and placement
 --------------------------------------

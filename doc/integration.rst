@@ -219,7 +219,8 @@ The following are open in this release:
   at the head of the staging FIFO stops the other classes of that port, and
   two chips whose requests and responses share a port can deadlock. Other
   ports keep flowing. The fix changes the fabric interface again. The
-  testbench run ``stall_port`` checks the case and is known to fail on it.
+  testbench run ``stall_class`` checks the case and is known to fail on it.
+  It is kept out of the sign-off runs, and ``make stall-class`` runs it.
 * The outlines, utilizations, insertion delays, skews, wire delays and the
   hold-buffer shares in the specification are estimates from planned areas
   and have not been confirmed on a placed or routed database.

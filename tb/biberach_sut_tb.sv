@@ -2040,6 +2040,7 @@ module biberach_sut_tb;
       "reset_ports": test_reset_ports();
       "restart_tx0": test_restart_tx0();
       "stall_port": test_stall_port();
+      "stall_class": test_stall_class();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3643,17 +3644,9 @@ module biberach_sut_tb;
                     $sformatf("FRAMES_DROPPED_TX_%0d", far_port));
   endtask
 
-  // One far end stops returning credit: the other ports must keep flowing. Then one class of port 0
-  // fills its queue and staging FIFO, and its other classes must keep flowing. The second part fails
-  // while credits are per port only.
+  // One far end stops returning credit: the other ports must keep flowing
   task automatic test_stall_port();
     int delivered_before [PORTS];
-    int class_id;
-    int other_class;
-    int other_before;
-    int other_delivered;
-    int class_entries;
-    realtime started;
     bring_up();
     set_all_ports(REG_FILL_TIMEOUT, 64);
     note("port 1 returns no credit for what port 0 sends");
@@ -3672,8 +3665,22 @@ module biberach_sut_tb;
     end
     credit_hold[1] = 8'h00;
     traffic_stop();
-    drain("stalled far end");
+    final_checks("stalled far end");
+    expect_clean_link();
+    check_counters(1);
+  endtask
 
+  // One class of port 0 without far-end credit fills its queue and staging FIFO, and the other
+  // classes of port 0 must keep flowing. This fails while slot credits are per port only.
+  task automatic test_stall_class();
+    int class_id;
+    int other_class;
+    int other_before;
+    int other_delivered;
+    int class_entries;
+    realtime started;
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
     note("port 0: class of destination 2 without far-end credit fills the queue and the staging FIFO");
     class_id = class_for(0, 2);
     other_class = class_for(0, 3);
@@ -3703,7 +3710,7 @@ module biberach_sut_tb;
                            other_delivered, other_class, class_id));
     end
     credit_hold[1] = 8'h00;
-    final_checks("stalled far end");
+    final_checks("class without far-end credit");
     expect_clean_link();
     check_counters(1);
   endtask
