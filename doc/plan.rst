@@ -995,6 +995,19 @@ functional constraints and once with the shift constraints, each in a session
 of its own, since scan shift times the cross-domain data pins that the
 functional mode leaves to the crossings.
 
+The fabric inputs were left out of the hold estimate above. Their input
+delay counts from the register nearest the mean ``clk_fab`` arrival with no
+minimum, so each of the 1,057 inputs must stay about 70 ps after the edge at
+SS: the early and late derates of 5% on an insertion of about 700 ps, and
+8 ps of uncertainty. With buffers of about 24 ps that took chains of three,
+and in the second pass 7,592 of the top's 9,974 hold buffers stood in the
+crossbar under the fabric pins, where global routing then failed to
+converge. The top therefore lets repair use the delay cells HB1xp67 to
+HB4xp67, which the kit's rule against fractional drives otherwise bars, and
+one HB4xp67 (about 67 ps at SS) serves an input. In the third pass the tree
+stage needed 3,452 hold buffers (3.4% of cell area) where the second needed
+9,974 (6.8%).
+
 The partition's timing view gives ``clk_tx_queue`` a combinational arc from
 ``clk_tx``, so that the top propagates the clock through the partition. The
 view writer gives a clock-to-output arc, which the timer does not follow: the

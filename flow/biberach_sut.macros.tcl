@@ -142,3 +142,10 @@ foreach name $names {
 }
 puts "floorplan: [llength $names] fabric pins placed by bit slice"
 
+
+# Give every tied pin a tie cell of its own, placed with its load. Synthesis
+# maps all constants to one tie-high, whose net reached 1,040 pins across the
+# die, the queue macros' write masks among them.
+read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_*.lib*] 0]
+repair_tie_fanout -separation 1 [join $tie_high /]
+repair_tie_fanout -separation 1 [join $tie_low /]

@@ -70,9 +70,9 @@ if {[info commands ::ord::get_db] ne ""} {
 # Placement and scan. The top's flops run ahead of each partition chain.
 # The crossbar packs to the target density under the fabric pins, and its
 # and-or trees carry many pins per cell. At 0.60 that block held 48.5% cell
-# area after the tree and global routing did not converge there. A first
-# global route of ten congestion iterations on the placement read 3,359 of
-# overflow at 0.60 and 2,517 at 0.45.
+# area after the tree and global routing did not converge there. A global
+# route of ten congestion iterations on the placement read 4,650 of overflow
+# at 0.60 and 3,391 at 0.45.
 set placement_density 0.45
 set scan_chains 8
 set scan_tail partition
