@@ -338,3 +338,82 @@ under its counterexamples.
      - Gates over 48 registers are split by region before the tree (188 ps
        left, still over the limit of 100 ps, and listed as open).
      - Top-level clock-tree run, ``make clock-tree``
+
+Findings on the slot credits
+----------------------------
+
+The per-port slot credits on ``fab_credit`` (S5a) change the fabric
+interface, so the change was worked through again before it was merged, from
+the requirements, the plan and the change alone, with the same method. Cases
+were run on the bench where a figure was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The four ``fab_credit`` pins were in no pin list, so the pin placer
+       could put them anywhere, away from the north edge that the floorplan
+       check and the 450 ps budget assume.
+     - Medium
+     - The pins are placed with the fabric pins, 1,062 in all.
+     - Floorplan check of the top
+   * - F2
+     - Every throughput figure assumed a fabric that spends a credit in the
+       cycle in which it sees it, which the 450 ps and 400 ps budgets rule
+       out. With a turnaround of d cycles a port gets at most 8 / (6 + d)
+       entries a cycle in beats of four: ``port_gbps`` fell from 217.5 at
+       d = 3 to 204.6 at 4 and 185.8 at 5.
+     - Medium
+     - The interface states the turnaround (at most 2 cycles for one beat
+       per cycle, at most 4 for 200 Gb/s a port), and the workload and
+       crossbar runs take credits 2 cycles late.
+     - ``+test=workload`` (217.5 Gb/s at d = 2), ``+test=crossbar``
+   * - F3
+     - The per-class stall that stays open had no test and no pending row,
+       and two documents still described the old whole-stream stall.
+     - Medium
+     - S5 is split into S5a and S5b, and every document names the open case.
+     - ``make stall-class``
+   * - F4
+     - With ``clk_txP`` stopped before ``rst_txP_n`` falls, the partition
+       never starts its flush, credits keep coming back, and the port took
+       18 entries while in reset.
+     - Medium
+     - Each ``rst_txP_n`` is brought into ``clk_fab``, and the top holds the
+       port's ``queue_ready`` low until its queue has been through a flush.
+       Credits stop by the fifth ``clk_fab`` edge after the pin falls.
+     - ``+test=restart_tx0`` (0 credits and 8 entries taken with
+       ``clk_tx0`` stopped)
+   * - F5
+     - A fabric that broke the credit rule could wrap the owed count: 24
+       entries sent without credit to a port in reset left it 8 credits
+       short until ``rst_fab_n``, with nothing recorded.
+     - Low
+     - The count stops at 8, and a sticky bit per port in ``CREDIT_ERROR``
+       records the case.
+     - ``+test=credit``, ``+test=registers``
+   * - F6
+     - Credits of discarded entries came back up to 8 cycles later than the
+       interface said, and later still while the port popped every cycle.
+     - Low
+     - The interface gives the rule and its bound as built.
+     - Credit checks of the bench's fabric in every run
+   * - F7
+     - The reset figures were stated as exact (first credit at 13 cycles),
+       and 14 was measured in one case.
+     - Low
+     - The interface gives bounds (first credit within 16 cycles, last
+       within 23), which the bench checks.
+     - ``+test=reset_fab``
+   * - F8
+     - ``fab_credit`` was said to be low from the assertion of ``rst_fab_n``,
+       but its register resets on the first clock edge.
+     - Low
+     - The interface rule is reworded to the first edge.
+     - ``+test=reset_fab``
