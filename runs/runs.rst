@@ -4,7 +4,8 @@ Runs
 Every run that decided something is listed here, newest last. The record of
 the placement runs is in ``2026-12-20-placement.rst``, that of the first pass
 through the clock trees and routing in ``2026-12-20-first-pass.rst``, and that
-of the second pass in ``2026-12-20-second-pass.rst``. Slack is at the
+of the second pass in ``2026-12-20-second-pass.rst`` and that of the third
+pass in ``2026-12-21-third-pass.rst``. Slack is at the
 SS corner with ideal clocks until the clock trees are built. Hold, overflow and
 DRC are not reached before routing.
 
@@ -211,3 +212,24 @@ DRC are not reached before routing.
      - not reached
      - not reached
      - 10,744
+   * - 2026-12-21 third pass, clock tree
+     - af0899e
+     - ``biberach_sut``
+     - clock tree and repair
+     - +0.1
+     - 0
+     - -54.3 ps at FF (MAC outputs, several corners in one session), 3,452 buffers
+     - not reached
+     - not reached
+     - 10,324
+   * - 2026-12-21 third pass, global routing
+     - af0899e
+     - ``biberach_sut``
+     - global routing with no overflow after 64.5 min; repair stopped by GRT-0228
+     - -413.6 before repair
+     - -5,470.8 before repair
+     - not timed
+     - 28,684 before the iterations, 0 after
+     - not reached
+     - not written
+PORT_ROWS

@@ -14,39 +14,39 @@ good payload to the receive transport. It is built in ASAP7 as a top level,
 
 Placed top level, release run: the four partitions (dark) along the south edge, each port's four queue macros above it, the crossbar (orange), the queue writers (blue) and the fabric ingress (green) above the strip.
 
-The design is **not signed off**. In the second pass the partition reached
-detailed routing, which was killed for lack of memory in its second
-iteration, and the top level's global routing did not converge; fill, GDS and
-the full sign-off run have not run yet. The synthesis script and the RTL
-changed after that pass, so that the sign-off command's `rtl` check pairs
-every register, and the next release run starts from synthesis. Every open
-item stands in `signoff/pending` with its figure.
+The design is **not signed off**. In the third pass the partition's
+detailed routing came down to a few tens of violations, and the top level's
+global routing reached no overflow after the clock tree, but its repair then
+stopped on a fault of the global router; fill, GDS and the full sign-off run
+have not run at either level. Every open item stands in `signoff/pending`
+with its figure.
 
 ## Targets
 
-The outline and cell counts come from the release run in
-`runs/2026-12-20-placement.rst` (commit d8e543b, `DESTINATIONS` = 8).
-Placement, clock-tree and global-route figures come from
-`runs/2026-12-20-second-pass.rst` (commit da3a23b, SS for setup, FF for hold,
-estimated wires). The bench figures come from
+The outline comes from the release run in `runs/2026-12-20-placement.rst`
+(commit d8e543b, `DESTINATIONS` = 8). The partition's placement, clock-tree
+and global-route figures come from the release netlist in
+`runs/2026-12-20-second-pass.rst` (commit e61fe12), the top's from
+`runs/2026-12-21-third-pass.rst` (commit af0899e), all at SS for setup and FF
+for hold on estimated wires. The bench figures come from
 `signoff run signoff/biberach_sut.toml --only lock,design,bench`, in which
 all 12 runs pass.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Port clocks, setup at SS | 941.176 ps | +1.7 ps after global routing | +245.7 ps after the tree | second pass |
-| Fabric clock, setup at SS | 1000 ps | +56.6 ps after global routing | +0.1 ps after the tree | second pass |
-| Hold at FF, functional mode, estimated wires | met | +14.8 ps after global routing | +13.7 ps on `clk_fab`; -44.8 ps at the MAC outputs, where a session with several corners takes the slow arrival | second pass |
+| Port clocks, setup at SS | 941.176 ps | +0.1 ps (clk_tx) after global routing | +242.1 ps after the tree | release netlist; third pass |
+| Fabric clock, setup at SS | 1000 ps | +58.8 ps after global routing | +0.3 ps after the tree | release netlist; third pass |
+| Hold at FF, functional mode, estimated wires | met | +15.0 ps after global routing | -54.3 ps at the MAC outputs, where a session with several corners takes the slow arrival; positive elsewhere | release netlist; third pass |
 | Hold at SS, TT and FF, both modes, extracted | met | not yet run | not yet run | needs the routed databases |
 | Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.5 Gb/s | bench `+test=workload`, fabric credit turnaround of 2 cycles |
 | NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
-| Insertion delay | at most 600 ps | 394.8 ps (clk_tx) | 644.1 ps (clk_fab) | second pass, SS |
-| Skew | 80 ps partition, 100 ps block | 114.9 ps clk_tx, 83.1 ps clk_rx, 74.9 ps clk_fab | 197.6 ps clk_fab, top's registers | second pass, SS |
-| Hold buffers, share of cell area | 8% partition, 10% top | 1.2% | 7.6% | second pass |
-| Utilization, placed | 58% partition, 52% top | 58.1% | 52.2% | second pass |
-| Outline | 2:1 | 107.1 x 214.4 um | 654.5 x 327.2 um | release run |
-| SLVT share of cells | at most 28% | 0.1% | 0.2% | second pass |
-| Cells, synthesized, buffers included (planned 48,000 and 34,000, 1.5 times allowed without buffers) | 72,000 and 51,000 | 68,944 | 46,896 | release run |
+| Insertion delay | at most 600 ps | 394.8 ps (clk_tx) | 653.6 ps (clk_fab, with derates) | second pass; third pass, SS |
+| Skew | 80 ps partition, 100 ps block | 114.9 ps clk_tx, 83.1 ps clk_rx, 74.9 ps clk_fab | 174.0 ps clk_fab, top and partition registers, with derates | second pass; third pass, SS |
+| Hold buffers, share of cell area | 8% partition, 10% top | 1.1% | 3.4% after the tree | release netlist; third pass |
+| Utilization, placed | 58% partition, 52% top | 58.0% | 52.2% | release netlist; third pass |
+| Outline | 2:1 | 107.2 x 214.9 um | 655.6 x 327.8 um | release netlist; third pass (core) |
+| SLVT share of cells | at most 28% | 0.1% | 0.3% after the tree | second pass; third pass |
+| Cells, synthesized, buffers included (planned 48,000 and 34,000, 1.5 times allowed without buffers) | 72,000 and 51,000 | 68,944 | 46,912 | release run; slot-credit RTL |
 | Scan chains shifted end to end | every chain | 2 of 2 | 8 of 8, flat through the partitions | `make scan-shift`, placed databases |
 | Static IR drop | 1% partition, 2% top | not yet run | not yet run | needs routing |
 
@@ -70,7 +70,7 @@ platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's
 | `make scan-shift` | Shift through every scan chain of the final databases, at each level and flat (Icarus) |
 | `make flat-timing`, `make clock-tree`, `make hold-tt` | Flat timing of both levels at SS, TT and FF in both modes; insertion delay and skew per domain; hold at TT, on the sign-off command's final netlists and parasitics |
 | `make sources` | The top's supply feed points under the package bumps, for the sign-off command's IR drop |
-| `make bench-test`, `make scan-shift-test`, `make flat-timing-test`, `make clock-tree-test`, `make hold-tt-test`, `make xcheck-test` | Each check on an input broken on purpose, where it must fail |
+| `make bench-test`, `make scan-shift-test`, `make flat-timing-test`, `make clock-tree-test`, `make hold-tt-test`, `make xcheck-test`, `make stall-class-test` | Each check on an input broken on purpose, where it must fail |
 | `make model` | The Murphi models of the link and the transmit pipeline |
 
 Make `build/` a link to a roomy disk before you start. Each stage redoes
@@ -93,36 +93,38 @@ itself when the content of its inputs changes.
 ## Status
 
 Closed so far: the specification and review table, the two protocol models,
-the RTL of both levels at full size, the testbench and reference model with
-27 of 30 and 18 of 20 mutants caught and 99.4% of lines and 98.2% of branches
-reached under the sign-off command at the top level, the constraints of both
-modes, placement, clock trees and global routing of the partition, placement
-and clock tree of the top, and the project's scripts for scan shift, flat
-timing, insertion delay and skew, and TT hold. Open, each with its figure in `signoff/pending` or the
-run records:
+the RTL of both levels at full size with per-port slot credits on the fabric
+ingress, the testbench and reference model (all 12 sign-off runs pass, 27 of
+30 and 18 of 20 mutants caught, 99.4% of lines and 98.2% of branches reached
+at the top level, all in CI), the constraints of both modes, placement, clock
+trees and global routing of the partition, placement, clock tree and global
+routing of the top, and the project's scripts for scan shift, flat timing,
+insertion delay and skew, and TT hold. Open, each with its figure in
+`signoff/pending` or the run records:
 
-- detailed routing of the partition was killed for lack of memory in its
-  second iteration, after 23,017 violations in its first (most of them pin
-  access on M2); the top's global routing did not converge on the crossbar
-  under the fabric pins; the hold ECO, fill, GDS and the full sign-off run at
-  both levels have not run;
-- `clk_fab` at the top had 197.6 ps of skew and up to 644 ps of insertion in
-  the second pass; the macro-tree clustering and clock padding added since
-  halved the top's own skew in a trial of the tree stage, and the skew across
-  both levels was still 125.7 ps at SS there; the planned trunk of equal wire
-  length is not built by hand;
+- detailed routing of the partition had not ended when the session ended
+  (PORT_ROUTE_STATUS); the top's repair after global routing stopped on the
+  global router's fault `GRT-0228`; the hold ECO, fill, GDS, the final views
+  and the full sign-off run have not run at either level;
+- `clk_fab` at the top has 174.0 ps of skew across the top's and the
+  partitions' registers and up to 653.6 ps of insertion at SS with derates;
+  the planned trunk of equal wire length is not built by hand;
 - the partition's skew is over 80 ps on `clk_tx` (114.9 ps, memories
   included);
 - slot credits are per port, not per class, so a class without far-end
-  credit that fills its port's queue stops the other classes of that port
-  (one port no longer stops the others); the bench run `stall_class` fails
-  on it by design and stands outside the sign-off configuration, so
-  `make stall-class` and `make signoff` fail until it is fixed;
+  credit that fills its port's queue stops the other classes of that port;
+  the bench run `stall_class` fails on it by design and stands outside the
+  sign-off configuration, so `make stall-class` and `make signoff` fail until
+  it is fixed;
 - the cell counts are about three times the plan at any `DESTINATIONS`, and 8,
   the nearest, is used;
-- the sign-off command's `rtl` check failed on the partition's netlist of the
-  layouts of record because synthesis had renamed, merged and removed
-  registers, not because the function differs; with the synthesis script and
-  the RTL changed it passes on the release netlist's global route, and the
-  later stages have not been rebuilt;
-- RTL freeze is not declared.
+- the sign-off command's `rtl` check passed on the release netlist's global
+  route and has not run on a final database.
+
+## RTL freeze
+
+The RTL is frozen at commit a338e58, which brought the slot credits and the
+fixes from their review; the partition's RTL has not changed since e61fe12.
+A later RTL change needs a reason from a run report, a review or a failing
+test, and the commit that makes it names that reason. The open per-class
+stall (`make stall-class`) is such a failing test.
