@@ -42,9 +42,34 @@ alone on the machine. The router kept about 25 GB.
    * - 8 to 11
      - 4, 4, 4, 3
      - 6 to 16 min each
-PORT_TABLE_TAIL
+   * - 12 to 20
+     - 3 to 1
+     - 10 s to 10 min each
 
-PARTITION_REST
+Detailed routing ended after its 21st iteration (4 h 42 min, peak 26.1 GB)
+with 583,487 um of wire, 831,093 vias and one violation left. It lies where
+two pins of the south edge stand too close together on M3, which routing
+cannot mend:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:clk_rx net:mac_rx_data[0]
+   	bbox = (58.0500, 0.0000) - (58.0680, 0.0590) on Layer M3
+
+On the extracted routed database the functional hold ECO read -11.7 ps at SS
+and -14.8 ps at FF (TNS -534.0 ps, 45 endpoints) before its repair, which
+left +5.2 ps, and it was routing the 776 touched nets again when the session
+ended. The shift-mode ECO, fill, GDS and the final views have not run.
+
+The partition's own function checks ran on the frozen RTL with the sign-off
+command (``--only lock,design,bench,coverage,mutants``): all 17 bench items
+passed and coverage passed, but its own draw of mutants caught 21 of 30
+general mutants (26 needed, 3 more proved equivalent), and 16 of 20 control
+mutants (14 needed). The top's draw had caught 27 of 30. The survivors lie in
+the link control, the transmitter's almost-full flag, the receive reset
+synchronizer, a receive FIFO clock gate, the replay RAM enable, the flush
+handshake and the framer's stomp.
 
 Top level: what crowded the crossbar
 ------------------------------------
@@ -191,4 +216,10 @@ north half, between the queue strips of ports 1 and 2; the queue writers
 Not run or unchecked
 --------------------
 
-NOT_RUN
+- The hold ECO, fill, GDS, the final views and the full sign-off run, at
+  either level.
+- Detailed routing of the top, and any top run with a tie cell for each
+  tied pin.
+- The project's own scripts on final databases.
+- The top's band placement was judged at global placement only, not
+  through the tree.

@@ -232,4 +232,13 @@ DRC are not reached before routing.
      - 28,684 before the iterations, 0 after
      - not reached
      - not written
-PORT_ROWS
+   * - 2026-12-21 third pass, detailed routing
+     - e61fe12 (netlist), 6f63dc0 (flow)
+     - ``sut_port``
+     - detailed routing, 21 iterations
+     - not timed
+     - not timed
+     - -14.8 ps at FF, extracted, before the hold ECO
+     - 0
+     - 1 (M3 spacing between two south-edge pins)
+     - 10,977

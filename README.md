@@ -10,12 +10,13 @@ checks each frame, acts on its acknowledgements, NAKs and credits, and passes
 good payload to the receive transport. It is built in ASAP7 as a top level,
 `biberach_sut`, with four copies of one hardened port partition, `sut_port`.
 
-![Placed top level: four partitions along the south edge, the queue macros above them, the crossbar and writers above the strip](runs/2026-12-20-placement/biberach_sut_place.png)
+![Top level after its clock tree: four partitions along the south edge, each port's four queue macros above it, the crossbar above the strip](runs/2026-12-21-third-pass/biberach_sut_cts.png)
 
-Placed top level, release run: the four partitions (dark) along the south edge, each port's four queue macros above it, the crossbar (orange), the queue writers (blue) and the fabric ingress (green) above the strip.
+Top level after its clock tree, third pass: the four partitions (dark) along the south edge, each port's four queue macros above it, the crossbar's registers (red) in the middle of the north half and the queue writers' (green) by their strips.
 
 The design is **not signed off**. In the third pass the partition's
-detailed routing came down to a few tens of violations, and the top level's
+detailed routing ended with one violation, between two pins of its south
+edge, and the top level's
 global routing reached no overflow after the clock tree, but its repair then
 stopped on a fault of the global router; fill, GDS and the full sign-off run
 have not run at either level. Every open item stands in `signoff/pending`
@@ -102,8 +103,9 @@ routing of the top, and the project's scripts for scan shift, flat timing,
 insertion delay and skew, and TT hold. Open, each with its figure in
 `signoff/pending` or the run records:
 
-- detailed routing of the partition had not ended when the session ended
-  (PORT_ROUTE_STATUS); the top's repair after global routing stopped on the
+- the partition's detailed routing left one spacing violation between two
+  pins of its south edge, and its hold ECO had not ended when the session
+  ended; the top's repair after global routing stopped on the
   global router's fault `GRT-0228`; the hold ECO, fill, GDS, the final views
   and the full sign-off run have not run at either level;
 - `clk_fab` at the top has 174.0 ps of skew across the top's and the
