@@ -34,6 +34,7 @@ module biberach_sut_tb;
   logic rst_fab_n = 1'b0;
   logic rst_tx_n [PORTS];
   logic rst_rx_n [PORTS];
+  logic test_mode = 1'b0;
 
   // Fabric ingress
   logic [1023:0] fab_tdata = '0;
@@ -185,7 +186,7 @@ module biberach_sut_tb;
     .reg_wdata         (reg_wdata),
     .reg_rdata         (reg_rdata),
     .scan_en           (1'b0),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .scan_in           (8'h00),
     .scan_out          (scan_out)
   );
@@ -1950,6 +1951,12 @@ module biberach_sut_tb;
       check_fail("CRC-32 table fails the check value of 123456789");
     end
     ledger = new();
+
+    // Start the entry serials at a value of the run's own, so that the high serial bits are not always 0
+    foreach (test_name[index]) begin
+      ledger.serial = ledger.serial * 31 + int'(test_name[index]);
+    end
+    ledger.serial = ledger.serial * 32'h9E3779B9;
     settings_defaults();
     for (int port = 0; port < PORTS; port++) begin
       trackers[port] = new(port);
@@ -2024,8 +2031,8 @@ module biberach_sut_tb;
       end
     join_none
 
-    note($sformatf("run %s, clk_fab period %0.3f ns, fabric credit turnaround %0d cycles", test_name, fab_period,
-                   credit_delay));
+    note($sformatf("run %s, clk_fab period %0.3f ns, fabric credit turnaround %0d cycles, entry serials from %h", test_name,
+                   fab_period, credit_delay, ledger.serial));
     power_on_reset(test_name != "registers");
     case (test_name)
       "workload": test_workload();
@@ -2261,6 +2268,31 @@ module biberach_sut_tb;
     set_all_ports(REG_CONTROL_INTERVAL, 512);
     final_checks("NAK trials");
     check_counters(1);
+    idle_control_frames(100);
+  endtask
+
+  // On an idle link with nothing new to acknowledge or grant, control frames come once per CONTROL_INTERVAL
+  task automatic idle_control_frames(int interval);
+    int controls_before [PORTS];
+    int window_cycles;
+    int counted;
+    note($sformatf("control frames on an idle link, CONTROL_INTERVAL %0d", interval));
+    set_all_ports(REG_CONTROL_INTERVAL, interval);
+    wait_ns(3.0 * interval * TX_PERIOD);
+    window_cycles = 8 * interval;
+    for (int port = 0; port < PORTS; port++) begin
+      controls_before[port] = control_frames[port];
+    end
+    wait_ns(window_cycles * TX_PERIOD);
+    for (int port = 0; port < PORTS; port++) begin
+      counted = control_frames[port] - controls_before[port];
+      note($sformatf("port %0d: %0d control frames in %0d idle clk_tx cycles", port, counted, window_cycles));
+      if (counted < window_cycles / (interval + 20) - 1 || counted > window_cycles / interval + 1) begin
+        check_fail($sformatf("port %0d sent %0d control frames in %0d idle cycles with CONTROL_INTERVAL %0d", port,
+                             counted, window_cycles, interval));
+      end
+    end
+    set_all_ports(REG_CONTROL_INTERVAL, 512);
   endtask
 
   // Acknowledgements and NAKs outside the outstanding window are ignored
@@ -2867,8 +2899,8 @@ module biberach_sut_tb;
     end
   endtask
 
-  // Nearly full at 20 entries on every port, with the longest list at a given destination
-  task automatic nearly_full_round(int positions [PORTS]);
+  // 16 entries below NEARLY_FULL on every port, then enough to reach it, with the longest list at a given destination
+  task automatic nearly_full_round(int positions [PORTS], int level);
     int longest [PORTS];
     int frames_before [PORTS];
     sent_frame latest;
@@ -2885,7 +2917,7 @@ module biberach_sut_tb;
       if (trackers[port].new_frames != frames_before[port]) begin
         check_fail($sformatf("port %0d sent a frame below NEARLY_FULL with no destination ready", port));
       end
-      push_entries(port, (longest[port] + scaled_destination(12)) % DESTINATIONS, 4);
+      push_entries(port, (longest[port] + scaled_destination(12)) % DESTINATIONS, level - 16);
     end
     wait_fabric_idle();
     wait_ns(400.0);
@@ -2924,11 +2956,16 @@ module biberach_sut_tb;
     set_all_ports(REG_NEARLY_FULL, 20);
     wait_fab(40);
     positions = '{13, 6, 10, 3};
-    nearly_full_round(positions);
+    nearly_full_round(positions, 20);
     positions = '{1, 15, 4, 9};
-    nearly_full_round(positions);
+    nearly_full_round(positions, 20);
+
+    // Set the level one above the first 16 entries, so that its lowest bit decides
+    note("nearly full at 17 entries");
+    set_all_ports(REG_NEARLY_FULL, 17);
+    wait_fab(40);
     positions = '{8, 2, 14, 11};
-    nearly_full_round(positions);
+    nearly_full_round(positions, 17);
     set_all_ports(REG_NEARLY_FULL, 112);
     set_all_ports(REG_FILL_TIMEOUT, 64);
 
@@ -2970,6 +3007,20 @@ module biberach_sut_tb;
     end
     final_checks("bursty MAC");
     expect_clean_link();
+    check_counters(1);
+
+    // Replay while the MAC stalls, so that the replay buffer's reads wait inside a frame
+    note("NAK trials against a MAC in bursts");
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_BURSTS;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      nak_trial(port, 0);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_ALWAYS;
+    end
+    final_checks("NAK trials against a bursty MAC");
     check_counters(1);
     slow_fabric();
   endtask
@@ -3424,8 +3475,38 @@ module biberach_sut_tb;
     port_reset_case(0, 1);
     port_reset_case(1, 2);
     port_reset_case(0, 3);
+    test_mode_reset_rx(0);
     final_checks("port resets");
     check_counters(0);
+  endtask
+
+  // In test mode a receiver takes its reset straight from rst_rxP_n, and the port restarts its link as in
+  // functional mode. Only an idle port is used, since every clock gate is open while test_mode is high.
+  task automatic test_mode_reset_rx(int port);
+    int restarts_before;
+    realtime started;
+    traffic_stop();
+    drain("idle before test mode");
+    restarts_before = trackers[port].restarts;
+    note($sformatf("test_mode high, asserting rst_rx%0d_n", port));
+    @(negedge clk_rx[port]);
+    test_mode = 1'b1;
+    reset_rx(port, 20);
+    repeat (4) @(negedge clk_rx[port]);
+    test_mode = 1'b0;
+    started = $realtime;
+    while (trackers[port].restarts == restarts_before && $realtime - started < 2000.0) begin
+      wait_fab(10);
+    end
+    if (trackers[port].restarts == restarts_before) begin
+      check_fail($sformatf("port %0d did not restart its link after rst_rx%0d_n in test mode", port, port));
+    end
+    wait_links_up();
+    drain("rst_rx_n in test mode");
+    close_ledger("rst_rx_n in test mode");
+    for (int index = 0; index < PORTS; index++) begin
+      rx_relaxed[index] = 0;
+    end
   endtask
 
   // Link restart of one end only
