@@ -66,10 +66,15 @@ The partition's own function checks ran on the frozen RTL with the sign-off
 command (``--only lock,design,bench,coverage,mutants``): all 17 bench items
 passed and coverage passed, but its own draw of mutants caught 21 of 30
 general mutants (26 needed, 3 more proved equivalent), and 16 of 20 control
-mutants (14 needed). The top's draw had caught 27 of 30. The survivors lie in
-the link control, the transmitter's almost-full flag, the receive reset
-synchronizer, a receive FIFO clock gate, the replay RAM enable, the flush
-handshake and the framer's stomp.
+mutants (14 needed). The top's draw had caught 27 of 30. Five checks were
+added to existing bench runs for survivors that change what the ports show
+(an odd almost-full setting, entry serials with high bits set, a replay with
+the MAC ready in bursts, the control-frame rate of an idle link, and a
+receive reset in test mode), and the draw then caught 26 of 30, with the
+control draw unchanged. Of the four left, an inverted clock at one receive
+FIFO entry's clock gate and a flush answer one cycle early change nothing at
+the ports, and two (``far_match`` in the link control and the framer's stomp
+after a short fabric reset) need tests not yet written.
 
 Top level: what crowded the crossbar
 ------------------------------------

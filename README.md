@@ -95,9 +95,10 @@ itself when the content of its inputs changes.
 
 Closed so far: the specification and review table, the two protocol models,
 the RTL of both levels at full size with per-port slot credits on the fabric
-ingress, the testbench and reference model (all 12 sign-off runs pass, 27 of
-30 and 18 of 20 mutants caught, 99.4% of lines and 98.2% of branches reached
-at the top level, all in CI), the constraints of both modes, placement, clock
+ingress, the testbench and reference model (all 12 sign-off runs pass; 27 of
+30 and 18 of 20 mutants caught at the top level and 26 of 30 and 16 of 20 at
+the partition's; 99.4% of lines and 98.2% of branches reached at the top
+level; the top's figures in CI), the constraints of both modes, placement, clock
 trees and global routing of the partition, placement, clock tree and global
 routing of the top, and the project's scripts for scan shift, flat timing,
 insertion delay and skew, and TT hold. Open, each with its figure in
