@@ -202,9 +202,11 @@ its repair stopped in the same way at its first setup move:
    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (599, 408) usage=65535 limit=3400
 
 The rule is not the cause, and the top's repair after global routing cannot
-run on the incremental route with this version of the tool. The next step is
-a repair on the global route's parasitics without the incremental mode,
-followed by a second global route.
+run on the incremental route with this version of the tool. A third trial
+repaired on the global route's parasitics without the incremental mode, to be
+followed by a second global route. Its setup repair ran for 15 minutes from
+2,049 endpoints and -531.7 ps without a fault, and was stopped unfinished to
+free the machine at the session's end.
 
 The same route also found a tie-high net of 1,040 pins across the die.
 Synthesis maps every constant to one tie cell, and the queue macros' 1,024
