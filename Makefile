@@ -59,7 +59,7 @@ $$($(1)_dir)/pdn.stamp: $$($(1)_dir)/floorplan.stamp flow/pdn.tcl $$($(1)_settin
 $$($(1)_dir)/3_pdn.odb: $$($(1)_dir)/pdn.stamp | $$($(1)_dir)/2_floorplan.odb
 	LEVEL=$(1) $$($(1)_early) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $$($(1)_dir)/logs/3_pdn.log | $(PROGRESS)
 
-$$($(1)_dir)/gplace.stamp: $$($(1)_dir)/pdn.stamp flow/gplace.tcl flow/scan.tcl $$($(1)_sdc) $$($(1)_settings) $$($(1)_timing_views) FORCE
+$$($(1)_dir)/gplace.stamp: $$($(1)_dir)/pdn.stamp flow/gplace.tcl flow/scan.tcl flow/clocks.tcl $$($(1)_sdc) $$($(1)_settings) $$($(1)_timing_views) FORCE
 	$$(stamp)
 $$($(1)_dir)/4_1_gplace.odb: $$($(1)_dir)/gplace.stamp | $$($(1)_dir)/3_pdn.odb
 	LEVEL=$(1) $$($(1)_early) $(OPENROAD) flow/gplace.tcl 2>&1 | tee $$($(1)_dir)/logs/4_1_gplace.log | $(PROGRESS)
@@ -70,10 +70,16 @@ $$($(1)_dir)/4_place.odb: $$($(1)_dir)/place.stamp | $$($(1)_dir)/4_1_gplace.odb
 	LEVEL=$(1) $$($(1)_early) $(OPENROAD) flow/place.tcl 2>&1 | tee $$($(1)_dir)/logs/4_place.log | $(PROGRESS)
 	@cat $$($(1)_dir)/reports/place_summary.txt
 
-$$($(1)_dir)/cts.stamp: $$($(1)_dir)/place.stamp flow/cts.tcl flow/clocks.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/report.tcl flow/stage_reports.tcl flow/closing.tcl $$($(1)_sdc) $$($(1)_settings) FORCE
-	$$(stamp)
+$$($(1)_dir)/cts.stamp: $$($(1)_dir)/place.stamp flow/cts.tcl flow/hold_shift.tcl flow/clocks.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/report.tcl flow/stage_reports.tcl flow/closing.tcl $$($(1)_sdc) $$($(1)_settings) FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@{ cat $$(filter-out FORCE,$$^); echo "shift hold sessions: $$($(1)_shift_hold_sessions)"; } | sha256sum > $$@.new
+	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; echo "$$@: inputs changed"; fi
 $$($(1)_dir)/5_cts.odb: $$($(1)_dir)/cts.stamp | $$($(1)_dir)/4_place.odb
 	LEVEL=$(1) $$($(1)_early) $(OPENROAD_LATE) flow/cts.tcl 2>&1 | tee $$($(1)_dir)/logs/5_cts.log | $(PROGRESS)
+	for corners in $$($(1)_shift_hold_sessions); do \
+	  LEVEL=$(1) CORNERS="$$$${corners//+/ }" $$($(1)_early) $(OPENROAD_LATE) flow/hold_shift.tcl 2>&1 \
+	    | tee $$($(1)_dir)/logs/5_cts_shift_$$$${corners//+/_}.log | $(PROGRESS); \
+	done
 	@cat $$($(1)_dir)/reports/cts_summary.txt $$($(1)_dir)/reports/cts_hold.txt
 
 $$($(1)_dir)/grt.stamp: $$($(1)_dir)/cts.stamp $$($(1)_grt) flow/report.tcl flow/stage_reports.tcl flow/closing.tcl $$($(1)_sdc) $$($(1)_settings) FORCE
@@ -109,11 +115,12 @@ $$($(1)_dir)/5_3_eco.odb: $$($(1)_dir)/eco.stamp | $$($(1)_dir)/5_2_route.odb
 	stopped=; \
 	for attempt in 1 2 3 4; do \
 	  log=$$($(1)_dir)/logs/5_3_eco_route_$$$$attempt.log; \
-	  if LEVEL=$(1) INPUT=$$$$input OUTPUT=5_3_eco.odb CLEAR_INSTANCES="$$$$stopped" $(OPENROAD_LATE) flow/eco_route.tcl 2>&1 \
+	  all=$$$$([ $$$$attempt = 4 ] && echo 1 || echo 0); \
+	  if LEVEL=$(1) INPUT=$$$$input OUTPUT=5_3_eco.odb CLEAR_INSTANCES="$$$$stopped" ALL_WIRES=$$$$all $(OPENROAD_LATE) flow/eco_route.tcl 2>&1 \
 	      | tee $$$$log | $(PROGRESS); then exit 0; fi; \
 	  pin=$$$$(grep -o -m1 'Pin [^ ]* does not have access point' $$$$log | cut -d' ' -f2); \
 	  if [ -z "$$$$pin" ]; then echo "eco: route failed, see $$$$log"; exit 1; fi; \
-	  echo "eco: try $$$$attempt stopped at $$$$pin without an access point, its nets are routed again"; \
+	  echo "eco: try $$$$attempt stopped at $$$$pin without an access point, its nets are routed again$$$$([ $$$$attempt = 3 ] && echo ', with every other wire')"; \
 	  stopped="$$$$stopped $$$${pin%/*}"; \
 	done; \
 	echo "eco: route stopped in each of 4 tries"; exit 1
@@ -163,6 +170,9 @@ early_views := $(BUILD)/sut_port/early
 # sessions take one corner each, for its MAC clocks' arrival. With none
 # (LEVEL_eco_sessions= on the command line), the routed database goes on
 # as it is.
+# Shift-mode hold repair after the tree, one session for each entry
+sut_port_shift_hold_sessions := SS+FF
+biberach_sut_shift_hold_sessions := SS FF
 sut_port_eco_sessions := func:SS+FF shift:SS+FF
 biberach_sut_eco_sessions := func:SS func:FF shift:SS shift:FF
 

@@ -57,11 +57,6 @@ foreach port {0 1 2 3} {
   }
 }
 
-# Add each port's pins below and above its partition, and the fabric in the
-# middle of the north edge, over the inner ends of ports 1 and 2
-set die_width [expr {[[$block getDieArea] dx] / 1000.0}]
-set fabric_reach [expr {0.45 * $partition_width}]
-
 # Put each MAC, clock and reset pin straight below its partition pin, on the
 # same layer, and keep its net free of buffers. Each is then a wire of the
 # core margin's length. Spread over the edge and buffered, these nets had to
@@ -102,14 +97,43 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Put each port's receive-transport pins on the north edge straight above
+# the partition's own pins, on the same layer. Left to the pin placer, each
+# port's 270 pins were packed into 7 to 9 um next to the nearest partition
+# pins, and port 1's, kept west of the fabric span, overflowed a column of
+# the second global route by 438.
+set die_top [expr {[[$block getDieArea] yMax] / 1000.0}]
+set receive_spans {}
 foreach port {0 1 2 3} {
-  lassign [dict get $spans $port] left right
-  set rxt_left [expr {$port == 2 ? $left + $fabric_reach : $left}]
-  set rxt_right [expr {$port == 1 ? $right - $fabric_reach : $right}]
-  lappend pin_plan [list top [expr {$rxt_left / $die_width}] [expr {$rxt_right / $die_width}] [list rxt${port}_*]]
+  set inst [dict get $partitions $port]
+  set low ""
+  set high ""
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^rxt${port}_(.*)\$" [$bterm getName] -> rest]} {
+      continue
+    }
+    set iterm [$inst findITerm rxt_$rest]
+    if {$iterm eq "NULL"} {
+      error "floorplan: [$bterm getName] has no pin rxt_$rest on [$inst getName]"
+    }
+    set box [$iterm getBBox]
+    set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$geometry getTechLayer] getName]
+    set width [expr {[$box dx] / 1000.0}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $die_top] \
+      -pin_size [list $width [expr {2 * $width}]] -force_to_die_boundary
+    set low [expr {$low eq "" ? $x : min($low, $x)}]
+    set high [expr {$high eq "" ? $x : max($high, $x)}]
+  }
+  dict set receive_spans $port [list $low $high]
 }
-set fabric_left [expr {[lindex [dict get $spans 1] 1] - $fabric_reach}]
-set fabric_right [expr {[lindex [dict get $spans 2] 0] + $fabric_reach}]
+
+# Give the fabric the north edge between port 1's and port 2's
+# receive-transport pins, with a micron clear of each
+set fabric_left [expr {[lindex [dict get $receive_spans 1] 1] + 1.0}]
+set fabric_right [expr {[lindex [dict get $receive_spans 2] 0] - 1.0}]
+puts [format "floorplan: receive pins above their partition pins, fabric span %.1f to %.1f um" $fabric_left $fabric_right]
 
 # Order the fabric pins by bit slice, the four lanes' bit k side by side, with
 # the lane tags, the handshake and the slot credits in the middle, evenly over
@@ -131,7 +155,6 @@ for {set bit 0} {$bit < 256} {incr bit} {
     lappend names "fab_tdata\[[expr {$lane * 256 + $bit}]\]"
   }
 }
-set die_top [expr {[[$block getDieArea] yMax] / 1000.0}]
 set pitch [expr {($fabric_right - $fabric_left) / [llength $names]}]
 set position 0
 foreach name $names {

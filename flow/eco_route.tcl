@@ -61,6 +61,20 @@ foreach inst $near {
 }
 puts "eco: [llength $stopped] instances from earlier tries, [llength $near] cells near them, $destroyed more nets to route"
 
+# Take up every signal wire on the last try, and route the whole block again
+# on the new guides, where taking up the stopped pins' nets was not enough
+set all_wires [expr {[info exists ::env(ALL_WIRES)] && $::env(ALL_WIRES)}]
+if {$all_wires} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: every signal wire taken up, $destroyed nets to route"
+}
+
 # Route the whole block globally for the guides of the new nets. The global
 # router's incremental mode spent over 25 minutes in its maze router on the
 # 2,976 nets of the partition's shift session, where a full route takes five.

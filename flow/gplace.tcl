@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/$::env(LEVEL).tcl
 source flow/scan.tcl
+source flow/clocks.tcl
 set out build/$design
 set_thread_count $threads
 read_db $out/3_pdn.odb
@@ -14,6 +15,39 @@ set block [ord::get_db_block]
 
 # Place with the scan enable still open, so the chains follow the flops
 global_placement -density $placement_density -pad_left 1 -pad_right 1
+
+# Move each register that writes one queue macro to the macro pin it drives,
+# and one shared by several to the middle of their pins, for legalization in
+# the channel beside them. Placed by their fan-in, one macro's 64 data
+# registers stood up to 190 um away, which put 104 ps of skew on the trunk's
+# queue leaf.
+if {[info exists queue_macro_pattern]} {
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $queue_macro_pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set register [driving_register [$iterm getNet]]
+      if {$register ne "" && ![string match ICG* [[$register getMaster] getName]]} {
+        dict lappend loads $register [$iterm getBBox]
+      }
+    }
+  }
+  dict for {register boxes} $loads {
+    set x 0
+    set y 0
+    foreach box $boxes {
+      incr x [$box xCenter]
+      incr y [$box yCenter]
+    }
+    $register setLocation [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}]
+  }
+  puts "gplace: [dict size $loads] queue write registers moved to their macro pins"
+}
 
 # Find each chain's head net, at its scan input, and its tail pin: the scan
 # output, or the scan input of the partition that the chain runs on into
