@@ -71,7 +71,10 @@ report_placed grt_first $out
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -repair_tns 100 -max_utilization 90
+# Keep a setup margin for the detailed route, as in the partition, where the
+# fourth pass lost 31.5 ps from global route to extraction
+set setup_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90
 repair_timing -hold -hold_margin $hold_margin -max_utilization 90 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
