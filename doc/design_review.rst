@@ -293,6 +293,17 @@ under its counterexamples.
        replay ends.
      - Pipeline model, ``+test=errors`` (``REPLAY_TIMEOUT`` of 16 with twenty
        frames lost)
+   * - M5
+     - A reset of ``clk_txP`` after a restart and before the ``clk_fab`` side
+       has re-based for the new session takes that session again, because the
+       record still holds the one before it. The interface says that a new
+       session never repeats the previous one.
+     - Low
+     - Open. Neither end can have come up in a session that was never
+       re-based, so no frame of it can be acknowledged, and the model finds no
+       other property broken. The RTL is unchanged.
+     - Link model, invariant "no session repeated across a reset of clk_tx",
+       which fails (32 states); no bench run
    * - P1
      - A combinational path from each partition's ``queue_ready`` across the
        die into the queue writer's clock gate missed ``clk_fab`` by 66.8 ps

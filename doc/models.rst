@@ -47,6 +47,29 @@ in any state with a gap. The channel can lose a frame, deliver it as bad (the
 receiver then asks for a NAK), duplicate it, or swap the first two frames in
 flight. A header of a kind that the receiving state has no rule for is an error.
 
+Each end also holds the ``clk_fab`` record of its session, ``grant_session``,
+for which its credit limits were last re-based. A restart changes the session
+at once, and the re-base of the limits and the record follows as a rule of its
+own. Until then the end sends its restart requests without an echo, so neither
+end can come up in that session. A reset of ``clk_tx`` sets the session to its
+reset value 0 and marks the record as kept, and the ``clk_fab`` side does not
+re-base for 0 while it is kept. The transmitter sends nothing until it has
+read the record and taken one more than it. As session 255 does in the
+design, the model's last session (3) steps to 1 instead of 0, both at that
+read and at a restart before the session taken after the reset has been
+re-based.
+
+A re-base goes ahead of every frame event, so only a reset can come between
+a restart and its re-base. The first reset, of ``clk_rx`` or ``clk_tx`` at
+either end, can come in any state, and a second one only while that end waits
+for its re-base, where it can change the session taken. With one reset of
+each kind allowed in any state, the check at ``SESSION_MODULUS`` 4 failed
+after 11.2 million states. A session came round again while a restart
+request that echoed its earlier use was still in flight, because after a
+reset of ``clk_tx`` only three session values are used. At
+``SESSION_MODULUS`` 5 that model found no error in 19.2 million states and 11
+minutes.
+
 .. list-table:: Link model sizes
    :header-rows: 1
 
@@ -66,8 +89,8 @@ flight. A header of a kind that the receiving state has no rule for is an error.
      - 1
      - 64
    * - ``SESSION_MODULUS``
-     - 4
-     - 256
+     - 4, the last (3) stepping to 1 after a reset of ``clk_tx`` until re-based
+     - 256, 255 stepping to 1 in the same case
    * - Classes, entries per frame
      - 1, 1
      - 8, 1 to 8
@@ -80,8 +103,9 @@ flight. A header of a kind that the receiving state has no rule for is an error.
    * - ``FAULTS`` (loss, bad frame, duplicate, swap)
      - 2
      - not bounded
-   * - ``RESTARTS`` of one end alone
-     - 1
+   * - ``RESETS`` of one end (``clk_rx`` or ``clk_tx``), the second only
+       while that end waits for its re-base
+     - 2
      - not bounded
 
 The model checks these properties:
@@ -100,6 +124,10 @@ The model checks these properties:
      - invariant on ``limit - sent``
    * - A frame is released only after the far end has delivered it
      - assertion at release
+   * - The session taken after a reset of ``clk_tx`` differs from the one in
+       use before the reset
+     - invariant, from the read of the record until the new session is
+       re-based or replaced by a restart
    * - From every state, both links can come up and every frame can be
        delivered or dropped by a restart
      - liveness (no deadlock, no livelock)
@@ -112,9 +140,15 @@ Left out of the link model:
   class.
 * The crossings between a port's receiver and transmitter are taken as
   immediate. The request counts that cross as values are covered only in the
-  sense that a repeated request is harmless.
-* A reset of ``clk_fab`` is modelled as a link restart. The loss of the entries
-  held by the receive transport is not modelled.
+  sense that a repeated request is harmless. The grant crossing is part of the
+  re-base, and the transmitter's read of the record, 16 cycles after the
+  flush, is a rule that can fire in any state after the reset.
+* The queue flush of a reset of ``clk_tx`` is taken as empty, so the entries
+  queued after the reset are all sent.
+* A reset of ``clk_fab`` is modelled only by the link restart that a reset of
+  ``clk_rx`` also causes. Its clearing of ``grant_session`` and the loss of the
+  entries held by the receive transport are not modelled, so the session
+  invariant covers only the resets of ``clk_rx`` and ``clk_tx``.
 * A restart in which ``clk_tx`` and ``clk_fab`` of one port are reset together
   is not modelled (see `Decisions`_).
 
@@ -212,8 +246,13 @@ Left out of the pipeline model:
 Results
 -------
 
-Both runs were made with ``make -C model all`` on a 15-thread host. The
-complete run took 1 min 34 s.
+The runs were made with ``make -C model`` on three CPUs of a 15-thread
+host (``taskset -c 12-14``). The link run stops at the first error, so
+``make`` fails there and does not reach the pipeline model, which was run on
+its own with ``make -C model pipeline``. The other properties of the link
+model were checked on a copy without the new invariant. Where a run stops at
+an error, the number of states depends on the scheduling of the verifier's
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -224,15 +263,24 @@ complete run took 1 min 34 s.
      - Time
      - Result
    * - ``link.m``
-     - 1,406,687
-     - 6,521,521
-     - 30 s
+     - 32 to 204 in eight runs
+     - 34 to 312
+     - 0 s
+     - Invariant "no session repeated across a reset of clk_tx" failed (see
+       `Counterexamples`_)
+   * - ``link.m`` without that invariant
+     - 7,059,353
+     - 28,108,336
+     - 246 s
      - No error found, liveness proved
    * - ``pipeline.m``
      - 1,543,968
      - 26,859,936
-     - 50 s
+     - 101 s
      - No error found
+
+Before the session record and the reset of ``clk_tx`` were added, the link
+model explored 1,406,687 states in 24 s on the same CPUs.
 
 An earlier link model with 2 data frames each way, ``INITIAL_CREDIT`` of 2 and
 the fault kinds limited to loss and bad frames explored 72.8 million states in
@@ -257,6 +305,33 @@ once in a copy of the model, and restored afterwards.
      - Every acknowledgement taken, without the window test
      - Failed after 46,884 states on a read of a free frame-table entry: the
        transmitter released frames that it had never sent.
+   * - ``link.m``
+     - Session 0 taken after a reset of ``clk_tx``
+     - Invariant "no session repeated across a reset of clk_tx" failed after
+       39 states. End 1 is reset in session 0 and takes 0 again.
+   * - ``link.m``
+     - The re-base for 0 not held off after a reset of ``clk_tx``, as in the
+       RTL before commit 629a2c5
+     - In a copy without the new invariant, assertion "frame released before
+       the far end received it" after 1,071,217 states. The ``clk_fab`` side
+       re-bases for 0 before the transmitter reads the record, so end 0 takes
+       session 1 again, the one it used before its last restart. End 1 still
+       records session 1 and accepts a late data frame of its earlier use,
+       and the acknowledgement of that frame releases a new frame that end 1
+       has not received. With the invariant the same copy fails first on the
+       session repeat under `Counterexamples`_.
+   * - ``link.m``
+     - A restart steps from 3 to 0 before the re-base
+     - In a copy without the new invariant, liveness failed after 7,029,755
+       states. End 1 takes session 3 after a reset of ``clk_tx``, and a reset
+       of ``clk_rx`` before the re-base moves it to 0, which ``clk_fab`` never
+       grants, so the link stays down.
+   * - ``link.m``
+     - A record of 3 read as session 0 after a reset of ``clk_tx``
+     - In a copy without the new invariant, liveness failed after 7,055,414
+       states. End 0 restarts from session 3 to 0, and ``clk_tx`` is reset
+       before the re-base, so the record still holds 3, which end 0 reads as
+       0. ``clk_fab`` never grants it.
    * - ``pipeline.m``
      - Admission tests ``N`` free beats instead of ``N+1``
      - Assertion "unacknowledged beat overwritten" after 17,345 states and
@@ -284,11 +359,13 @@ to 4 are described below as built.
    requests.
 2. A restart never reuses the last session number. After a reset of
    ``clk_txP`` the transmitter takes one more than ``grant_session``, the
-   ``clk_fab`` record of the session last re-based. It reads that value at
-   least 16 ``clk_tx`` cycles after the reset and after the queue flush, so
-   the grant crossing holds a value taken after the reset. When ``clk_fab``
-   was reset too, the transmitter starts from 0, or from 1 when
-   ``grant_session`` already holds session 0.
+   ``clk_fab`` record of the session last re-based, and 1 where the record is
+   255. It reads the record 16 ``clk_tx`` cycles after its own side of the
+   queue flush has ended, and ``sut_rx_credit`` does not re-base for the
+   reset value 0 before then. Until the session taken has been re-based, a
+   restart also steps from 255 to 1. When ``clk_fab`` was reset too, the
+   transmitter starts from 0, or from 1 when ``rst_fab_n`` was released
+   before ``rst_txP_n``.
 3. A port whose link is up repeats its restart request every
    ``CONTROL_INTERVAL`` until it receives a good data, control or NAK frame of
    the far session.
@@ -315,14 +392,20 @@ Note that decision 2 still allows a reused session in two cases. When
 ``clk_txP`` and ``clk_fab`` are reset together, the count starts again from 0.
 A late frame of the old session must then be gone before the restart exchange
 completes, which holds on a point-to-point link that does not reorder frames.
-A reset of ``clk_txP`` right after a restart, before the ``clk_fab`` side has
-re-based, can take the same session again. That session never came up, so no
-frame of it can be acknowledged, but the case is not covered by a bench run.
+A reset of ``clk_txP`` after a restart and before the ``clk_fab`` side has
+re-based for the new session takes that session again, because the record
+still holds the one before it. The invariant "no session repeated across a
+reset of clk_tx" fails on this case (see `Counterexamples`_). Neither end can
+have come up in a session that was never re-based, and the copy of the model
+without the invariant finds no error in the other properties. The case is not
+covered by a bench run.
 
 Counterexamples
 ---------------
 
 The traces are in ``build/model/cex-*.log`` after a run with the rule removed.
+The last row is the failure of the model as it stands, and its trace is in
+``build/model/link.log``.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +443,13 @@ The traces are in ``build/model/cex-*.log`` after a run with the rule removed.
      - A NAK starts a replay. The replay timer expires during the frame-table
        lookup, and again at every lookup after it, so the replayed frame never
        leaves. Assertion "NAK not served in time", 2,648 states.
+   * - Session repeat after a restart
+     - none, the rule as built
+     - From power-up, ``clk_rx`` of end 0 is reset, and end 0 restarts in
+       session 1. ``clk_tx`` of end 0 is reset before the ``clk_fab`` side
+       has re-based for session 1, so the record still holds 0, and end 0
+       takes session 1 again. Invariant "no session repeated across a reset
+       of clk_tx", 32 states at the shortest.
 
 Bench cases
 -----------
@@ -395,6 +485,18 @@ far end is the bench's MAC model.
      - Set ``REPLAY_TIMEOUT`` to 16, let 20 frames go out, and drop them all.
      - Every dropped frame is resent in order, and the replay does not loop at
        the oldest frame.
+   * - Session repeat after a restart
+     - With the link up, reset ``rst_rxP_n``, then reset ``rst_txP_n`` before
+       ``sut_rx_credit`` has re-based for the new session (a frame being
+       delivered on ``rxtP_data`` holds the re-base off).
+     - The interface asks for a session other than the one taken at the
+       restart. The model predicts the same session with the RTL as built,
+       and no frame released on an acknowledgement of an earlier session.
+   * - Last session before the re-base
+     - Restart the port until its session is 254 and re-based, reset
+       ``rst_txP_n`` so that it takes 255, and reset ``rst_rxP_n`` before
+       the re-base.
+     - The port restarts in session 1, and both ends come up.
    * - Stale credit limit
      - After a credit update, deliver an older control frame again.
      - The port's limit does not move back, and it sends no entry beyond the

@@ -11,7 +11,7 @@ const
   FRAMES_1: 0;
   MAX_FRAMES: 2;
   FAULTS: 2;
-  RESTARTS: 1;
+  RESETS: 2;
   DUPLICATE: true;
   REORDER: true;
 
@@ -53,6 +53,7 @@ type
     limit: Credit;
     queued: PayloadCount;
     nak_request: boolean;
+    ready: boolean;
 
     -- receiver
     far_known: boolean;
@@ -66,17 +67,23 @@ type
     granted: Credit;
     held: 0..INITIAL_CREDIT;
 
+    -- session record on clk_fab
+    grant_session: Session;
+    pending: boolean;
+    tx_reset_seen: boolean;
+
     -- checker state
     delivered: array[Payload] of boolean;
     last_delivered: -1..MAX_FRAMES-1;
     lost: array[Payload] of boolean;
+    session_before_reset: Session;
   end;
 
 var
   port: array[Side] of Port;
   channel: array[Side] of Channel;
   faults_left: 0..FAULTS;
-  restarts_left: 0..RESTARTS;
+  resets_left: 0..RESETS;
 
 -- Modular helpers
 
@@ -98,6 +105,46 @@ end;
 function far(e: Side): Side;
 begin
   return 1 - e;
+end;
+
+-- Session steps
+
+-- Step from the last session to 1 while clk_fab still holds off a re-base
+-- for 0 after a reset of clk_tx, because a 0 would never be granted.
+function next_session(e: Side): Session;
+begin
+  if port[e].session = SESSION_MODULUS-1 & port[e].tx_reset_seen then
+    return 1;
+  endif;
+  return (port[e].session + 1) % SESSION_MODULUS;
+end;
+
+function session_after_reset(e: Side): Session;
+begin
+  if port[e].grant_session = SESSION_MODULUS-1 then
+    return 1;
+  endif;
+  return port[e].grant_session + 1;
+end;
+
+function rebase_due(e: Side): boolean;
+begin
+  return port[e].pending & !(port[e].tx_reset_seen & port[e].session = 0);
+end;
+
+-- Let no frame event come between a restart and its re-base, which takes a
+-- few clk_fab cycles. Only the resets can.
+function settled(): boolean;
+begin
+  return forall e: Side do !rebase_due(e) end;
+end;
+
+-- Take the first reset anywhere, and a later one only while that end waits
+-- for its re-base, where it can change the session taken.
+function reset_allowed(e: Side): boolean;
+begin
+  return port[e].ready
+    & (resets_left = RESETS | resets_left > 0 & rebase_due(e));
 end;
 
 -- Channel operations
@@ -176,15 +223,14 @@ begin
     -- take a new session and forget the far one
     p.up := false;
     p.session := new_session;
+    p.pending := true;
+    undefine p.session_before_reset;
     p.far_known := false;
     undefine p.far_session;
     p.expected := 0;
     p.gap := false;
     p.got_echo := false;
     p.far_up := false;
-
-    -- re-base the granted limit
-    p.granted := (INITIAL_CREDIT - p.held + CREDIT_MODULUS) % CREDIT_MODULUS;
   end;
 end;
 
@@ -299,20 +345,24 @@ begin
       endif;
 
     case RESTART:
-      if p.up then
-        if !(p.far_known & m.session = p.far_session & m.echo_valid & m.echo = p.session) then
-          restart(e, (p.session + 1) % SESSION_MODULUS);
+      if !p.ready then
+        -- drop while the transmitter is in reset, the far end repeats
+      else
+        if p.up then
+          if !(p.far_known & m.session = p.far_session & m.echo_valid & m.echo = p.session) then
+            restart(e, next_session(e));
+          endif;
         endif;
-      endif;
-      if !p.up then
-        if !p.far_known | m.session != p.far_session then
-          p.far_known := true;
-          p.far_session := m.session;
-          p.expected := 0;
-          p.gap := false;
-        endif;
-        if m.echo_valid & m.echo = p.session then
-          p.got_echo := true;
+        if !p.up then
+          if !p.far_known | m.session != p.far_session then
+            p.far_known := true;
+            p.far_session := m.session;
+            p.expected := 0;
+            p.gap := false;
+          endif;
+          if m.echo_valid & m.echo = p.session then
+            p.got_echo := true;
+          endif;
         endif;
       endif;
 
@@ -339,6 +389,7 @@ begin
       p.limit := 0;
       p.queued := 0;
       p.nak_request := false;
+      p.ready := true;
       p.far_known := false;
       p.expected := 0;
       p.gap := false;
@@ -346,6 +397,9 @@ begin
       p.far_up := false;
       p.granted := INITIAL_CREDIT;
       p.held := 0;
+      p.grant_session := 0;
+      p.pending := false;
+      p.tx_reset_seen := false;
       for x: Payload do
         p.delivered[x] := false;
         p.lost[x] := false;
@@ -355,7 +409,7 @@ begin
     channel[e].count := 0;
   end;
   faults_left := FAULTS;
-  restarts_left := RESTARTS;
+  resets_left := RESETS;
 end;
 
 ruleset e: Side do
@@ -363,7 +417,7 @@ ruleset e: Side do
   -- Transmitter
 
   rule "send new data frame"
-    port[e].up & !port[e].replaying & !port[e].nak_request
+    settled() & port[e].up & !port[e].replaying & !port[e].nak_request
     & port[e].queued < frames_of(e)
     & sequence_distance(port[e].next, port[e].oldest) < WINDOW
     & credit_distance(port[e].limit, port[e].sent) >= 1
@@ -380,7 +434,7 @@ ruleset e: Side do
   end;
 
   rule "replay one frame"
-    port[e].up & port[e].replaying & !port[e].nak_request
+    settled() & port[e].up & port[e].replaying & !port[e].nak_request
     & channel[e].count < CHANNEL_SLOTS
   ==>
   begin
@@ -395,7 +449,7 @@ ruleset e: Side do
   end;
 
   rule "replay timer expires"
-    port[e].up & port[e].oldest != port[e].next
+    settled() & port[e].up & port[e].oldest != port[e].next
   ==>
   begin
     port[e].replaying := true;
@@ -403,7 +457,7 @@ ruleset e: Side do
   end;
 
   rule "send NAK frame"
-    port[e].up & port[e].nak_request & channel[e].count < CHANNEL_SLOTS
+    settled() & port[e].up & port[e].nak_request & channel[e].count < CHANNEL_SLOTS
   ==>
   begin
     send_short(e, NAK);
@@ -411,7 +465,7 @@ ruleset e: Side do
   end;
 
   rule "send control frame"
-    port[e].up & channel[e].count < CHANNEL_SLOTS
+    settled() & port[e].up & channel[e].count < CHANNEL_SLOTS
   ==>
   begin
     send_short(e, CONTROL);
@@ -420,7 +474,7 @@ ruleset e: Side do
   -- Keep sending restart requests after link up until the far end shows that
   -- it is up too, or a lost last request leaves the far end in restart for good.
   rule "send restart request"
-    (!port[e].up | !port[e].far_up) & channel[e].count < CHANNEL_SLOTS
+    settled() & port[e].ready & (!port[e].up | !port[e].far_up) & channel[e].count < CHANNEL_SLOTS
   ==>
   var m: Message;
   begin
@@ -428,12 +482,13 @@ ruleset e: Side do
       undefine m;
       m.kind := RESTART;
       m.session := p.session;
-      m.echo_valid := p.far_known;
-      if p.far_known then
+      -- echo once this session is granted
+      m.echo_valid := p.far_known & !p.pending;
+      if m.echo_valid then
         m.echo := p.far_session;
       endif;
       channel_push(e, m);
-      if !p.up & p.far_known then
+      if !p.up & m.echo_valid then
         if p.got_echo then
           p.up := true;
           p.got_echo := false;
@@ -445,24 +500,42 @@ ruleset e: Side do
   -- Receiver
 
   rule "NAK retry while a gap persists"
-    port[e].gap & !port[e].nak_request
+    settled() & port[e].gap & !port[e].nak_request
   ==>
   begin
     port[e].nak_request := true;
   end;
 
   rule "receive transport returns a credit"
-    port[e].held > 0
+    settled() & port[e].held > 0
   ==>
   begin
     port[e].held := port[e].held - 1;
     port[e].granted := (port[e].granted + 1) % CREDIT_MODULUS;
   end;
 
+  -- Session record on clk_fab
+
+  -- Re-base the granted limit for the current session. After a reset of
+  -- clk_tx the reset value 0 is not re-based, so the record survives until
+  -- the transmitter has read it.
+  rule "re-base the granted limit"
+    rebase_due(e)
+  ==>
+  begin
+    alias p: port[e] do
+      p.granted := (INITIAL_CREDIT - p.held + CREDIT_MODULUS) % CREDIT_MODULUS;
+      p.grant_session := p.session;
+      p.pending := false;
+      p.tx_reset_seen := false;
+      undefine p.session_before_reset;
+    end;
+  end;
+
   -- Channel from end e
 
   rule "deliver head frame"
-    channel[e].count > 0
+    settled() & channel[e].count > 0
   ==>
   var m: Message;
   begin
@@ -472,7 +545,7 @@ ruleset e: Side do
   end;
 
   rule "deliver head frame as bad"
-    channel[e].count > 0 & faults_left > 0
+    settled() & channel[e].count > 0 & faults_left > 0
   ==>
   begin
     channel_remove(e, 0);
@@ -482,7 +555,7 @@ ruleset e: Side do
 
   ruleset i: 0..CHANNEL_SLOTS-1 do
     rule "lose frame"
-      i < channel[e].count & faults_left > 0
+      settled() & i < channel[e].count & faults_left > 0
     ==>
     begin
       channel_remove(e, i);
@@ -490,7 +563,7 @@ ruleset e: Side do
     end;
 
     rule "duplicate frame"
-      DUPLICATE & i < channel[e].count & channel[e].count < CHANNEL_SLOTS
+      settled() & DUPLICATE & i < channel[e].count & channel[e].count < CHANNEL_SLOTS
       & faults_left > 0
     ==>
     begin
@@ -500,7 +573,7 @@ ruleset e: Side do
   end;
 
   rule "reorder two frames"
-    REORDER & channel[e].count >= 2 & faults_left > 0
+    settled() & REORDER & channel[e].count >= 2 & faults_left > 0
   ==>
   var m: Message;
   begin
@@ -510,17 +583,43 @@ ruleset e: Side do
     faults_left := faults_left - 1;
   end;
 
-  -- Restart of one end alone
+  -- Resets of one end
 
-  -- Take one more than the last session after a reset of any domain. The
-  -- transmitter recovers its session from the copy held on clk_rx, because
-  -- restarting at 0 lets a late echo of the old session bring the link up.
-  rule "restart of one end alone"
-    restarts_left > 0
+  rule "reset of clk_rx"
+    reset_allowed(e)
   ==>
   begin
-    restart(e, (port[e].session + 1) % SESSION_MODULUS);
-    restarts_left := restarts_left - 1;
+    restart(e, next_session(e));
+    resets_left := resets_left - 1;
+  end;
+
+  -- Clear the session to its reset value, but keep the record on clk_fab.
+  -- The queue flush is taken as empty, so the entries after it go out.
+  rule "reset of clk_tx"
+    reset_allowed(e)
+  ==>
+  var old: Session;
+  begin
+    alias p: port[e] do
+      old := p.session;
+      restart(e, 0);
+      p.ready := false;
+      p.tx_reset_seen := true;
+      p.session_before_reset := old;
+    end;
+    resets_left := resets_left - 1;
+  end;
+
+  -- Take one more than the recorded session once it has crossed to clk_tx
+  rule "transmitter reads the record"
+    !port[e].ready
+  ==>
+  begin
+    alias p: port[e] do
+      p.session := session_after_reset(e);
+      p.pending := true;
+      p.ready := true;
+    end;
   end;
 
 end;
@@ -535,6 +634,14 @@ invariant "credits never overrun"
 invariant "outstanding frames within the window"
   forall e: Side do
     sequence_distance(port[e].next, port[e].oldest) <= WINDOW
+  end;
+
+-- The session before the reset is kept from the reset of clk_tx until the
+-- session taken after it is re-based or replaced by a restart.
+invariant "no session repeated across a reset of clk_tx"
+  forall e: Side do
+    !port[e].ready | isundefined(port[e].session_before_reset)
+    | port[e].session != port[e].session_before_reset
   end;
 
 liveness "every frame delivered or dropped by a restart"
