@@ -461,7 +461,9 @@ changes the architecture.
        side of the flush, and steps from 255 to 1 until its session is
        granted.
      - ``+test=restart_tx0`` (pulses of 1 to 16 cycles at three phases),
-       ``+test=reset_ports``
+       ``+test=reset_ports``, ``+test=session_wrap`` (session 255 steps to 1
+       after a reset of ``clk_txP`` and at a restart before the re-base, and
+       to 0 at a reset of ``clk_fab`` once 255 has been re-based)
    * - G2
      - At power-up a queue's flush handshake can start halfway through a
        cycle, which both resets hold; the slot credits then came up to 3

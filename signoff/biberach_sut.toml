@@ -15,6 +15,13 @@ sdc = ["constraints/biberach_sut.func.sdc"]
 name = "shift"
 sdc = ["constraints/biberach_sut.shift.sdc"]
 
+# Sessions past 255, a run beyond the twelve of the design file
+[[extra_bench]]
+top = "biberach_sut_tb"
+files = ["tb/sut_reference.sv", "tb/biberach_sut_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=session_wrap"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]

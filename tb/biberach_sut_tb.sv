@@ -333,6 +333,13 @@ module biberach_sut_tb;
   bit grant_check_off [PORTS] = '{default: 0};
   logic [63:0] grant_last [PORTS];
 
+  // A restart with nothing held by the receive transport grants at least the initial credit
+  realtime held_busy_time [PORTS] = '{default: -1.0e9};
+  bit grant_floor_on [PORTS] = '{default: 0};
+
+  // Session whose first restart request on mac_txP asserts rst_rxP_n at once, or -1
+  int restart_on_session [PORTS] = '{default: -1};
+
   // Highest data frame of each far session whose payload reached the receive transport
   int accepted_through [PORTS][$];
   realtime accepted_time [PORTS][$];
@@ -782,6 +789,10 @@ module biberach_sut_tb;
             tx_frame[port].start_time = $realtime;
             tx_in_frame[port] = 1;
             header = decode_header(mac_tx_data[port]);
+            if (header.kind == int'(TYPE_RESTART) && header.session == restart_on_session[port]) begin
+              rst_rx_n[port] = 1'b0;
+              restart_on_session[port] = -1;
+            end
             if (nak_armed[port] && header.kind == int'(TYPE_DATA)) begin
               if (header.sequence_number != trackers[port].next_sequence) begin
                 nak_latency_last[port] = tx_edges[port] - nak_mark_edges[port];
@@ -1064,6 +1075,7 @@ module biberach_sut_tb;
     end
     grant_known[port] = 0;
     grant_check_off[port] = 0;
+    grant_floor_on[port] = $realtime - held_busy_time[port] > 100.0;
   endfunction
 
   // The limits a port grants can never run ahead of the room its receive transport has
@@ -1089,6 +1101,12 @@ module biberach_sut_tb;
         check_fail($sformatf("mac_tx%0d %s frame: class %0d granted up to %0d in this session, room for %0d", port,
                              kind_name(header.kind), class_id, grant_total[port][class_id], bound));
         grant_total[port][class_id] = bound;
+      end
+      if (grant_floor_on[port] && grant_total[port][class_id] < credits[port].initial_credit[class_id]) begin
+        check_fail($sformatf("mac_tx%0d %s frame in session %0d: class %0d granted %0d, the initial credit is %0d and the receive transport held nothing",
+                             port, kind_name(header.kind), trackers[port].session, class_id, grant_total[port][class_id],
+                             credits[port].initial_credit[class_id]));
+        grant_floor_on[port] = 0;
       end
     end
     grant_known[port] = 1;
@@ -1485,6 +1503,16 @@ module biberach_sut_tb;
         check_fail($sformatf("rxt%0d gap inside a frame", port));
       end
       rxt_in_frame[port] = 0;
+    end
+
+    // Note when the transport holds entries, which lowers the grant of a restart
+    for (int held_class = 0; held_class < CLASSES; held_class++) begin
+      if (credits[port].held[held_class] != 0) begin
+        held_busy_time[port] = $realtime;
+        if ($realtime < restart_time[port] + 60.0) begin
+          grant_floor_on[port] = 0;
+        end
+      end
     end
 
     // Return one credit whose delay has passed and whose class is not held
@@ -2167,6 +2195,7 @@ module biberach_sut_tb;
       "restart_tx0": test_restart_tx0();
       "stall_port": test_stall_port();
       "stall_class": test_stall_class();
+      "session_wrap": test_session_wrap();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3991,6 +4020,219 @@ module biberach_sut_tb;
                     $sformatf("FRAMES_DROPPED_TX_%0d", port));
     expect_register(port_register(far_port, REG_FRAMES_DROPPED_TX), (far_dropped_before + 32'(far_outstanding)) & 32'hFFFF,
                     $sformatf("FRAMES_DROPPED_TX_%0d", far_port));
+  endtask
+
+  // Step the session of a port by one with a short pulse of rst_rxP_n, and wait for its restart request
+  task automatic session_step(int port);
+    int restarts_before;
+    realtime started;
+    restarts_before = trackers[port].restarts;
+    @(negedge clk_rx[port]);
+    rst_rx_n[port] = 1'b0;
+    repeat (2) @(negedge clk_rx[port]);
+    rx_release_pending[port] = 1;
+    @(negedge clk_rx[port]);
+    #(0.05);
+    rst_rx_n[port] = 1'b1;
+    started = $realtime;
+    while (trackers[port].restarts == restarts_before && $realtime - started < 1000.0) begin
+      @(negedge clk_tx[port]);
+    end
+    if (trackers[port].restarts == restarts_before) begin
+      check_fail($sformatf("mac_tx%0d sent no restart request in 1000 ns after a pulse of rst_rx%0d_n in session %0d", port,
+                           port, trackers[port].session));
+    end
+  endtask
+
+  task automatic step_session_to(int port, int target);
+    realtime started;
+    note($sformatf("port %0d: stepping from session %0d to %0d with pulses of rst_rx%0d_n", port, trackers[port].session,
+                   target, port));
+    started = $realtime;
+    while (trackers[port].session != target && failures == 0) begin
+      session_step(port);
+      if (trackers[port].session % 64 == 0) begin
+        note($sformatf("port %0d: session %0d", port, trackers[port].session));
+      end
+    end
+    note($sformatf("port %0d: session %0d reached in %0.0f ns", port, trackers[port].session, $realtime - started));
+    wait_links_up();
+  endtask
+
+  // Wait for the next session of a port and check it
+  task automatic expect_next_session(int port, int expected, string reason);
+    int restarts_before;
+    int session_before;
+    realtime started;
+    restarts_before = trackers[port].restarts;
+    session_before = trackers[port].session;
+    started = $realtime;
+    while (trackers[port].restarts == restarts_before && $realtime - started < 2000.0) begin
+      @(negedge clk_tx[port]);
+    end
+    if (trackers[port].restarts == restarts_before) begin
+      check_fail($sformatf("mac_tx%0d sent no restart request in 2000 ns after %s", port, reason));
+    end else if (trackers[port].session != expected) begin
+      check_fail($sformatf("mac_tx%0d went from session %0d to %0d after %s, expected %0d", port, session_before,
+                           trackers[port].session, reason, expected));
+    end else begin
+      note($sformatf("port %0d: session %0d to %0d after %s", port, session_before, trackers[port].session, reason));
+    end
+  endtask
+
+  // Entries flow both ways on the link of a port, and LINK_STATUS shows the sessions
+  task automatic wrap_traffic(int port, string reason);
+    int delivered_before [2];
+    int links [2];
+    logic [31:0] status;
+    links[0] = port;
+    links[1] = port ^ 1;
+    wait_links_up();
+    settle_port(port);
+    foreach (links[index]) begin
+      delivered_before[index] = rxt_entries[links[index] ^ 1];
+      for (int destination = 0; destination < 4; destination++) begin
+        push_entries(links[index], scaled_destination(4 * destination + index), 8);
+      end
+    end
+    drain(reason);
+    close_ledger(reason);
+    for (int index = 0; index < PORTS; index++) begin
+      rx_relaxed[index] = 0;
+    end
+    foreach (links[index]) begin
+      note($sformatf("port %0d delivered %0d entries to its far end after %s", links[index],
+                     rxt_entries[links[index] ^ 1] - delivered_before[index], reason));
+      if (rxt_entries[links[index] ^ 1] - delivered_before[index] < 32) begin
+        check_fail($sformatf("port %0d delivered %0d of 32 entries after %s", links[index],
+                             rxt_entries[links[index] ^ 1] - delivered_before[index], reason));
+      end
+    end
+    read_port(port, REG_LINK_STATUS, status);
+    if (status[0] !== 1'b1 || int'(status[15:8]) != trackers[port].session
+        || int'(status[23:16]) != trackers[port ^ 1].session) begin
+      check_fail($sformatf("LINK_STATUS_%0d reads %h after %s, expected up, own session %0d, far session %0d", port,
+                           status, reason, trackers[port].session, trackers[port ^ 1].session));
+    end
+  endtask
+
+  // Reset of clk_fab with the far end silenced, while restart requests of a made-up far session
+  // that echo session 0 stream in. The port must not echo, and so come up, before it has re-based.
+  // Run clk_fab at a tenth of its rate meanwhile, so that the re-base comes many clk_txP cycles
+  // after the port has left its flush and heard the far session.
+  task automatic wrap_fab_reset(int port, logic [7:0] far_session);
+    int far_port;
+    logic [31:0] status;
+    real fast_period;
+    realtime started;
+    far_port = port ^ 1;
+    note($sformatf("port %0d: rst_fab_n in session %0d at a tenth of the clk_fab rate, far end silenced, restart requests of far session %0d echoing 0",
+                   port, trackers[port].session, far_session));
+    fast_period = fab_period;
+    fab_period = 10.0 * fast_period;
+    wait_fab(2);
+    for (int kind = 0; kind <= int'(TYPE_RESTART); kind++) begin
+      channels[far_port].drop_kind[kind] = 1;
+    end
+    for (int index = 0; index < PORTS; index++) begin
+      ledger.allow_loss(index, 0, ENTRY_LOSSABLE, -1.0e9);
+      accept_state[index] = ENTRY_LOSSABLE;
+      rx_relaxed[index] = 1;
+    end
+    fab_reset_start = $realtime;
+    fab_reset_end = 1.0e12;
+    rst_fab_n = 1'b0;
+    for (int index = 0; index < PORTS; index++) begin
+      credits[index] = new(index);
+      return_class[index].delete();
+      return_due[index].delete();
+      for (int class_id = 0; class_id < CLASSES; class_id++) begin
+        session_delivered[index][class_id] = 0;
+      end
+      grant_known[index] = 0;
+      grant_check_off[index] = 1;
+    end
+    settings_defaults();
+    wait_fab(20);
+    @(negedge clk_fab);
+    #(0.05);
+    for (int index = 0; index < PORTS; index++) begin
+      accept_state[index] = ENTRY_REQUIRED;
+    end
+    rst_fab_n = 1'b1;
+    fab_reset_end = $realtime;
+    for (int copy = 0; copy < 24; copy++) begin
+      inject_frame(far_port, make_restart(far_port, far_session, 1, 0));
+    end
+    expect_next_session(port, 0, "rst_fab_n in session 255, re-based");
+    started = $realtime;
+    while (!trackers[port].data_mode && $realtime - started < 2000.0) begin
+      @(negedge clk_tx[port]);
+    end
+    read_port(port, REG_LINK_STATUS, status);
+    if (status[0] !== 1'b1 || status[15:8] != 8'd0 || status[23:16] != far_session) begin
+      check_fail($sformatf("LINK_STATUS_%0d reads %h, expected up, own session 0, far session %0d", port, status,
+                           far_session));
+    end
+    fab_period = fast_period;
+    wait_fab(2);
+    for (int kind = 0; kind <= int'(TYPE_RESTART); kind++) begin
+      channels[far_port].drop_kind[kind] = 0;
+    end
+    expect_next_session(port, 1, "a restart request of the real far end");
+    wait_links_up();
+    configure();
+  endtask
+
+  // Sessions past 255: a reset of clk_txP after a re-based 254 and after a re-based 255, a restart
+  // before the session taken after a reset of clk_txP is re-based, and a reset of clk_fab after a
+  // re-based 255
+  task automatic test_session_wrap();
+    int port;
+    port = 2;
+    bring_up();
+    set_all_ports(REG_CONTROL_INTERVAL, 100);
+    traffic_stop();
+    drain("idle before the session steps");
+    rx_relaxed[port] = 1;
+    rx_relaxed[port ^ 1] = 1;
+    ledger.allow_loss(port, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+    ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+
+    // Reset after a re-based 254, then a restart before 255 can have been re-based. The port asserts
+    // rst_rxP_n as it presents its first request of 255, sooner than the session can cross to clk_fab
+    // and its grant come back.
+    step_session_to(port, 254);
+    restart_on_session[port] = 255;
+    reset_tx(port, 8);
+    expect_next_session(port, 255, $sformatf("rst_tx%0d_n after a re-based 254", port));
+    if (restart_on_session[port] >= 0) begin
+      check_fail($sformatf("port %0d presented no restart request of session 255", port));
+      restart_on_session[port] = -1;
+    end
+    repeat (2) @(negedge clk_rx[port]);
+    rx_release_pending[port] = 1;
+    @(negedge clk_rx[port]);
+    #(0.05);
+    rst_rx_n[port] = 1'b1;
+    expect_next_session(port, 1, "a restart in session 255 before it was re-based");
+    wrap_traffic(port, "a restart from an unbased 255");
+
+    // Reset after a re-based 255
+    rx_relaxed[port] = 1;
+    rx_relaxed[port ^ 1] = 1;
+    step_session_to(port, 255);
+    reset_tx(port, 8);
+    expect_next_session(port, 1, $sformatf("rst_tx%0d_n after a re-based 255", port));
+    wrap_traffic(port, $sformatf("rst_tx%0d_n after a re-based 255", port));
+
+    // Reset of clk_fab after a re-based 255, which steps to 0
+    rx_relaxed[port] = 1;
+    rx_relaxed[port ^ 1] = 1;
+    step_session_to(port, 255);
+    wrap_fab_reset(port, 8'h5A);
+    wrap_traffic(port, "rst_fab_n after a re-based 255");
+    final_checks("session wrap");
   endtask
 
   // One far end stops returning credit: the other ports must keep flowing

@@ -685,6 +685,7 @@ package sut_reference;
     bit echo_received = 0;
     bit echo_sent = 0;
     bit far_session_seen[256];
+    bit rebase_shown = 0;
     bit replay_active = 0;
     int replay_last = 0;
     bit restart_event = 0;
@@ -757,12 +758,20 @@ package sut_reference;
               check_fail($sformatf("%s: session %0d after a reset of clk_tx, expected %0d, one more than the session last re-based",
                                    where, header.session, session == 255 ? 1 : session + 1));
             end
+          end else if (session == 255 && !rebase_shown) begin
+            if (header.session != 1 && header.session != 0) begin
+              check_fail($sformatf("%s: session went from 255 to %0d, expected 1, or 0 once re-based", where,
+                                   header.session));
+            end
           end else if (header.session != (session + 1) % 256) begin
             check_fail($sformatf("%s: session went from %0d to %0d, expected one more", where, session, header.session));
           end
         end
         if (header.kind != int'(TYPE_RESTART)) begin
           check_fail($sformatf("%s: new session %0d opened without a restart request", where, header.session));
+        end
+        if (tx_reset_pending) begin
+          rebase_shown = 0;
         end
         new_session(header.session);
         restart_event = 1;
@@ -776,6 +785,11 @@ package sut_reference;
       end
       expect_restart_request = 0;
       data_mode = header.kind != int'(TYPE_RESTART);
+
+      // An echo or a frame with limits shows that the session has been re-based
+      if (data_mode || header.echo_valid == 1) begin
+        rebase_shown = 1;
+      end
 
       // Source of every frame, within a settings change
       if (header.source != source_ids[0] && header.source != source_ids[1]) begin

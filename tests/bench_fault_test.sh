@@ -82,6 +82,7 @@ expect_caught() {
 expect_pass nak
 expect_pass drain
 expect_pass restart_tx0
+expect_pass session_wrap
 
 # Receive FIFO overflow forgotten in an idle beat inside the frame
 expect_caught fault_overflow drain "rxt[0-9]|never delivered|delivered after it"
@@ -91,6 +92,10 @@ expect_caught fault_half nak "32768 ahead"
 
 # Far session bit 5 lost in the link control
 expect_caught fault_far_session restart_tx0 "echo"
+
+# Session 255 stepped to 0 after a reset of clk_tx, and at a restart before the re-base
+expect_caught fault_wrap_reset session_wrap "after a reset of clk_tx, expected 1|re-based 255, expected 1"
+expect_caught fault_wrap_restart session_wrap "before it was re-based, expected 1"
 
 # Bit 15 of a received NAK lost in its crossing
 expect_caught fault_nak_top nak "high bit flipped"
