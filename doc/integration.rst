@@ -188,7 +188,9 @@ are low. There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Partition P takes chains 2P and 2P+1. Every hop between the top's tree and a
 partition's tree, or between clock domains, goes through a lockup latch. The
 chains are stitched during implementation, and the RTL holds ``scan_out``
-low.
+low. In ``shift`` mode the MAC pins are budgeted against the partition's mean
+``clk_txP`` and ``clk_rxP`` arrival, as in ``func`` mode, and every other data
+pin against the mean arrival of the top's registers.
 
 Registers
 ---------

@@ -791,6 +791,18 @@ southwest corner of the die. Partition p spans x = 61.0 + 90.3p to
 139.3 + 90.3p and y = 0 to 156.6, and its ``clk_fab`` pin is at the middle of
 its north edge, at x = 100.2, 190.4, 280.7 and 371.0.
 
+At the top, each MAC, clock and reset pin stands straight below its
+partition pin, and each receive-transport pin straight above its partition
+pin on the north edge, on the same layer. The fabric pins take the north edge
+between port 1's and port 2's receive-transport pins, ordered by bit slice.
+Left to the pin placer, each port's 270 receive-transport pins were packed
+into 7 to 9 um, and port 1's, kept west of the fabric pins, overflowed the
+global route by 438 in one column. The registers that write a queue macro
+are moved to the macro pins they drive after global placement and are
+legalized in the channel beside the macro, where the trunk's queue leaf
+reaches them. Placed by their fan-in alone, one macro's write registers stood
+up to 190 um away.
+
 Clock distribution
 ------------------
 
@@ -967,10 +979,17 @@ Clock trees and hold repair as built
 
 The trees are built by the tool's tree builder (``flow/cts.tcl``) with the
 settings in ``flow/closing.tcl``, after four steps of the flow's own that the
-builder does not do, and at the top one step after it. The planned ``clk_fab`` trunk of equal wire length has not
-been built by hand: the builder's tree, which balances each partition pin
-against the partition's own insertion from its timing view, takes its place
-in this release, and its skew is listed as open where it misses.
+builder does not do. At the top, ``clk_fab`` gets the planned trunk first
+(``flow/clock_trunk.tcl``, with the settings under ``clock_trunk`` in the
+top's settings). A buffered line runs from the pin to the middle of the
+partition row, an H reaches a branch point above each partition pin, and from
+each branch point lines of one length go to the partition pin, to the
+register taps of its column and to the queue macros of its port. The builder
+then builds only the trees below the taps. Each queue macro's write clock and
+its data registers hang on a leaf of their own, whose delay lines are chosen
+at FF for a lead of 25 to 30 ps, and the early leaves are padded with BUFx4
+up to the arrival of 95% of the registers at SS. Steps 2 and 5 below apply
+where there is no trunk, in the partition.
 
 1. Every clock gate that drives more than 48 registers is split into copies,
    each driving one region of its registers, found by halving their box
@@ -1008,7 +1027,14 @@ in this release, and its skew is listed as open where it misses.
 Wires of the trees are estimated on M5, whose resistance is about a third of
 the layers that the kit's estimate uses. Setup and hold are repaired after the
 tree with the scan enable left free, so that shift paths inside one tree are
-repaired as functional paths, with a hold margin of 15 ps at SS and FF. After
+repaired as functional paths, with a hold margin of 15 ps at SS and FF. A
+session with the shift constraints then repairs hold once more
+(``flow/hold_shift.tcl``), since the paths into the crossings' first stages
+are timed only in shift, where the clocks are one. In the partition this took
+1,018 endpoints from -117.6 ps to +14.4 ps with 2,666 buffers, which the
+routed database's hold ECO had been left to mend before (463 endpoints and
+666 delay cells in the fifth pass, whose route then did not end). The top
+runs that session once for each corner. After
 detailed routing, a hold ECO on the extracted database runs once with the
 functional constraints and once with the shift constraints, each in a session
 of its own, since scan shift times the cross-domain data pins that the
