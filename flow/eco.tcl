@@ -122,6 +122,83 @@ proc setup_room {pin name before} {
   return $room
 }
 
+# Swap the single-load cells on an endpoint's shortest path to the regular
+# threshold voltage first, from the endpoint back. The flavours share one
+# layout but their implant layer, so a swap needs no placement or routing,
+# where a delay cell takes a route of the whole block: the fifth pass's ECO
+# route and this pass's first one stopped with DRT-1231 on registers that
+# were not touched.
+proc flavour_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|SL|R)$} $master -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+# An endpoint that swaps have brought to swap_floor keeps no delay cell. The
+# extracted timing here read the same worst shift hold as the sign-off's
+# (-102.3 ps at SS on the fifth pass's routed partition), and a delay cell
+# costs a route of the whole block.
+set swap_floor 2.0
+set swapped 0
+dict for {name entry} $endpoints {
+  lassign $entry pin slack
+  set setup_before [pin_slack $pin max]
+  if {$setup_before eq ""} {
+    set setup_before 1e6
+  }
+  set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+  set cells {}
+  foreach point [lreverse [get_property $path points]] {
+    set path_pin [get_property $point pin]
+    if {[get_property $path_pin direction] ne "output"} {
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $path_pin] 0]
+    if {$iterm eq "NULL" || ![string match *dbITerm $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[llength [flavour_of [$master getName]]] == 0 || [$master isSequential]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] != 2} {
+      continue
+    }
+    lappend cells [$inst getName]
+  }
+  set count 0
+  foreach inst_name $cells {
+    set now [pin_slack $pin min]
+    if {$now eq "" || $now >= $eco_margin} {
+      break
+    }
+    set old_master [[[$block findInst $inst_name] getMaster] getName]
+    lassign [flavour_of $old_master] base flavour
+    if {$flavour eq "R"} {
+      continue
+    }
+    replace_cell $inst_name ${base}R
+    if {[pin_slack $pin min] <= $now || [setup_room $pin $name $setup_before] < $setup_reserve} {
+      replace_cell $inst_name $old_master
+      continue
+    }
+    incr count
+  }
+  incr swapped $count
+  set now [pin_slack $pin min]
+  if {$count > 0} {
+    puts [format "eco: %s %.1f -> %.1f ps with %d cells swapped to RVT" $name $slack $now $count]
+  }
+  if {$now ne "" && ($now >= $eco_margin || ($count > 0 && $now >= $swap_floor))} {
+    dict unset endpoints $name
+  } else {
+    dict set endpoints $name [list $pin $now]
+  }
+}
+puts "eco: $session, $swapped cells swapped to RVT, [dict size $endpoints] endpoints left for delay cells"
+
 set inserted 0
 set left {}
 dict for {name entry} $endpoints {
@@ -245,8 +322,13 @@ set touched {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    set now_master [[$inst getMaster] getName]
+    set same_layout [expr {[lindex [flavour_of $master] 0] ne "" && [lindex [flavour_of $master] 0] eq [lindex [flavour_of $now_master] 0]}]
+    if {$location eq [$inst getLocation] && ($master eq $now_master || $same_layout)} {
+      continue
+    }
   }
   lappend changed $inst
   foreach iterm [$inst getITerms] {

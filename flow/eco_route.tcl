@@ -75,6 +75,20 @@ if {$all_wires} {
   puts "eco: every signal wire taken up, $destroyed nets to route"
 }
 
+# Write the database as it is where every net kept its wires, as after an
+# ECO of threshold-voltage swaps alone
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr open_nets
+  }
+}
+if {$open_nets == 0} {
+  write_db $out/$::env(OUTPUT)
+  puts "eco: no net to route, wrote $out/$::env(OUTPUT)"
+  exit
+}
+
 # Route the whole block globally for the guides of the new nets. The global
 # router's incremental mode spent over 25 minutes in its maze router on the
 # 2,976 nets of the partition's shift session, where a full route takes five.
