@@ -166,15 +166,16 @@ biberach_sut_gds_inputs := $(BUILD)/sut_port/final.stamp
 # The top is placed and routed on the views of the partition's global route
 # and repaired on its final views, so that both levels route at once
 early_views := $(BUILD)/sut_port/early
-# Hold ECO sessions on the routed database, MODE:CORNERS each. The top's
-# sessions take one corner each, for its MAC clocks' arrival. With none
-# (LEVEL_eco_sessions= on the command line), the routed database goes on
-# as it is.
 # Shift-mode hold repair after the tree, one session for each entry
 sut_port_shift_hold_sessions := SS+FF
 biberach_sut_shift_hold_sessions := SS FF
-sut_port_eco_sessions := func:SS+FF shift:SS+FF
-biberach_sut_eco_sessions := func:SS func:FF shift:SS shift:FF
+# ECO sessions on the routed database, MODE:CORNERS each: setup first, by
+# threshold-voltage swaps, then hold in each mode. The top's hold sessions
+# take one corner each, for its MAC clocks' arrival. With none
+# (LEVEL_eco_sessions= on the command line), the routed database goes on
+# as it is.
+sut_port_eco_sessions := setup:SS+FF func:SS+FF shift:SS+FF
+biberach_sut_eco_sessions := setup:SS+FF func:SS func:FF shift:SS shift:FF
 
 # The top repairs after global routing without the router's incremental mode
 sut_port_grt := flow/grt.tcl

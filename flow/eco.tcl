@@ -38,7 +38,7 @@ foreach corner $corners {
   read_spef -corner $corner $out/$::env(SPEF)
 }
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
+read_sdc [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_min_layer-$top_layer -clock $clock_min_layer-$top_layer
 set block [ord::get_db_block]
@@ -67,6 +67,18 @@ proc pin_slack {pin delay} {
   return $worst
 }
 
+# Worst slack of the paths through a pin
+proc through_slack {pin delay} {
+  set worst ""
+  foreach path [find_timing_paths -through $pin -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Number the new cells after the flow's own hold buffers, so that the share
 # of hold buffers counts them
 set next 0
@@ -83,7 +95,8 @@ foreach inst [$block getInsts] {
 }
 
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max $eco_margin -group_path_count 10000 -endpoint_path_count 1] {
+set hold_paths [expr {$mode eq "setup" ? {} : [find_timing_paths -path_delay min -slack_max $eco_margin -group_path_count 10000 -endpoint_path_count 1]}]
+foreach path $hold_paths {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   if {![dict exists $endpoints $name]} {
@@ -198,6 +211,67 @@ dict for {name entry} $endpoints {
   }
 }
 puts "eco: $session, $swapped cells swapped to RVT, [dict size $endpoints] endpoints left for delay cells"
+
+# Setup session: swap the cells on each missing endpoint's longest path to
+# SLVT, slowest arc first, where the hold through the cell keeps the margin.
+# Like the RVT swaps for hold, these need no placement or routing.
+if {$mode eq "setup"} {
+  set setup_target 5.0
+  set setup_swaps 0
+  # Take the endpoints by name, since a swap frees the timer's paths
+  set setup_names {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    lappend setup_names [list [get_full_name $pin] [get_property $pin is_port]]
+  }
+  puts "eco: $session, [llength $setup_names] endpoints under $setup_target ps of setup"
+  foreach entry $setup_names {
+    lassign $entry name is_port
+    set pin [expr {$is_port ? [get_ports $name] : [get_pins $name]}]
+    set slack [pin_slack $pin max]
+    if {$slack eq "" || $slack >= $setup_target} {
+      continue
+    }
+    set arcs {}
+    set previous ""
+    foreach point [get_property [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] points] {
+      set arrival [get_property $point arrival]
+      set path_pin [get_property $point pin]
+      if {[get_property $path_pin direction] eq "output" && $previous ne ""} {
+        lappend arcs [list [expr {$arrival - $previous}] $path_pin]
+      }
+      set previous $arrival
+    }
+    set count 0
+    foreach arc [lsort -real -decreasing -index 0 $arcs] {
+      set now [pin_slack $pin max]
+      if {$now >= $setup_target} {
+        break
+      }
+      set path_pin [lindex $arc 1]
+      set iterm [lindex [sta::sta_to_db_pin $path_pin] 0]
+      if {$iterm eq "NULL" || ![string match *dbITerm $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set old_master [[$inst getMaster] getName]
+      lassign [flavour_of $old_master] base flavour
+      if {$base eq "" || $flavour eq "SL" || [string match ICG* $old_master]} {
+        continue
+      }
+      replace_cell [$inst getName] ${base}SL
+      set hold [through_slack $path_pin min]
+      if {[pin_slack $pin max] <= $now || ($hold ne "" && $hold < $eco_margin)} {
+        replace_cell [$inst getName] $old_master
+        continue
+      }
+      incr count
+    }
+    incr setup_swaps $count
+    puts [format "eco: %s setup %.1f -> %.1f ps with %d cells swapped to SLVT" $name $slack [pin_slack $pin max] $count]
+  }
+  puts "eco: $session, $setup_swaps cells swapped to SLVT, worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
 
 set inserted 0
 set left {}
