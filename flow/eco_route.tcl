@@ -75,6 +75,40 @@ if {$all_wires} {
   puts "eco: every signal wire taken up, $destroyed nets to route"
 }
 
+# Trim each pin wider than its layer's width to the track that runs through
+# it. The top's fabric pins were drawn 24 nm wide on M3, whose wires are
+# 18 nm and whose shapes must be rectangles: its route left 1,593 Rect Only
+# violations, three at each of the 531 fabric pins on M3.
+proc trim_pins {block} {
+  set trimmed 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set width [$layer getWidth]
+        if {[$layer getDirection] ne "VERTICAL" || [$box getDX] <= $width} {
+          continue
+        }
+        lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step
+        set index [expr {int(ceil(double([$box xMin] + $width / 2 - $origin) / $step))}]
+        set centre [expr {$origin + $index * $step}]
+        if {$centre + $width / 2 > [$box xMax]} {
+          continue
+        }
+        if {$centre eq ""} {
+          continue
+        }
+        set bottom [$box yMin]
+        set top [$box yMax]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer [expr {$centre - $width / 2}] $bottom [expr {$centre + $width / 2}] $top
+        incr trimmed
+      }
+    }
+  }
+  return $trimmed
+}
+
 # Write the database as it is where every net kept its wires, as after an
 # ECO of threshold-voltage swaps alone
 set open_nets 0
@@ -83,6 +117,7 @@ foreach net [$block getNets] {
     incr open_nets
   }
 }
+puts "eco: [trim_pins $block] pins trimmed to their tracks"
 if {$open_nets == 0} {
   write_db $out/$::env(OUTPUT)
   puts "eco: no net to route, wrote $out/$::env(OUTPUT)"
