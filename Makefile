@@ -169,13 +169,15 @@ early_views := $(BUILD)/sut_port/early
 # Shift-mode hold repair after the tree, one session for each entry
 sut_port_shift_hold_sessions := SS+FF
 biberach_sut_shift_hold_sessions := SS FF
-# ECO sessions on the routed database, MODE:CORNERS each: setup first, by
-# threshold-voltage swaps, then hold in each mode. The top's hold sessions
-# take one corner each, for its MAC clocks' arrival. With none
+# ECO sessions on the routed database, MODE:CORNERS each: setup by
+# threshold-voltage swaps, and hold in each mode. The top's hold sessions
+# take one corner each, for its MAC clocks' arrival, and its setup session
+# comes after the func session at SS, which writes the setup slack that the
+# later sessions read. With none
 # (LEVEL_eco_sessions= on the command line), the routed database goes on
 # as it is.
 sut_port_eco_sessions := setup:SS+FF func:SS+FF shift:SS+FF
-biberach_sut_eco_sessions := setup:SS+FF func:SS func:FF shift:SS shift:FF
+biberach_sut_eco_sessions := func:SS func:FF shift:SS shift:FF setup:SS+FF
 
 # The top repairs after global routing without the router's incremental mode
 sut_port_grt := flow/grt.tcl
