@@ -112,7 +112,7 @@ puts "eco: $session, [dict size $endpoints] endpoints under $eco_margin ps of ho
 set func_setup {}
 set writes_setup [expr {$mode eq "func" && "SS" in $corners}]
 set delay_scale [expr {"SS" in $corners ? 1.0 : 2.5}]
-if {!$writes_setup} {
+if {!$writes_setup && $mode ne "setup"} {
   set handle [open $out/reports/eco_func_setup.txt]
   foreach {name slack} [read $handle] {
     if {![dict exists $func_setup $name] || $slack < [dict get $func_setup $name]} {
@@ -147,10 +147,11 @@ proc flavour_of {master} {
   }
   return {}
 }
-# An endpoint that swaps have brought to swap_floor keeps no delay cell. The
-# extracted timing here read the same worst shift hold as the sign-off's
-# (-102.3 ps at SS on the fifth pass's routed partition), and a delay cell
-# costs a route of the whole block.
+# An endpoint at swap_floor or more, with or without swaps, keeps no delay
+# cell. The extracted timing here read the sign-off's hold to a tenth of a
+# picosecond (-102.3 ps at SS in the fifth pass, +3.8 against +3.9 ps at
+# rxt_data[250] in the sixth), and a delay cell costs a route of the whole
+# block, which at the top takes over ten minutes an iteration.
 set swap_floor 2.0
 set swapped 0
 dict for {name entry} $endpoints {
@@ -204,7 +205,7 @@ dict for {name entry} $endpoints {
   if {$count > 0} {
     puts [format "eco: %s %.1f -> %.1f ps with %d cells swapped to RVT" $name $slack $now $count]
   }
-  if {$now ne "" && ($now >= $eco_margin || ($count > 0 && $now >= $swap_floor))} {
+  if {$now ne "" && $now >= $swap_floor} {
     dict unset endpoints $name
   } else {
     dict set endpoints $name [list $pin $now]
