@@ -157,10 +157,14 @@ for {set bit 0} {$bit < 256} {incr bit} {
 }
 set pitch [expr {($fabric_right - $fabric_left) / [llength $names]}]
 set position 0
+# Draw each pin at its layer's wire width. At 24 nm on M3, whose wires are
+# 18 nm and whose shapes must be rectangles, the sixth pass's route left
+# three Rect Only violations at each of the 531 fabric pins there.
 foreach name $names {
   set layer [lindex $vertical_pin_layers [expr {$position % 2}]]
+  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 1000.0}]
   place_pin -pin_name $name -layer $layer -location [list [expr {$fabric_left + ($position + 0.5) * $pitch}] $die_top] \
-    -pin_size {0.024 0.048} -force_to_die_boundary
+    -pin_size [list $width [expr {2 * $width}]] -force_to_die_boundary
   incr position
 }
 puts "floorplan: [llength $names] fabric pins placed by bit slice"

@@ -56,21 +56,9 @@ set setup_reserve 30.0
 set first_delay 30.0
 set max_chain 3
 
-proc pin_slack {pin delay} {
+proc pin_slack {pin delay {relation -to}} {
   set worst ""
-  foreach path [find_timing_paths -to $pin -path_delay $delay -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-# Worst slack of the paths through a pin
-proc through_slack {pin delay} {
-  set worst ""
-  foreach path [find_timing_paths -through $pin -path_delay $delay -group_path_count 1] {
+  foreach path [find_timing_paths $relation $pin -path_delay $delay -group_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -261,7 +249,7 @@ if {$mode eq "setup"} {
         continue
       }
       replace_cell [$inst getName] ${base}SL
-      set hold [through_slack $path_pin min]
+      set hold [pin_slack $path_pin min -through]
       if {[pin_slack $pin max] <= $now || ($hold ne "" && $hold < $eco_margin)} {
         replace_cell [$inst getName] $old_master
         continue
