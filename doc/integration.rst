@@ -17,11 +17,12 @@ Views
 The views below are the hand-off of each level. ``make sut_port-abstract``
 writes the partition's LEF and its Liberty views for the three corners from
 the final, extracted partition database, and ``make LEVEL-final`` writes each
-level's GDS, netlist, DEF and SPEF. In this release the partition has not
-reached its final database yet, so the top was built against views written
-from the partition's global-route database. Every figure that rests on a view
-is an estimate until the block is signed off, and every timing figure
-involving a macro rests on its typical-only view.
+level's GDS, netlist, DEF and SPEF. In this release the top was placed,
+clocked and routed against views written from the partition's global-route
+database, and its ECO, final reports and sign-off read the views of the
+partition's final database. Every figure that rests on a view is an estimate
+until the block is signed off, and every timing figure involving a macro
+rests on its typical-only view.
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +224,9 @@ The following are open in this release:
   ports keep flowing. The fix changes the fabric interface again. The
   testbench run ``stall_class`` checks the case and is known to fail on it.
   It is kept out of the sign-off runs, and ``make stall-class`` runs it.
-* The outlines, utilizations, insertion delays, skews, wire delays and the
-  hold-buffer shares in the specification are estimates from planned areas
-  and have not been confirmed on a placed or routed database.
+* The partition's clock-pin slew at typical is 66.8 ps on 3 of its clock
+  pins, against the limit of 60 ps.
 * Timing at every macro rests on typical-only views with a 10% derate.
-* The top's own scan chains are not stitched yet.
-* The top's sign-off run sees each partition through its Liberty view and
-  has no register of its own on ``clk_txP`` or ``clk_rxP``. Whether its MAC
-  budgets then count from the clock pins, which would add the partition's
-  insertion delay to every MAC path, must be checked on the first top-level
-  timing run.
+* A reset of ``rst_txP_n`` after a restart and before the ``clk_fab`` side
+  has re-based for the new session takes that session again. Neither end had
+  come up in that session, so no frame of it can have been acknowledged.
