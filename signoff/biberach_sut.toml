@@ -98,9 +98,9 @@ reason = "scan hops into each partition's chain, which its scan multiplexers hol
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops at the floorplan and the top's flops are stitched ahead of each partition chain after global placement"
+reason = "the flops are swapped for scan flops at the floorplan, and the top's flops are stitched after global placement ahead of each partition chain, whose scan_in they rewire"
 
 [[allow]]
 what = "latch"
