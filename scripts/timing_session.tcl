@@ -3,6 +3,10 @@
 source flow/common.tcl
 set tool $::env(TOOL)
 set corner $::env(CORNER)
+# Give the top's SDC this corner's partition arrival for the MAC clocks, as
+# the sign-off does. Without it the SDC takes the slow corner's, and the MAC
+# outputs read 0.4 ps of hold missing at TT.
+set ::env(SIGNOFF_CORNER) $corner
 set top $::env(TOP)
 set instances [expr {[info exists ::env(INSTANCES)] ? $::env(INSTANCES) : {}}]
 set partition [expr {[llength $instances] ? $::env(PARTITION) : {}}]
