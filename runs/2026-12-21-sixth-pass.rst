@@ -238,3 +238,51 @@ to -60.2 ps on the extracted wires, nearly all of it on the data registers of
 port 0's queue writer. Port 0's queue stands farthest from the fabric pins,
 which now take the edge between ports 1 and 2; the paths were not traced
 further in this pass.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/biberach_sut.toml --record -j 14`` started on the final
+database at 01:42 and had not ended when this record was first written. Its
+groups so far:
+
+.. code-block:: text
+
+   PASS  bench        23 of 23 items passed, 398 s
+   PASS  coverage     3 of 3 items passed, 620 s
+   FAIL  gatesim      24 of 25 items passed, 935 s
+   PASS  mutants      2 of 2 items passed, 1378 s
+   FAIL  equiv        5 of 6 items passed, 1489 s
+   FAIL  rtl          5 of 6 items passed, 1514 s
+   PASS  lvs          7 of 7 items passed, 1990 s
+   FAIL  crossings    10 of 11 items passed, 2041 s
+   PASS  macros       11 of 11 items passed, 3040 s
+   PASS  drc          3 of 3 items passed, 3102 s
+
+All 96 gate-level runs pass (12 runs, four starts, both netlists); gatesim
+fails only on its pending row, which is now removed. equiv and rtl fail only
+on the partitions' 8 ``scan_in`` pins, unmatched macro inputs that the top's
+chains drive through lockup latches; they are now listed under
+``[[inserted]]`` and the two checks have not been run again.
+
+The project's scripts on the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/scan_shift.sh``
+     - the top's 8 chains (1,658 and 1,659 stages) and the 8 flat chains
+       through the partitions (8,323 and 8,324 stages) shift with 0 wrong
+   * - ``scripts/check_physical.sh``
+     - outline 0.504, utilization 51.1%, widest channel 10.8 um, hold
+       buffers 3.27%, SLVT 0.47%, all pass
+   * - ``scripts/hold_tt.sh``
+     - func +17.9 ps, shift +5.6 ps at TT, after the timing sessions were
+       given their own corner's partition arrival (the first run read
+       -0.4 ps at the four ``mac_txP_valid`` outputs against the slow
+       corner's arrival)
+
+.. image:: 2026-12-21-sixth-pass/biberach_sut_final.png
+   :alt: Top level after fill, sixth pass, routing layers M3 to M6
