@@ -6,8 +6,9 @@ the placement runs is in ``2026-12-20-placement.rst``, that of the first pass
 through the clock trees and routing in ``2026-12-20-first-pass.rst``, and that
 of the second pass in ``2026-12-20-second-pass.rst`` that of the third
 pass in ``2026-12-21-third-pass.rst``, that of the fourth pass in
-``2026-12-21-fourth-pass.rst`` and that of the fifth pass in
-``2026-12-21-fifth-pass.rst``. The sign-off command's figures of each
+``2026-12-21-fourth-pass.rst``, that of the fifth pass in
+``2026-12-21-fifth-pass.rst`` and that of the sixth pass in
+``2026-12-21-sixth-pass.rst``. The sign-off command's figures of each
 recorded run (``signoff run --record``) are in ``signoff.csv``, which it
 writes. Slack is at the
 SS corner with ideal clocks until the clock trees are built. Hold, overflow and
@@ -356,3 +357,33 @@ DRC are not reached before routing.
      - 0
      - not reached
      - 11,020
+   * - 2026-12-21 sixth pass, final and sign-off
+     - 629a2c5 (RTL), 7c0ca98 (flow)
+     - ``sut_port``
+     - route, ECO of swaps, fill, GDS, views; full sign-off run (SIGNOFF FAIL: clock-pin slew at TT on 3 pins)
+     - +6.1
+     - 0
+     - func +17.9 ps at SS, +12.2 ps at FF; shift +7.8 ps, output +3.9 ps at FF
+     - 0
+     - 0 (router, deck, LVS)
+     - 11,212
+   * - 2026-12-21 sixth pass, global routing
+     - 629a2c5 (RTL), e8426c1 (flow)
+     - ``biberach_sut``
+     - trunk, two resistance-aware routes with repair between them
+     - -13.8 against a 20 ps margin
+     - -160.8
+     - +36.6 ps at SS; -57.7 ps at FF with both corners loaded, -0.4 ps with FF alone
+     - 0
+     - not reached
+     - 10,248
+   * - 2026-12-21 sixth pass, final
+     - 629a2c5 (RTL), 1392fd8 (flow)
+     - ``biberach_sut``
+     - route (1,601 violations at the fabric pins), ECO of swaps, pin trim, fill, GDS; sign-off run recorded in the sixth pass
+     - +6.4 (-60.2 before the ECO)
+     - 0
+     - +26.5 ps at SS; FF met in the ECO's session with FF alone
+     - 0
+     - router 1,601 before the trim; deck passes
+     - 10,248
