@@ -97,10 +97,10 @@ to = ["u_port*.scan_in"]
 reason = "scan hops into each partition's chain, which its scan multiplexers hold off outside shift"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops at the floorplan, and the top's flops are stitched after global placement ahead of each partition chain, whose scan_in they rewire"
+reason = "the flops are swapped for scan flops at the floorplan, and the top's flops are stitched after global placement ahead of each partition chain, whose scan_in they rewire; the partition reads scan_in only in shift, which its own equiv and rtl checks prove with scan_en held at 0"
 
 [[allow]]
 what = "latch"
