@@ -286,3 +286,35 @@ The project's scripts on the top:
 
 .. image:: 2026-12-21-sixth-pass/biberach_sut_final.png
    :alt: Top level after fill, sixth pass, routing layers M3 to M6
+   * - ``scripts/clock_tree.sh`` (both levels, flat)
+     - clk_fab 461.9 to 612.1 ps at SS, 150.2 ps of skew over the block
+       (limit 100 ps; 114.6 at TT, 94.0 at FF), 612.1 ps of insertion at a
+       queue writer register (limit 600 ps), partition pins at 367.5 ps
+       (budget 380 ps); each ``clk_txP`` 159.2 to 161.5 ps of skew at SS,
+       where the queue macros' read clocks reach about 415 ps against the
+       partition registers' 256 to 303 ps; fails
+   * - ``scripts/flat_timing.sh``
+     - func setup +6.1 ps at SS, func hold +22.1 and +11.4 ps at SS and TT;
+       func hold -1.1 ps at FF at two fabric inputs; shift hold -212.9,
+       -178.8 and -159.4 ps at SS, TT and FF (874 to 951 endpoints); fails
+   * - ``scripts/ir_levels.py``
+     - the top's drop at each partition's pins plus the partition's own,
+       0.92% to 1.39% (limit 3%); passes
+
+The flat shift misses come from the levels' shift budgets. In shift mode the
+partition alone sees ``clk_fab`` at its pin with no insertion, while in the
+flat design ``clk_fab`` reaches the partition pin about 370 ps after the
+port clocks, through the top's trunk; the crossings' first stages inside the
+partitions and the top's reset synchronizers then miss hold by up to
+212.9 ps. Each level alone passes its shift mode. The fabric-input miss at
+FF is the same kind: flat, the mean ``clk_fab`` arrival that the input
+budget counts from includes the partitions' registers.
+
+The top's IR drop fed at the package bumps is 8.94% on VDD and 9.43% on VSS
+against 2%, worst at the queue macros' supply pins (0.637 V at
+``u_queue_ram2.g_macro[2]``), where the grid of M5 to M7 reaches the
+macros in the strip above the partitions.
+
+The equiv and rtl checks were run again on their own after the partitions'
+``scan_in`` pins were held at 0 under ``[[inserted]]``: every item passes,
+4,708 of 4,708 macro inputs among them.
