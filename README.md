@@ -15,14 +15,16 @@ good payload to the receive transport. It is built in ASAP7 as a top level,
 The partition after fill, sixth pass: routing layers M3 to M6, the two
 replay macros at the south corners.
 
-The design is **not signed off**. In the sixth pass the partition was rebuilt
-on the RTL of 629a2c5, routed without a violation and taken through its hold
-and setup ECO, fill, GDS and views. Its sign-off run fails only the clock
-slew at typical on 3 of 13,338 clock pins (66.8 ps against 60 ps). The top
-was rebuilt on the partition's early views with the planned `clk_fab`
-trunk, routed, repaired by an ECO of threshold-voltage swaps and streamed to
-GDS; its sign-off run is recorded in `runs/2026-12-21-sixth-pass.rst`.
-Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. In the sixth pass both levels reached GDS
+on the RTL of 629a2c5. The partition routed without a violation, and its
+sign-off run fails only the clock slew at typical on 3 of 13,338 clock pins
+(66.8 ps against 60 ps). The top was built with the planned `clk_fab` trunk
+on the partition's early views and repaired on its final views; by its
+sign-off run it meets setup and hold in both modes at every corner and
+passes LVS and DRC, and it misses the IR-drop limit at the queue macros
+(8.94% against 2%) and the block's clock skew (150.2 ps on `clk_fab`
+against 100 ps). Every open item stands in `signoff/pending` with its
+figure, and `runs/2026-12-21-sixth-pass.rst` records the run.
 
 ## Targets
 
@@ -34,21 +36,21 @@ sign-off run, in which all 12 runs pass.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Port clocks, setup at SS | 941.176 ps | +6.1 ps (clk_tx), sign-off | +165.7 ps (clk_tx1), +24.4 ps (clk_tx_queue1), final report | sixth pass |
-| Fabric clock, setup at SS | 1000 ps | +77.6 ps, final report | +6.4 ps, final report (-60.2 ps before the setup ECO) | sixth pass |
-| Hold in func mode at SS, TT and FF, extracted | met | +17.9, +17.5, +12.2 ps, sign-off | +26.5 ps at SS, final report; FF met in the ECO's session with FF alone | sixth pass |
-| Hold in shift mode at SS, TT and FF, extracted | met | +17.8, +14.2, +7.8 ps, output hold +3.9 ps at FF, sign-off | met in the ECO's sessions, +2.1 ps removal at FF | sixth pass |
+| Port clocks, setup at SS | 941.176 ps | +6.1 ps (clk_tx), sign-off | met by sign-off at every corner; +165.7 ps (clk_tx1), final report | sixth pass |
+| Fabric clock, setup at SS | 1000 ps | +77.6 ps, final report | met by sign-off; +6.4 ps in the final report (-60.2 ps before the setup ECO) | sixth pass |
+| Hold in func mode at SS, TT and FF, extracted | met | +17.9, +17.5, +12.2 ps, sign-off | met by sign-off at SS, TT and FF; +17.9 ps at TT (`scripts/hold_tt.sh`) | sixth pass |
+| Hold in shift mode at SS, TT and FF, extracted | met | +17.8, +14.2, +7.8 ps, output hold +3.9 ps at FF, sign-off | met by sign-off at SS, TT and FF; +5.6 ps at TT (`scripts/hold_tt.sh`) | sixth pass |
 | Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.5 Gb/s | bench `+test=workload` |
 | NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
-| Insertion delay | at most 600 ps | 303.0 ps (clk_tx at SS, `scripts/clock_tree.sh`) | 599 ps balance target at SS after the tree, with derates | sixth pass |
-| Skew | 80 ps partition, 100 ps block | 47.4 ps clk_tx, 35.2 ps clk_rx, 25.4 ps clk_fab (`scripts/clock_tree.sh`) | not yet measured on the routed top | sixth pass |
-| Hold buffers, share of cell area | 8% partition, 10% top | 2.73% (`scripts/check_physical.sh`) | 3.29%, final report | sixth pass |
-| Utilization, placed | 58% partition, 52% top | 58.1% (`scripts/check_physical.sh`, held to the whole percent) | 51.1% after global routing | sixth pass |
+| Insertion delay | at most 600 ps | 303.0 ps (clk_tx at SS, `scripts/clock_tree.sh`) | 612.1 ps (clk_fab at SS, `scripts/clock_tree.sh`) | sixth pass |
+| Skew | 80 ps partition, 100 ps block | 47.4 ps clk_tx, 35.2 ps clk_rx, 25.4 ps clk_fab (`scripts/clock_tree.sh`) | 150.2 ps clk_fab, 159.2 to 161.5 ps clk_txP at SS (`scripts/clock_tree.sh`, both levels flat) | sixth pass |
+| Hold buffers, share of cell area | 8% partition, 10% top | 2.73% (`scripts/check_physical.sh`) | 3.27% (`scripts/check_physical.sh`) | sixth pass |
+| Utilization, placed | 58% partition, 52% top | 58.1% (`scripts/check_physical.sh`, held to the whole percent) | 51.1% (`scripts/check_physical.sh`) | sixth pass |
 | Outline | 2:1 | 114.5 x 224.6 um (1.962) | 683.9 x 344.5 um (die) | sixth pass |
-| SLVT share of cells | at most 28% | 0.24% | 0.3% after global routing, 67 more cells after the ECO | sixth pass |
+| SLVT share of cells | at most 28% | 0.24% | 0.47% (`scripts/check_physical.sh`) | sixth pass |
 | Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 60,459, sign-off | 46,912 | sixth pass; slot-credit RTL |
-| Scan chains shifted end to end | every chain | 2 of 2 on the final database (6,665 stages each) | 8 of 8, flat through the partitions, placed | sixth pass; second pass |
-| Static IR drop | 1% partition, 2% top | 0.69% VDD, 0.76% VSS, sign-off | see the run record | sixth pass |
+| Scan chains shifted end to end | every chain | 2 of 2 on the final database (6,665 stages each) | 8 of 8 at the top and 8 of 8 flat through the partitions, final databases | sixth pass |
+| Static IR drop | 1% partition, 2% top | 0.69% VDD, 0.76% VSS, sign-off | 8.94% VDD, 9.43% VSS at the bumps, sign-off; 0.92% to 1.39% summed at the partitions (`scripts/ir_levels.py`, limit 3%) | sixth pass |
 
 ## Using it
 
@@ -104,13 +106,17 @@ the run records:
 
 - the partition's clock-pin slew at typical is 66.8 ps against 60 ps on 3
   registers that their leaf buffer reaches over about 60 um;
-- the top's sign-off run and the project's scripts on the top and flat
-  (flat timing, clock tree, TT hold, scan shift, physical targets, IR sum)
-  are recorded in the sixth pass's run record where they finished in this
-  session;
-- the top's floorplan still draws its fabric pins 24 nm wide on M3, which
-  the ECO route trims to 18 nm on the routed database; the floorplan fix
-  comes after this pass's layout;
+- the top's IR drop at the queue macros (8.94% on VDD, 9.43% on VSS against
+  2%), its `clk_fab` skew over the block (150.2 ps against 100 ps) and
+  insertion (612.1 ps against 600 ps), and the `clk_txP` skew at the queue
+  macros' read clocks (up to 161.5 ps);
+- flat timing across both levels misses shift-mode hold by up to 212.9 ps,
+  because each level's shift budgets leave out the `clk_fab` insertion of
+  the other, and func hold by 1.1 ps at two fabric inputs at FF;
+- the top's route left 1,601 violations at the fabric pins (1,593 of them
+  Rect Only on pins drawn wider than the wires, which the ECO route trims on
+  the routed database; the floorplan now draws them at wire width, not yet
+  rebuilt) and 8 metal spacings;
 - the link model fails its new invariant: a reset of `clk_txP` after a
   restart and before the re-base takes the restart's session again (design
   review M5);
