@@ -320,10 +320,11 @@ The equiv and rtl checks were run again on their own after the partitions'
 4,708 of 4,708 macro inputs among them.
 
 The top's sign-off run had not ended when the session did: its routing
-check had read five of its strips (about 20 to 45 minutes each, one thread)
-and found 74 violations there, 44 of them end-of-line keep-outs, in the
-crossbar and the queue strip as well as at the fabric pins; the router's own
-last report had listed only the fabric pins. Electrical failed 8 of 13
+check had read all seven strips of its first tiling (15 to 45 minutes each,
+one thread), found 74 violations there and started a second tiling. Of the
+74, 44 are end-of-line keep-outs; they lie in the crossbar and the queue
+strip as well as at the fabric pins, while the router's own last report had
+listed only the fabric pins. Electrical failed 8 of 13
 items, on slew at SS (407.3 ps at ``_40836_/A``) and TT (340.2 ps) against
 320 ps. Crossings failed one of 11 items, which was not read before the end.
 Because the run did not end, ``runs/signoff.csv`` holds no figures of the
