@@ -39,9 +39,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 source /opt/signoff/sdc.tcl
+source constraints/tester_reference.tcl
 
 # Fabric ingress
-set fab_arrival [at_mean_arrival clk_fab]
+set fab_arrival [tester_reference clk_fab]
 set fabric_inputs [get_ports {fab_tdata[*] fab_tuser[*] fab_tvalid}]
 set_input_delay {*}$fab_arrival -max 400 $fabric_inputs
 set_input_delay {*}$fab_arrival -min 0 $fabric_inputs

@@ -36,6 +36,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 source /opt/signoff/sdc.tcl
+source constraints/tester_reference.tcl
 
 # MAC pins of each port. Their registers sit inside the partition, so the
 # tester's edge for them is a virtual scan clock that arrives with the
@@ -77,7 +78,7 @@ foreach port {0 1 2 3} {
 }
 
 # Every other pin is driven and sampled by the tester on the scan clock
-set scan_arrival [at_mean_arrival clk_scan]
+set scan_arrival [tester_reference clk_scan]
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]

@@ -55,6 +55,26 @@ for mode in $modes; do
     work=$out/$mode/$corner
     mkdir -p $work
     rm -f $work/results.txt
+    # Take the tester reference of the top's own pins from the top alone
+    unset ${!TESTER_REFERENCE_*}
+    if [ -n "$INSTANCES" ] && grep -q tester_reference $sdc_dir/$TOP.$mode.sdc; then
+      echo "$tool: $mode at $corner, the top alone for its tester reference, log $work/reference.log"
+      rm -f $work/reference.txt
+      TOOL=$tool MODE=$mode CORNER=$corner OUT=$work SDC=$sdc_dir/$TOP.$mode.sdc INSTANCES= \
+        REFERENCE_FILE=$work/reference.txt REFERENCE_CLOCKS="${REFERENCE_CLOCKS:-clk_fab clk_scan}" \
+        timeout $limit sta -no_init -exit -threads $threads scripts/flat_timing.tcl > $work/reference.log 2>&1
+      code=$?
+      if [ $code -ne 0 ] || [ ! -s $work/reference.txt ]; then
+        grep -E '^Error|FAIL|Segmentation|Abort' $work/reference.log | head -5
+        fail "$mode $corner: the top alone gave no tester reference (status $code, see $work/reference.log)"
+        printf "%-6s %-6s %s\n" $mode $corner "no tester reference: FAIL" >> $summary
+        continue
+      fi
+      while read -r clock pin; do
+        export TESTER_REFERENCE_$clock="$pin"
+        echo "$tool: $mode at $corner, $clock timed against $pin"
+      done < $work/reference.txt
+    fi
     echo "$tool: $mode at $corner, log $work/sta.log"
     TOOL=$tool MODE=$mode CORNER=$corner OUT=$work SDC=$sdc_dir/$TOP.$mode.sdc PARTITION_SDC=$sdc_dir/$PARTITION.$mode.sdc \
       timeout $limit sta -no_init -exit -threads $threads scripts/flat_timing.tcl > $work/sta.log 2>&1 &

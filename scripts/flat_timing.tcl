@@ -2,6 +2,26 @@
 
 set mode $::env(MODE)
 source scripts/timing_session.tcl
+
+# Write the top's tester reference registers and stop, for the flat session
+if {[info exists ::env(REFERENCE_FILE)]} {
+  set handle [open $::env(REFERENCE_FILE) w]
+  foreach clock $::env(REFERENCE_CLOCKS) {
+    if {[get_clocks -quiet $clock] eq ""} {
+      continue
+    }
+    set words [at_mean_arrival $clock]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index < 0} {
+      fail "no reference register for $clock"
+    }
+    set pin [get_full_name [lindex $words [expr {$index + 1}]]]
+    puts $handle "$clock $pin"
+    say "tester reference of $clock: $pin"
+  }
+  close $handle
+  exit 0
+}
 set results [open $out/results.txt w]
 puts $results "# Written by scripts/flat_timing.tcl: $top, $mode, $corner, $clocks clocks"
 
@@ -54,6 +74,19 @@ foreach {check side} {setup max hold min} {
   }
   report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $out/${check}_paths.txt
+
+  # Every failing endpoint with its startpoint and the clock pins of both ends
+  set handle [open $out/${check}_failing.txt w]
+  puts $handle "# Written by scripts/flat_timing.tcl: $top, $mode, $corner, failing $check endpoints, worst path each"
+  puts $handle [format "%10s  %-40s %s" slack_ps "startpoint" endpoint]
+  if {$failing > 0} {
+    foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count $failing \
+                    -endpoint_path_count 1 -sort_by_slack] {
+      puts $handle [format "%10.1f  %-40s %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $handle
 }
 
 # Find the paths through the partition pins by the cell pins just inside.

@@ -66,6 +66,12 @@ expect_fail bad_exception "exception points outside the partitions" SDC_DIR=$wor
 sed '/^\*D_NET append /,/^\*END/d' tests/cases/flat_top.spef > $work/missing_net.spef
 expect_fail missing_net "parasitics miss 0 loaded drivers and 1 in part, such as din_reg/QN" TOP_SPEF=$work/missing_net.spef
 
+# Take the top's tester reference from a top with no view of its partition
+mkdir -p $work/no_view
+cp tests/cases/flat_port.func.sdc $work/no_view/
+{ echo "source constraints/tester_reference.tcl"; cat tests/cases/flat_top.func.sdc; } > $work/no_view/flat_top.func.sdc
+expect_fail no_view "the top alone gave no tester reference" SDC_DIR=$work/no_view
+
 # Name a netlist that does not exist
 expect_fail missing_netlist "partition netlist $work/none.v is missing" PARTITION_NETLIST=$work/none.v
 
