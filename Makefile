@@ -41,7 +41,7 @@ define level_stages
 $(1)_dir := $(BUILD)/$(1)
 $(1)_rtl := $$(shell $(PYTHON) -c 'import glob, json; print(" ".join(sorted(glob.glob(name)) if "*" in name else name for name in json.load(open("designs/$(1).json"))["files"]))')
 $(1)_settings := flow/common.tcl flow/$(1).tcl
-$(1)_sdc := constraints/$(1).func.sdc constraints/$(1).shift.sdc
+$(1)_sdc := constraints/$(1).func.sdc constraints/$(1).shift.sdc $(wildcard constraints/$(1)_trunk.tcl)
 
 $$($(1)_dir)/synth.stamp: designs/$(1).json $$($(1)_rtl) flow/synth.tcl $$($(1)_settings) FORCE
 	$$(stamp)
@@ -167,17 +167,17 @@ biberach_sut_gds_inputs := $(BUILD)/sut_port/final.stamp
 # and repaired on its final views, so that both levels route at once
 early_views := $(BUILD)/sut_port/early
 # Shift-mode hold repair after the tree, one session for each entry
-sut_port_shift_hold_sessions := SS+FF
+sut_port_shift_hold_sessions := SS FF
 biberach_sut_shift_hold_sessions := SS FF
-# ECO sessions on the routed database, MODE:CORNERS each: setup by
-# threshold-voltage swaps, and hold in each mode. The top's hold sessions
+# ECO sessions on the routed database, MODE:CORNERS each: slew by buffers
+# and sizing, setup by threshold-voltage swaps, and hold in each mode. The top's hold sessions
 # take one corner each, for its MAC clocks' arrival, and its setup session
 # comes after the func session at SS, which writes the setup slack that the
 # later sessions read. With none
 # (LEVEL_eco_sessions= on the command line), the routed database goes on
 # as it is.
-sut_port_eco_sessions := setup:SS+FF func:SS+FF shift:SS+FF
-biberach_sut_eco_sessions := func:SS func:FF shift:SS shift:FF setup:SS+FF
+sut_port_eco_sessions := setup:SS+FF func:SS+FF shift:SS shift:FF
+biberach_sut_eco_sessions := slew:SS func:SS func:FF shift:SS shift:FF setup:SS+FF
 
 # The top repairs after global routing without the router's incremental mode
 sut_port_grt := flow/grt.tcl

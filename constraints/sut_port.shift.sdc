@@ -9,6 +9,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# The top level brings clk_fab through its trunk and clk_tx and clk_rx
+# straight from its pins, so give clk_fab the trunk's arrival here. Without
+# it the paths from clk_tx and clk_rx into clk_fab registers look safe for
+# hold in the partition and miss by about 220 ps at SS in flat timing.
+source constraints/sut_port_trunk.tcl
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  if {![regexp {SS|TT|FF} [string toupper $::env(SIGNOFF_CORNER)] trunk_corner]} {
+    error "no trunk arrival for corner $::env(SIGNOFF_CORNER)"
+  }
+} else {
+  set trunk_corner SS
+}
+set_clock_latency -source -clock [get_clocks clk_scan] [dict get $clock_trunk_arrival $trunk_corner] [get_ports clk_fab]
+
 # Shift with the clock gates open and the resets taken from the pins
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

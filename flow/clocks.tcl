@@ -480,3 +480,250 @@ proc pad_driver {block net count master} {
   return $count
 }
 set pad_serial 0
+
+# Move each register or memory clock pin that lies more than limit um from
+# the driver of its leaf net onto the nearest other leaf of the same tree
+# whose driver lies within limit of it. With a cluster diameter of 40 um the
+# tree builder left three fifo_write_data registers of the partition about
+# 60 um from their leaf buffer, whose clock pins then missed the slew limit.
+proc move_far_sinks {block limit} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves $tree [list $net {*}[iterm_centre $iterm]]
+      }
+    }
+  }
+  set moved 0
+  set stranded 0
+  dict for {tree nets} $leaves {
+    foreach leaf $nets {
+      lassign $leaf net driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_clock_sink $iterm]} {
+          continue
+        }
+        lassign [iterm_centre $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+          continue
+        }
+        set best ""
+        set nearest $limit
+        foreach other $nets {
+          lassign $other other_net other_x other_y
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_net ne $net && $distance <= $nearest} {
+            set best $other_net
+            set nearest $distance
+          }
+        }
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set far [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$best eq ""} {
+          puts [format "cts: %s lies %.1f um from the driver of %s, with no other leaf within %s um" $name $far [$net getName] $limit]
+          incr stranded
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "cts: %s moved from %s (%.1f um) to %s (%.1f um)" $name [$net getName] $far [$best getName] $nearest]
+        incr moved
+      }
+    }
+  }
+  puts "cts: $moved far clock sinks moved, $stranded left without a nearer leaf"
+}
+
+# Centre of a pin, in um
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+}
+
+# A register's or a memory's clock pin, but no partition's, clock gate's or
+# tree buffer's
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return [expr {[$master getName] ni $::blocks && [[$iterm getMTerm] getName] in $::memory_clock_pins}]
+  }
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}]
+}
+
+# Clock pins of the registers below a net, through buffers, inverters and
+# clock gates
+proc registers_of_net {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      continue
+    } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+      set next [[$inst findITerm GCLK] getNet]
+    } elseif {$pin eq "CLK"} {
+      lappend pins [get_pins "[$inst getName]/CLK"]
+      continue
+    } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]] && [$inst findITerm Y] ne "NULL"} {
+      set next [[$inst findITerm Y] getNet]
+    } else {
+      continue
+    }
+    if {$next ne "NULL"} {
+      lappend pins {*}[registers_of_net $next]
+    }
+  }
+  return $pins
+}
+
+# Mean arrival of the registers below a clock port at one corner, in ps
+proc port_register_mean {block port corner} {
+  set values {}
+  foreach pin [registers_of_net [[$block findBTerm $port] getNet]] {
+    lappend values [pin_arrival $pin $corner]
+  }
+  if {![llength $values]} {
+    error "cts: no registers below $port"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Put a line of clock buffers between a clock port and its loads, long enough
+# that the port's registers reach the reference port's mean register arrival
+# plus extra ps at the slow corner. The line starts at one stage's guessed
+# delay and is trimmed on the measured delay of each stage, then with the
+# size of its last buffer among sizes. Timing derates must be off.
+proc insert_delay_line {block port reference extra cell sizes} {
+  set master [[ord::get_db] findMaster $cell]
+  set bterm [$block findBTerm $port]
+  set core [$block getCoreArea]
+  set x [expr {min(max([[$bterm getBBox] xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([[$bterm getBBox] yCenter], [$core yMin]), [$core yMax])}]
+  estimate_parasitics -placement
+  set target [expr {[port_register_mean $block $reference SS] + $extra}]
+  set mean [port_register_mean $block $port SS]
+  set start $mean
+  set step 20.0
+  set line {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set count [expr {int(round(($target - $mean) / $step))}]
+    if {$count == 0} {
+      break
+    }
+    if {$count < 0} {
+      set count [expr {max($count, -[llength $line])}]
+      for {set index 0} {$index > $count} {incr index -1} {
+        set line [lrange $line 0 end-1]
+        shorten_delay_line $block $port
+      }
+    } else {
+      for {set index 0} {$index < $count} {incr index} {
+        lappend line [lengthen_delay_line $block $port $master $x $y]
+      }
+    }
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [port_register_mean $block $port SS]
+    if {$count != 0 && $mean != $previous} {
+      set step [expr {max(($mean - $previous) / $count, 2.0)}]
+    }
+    puts [format "cts: %s delay line pass %d, %d buffers, registers' mean %.1f ps against %.1f ps" \
+      $port $pass [llength $line] $mean $target]
+  }
+
+  # Trim the rest with the size of the last buffer, which drives the tree
+  if {[llength $line]} {
+    set last [lindex $line end]
+    set best [list [expr {abs($mean - $target)}] [[$last getMaster] getName] $mean]
+    foreach size $sizes {
+      if {$size eq [lindex $best 1]} {
+        continue
+      }
+      $last swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set trial [port_register_mean $block $port SS]
+      if {abs($trial - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $target)}] $size $trial]
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    set mean [lindex $best 2]
+  }
+  puts [format "cts: %s delayed by %d buffers, registers' mean %.1f to %.1f ps at SS, target %.1f ps" \
+    $port [llength $line] $start $mean $target]
+}
+
+# Add one buffer at the end of a port's delay line, between the line and the
+# loads it drives, and return it
+proc lengthen_delay_line {block port master x y} {
+  set net [delay_line_end $block $port]
+  set index [expr {[llength [delay_line_buffers $block $port]] + 1}]
+  set name "clkdelay_${port}_$index"
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Take the last buffer off a port's delay line
+proc shorten_delay_line {block port} {
+  set buffer [lindex [delay_line_buffers $block $port] end]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Buffers of a port's delay line, from the port on
+proc delay_line_buffers {block port} {
+  set buffers {}
+  for {set index 1} {[set buffer [$block findInst "clkdelay_${port}_$index"]] ne "NULL"} {incr index} {
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+# The net at the end of a port's delay line, or the port's own net
+proc delay_line_end {block port} {
+  set buffers [delay_line_buffers $block $port]
+  if {![llength $buffers]} {
+    return [[$block findBTerm $port] getNet]
+  }
+  return [[[lindex $buffers end] findITerm Y] getNet]
+}
+
+# Write the arrival at the output of every buffer of a port's delay line
+proc report_delay_line {block port corners} {
+  foreach buffer [delay_line_buffers $block $port] {
+    set line [format "cts: %-20s %-18s" [$buffer getName] [[$buffer getMaster] getName]]
+    foreach corner $corners {
+      append line [format " %s %.1f ps" $corner [pin_arrival [get_pins "[$buffer getName]/Y"] $corner]]
+    }
+    puts $line
+  }
+}

@@ -36,9 +36,13 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rc_rules $platform/rcx_patterns.rules
 
 # Forwarded clocks: the output port, the tree it is tapped from, and how far
-# ahead of that tree's mean register arrival the tap lies, which is about the
-# top level's delay from the pin to the macros' clock pins
+# ahead of that tree's mean register arrival the tap lies. With a lead of
+# 40 ps the queue macros' read clocks reached 415 ps at SS at the top level,
+# 130 ps after the partition's clk_tx registers, and the pin itself came
+# about 15 ps after them. The output buffer and the tap's own wire take
+# about 40 ps of the lead back, so 164 ps puts the pin about 80 ps ahead of
+# the registers, near the top's delay from the pin to the macros.
 set forwarded_clocks {}
 if {$design eq "sut_port"} {
-  set forwarded_clocks {{clk_tx_queue clk_tx_regs 40}}
+  set forwarded_clocks {{clk_tx_queue clk_tx_regs 164}}
 }

@@ -51,6 +51,9 @@ if {[info exists clock_trunk]} {
 }
 set_propagated_clock [all_clocks]
 
+# Move far sinks onto nearer leaves
+move_far_sinks $block $clock_cluster_diameter
+
 # Reorder the scan chains along the leaves of the trees
 reorder_scan_chains $block
 estimate_parasitics -placement
@@ -76,6 +79,36 @@ foreach forwarded $forwarded_clocks {
 }
 estimate_parasitics -placement
 repair_clock_nets
+
+# Delay the port clocks that reach the level's pins ahead of the trunk's
+# clock in scan shift. Each line goes in at its port, above the memories and
+# the forwarded clock's tap. It comes after the first tap, because until then
+# the forwarded clock's output buffer hangs on the tree's root with a long
+# wire that slows the registers by about 50 ps. The forwarded clocks are then
+# tapped again on the delayed tree, without derates, since the first tap
+# measured the registers with that wire on the root.
+if {[info exists clock_trunk_arrival]} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach port $clock_delay_ports {
+    insert_delay_line $block $port $clock_delay_reference [dict get $clock_trunk_arrival SS] \
+      $clock_delay_cell $clock_buffers
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach forwarded $forwarded_clocks {
+    tap_forwarded_clock $block {*}$forwarded
+  }
+  estimate_parasitics -placement
+  foreach port [concat $clock_delay_reference $clock_delay_ports] {
+    foreach corner {SS FF} {
+      puts [format "cts: %s registers' mean %.1f ps at %s" $port [port_register_mean $block $port $corner] $corner]
+    }
+  }
+  foreach port $clock_delay_ports {
+    report_delay_line $block $port {SS FF}
+  }
+}
 
 # Pad the early branches where the level asks for it, once the long clock
 # wires are buffered. Timing derates are left out here and come back with

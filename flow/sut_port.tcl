@@ -48,3 +48,11 @@ set scan_chains 2
 set scan_tail port
 set clock_order {clk_tx clk_fab clk_rx}
 set synchronizer_patterns {*sync*}
+
+# Clock trees. In scan shift the top level brings clk_fab through its trunk
+# and clk_tx and clk_rx straight from its pins, so each of these gets a line
+# of buffers at its port that brings its registers level with clk_fab's.
+source constraints/sut_port_trunk.tcl
+set clock_delay_reference clk_fab
+set clock_delay_ports {clk_tx clk_rx}
+set clock_delay_cell BUFx4_ASAP7_75t_L

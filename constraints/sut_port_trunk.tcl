@@ -1,0 +1,6 @@
+# Port partition, clk_fab trunk arrival
+
+# Arrival of clk_fab at the partition's pin from the top level's trunk, in ps
+# at each corner, as the top's clock-tree check measured it in the sixth
+# pass. The plan's trunk budget is 380 ps.
+set clock_trunk_arrival {SS 367.5 TT 290.7 FF 247.6}
