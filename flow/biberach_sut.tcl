@@ -117,6 +117,9 @@ set clock_trunk {
 }
 
 # Pad the trunk's early leaves and the early branches below its taps up to
-# the arrival of 95% of the registers, with each partition pin held to
-# 378 ps. A BUFx4 pad adds 24 to 28 ps at SS, and a step of 20 overshot.
-set clock_pad {clk_fab 0.95 378 BUFx4_ASAP7_75t_L 26 4}
+# the arrival of 95% of the registers, at most the partitions' arrival, with
+# each partition pin held to 378 ps. A BUFx4 pad adds 24 to 28 ps at SS into
+# a small load, but 37 to 41 ps ahead of a BUFx16f tree root, and a step of
+# 26 put the queue writers on one tap 38 ps past the target. A step of 40
+# stays under the target, and the later passes fill what it leaves.
+set clock_pad {clk_fab 0.95 378 BUFx4_ASAP7_75t_L 40 6}

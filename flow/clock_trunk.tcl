@@ -54,7 +54,7 @@ proc build_clock_trunk {block memory_clocks settings} {
     incr registers $weight
   }
   set taps [bisect_items $items [dict get $settings tap_registers] [expr {[dict get $settings tap_span] * 1000}]]
-  set taps [merge_small_groups $taps [expr {[dict get $settings tap_registers] / 8}]]
+  set taps [merge_small_groups $taps [expr {[dict get $settings tap_registers] / 8}] [expr {[dict get $settings tap_span] * 1000}]]
   puts "trunk: $registers registers on [llength $sinks] sinks of $port in [llength $taps] taps"
 
   # Place the leaves: partition pins, tap centres and queue groups
@@ -296,12 +296,20 @@ proc build_queue_leaf {block net entry settings} {
   }
 
   # Remove the split copies that are left without registers. A copy that
-  # still clocks a register that no macro input traced back to stays on the
-  # leaf.
+  # still clocks a register that no macro input traced back to, such as a
+  # scan lockup latch, goes behind a buffer of its own on the leaf. The
+  # balance pads that buffer like a tap, since on the leaf itself the latch
+  # came 75 ps ahead of the queue's registers at SS.
+  set kept ""
   foreach gate [dict keys $old_gates] {
     set output [[$gate findITerm GCLK] getNet]
     if {$output ne "NULL" && [$output getITermCount] > 1} {
-      [$gate findITerm CLK] connect $net
+      if {$kept eq ""} {
+        set kept [trunk_buffer $block [$db findMaster [dict get $settings queue_delay]] \
+          [dict get $entry name]_kept {*}[$gate getLocation]]
+        [$kept findITerm A] connect $net
+      }
+      [$gate findITerm CLK] connect [[$kept findITerm Y] getNet]
       puts "trunk: [$gate getName] keeps [expr {[$output getITermCount] - 1}] registers"
       continue
     }
@@ -665,7 +673,7 @@ proc tune_column_drivers {block leaves settings} {
 # latency, a tap with the given share of its registers. Taps are also padded
 # inside, net by net, with the pad procedures of the stock tree. A queue
 # group is padded only at its leaf, which keeps its registers' lead over the
-# macros.
+# macros, and at the buffer of its kept gates.
 proc balance_clock_trunk {block leaves port share limit cell step passes} {
   set master [[ord::get_db] findMaster $cell]
   if {[info exists ::env(PARTITION_ARRIVAL)]} {
@@ -695,6 +703,10 @@ proc balance_clock_trunk {block leaves port share limit cell step passes} {
         lappend tap_means [mean_of $sorted]
       } else {
         dict set arrivals $name [list [mean_of [lmap pin [leaf_sinks $net] {pin_arrival [get_pins $pin] SS}]] 1e9]
+        set kept [$block findInst [dict get [lindex $leaf 2] name]_kept]
+        if {$kept ne "NULL"} {
+          clock_arrivals [[$kept findITerm Y] getNet] $limit $inside
+        }
       }
     }
 
@@ -703,12 +715,24 @@ proc balance_clock_trunk {block leaves port share limit cell step passes} {
     # macro, and its mean is brought to the taps' mean instead.
     set target 0.0
     set latest ""
+    set reach 0.0
     dict for {name leaf} $leaves {
-      set arrival [lindex [dict get $arrivals $name] 0]
+      lassign [dict get $arrivals $name] arrival room
+      if {[lindex $leaf 0] eq "partition"} {
+        set reach [expr {max($reach, $arrival + max($room, 0.0))}]
+      }
       if {[lindex $leaf 0] ne "queue" && $arrival > $target} {
         set target $arrival
         set latest $name
       }
+    }
+
+    # Hold the target to the latest partition at its pin limit. The
+    # partitions cannot follow further, and with the latest tap's share as
+    # the target the top's registers came 60 ps after the partitions' at SS.
+    if {$target > $reach} {
+      set target $reach
+      set latest partitions
     }
     set queue_target [mean_of $tap_means]
     set added 0
@@ -724,6 +748,12 @@ proc balance_clock_trunk {block leaves port share limit cell step passes} {
       if {$count > 0} {
         incr added [pad_driver $block $net $count $master]
       }
+      if {$kind eq "queue"} {
+        set kept [$block findInst [dict get [lindex $leaf 2] name]_kept]
+        if {$kept ne "NULL"} {
+          incr added [pad_net $block [[$kept findITerm Y] getNet] $target [expr {max($count, 0) * $step}] $master $step]
+        }
+      }
     }
     puts [format "trunk: balance pass %d, target %.1f ps at SS set by %s, %d buffers" $pass $target $latest $added]
     incr total $added
@@ -732,6 +762,41 @@ proc balance_clock_trunk {block leaves port share limit cell step passes} {
     }
   }
   puts "trunk: $total balance buffers"
+
+  # Hold the balanced tree's buffers from repair. Setup repair swapped eight
+  # trunk buffers to SLVT after the balance, which took 30 to 45 ps off the
+  # arrivals at SS, more in the west, and put the partition pins 16 ps apart.
+  set held [tree_buffers [[$block findBTerm $port] getNet]]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  puts "trunk: [llength $held] clock buffers held from repair"
+}
+
+# Buffers and inverters below a clock net, through clock gates
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[$inst findITerm CLK] ne "NULL" || [$inst findITerm Y] eq "NULL"} {
+      continue
+    } else {
+      set output [[$inst findITerm Y] getNet]
+      lappend buffers $inst
+    }
+    if {$output ne "NULL"} {
+      lappend buffers {*}[tree_buffers $output]
+    }
+  }
+  return $buffers
 }
 
 # Macro clock pins and register clock pins below a net, through buffers and
@@ -817,10 +882,14 @@ proc registers_below {iterm} {
   return [expr {$output eq "NULL" ? 0 : [$output getITermCount] - 1}]
 }
 
-# Join each group under the given weight to the nearest heavier group
-proc merge_small_groups {groups weight} {
+# Join each group under the given weight to the nearest heavier group within
+# reach. A group farther out stays a tap of its own. Merged across the die, a
+# lone register by the west pins stretched one tap over 216 um, and that
+# tap's late registers set the balance target.
+proc merge_small_groups {groups weight reach} {
   set large {}
   set small {}
+  set far {}
   foreach group $groups {
     set total [tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 2}]]
     lappend [expr {$total >= $weight ? "large" : "small"}] $group
@@ -833,16 +902,20 @@ proc merge_small_groups {groups weight} {
     lassign [weighted_centre $group] x y
     set best 0
     set distance inf
-    for {set index 0} {$index < [llength $large]} {incr index} {
+    for {set index 0} {$index < [llength $centres]} {incr index} {
       lassign [lindex $centres $index] cx cy
       if {abs($cx - $x) + abs($cy - $y) < $distance} {
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         set best $index
       }
     }
-    lset large $best [concat [lindex $large $best] $group]
+    if {$distance <= $reach} {
+      lset large $best [concat [lindex $large $best] $group]
+    } else {
+      lappend far $group
+    }
   }
-  return $large
+  return [concat $large $far]
 }
 
 proc weighted_centre {items} {
