@@ -47,9 +47,16 @@ set pin_plan {
   {left 0.90 0.98 {clk_fab}}
 }
 
-# Power grid
+# Power grid. M7 straps can be no wider than 0.544 um, so the top's drop
+# is cut by their pitch. Fed at the package bumps, the sixth pass's grid of
+# 10.8 um on M7 dropped 8.94% at SS, most of it at the queue macros and
+# their writers, and 6.68% with each strap fed along its run under the pad.
+# On that layout an M7 pitch of 5.4 um read 4.63% and one of 2.7 um 3.53%,
+# the worst then at the queue macros, which a 5.4 um M5 pitch crosses with
+# one or two straps. M7 carries about 2% of the top's signal wiring.
 set grid_layers {M5 M6 M7}
 set grid_pin_layer M7
+set grid_pitches {M5 2.7 M6 5.4 M7 2.7}
 
 # Repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the rule
 # against fractional drives bars with every other xp cell. Each fabric input
