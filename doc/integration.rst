@@ -54,7 +54,9 @@ rests on its typical-only view.
 The partition's Liberty view counts the partition's clock insertion delay
 into its arcs. Use it only for the top's own timing, and time the flat
 netlist of both levels when you need the boundary paths exactly
-(``make flat-timing``). Its ``clk_tx_queue`` output has a combinational arc
+(``make flat-timing``). The flat timing counts the top's own pins from the
+register that the top's constraints pick on their own, with the partitions as
+views, so that both agree on the tester's edge. The view's ``clk_tx_queue`` output has a combinational arc
 from ``clk_tx``, so that your timer propagates the port clock through the
 partition to the queue macros' read clocks; the view writer's own
 clock-to-output arc is replaced for that reason.
@@ -86,18 +88,22 @@ All functional clocks are mutually asynchronous.
    * - ``clk_tx0`` .. ``clk_tx3``
      - 941.176 ps
      - South edge, below partition P
-     - Inside the partition only, plus the forwarded ``clk_tx_queue`` to
-       port P's four queue macros
+     - Inside the partition only, about 540 ps at SS, plus the forwarded
+       ``clk_tx_queue`` to port P's four queue macros
    * - ``clk_rx0`` .. ``clk_rx3``
      - 941.082 ps (+100 ppm)
      - South edge, below partition P
-     - Inside the partition only
+     - Inside the partition only, about 560 ps at SS
    * - ``clk_scan``
      - 10 ns
      - Applied to every clock pin in ``shift``
      - As the functional trees
 
-No sink sees more than 600 ps of insertion delay. The skew limit is 100 ps
+The port clocks' insertion includes a line of buffers at each partition
+pin, about 230 ps at SS, that brings their registers level with the
+``clk_fab`` registers behind the top's trunk. In ``shift`` the clocks are one,
+and every path between the domains is then timed. No sink sees more than
+600 ps of insertion delay. The skew limit is 100 ps
 per clock across the block and 80 ps within a partition. ``clk_fab`` reaches
 every partition pin and every top tap over the same wire length, and its skew
 is split into 50 ps inside the partition and 50 ps for the trunk and the top.

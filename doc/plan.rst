@@ -1004,9 +1004,11 @@ where there is no trunk, in the partition.
    not reach the planned lead of 25 to 30 ps at FF (see the run record), so
    hold repair pads the memories' inputs.
 3. ``clk_tx_queue`` is tapped from the ``clk_tx`` tree at the net whose
-   arrival is closest to 40 ps ahead of the registers' mean, and nearest to
+   arrival is closest to 164 ps ahead of the registers' mean, and nearest to
    the pin among those within 10 ps of that, so that the queue macros' read
    clock arrives at the top about when the partition's registers see theirs.
+   With a lead of 40 ps the read clocks reached 415 ps at SS in the sixth
+   pass, 130 ps after the registers, which broke the block's skew limit.
 4. The scan chains are reordered within each run between lockup latches, leaf
    by leaf, with the first and last flop of each run kept in place. They were
    stitched by location before the tree existed, and most hops joined leaves
@@ -1023,6 +1025,20 @@ where there is no trunk, in the partition.
    tree stage this took the top's registers from 485.5 to 613.5 ps to 531.6
    to 583.0 ps at SS, and the skew across the top's and the partitions'
    registers from 136.9 to 125.7 ps at SS and from 86.9 to 64.2 ps at FF.
+6. A register that the builder left more than the cluster diameter (40 um)
+   from its leaf buffer is moved to the nearest other leaf of its tree. In
+   the sixth pass three receive FIFO registers sat about 60 um from their
+   leaf, and their clock pins missed the 60 ps slew limit at TT (66.8 ps).
+7. In the partition, ``clk_tx`` and ``clk_rx`` each get a line of BUFx4 at
+   their port, so that their registers arrive with ``clk_fab``'s registers
+   plus the top's trunk delay to the partition pin (367.5 ps at SS,
+   ``constraints/sut_port_trunk.tcl``). In scan shift the three clocks are
+   one, and without the lines every path from a port clock's register into a
+   ``clk_fab`` register missed hold by up to 213 ps at SS in flat timing
+   (about 160 endpoints in each copy). The lines cost the port clocks about
+   230 ps of insertion at SS, which the functional mode's 5% derates turn
+   into setup lost at the MAC inputs (the worst ``clk_rx`` path kept 23.9 ps
+   at global route).
 
 Wires of the trees are estimated on M5, whose resistance is about a third of
 the layers that the kit's estimate uses. Setup and hold are repaired after the
@@ -1033,8 +1049,9 @@ session with the shift constraints then repairs hold once more
 are timed only in shift, where the clocks are one. In the partition this took
 1,018 endpoints from -117.6 ps to +14.4 ps with 2,666 buffers, which the
 routed database's hold ECO had been left to mend before (463 endpoints and
-666 delay cells in the fifth pass, whose route then did not end). The top
-runs that session once for each corner. After
+666 delay cells in the fifth pass, whose route then did not end). Both levels run that session once for each corner. The partition's shift
+constraints give ``clk_fab`` the trunk delay as its source latency at that
+corner, as the top delivers it. After
 detailed routing, a hold ECO on the extracted database runs once with the
 functional constraints and once with the shift constraints, each in a session
 of its own, since scan shift times the cross-domain data pins that the
@@ -1052,6 +1069,14 @@ cell stands at the port's driver. The unchanged cells are locked while the
 new ones are legalized, a full global route gives the guides, and only the
 nets without wires keep them, since track assignment works on every guide
 and lays new wires beside the old ones of a routed net.
+
+The top's ECO starts with a slew session, which buffers and sizes the nets
+over the slew and capacitance limits on the extracted wires. The sixth pass's
+top routed with 131 pins over the 320 ps limit at SS (worst 407.3 ps), on
+long register-port and configuration nets across the four partitions and on
+BUFx2 and delay-cell drivers of 70 to 140 um nets, all of which its global
+route's repair had left within a slew margin of 10%. That margin is now 25%,
+as in the partition.
 
 The fabric inputs were left out of the hold estimate above. Their input
 delay counts from the register nearest the mean ``clk_fab`` arrival with no
@@ -1123,3 +1148,33 @@ ideal sources at its pins), so the parts must add up to 3%.
 The macros are counted at 6 mW per replay macro (12 mW per partition) and
 3 mW per queue macro (48 mW at the top). A project script adds the top's drop
 at each partition's pins to that partition's worst drop.
+
+The top is fed at the package bumps: a checkerboard of VDD and VSS bumps at a
+40 um pitch with 16 um pads, where each M7 strap under a pad is fed along its
+whole run under the pad (``scripts/bump_sources.tcl``). Since the kit allows
+M7 straps up to 0.544 um wide, the drop is set by their pitch. The partition
+keeps straps of M5 and M6 at a 5.4 um pitch. The top has M5 at 2.7 um, M6 at
+5.4 um and M7 at 2.7 um, where the sixth pass had 5.4, 5.4 and 10.8 um.
+
+.. list-table:: Top's static drop on the sixth pass's layout, VDD at TT
+   :header-rows: 1
+
+   * - M7 pitch
+     - Feed
+     - Drop
+   * - 10.8 um
+     - one point on each strap under a pad
+     - 8.94%
+   * - 10.8 um
+     - each strap along its run under the pad
+     - 6.68%
+   * - 5.4 um
+     - each strap along its run under the pad
+     - 4.63%
+   * - 2.7 um
+     - each strap along its run under the pad
+     - 3.53%
+
+With the M7 pitch at 2.7 um the worst drop stood at the queue macros, whose
+M4 supply bars a 5.4 um M5 pitch crosses with one or two straps, hence the
+finer M5 pitch at the top.

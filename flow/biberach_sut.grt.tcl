@@ -69,7 +69,7 @@ estimate_parasitics -global_routing
 read_sdc $sdc_func
 report_placed grt_first $out
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 # Keep a setup margin for the detailed route, as in the partition, where the
 # fourth pass lost 31.5 ps from global route to extraction

@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 }
 
 set endpoints {}
-set hold_paths [expr {$mode eq "setup" ? {} : [find_timing_paths -path_delay min -slack_max $eco_margin -group_path_count 10000 -endpoint_path_count 1]}]
+set hold_paths [expr {$mode in {setup slew} ? {} : [find_timing_paths -path_delay min -slack_max $eco_margin -group_path_count 10000 -endpoint_path_count 1]}]
 foreach path $hold_paths {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
@@ -100,7 +100,7 @@ puts "eco: $session, [dict size $endpoints] endpoints under $eco_margin ps of ho
 set func_setup {}
 set writes_setup [expr {$mode eq "func" && "SS" in $corners}]
 set delay_scale [expr {"SS" in $corners ? 1.0 : 2.5}]
-if {!$writes_setup && $mode ne "setup"} {
+if {!$writes_setup && $mode ni {setup slew}} {
   set handle [open $out/reports/eco_func_setup.txt]
   foreach {name slack} [read $handle] {
     if {![dict exists $func_setup $name] || $slack < [dict get $func_setup $name]} {
@@ -344,6 +344,27 @@ foreach line $left {
   puts "eco: left, setup too short: $line"
 }
 puts "eco: $session, $inserted delay cells"
+
+# Slew session: buffer and size the nets over the slew and capacitance
+# limits on the extracted wires. The sixth pass's top routed with 131 pins
+# over the 320 ps limit at SS, on nets that its global-route repair had
+# left within its margin: long register-port and configuration nets across
+# the four partitions, and BUFx2 and delay-cell drivers of 70 to 140 um nets.
+if {$mode eq "slew"} {
+  set slew_before [sta::max_slew_violation_count]
+  repair_design -slew_margin 5 -cap_margin 5
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr inserted
+    } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  puts "eco: $session, slew violations $slew_before -> [sta::max_slew_violation_count], $inserted new and $resized resized cells"
+  incr inserted $resized
+}
 
 # Keep the func setup slack of every endpoint near its limit for the shift
 # session
