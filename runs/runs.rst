@@ -7,8 +7,9 @@ through the clock trees and routing in ``2026-12-20-first-pass.rst``, and that
 of the second pass in ``2026-12-20-second-pass.rst`` that of the third
 pass in ``2026-12-21-third-pass.rst``, that of the fourth pass in
 ``2026-12-21-fourth-pass.rst``, that of the fifth pass in
-``2026-12-21-fifth-pass.rst`` and that of the sixth pass in
-``2026-12-21-sixth-pass.rst``. The sign-off command's figures of each
+``2026-12-21-fifth-pass.rst``, that of the sixth pass in
+``2026-12-21-sixth-pass.rst`` and that of the seventh pass in
+``2026-12-22-seventh-pass.rst``. The sign-off command's figures of each
 recorded run (``signoff run --record``) are in ``signoff.csv``, which it
 writes. Slack is at the
 SS corner with ideal clocks until the clock trees are built. Hold, overflow and
@@ -387,3 +388,23 @@ DRC are not reached before routing.
      - 0
      - router 1,601 before the trim; deck passes
      - 10,248
+   * - 2026-12-22 seventh pass, global routing
+     - 629a2c5 (RTL), 7081b58 (flow)
+     - ``sut_port``
+     - delay lines at the port clocks, trunk arrival in the shift SDC; global route (the detailed route was stopped twice for memory)
+     - +23.9
+     - 0
+     - +7.2 ps at SS; shift crossings into ``clk_fab`` +80.5 ps at SS, +15.0 ps at FF
+     - 0
+     - not reached
+     - not recorded
+   * - 2026-12-22 seventh pass, clock tree
+     - 629a2c5 (RTL), 7c9e0a1 (flow)
+     - ``biberach_sut``
+     - floorplan with the 2.7 um grid, placement, tree balanced to the partitions (global route cut off with the machine)
+     - +0.3
+     - not recorded
+     - +34.4 ps at SS; -172.5 ps at FF with both corners loaded; 2,974 hold buffers (3.01%)
+     - not reached
+     - not reached
+     - not recorded

@@ -26,6 +26,14 @@ passes LVS and DRC, and it misses the IR-drop limit at the queue macros
 against 100 ps). Every open item stands in `signoff/pending` with its
 figure, and `runs/2026-12-21-sixth-pass.rst` records the run.
 
+The seventh pass (`runs/2026-12-22-seventh-pass.rst`) changed the flow for
+those misses: delay lines on the partition's port clocks and the top's trunk
+arrival in its shift SDC, a `clk_fab` tree at the top balanced to the
+partitions, a denser top grid fed along each strap under the pads, and a slew
+ECO session. It reached the partition's global route and the top's clock
+tree before its machine was replaced; neither level was routed with these
+changes, so the figures below are still the sixth pass's.
+
 ## Targets
 
 Figures marked sixth pass come from `runs/2026-12-21-sixth-pass.rst`: the
@@ -107,12 +115,17 @@ the run records:
 - the partition's clock-pin slew at typical is 66.8 ps against 60 ps on 3
   registers that their leaf buffer reaches over about 60 um;
 - the top's IR drop at the queue macros (8.94% on VDD, 9.43% on VSS against
-  2%), its `clk_fab` skew over the block (150.2 ps against 100 ps) and
+  2%; the seventh pass's what-if runs of the IR check on the sixth pass's
+  layout read 3.53% with M7 straps at 2.7 um fed along their run), its
+  `clk_fab` skew over the block (150.2 ps against 100 ps) and
   insertion (612.1 ps against 600 ps), and the `clk_txP` skew at the queue
   macros' read clocks (up to 161.5 ps);
 - flat timing across both levels misses shift-mode hold by up to 212.9 ps,
   because each level's shift budgets leave out the `clk_fab` insertion of
-  the other, and func hold by 1.1 ps at two fabric inputs at FF;
+  the other, and func hold by 1.1 ps at two fabric inputs at FF; with the
+  top's pins timed against the register the top alone picks, 648 endpoints
+  remain, all inside the partitions (seventh pass), which the partition's
+  delay lines address but no rebuilt pair of levels has measured;
 - the top's route left 1,601 violations at the fabric pins (1,593 of them
   Rect Only on pins drawn wider than the wires, which the ECO route trims on
   the routed database; the floorplan now draws them at wire width, not yet
