@@ -96,6 +96,31 @@ only:
      - clock slew at TT 40 to 42 ps at the three pins that read 66.8 ps in
        the sixth pass (estimated wires, not extracted)
 
+On the replaced machine the partition was rebuilt from synthesis on a11a0f8
+(``make sut_port-early``, four threads to the tree, eight after), through
+global routing and its early views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Global route
+     - no overflow (706,858 um), 75,708 cells, setup +21.6 ps (``clk_rx``
+       +21.6, ``clk_tx`` +30.2, ``clk_fab`` +46.8, ``clk_tx_queue`` +33.3),
+       hold +6.3 ps at SS, 2,902 hold buffers (1.90% of cell area)
+   * - Hold at FF in the flow's session, both corners loaded
+     - -61.1 ps after repair (-94.3 before, 177 buffers added), at the
+       output ``queue_rd_en``, timed against ``clk_tx_queue``
+   * - Hold at FF with FF alone loaded, the same database
+     - worst +10.3 ps; ``queue_rd_en`` +149.6 ps
+
+``clk_tx_queue`` is a generated clock, and with two corners in one session
+its latency mixes them, so the flow's FF figure at that output is not real,
+and its 177 buffers there were spent on it. The one-corner session is a
+scratch script (OpenROAD on ``5_1_grt.odb``, ``read_views FF``, the func SDC,
+``estimate_parasitics -global_routing``), not part of the flow.
+
 Detailed routing was started twice and stopped both times: it needs about
 25 GB at four threads, and the top's sign-off run alongside it took the rest
 of the machine. The partition's clock-pin slew and its insertion on the port

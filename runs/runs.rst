@@ -408,3 +408,13 @@ DRC are not reached before routing.
      - not reached
      - not reached
      - not recorded
+   * - 2026-12-22 seventh pass, rebuild to global routing
+     - 629a2c5 (RTL), a11a0f8 (flow)
+     - ``sut_port``
+     - synthesis to global route and early views, on the replaced machine
+     - +21.6
+     - 0
+     - +6.3 ps at SS; -61.1 ps at FF with both corners loaded (``queue_rd_en`` against the generated ``clk_tx_queue``), +10.3 ps with FF alone
+     - 0
+     - not reached
+     - not recorded
