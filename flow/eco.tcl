@@ -139,8 +139,14 @@ proc flavour_of {master} {
 # cell. The extracted timing here read the sign-off's hold to a tenth of a
 # picosecond (-102.3 ps at SS in the fifth pass, +3.8 against +3.9 ps at
 # rxt_data[250] in the sixth), and a delay cell costs a route of the whole
-# block, which at the top takes over ten minutes an iteration.
-set swap_floor 2.0
+# block, which at the top takes over ten minutes an iteration. In the
+# partition that route stopped with DRT-1231 on untouched registers in every
+# try of the fifth and eighth passes (the eighth: two delay cells for shift
+# hold at FF of +1.3 and +1.9 ps, 863 and 812 violations after the first two
+# iterations of a try), where only a route of every wire remains, about two
+# hours. The floor is 1.0 ps at both levels: ten times the step between this
+# timing and the sign-off's.
+set swap_floor 1.0
 set swapped 0
 dict for {name entry} $endpoints {
   lassign $entry pin slack
