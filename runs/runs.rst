@@ -8,8 +8,9 @@ of the second pass in ``2026-12-20-second-pass.rst`` that of the third
 pass in ``2026-12-21-third-pass.rst``, that of the fourth pass in
 ``2026-12-21-fourth-pass.rst``, that of the fifth pass in
 ``2026-12-21-fifth-pass.rst``, that of the sixth pass in
-``2026-12-21-sixth-pass.rst`` and that of the seventh pass in
-``2026-12-22-seventh-pass.rst``. The sign-off command's figures of each
+``2026-12-21-sixth-pass.rst``, that of the seventh pass in
+``2026-12-22-seventh-pass.rst`` and that of the eighth pass in
+``2026-12-22-eighth-pass.rst``. The sign-off command's figures of each
 recorded run (``signoff run --record``) are in ``signoff.csv``, which it
 writes. Slack is at the
 SS corner with ideal clocks until the clock trees are built. Hold, overflow and
@@ -418,3 +419,23 @@ DRC are not reached before routing.
      - 0
      - not reached
      - not recorded
+   * - 2026-12-22 eighth pass, final and sign-off
+     - 629a2c5 (RTL), 6ca1625 (flow)
+     - ``sut_port``
+     - synthesis to GDS and final views on the replaced machine; ECO of swaps alone, no route; sign-off run recorded in the eighth pass
+     - +8.9
+     - 0
+     - sign-off slack passes in both modes at SS, TT and FF
+     - 0
+     - router 0
+     - 11,123
+   * - 2026-12-22 eighth pass, global routing
+     - 629a2c5 (RTL), 6ca1625 (flow)
+     - ``biberach_sut``
+     - floorplan to global route on the partition's early views; detailed route started
+     - -6.6
+     - -11.7
+     - +36.5 ps at SS; 3,092 hold buffers (3.08%)
+     - 0
+     - 33,688 after the router's first iteration
+     - 10,272

@@ -1,0 +1,142 @@
+Eighth pass, 2026-12-22
+=======================
+
+This pass rebuilt both levels on a replaced machine from the committed files
+(RTL 629a2c5, flow of 3983bd1 and 6ca1625), took the partition from
+synthesis through routing, ECO, fill, GDS, views and its whole sign-off run,
+and the top from synthesis through global routing into detailed routing on
+the partition's early views. Slack is at SS for setup and at FF for hold,
+with 5% derates, 30 ps and 8 ps of uncertainty. Stages from the clock tree on
+use 8 threads; the partition ran on cores 0 to 7 and the top on 8 to 14.
+
+Every stage up to the partition's routed database repeated the figures that
+the same flow printed in an earlier, lost attempt on this commit to the tenth
+of a picosecond and to the cell, so the builds are repeatable at a fixed
+thread count.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Change
+   * - The partition's func hold session with SS and FF loaded read
+       -61.1 ps at ``queue_rd_en`` against the generated ``clk_tx_queue``,
+       where FF alone reads +149.6 ps: with two corners in one session the
+       generated clock's latency mixes them
+     - The partition's func hold sessions take one corner each (3983bd1);
+       func FF then found no endpoint under 5 ps and spent no buffer
+   * - Two shift endpoints at FF, ``fifo_write_data[254]`` and ``[0]``,
+       reached +1.9 and +1.3 ps with RVT swaps, under the 2 ps floor, and
+       took a delay cell each. The ECO route for their 4 nets (20 after the
+       first try) stopped with DRT-1231 on untouched registers in its first
+       two tries (``u_transmitter.u_scheduler.next_slot[66][1]/SE``, then
+       ``u_rx_fifo.entry[1975]/D``), with 863 and 812 violations after the
+       second try's first two iterations at about 25 GB; the fifth pass's
+       ECO route had stopped the same way in every try
+     - The delay-cell floor is 1.0 ps at both levels (6ca1625): the ECO's
+       extracted hold agreed with the sign-off's to a tenth of a picosecond
+       in the fifth and sixth passes, and the only route left after two
+       stopped tries is one of every wire, about two hours. Both endpoints
+       now stand at +1.3 and +1.9 ps of shift hold at FF by the ECO's
+       timing, with swaps alone and no route
+   * - The partition's sign-off run found one pin over the slew limit at SS
+       (below)
+     - The ECO's slew session swaps each driver of a pin over the limit to
+       SLVT before it buffers; the partition runs that session first and
+       stops after the swaps, since a buffer costs it a route of the whole
+       block. Not yet run on a build when this record was first written
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Clock tree
+     - 74,309 cells, 57.2%, setup +0.2 ps, hold +14.9 ps at SS (the
+       flow's FF figure, -62.4 ps, is read with both corners loaded),
+       2,101 hold buffers (1.40%)
+   * - Shift sessions after the tree
+     - SS -33.3 to +15.0 ps with 36 buffers; FF -20.6 to +14.9 ps with 588
+   * - Global routing and repair
+     - no overflow, 75,708 cells, setup +21.6 ps, hold +6.3 ps at SS,
+       2,902 hold buffers (1.90%); early views written one corner a session
+   * - Detailed routing
+     - 1 h 55 min beside the top's global route, peak 26.1 GB; 22,364,
+       3,321, 2,348, 126, 26 and 0 violations by iteration; 576,119 um of
+       wire, 825,525 vias
+   * - ECO, setup session (SS and FF)
+     - 6 endpoints under 5 ps, worst -4.1 ps at
+       ``u_transmitter.u_replay.account_start[5]``; 7 SLVT swaps, worst
+       +8.9 ps
+   * - ECO, func sessions, SS and FF one at a time
+     - no endpoint under 5 ps at either corner
+   * - ECO, shift sessions
+     - SS: 4 RVT swaps (worst before -1.1 ps at ``fifo_write_data[110]``);
+       FF: 39 endpoints, 37 RVT swaps, worst after +1.3 ps at
+       ``fifo_write_data[0]``; no delay cell and no route
+   * - Final report (both corners in one session)
+     - setup +8.9 ps (``clk_tx``); ``clk_fab`` latency 131.7 to 178.3 ps,
+       46.6 ps of skew; the report's hold figures, -1.1 ps at SS and
+       -46.3 ps at FF, come from its session with both corners loaded,
+       where the generated ``clk_tx_queue`` mixes them; the sign-off's
+       slack group below times each corner alone
+   * - Project's scripts on the final database
+     - ``scripts/check_physical.sh``: outline 1.962 (114.5 x 224.6 um),
+       utilization 57.8%, hold buffers 1.90%, SLVT 0.37% (279 cells), all
+       pass; ``scripts/scan_shift.sh`` (``SCAN_RUNS=sut_port``): both
+       chains shift through 6,665 stages, 0 wrong, 0 unknown
+
+.. image:: 2026-12-22-eighth-pass/sut_port_final.png
+   :alt: Partition after fill, eighth pass, routing layers M3 to M6
+
+The partition's mean register arrival for the top's SDC
+(``constraints/sut_port_arrival.tcl``, written by ``flow/abstract.tcl``)
+moves with the delay lines of 7081b58: ``clk_tx`` from 272.9 to 505.8 ps and
+``clk_rx`` from 265.1 to 535.9 ps at SS; ``clk_fab`` stays at 135.6 ps.
+
+Sign-off of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sut_port.toml --record -j 6`` started at 01:31 on the
+final database above. Its groups as they reported:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, crossings, placement, lvs, grid, equiv
+   FAIL  electrical   11 of 13 items passed, 1143 s
+         fail slew/func/SS: 1 pins over; worst _069170_/A 0.3302 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst _069170_/A 0.3302 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 1146 s
+   PASS  corners      11 of 11 items passed, 1149 s
+   PASS  slack        45 of 45 items passed, 1150 s
+   PASS  bench        17 of 17 items passed, 2488 s
+   PASS  macros       7 of 7 items passed, 2657 s
+   PASS  coverage     3 of 3 items passed, 2772 s
+
+Slack passes in both modes at SS, TT and FF, so the final report's hold
+figures are those of its mixed-corner session. The one pin over the slew
+limit is the A input of a BUFx2 driven, with the chain's next SI, by the
+QN of the SDFHx1 ``fifo_write_data[162]``. A scratch session on the final
+database (``read_views SS``, the final SPEF, the func SDC) read the same
+330.19 ps and no pin over the limit after that flop was swapped to SLVT.
+The sixth pass's clock-pin slew miss at TT (66.8 ps) did not recur in the
+groups above; the clocks group had not reported when this record was first
+written.
+
+Top level
+---------
+
+``make biberach_sut-grt`` on the partition's early views of this pass
+repeated the lost attempt's figures: after the tree 59.3k cells, setup
++0.6 ps, hold +34.4 ps at SS; at global routing no overflow
+(1,263,084 um), 60,499 cells, 51.1%, setup -6.6 ps (``clk_fab``; the
+``clk_tx_queue`` clocks +9.1 to +11.0 ps), hold +36.5 ps at SS, 3,092 hold
+buffers (3.08%). Its detailed route started at 01:07 on 8 threads and left
+33,688 violations after its first iteration; it waited until the partition's
+ECO no longer needed the memory.

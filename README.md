@@ -32,7 +32,15 @@ arrival in its shift SDC, a `clk_fab` tree at the top balanced to the
 partitions, a denser top grid fed along each strap under the pads, and a slew
 ECO session. It reached the partition's global route and the top's clock
 tree before its machine was replaced; neither level was routed with these
-changes, so the figures below are still the sixth pass's.
+changes there.
+
+The eighth pass (`runs/2026-12-22-eighth-pass.rst`) rebuilt both levels with
+them on a replaced machine. The partition reached GDS and its final views;
+its sign-off run passes slack in both modes at SS, TT and FF and fails the
+slew limit at SS on one pin (330.2 ps against 320 ps), which the ECO's new
+slew session addresses but no build has measured. The top reached global
+routing with no overflow and went into detailed routing. The table below
+still gives the sixth pass's figures except where it names the eighth.
 
 ## Targets
 
@@ -112,8 +120,9 @@ synthesis to GDS and views, whose sign-off run passes every group but one.
 The top has reached GDS. Open, each with its figure in `signoff/pending` or
 the run records:
 
-- the partition's clock-pin slew at typical is 66.8 ps against 60 ps on 3
-  registers that their leaf buffer reaches over about 60 um;
+- the partition's clock-pin slew at typical was 66.8 ps against 60 ps on 3
+  registers in the sixth pass; in the eighth pass one data pin stands over
+  the slew limit at SS (330.2 ps against 320 ps);
 - the top's IR drop at the queue macros (8.94% on VDD, 9.43% on VSS against
   2%; the seventh pass's what-if runs of the IR check on the sixth pass's
   layout read 3.53% with M7 straps at 2.7 um fed along their run), its
