@@ -169,17 +169,18 @@ early_views := $(BUILD)/sut_port/early
 # Shift-mode hold repair after the tree, one session for each entry
 sut_port_shift_hold_sessions := SS FF
 biberach_sut_shift_hold_sessions := SS FF
-# ECO sessions on the routed database, MODE:CORNERS each: slew by buffers
-# and sizing, setup by threshold-voltage swaps, and hold in each mode. Hold
-# sessions take one corner each: with two loaded, a generated clock's
-# latency mixes them, and the partition's func session at both corners read
+# ECO sessions on the routed database, MODE:CORNERS each: slew by SLVT
+# swaps (and at the top by buffers and sizing), setup by threshold-voltage
+# swaps, and hold in each mode. Hold sessions take one corner each: with
+# two loaded, a generated clock's latency mixes them, and the partition's
+# func session at both corners read
 # -61.1 ps at queue_rd_en against clk_tx_queue, where FF alone reads
 # +149.6 ps. The top's MAC clocks also take each corner's arrival so. The
 # func session at SS writes the setup slack that the later sessions read,
 # so it comes first among them. With none
 # (LEVEL_eco_sessions= on the command line), the routed database goes on
 # as it is.
-sut_port_eco_sessions := setup:SS+FF func:SS func:FF shift:SS shift:FF
+sut_port_eco_sessions := slew:SS setup:SS+FF func:SS func:FF shift:SS shift:FF
 biberach_sut_eco_sessions := slew:SS func:SS func:FF shift:SS shift:FF setup:SS+FF
 
 # The top repairs after global routing without the router's incremental mode

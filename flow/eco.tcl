@@ -356,9 +356,40 @@ puts "eco: $session, $inserted delay cells"
 # over the 320 ps limit at SS, on nets that its global-route repair had
 # left within its margin: long register-port and configuration nets across
 # the four partitions, and BUFx2 and delay-cell drivers of 70 to 140 um nets.
+# Each driver of a pin over the limit is first swapped to SLVT, which needs
+# no route: the eighth pass's partition routed with one pin over, 330.2 ps at
+# SS at the BUFx2 that an SDFHx1 scan flop drives beside its chain's next
+# SI, and the SLVT flop brought it under the limit. The partition then stops
+# there, since a buffer costs it a route of the whole block, which stopped
+# with DRT-1231 in every try (see swap_floor); the top goes on to buffer and
+# size with 5% margin.
 if {$mode eq "slew"} {
   set slew_before [sta::max_slew_violation_count]
-  repair_design -slew_margin 5 -cap_margin 5
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slew_swaps 0
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      lassign [flavour_of [get_property $inst ref_name]] base flavour
+      if {$flavour in {L R}} {
+        replace_cell [get_full_name $inst] ${base}SL
+        incr slew_swaps
+      }
+    }
+  }
+  puts "eco: $session, slew violations $slew_before -> [sta::max_slew_violation_count] with $slew_swaps drivers swapped to SLVT"
+  if {$design ne "sut_port"} {
+    repair_design -slew_margin 5 -cap_margin 5
+  }
   set resized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
