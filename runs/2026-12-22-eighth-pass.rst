@@ -118,6 +118,28 @@ final database above. Its groups as they reported:
    PASS  bench        17 of 17 items passed, 2488 s
    PASS  macros       7 of 7 items passed, 2657 s
    PASS  coverage     3 of 3 items passed, 2772 s
+   PASS  exceptions   3 of 3 items passed, 2976 s
+   PASS  constrained  19 of 19 items passed, 2977 s
+   FAIL  clocks       19 of 20 items passed, 2977 s
+         fail pending/*: nothing fails under the pending row sut_port:clocks: remove the row
+   PASS  sdc          22 of 22 items passed, 2978 s
+   PASS  power        5 of 5 items passed, 3260 s
+   PASS  routing      6 of 6 items passed, 3728 s
+   PASS  rtl          7 of 7 items passed, 3930 s
+   PASS  ir           2 of 2 items passed, 4335 s
+   PASS  drc          3 of 3 items passed, 4958 s
+   PASS  gatesim      24 of 24 items passed, 5490 s
+   PASS  mutants      2 of 2 items passed, 6027 s
+   SIGNOFF FAIL sut_port (not signed off): 25 passed; failed: clocks, electrical
+
+The run took 1 h 41 min at six jobs beside the top's detailed route (the
+sixth pass's, 38 minutes at eight jobs alone). Its figures are in
+``runs/signoff.csv``: setup +8.9 ps, hold +5.2 ps, 51.3 mW, 576,120 um of
+wire, 11,123 um2 of cells. The clocks group failed only on its pending row:
+the clock-pin slew at TT that the sixth pass missed at three
+``fifo_write_data`` registers now passes, and the row is removed. The
+mutant survivors are the five of earlier runs (17 and 23 of all modules;
+94, 105 and 108 in control logic).
 
 Slack passes in both modes at SS, TT and FF, so the final report's hold
 figures are those of its mixed-corner session. The one pin over the slew
@@ -125,9 +147,7 @@ limit is the A input of a BUFx2 driven, with the chain's next SI, by the
 QN of the SDFHx1 ``fifo_write_data[162]``. A scratch session on the final
 database (``read_views SS``, the final SPEF, the func SDC) read the same
 330.19 ps and no pin over the limit after that flop was swapped to SLVT.
-The sixth pass's clock-pin slew miss at TT (66.8 ps) did not recur in the
-groups above; the clocks group had not reported when this record was first
-written.
+The sixth pass's clock-pin slew miss at TT (66.8 ps) did not recur.
 
 Top level
 ---------
