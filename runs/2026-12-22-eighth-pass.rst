@@ -47,7 +47,7 @@ Changes
      - The ECO's slew session swaps each driver of a pin over the limit to
        SLVT before it buffers; the partition runs that session first and
        stops after the swaps, since a buffer costs it a route of the whole
-       block. Not yet run on a build when this record was first written
+       block (729a997); built and checked below
 
 Partition
 ---------
@@ -149,6 +149,43 @@ database (``read_views SS``, the final SPEF, the func SDC) read the same
 330.19 ps and no pin over the limit after that flop was swapped to SLVT.
 The sixth pass's clock-pin slew miss at TT (66.8 ps) did not recur.
 
+Partition with the slew session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sut_port-abstract`` on 729a997 redid the ECO from the routed
+database: the slew session swapped the one driver, the SDFHx1
+``fifo_write_data[162]``, to SLVT (slew violations 1 to 0), and the later
+sessions made the same swaps as before, with no delay cell and no route.
+Final report setup +8.9 ps. The views were written again, and the register
+arrivals are unchanged. On that database:
+
+.. code-block:: text
+
+   signoff run signoff/sut_port.toml --only electrical,slack,clocks --out build/signoff-slew -j 6
+   FAIL  electrical   13 of 14 items passed, 325 s
+         fail pending/*: nothing fails under the pending row sut_port:electrical: remove the row
+   PASS  slack        45 of 45 items passed, 327 s
+
+Electrical fails only on its pending row, which is removed, and slack still
+passes in both modes at every corner. The clocks group had not reported
+when this record was written. This partial run is no sign-off: the whole
+run on this GDS, which the top's ``levels`` check needs, has not been made.
+
+The project's scripts on the recorded run's netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/hold_tt.sh sut_port ...``
+     - func hold +21.9 ps, shift hold +8.4 ps at TT; passes
+   * - ``scripts/clock_tree.sh`` (``TOP=sut_port INSTANCES=""``)
+     - SS: ``clk_fab`` 144.9 to 169.8 ps (24.9 ps skew), ``clk_tx`` 478.0
+       to 531.0 ps (53.1), ``clk_rx`` 520.6 to 555.6 ps (34.9); TT and FF
+       lower; insertion at most 555.6 ps against 600 ps, skew at most
+       53.1 ps against 80 ps; passes
+
 Top level
 ---------
 
@@ -157,6 +194,18 @@ repeated the lost attempt's figures: after the tree 59.3k cells, setup
 +0.6 ps, hold +34.4 ps at SS; at global routing no overflow
 (1,263,084 um), 60,499 cells, 51.1%, setup -6.6 ps (``clk_fab``; the
 ``clk_tx_queue`` clocks +9.1 to +11.0 ps), hold +36.5 ps at SS, 3,092 hold
-buffers (3.08%). Its detailed route started at 01:07 on 8 threads and left
-33,688 violations after its first iteration; it waited until the partition's
-ECO no longer needed the memory.
+buffers (3.08%). Its detailed route started at 01:07 on 8 threads, once the
+partition's ECO no longer needed a route and its memory, and ended at 03:28:
+2 h 16 min, peak 22.0 GB, 33,688, 8,622, 7,226, 304, 14, 2, 2 and 0
+violations by iteration, 1,121,589 um of wire and 932,817 vias. No
+violation is left at the fabric pins, which the floorplan now draws at
+wire width (the sixth pass left 1,601 there).
+
+.. image:: 2026-12-22-eighth-pass/biberach_sut_route.png
+   :alt: Top level after detailed routing, eighth pass: the four partitions,
+         the queue macros above them and the top's cells by unit
+
+The top's ECO on the partition's final views was started after the route;
+its result, fill, GDS, the top's sign-off run and the project's scripts
+across both levels (flat timing, the block's clock skew, the IR sum, scan
+shift flat) were not reached in this pass.

@@ -432,10 +432,20 @@ DRC are not reached before routing.
    * - 2026-12-22 eighth pass, global routing
      - 629a2c5 (RTL), 6ca1625 (flow)
      - ``biberach_sut``
-     - floorplan to global route on the partition's early views; detailed route started
-     - -6.6
+     - floorplan to detailed route on the partition's early views (ECO not reached)
+     - -6.6 (global route)
      - -11.7
      - +36.5 ps at SS; 3,092 hold buffers (3.08%)
      - 0
-     - 33,688 after the router's first iteration
+     - router 0 (2 h 16 min)
      - 10,272
+   * - 2026-12-22 eighth pass, slew session
+     - 629a2c5 (RTL), 729a997 (flow)
+     - ``sut_port``
+     - ECO again with the slew session, fill, GDS, views; partial sign-off run (electrical, slack)
+     - +8.9
+     - 0
+     - sign-off slack passes in both modes at SS, TT and FF
+     - 0
+     - router 0
+     - 11,123

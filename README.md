@@ -36,11 +36,22 @@ changes there.
 
 The eighth pass (`runs/2026-12-22-eighth-pass.rst`) rebuilt both levels with
 them on a replaced machine. The partition reached GDS and its final views;
-its sign-off run passes slack in both modes at SS, TT and FF and fails the
-slew limit at SS on one pin (330.2 ps against 320 ps), which the ECO's new
-slew session addresses but no build has measured. The top reached global
-routing with no overflow and went into detailed routing. The table below
-still gives the sixth pass's figures except where it names the eighth.
+its recorded sign-off run (flow 6ca1625) passes 25 groups, slack among them
+in both modes at SS, TT and FF, and failed the slew limit at SS on one pin
+(330.2 ps against 320 ps). The ECO's slew session (729a997) swaps that
+pin's driver to SLVT, and a partial run (`--only electrical,slack`) on the
+rebuilt partition then passes both; the whole run on that GDS is still to
+be made. The top routed with no violation (2 h 16 min) on the partition's
+early views; its ECO, GDS and sign-off were not reached.
+
+The eighth pass's partition figures, from its recorded sign-off run and the
+project's scripts on it: setup +8.9 ps and hold +5.2 ps over all corners and
+modes (sign-off), hold at TT +21.9 ps func and +8.4 ps shift
+(`scripts/hold_tt.sh`), insertion at most 555.6 ps (`clk_rx` at SS) and
+skew 53.1 ps `clk_tx`, 34.9 ps `clk_rx`, 24.9 ps `clk_fab`
+(`scripts/clock_tree.sh`), utilization 57.8%, hold buffers 1.90%, SLVT
+0.37% (`scripts/check_physical.sh`), both chains shifted through 6,665
+stages (`scripts/scan_shift.sh`). The table below gives the sixth pass's.
 
 ## Targets
 
@@ -120,9 +131,9 @@ synthesis to GDS and views, whose sign-off run passes every group but one.
 The top has reached GDS. Open, each with its figure in `signoff/pending` or
 the run records:
 
-- the partition's clock-pin slew at typical was 66.8 ps against 60 ps on 3
-  registers in the sixth pass; in the eighth pass one data pin stands over
-  the slew limit at SS (330.2 ps against 320 ps);
+- the partition's whole sign-off run on the GDS with the slew session
+  (its recorded run of the eighth pass failed one pin's slew at SS; the
+  clock-pin slew at TT of the sixth pass now passes);
 - the top's IR drop at the queue macros (8.94% on VDD, 9.43% on VSS against
   2%; the seventh pass's what-if runs of the IR check on the sixth pass's
   layout read 3.53% with M7 straps at 2.7 um fed along their run), its
