@@ -168,7 +168,7 @@ arrivals are unchanged. On that database:
 
 Electrical fails only on its pending row, which is removed, and slack still
 passes in both modes at every corner. The clocks group had not reported
-when this record was written. This partial run is no sign-off: the whole
+when this record was written, about 30 minutes into the run. This partial run is no sign-off: the whole
 run on this GDS, which the top's ``levels`` check needs, has not been made.
 
 The project's scripts on the recorded run's netlist and parasitics:
@@ -205,7 +205,21 @@ wire width (the sixth pass left 1,601 there).
    :alt: Top level after detailed routing, eighth pass: the four partitions,
          the queue macros above them and the top's cells by unit
 
-The top's ECO on the partition's final views was started after the route;
-its result, fill, GDS, the top's sign-off run and the project's scripts
-across both levels (flat timing, the block's clock skew, the IR sum, scan
-shift flat) were not reached in this pass.
+The top's ECO on the partition's final views (729a997) started after the
+route. Its first two sessions, as the log printed them:
+
+.. code-block:: text
+
+   eco: slew_SS, slew violations 53 -> 32 with 15 drivers swapped to SLVT
+   eco: slew_SS, slew violations 53 -> 32, 0 new and 15 resized cells
+   eco: func_SS, 2 endpoints under 5.0 ps of hold
+   eco: u_fabric_ingress.skid[582]$_DFF_P_/D -58.7 -> 6.5 ps with 1 cells, setup room 375.7 ps
+   eco: beat_data[582]$_DFF_P_/D -26.3 -> 15.5 ps with 1 cells, setup room 330.6 ps
+
+Two findings stand from them, neither traced further: ``repair_design``
+left 32 pins over the slew limit at SS after the swaps and added no
+buffer, and the routed top misses func hold at SS by 58.7 ps at one
+fabric bit, 582, through the skid register, where the global route read
++36.5 ps at SS. The ECO's route, fill, GDS, the top's sign-off run and the
+project's scripts across both levels (flat timing, the block's clock skew,
+the IR sum, scan shift flat) were not reached in this pass.
