@@ -165,10 +165,10 @@ arrivals are unchanged. On that database:
    FAIL  electrical   13 of 14 items passed, 325 s
          fail pending/*: nothing fails under the pending row sut_port:electrical: remove the row
    PASS  slack        45 of 45 items passed, 327 s
+   PASS  clocks       19 of 19 items passed, 1597 s
 
-Electrical fails only on its pending row, which is removed, and slack still
-passes in both modes at every corner. The clocks group had not reported
-when this record was written, about 30 minutes into the run. This partial run is no sign-off: the whole
+Electrical fails only on its pending row, which is removed; slack still
+passes in both modes at every corner, and clocks passes. This partial run is no sign-off: the whole
 run on this GDS, which the top's ``levels`` check needs, has not been made.
 
 The project's scripts on the recorded run's netlist and parasitics:
