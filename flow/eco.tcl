@@ -363,6 +363,38 @@ puts "eco: $session, $inserted delay cells"
 # there, since a buffer costs it a route of the whole block, which stopped
 # with DRT-1231 in every try (see swap_floor); the top goes on to buffer and
 # size with 5% margin.
+# Worst slew at the loads of a net, and at the inputs of a cell
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc input_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set worst [expr {max($worst, [net_slew [get_nets -of_objects $pin]])}]
+  }
+  return $worst
+}
+
+# Database location of a pin, and of a net's driver (a cell pin or a port)
+proc pin_location {pin} {
+  set term [lindex [sta::sta_to_db_pin $pin] 0]
+  lassign [$term getAvgXY] found x y
+  return [list $x $y]
+}
+proc driver_location {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver]} {
+    return [pin_location $driver]
+  }
+  set port [get_ports -of_objects $net]
+  set box [[[ord::get_db_block] findBTerm [get_full_name $port]] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
 if {$mode eq "slew"} {
   set slew_before [sta::max_slew_violation_count]
   sta::redirect_string_begin
@@ -387,8 +419,116 @@ if {$mode eq "slew"} {
     }
   }
   puts "eco: $session, slew violations $slew_before -> [sta::max_slew_violation_count] with $slew_swaps drivers swapped to SLVT"
+
+  # The eighth pass's top kept 32 pins over the limit after the swaps, on 12
+  # nets of 50 to 170 um that its global-route repair had passed. There
+  # repair_design timed without the extracted wires (EST-0027, wire load
+  # models) and added no buffer. Here each driver left is sized up on the
+  # extracted wires instead, and a net that no size brings 5% under the
+  # limit is split: its RC dominates (BUFx24 left 482 ps of 572 ps on one).
   if {$design ne "sut_port"} {
-    repair_design -slew_margin 5 -cap_margin 5
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    set slew_nets {}
+    foreach line [split $slew_report \n] {
+      if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name limit]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set net_name [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $slew_nets $net_name] || $limit < [dict get $slew_nets $net_name]} {
+        dict set slew_nets $net_name $limit
+      }
+    }
+
+    # Size each driver up within its family, smallest area first
+    set split {}
+    dict for {net_name limit} $slew_nets {
+      set net [get_nets $net_name]
+      set target [expr {0.95 * $limit}]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set old_master ""
+      if {[llength $driver]} {
+        set inst [get_cells -of_objects $driver]
+        set old_master [get_property $inst ref_name]
+      }
+      if {![regexp {^(.*x)[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $old_master -> family]} {
+        lappend split $net_name $target
+        continue
+      }
+      set upstream_before [input_slew $inst]
+      set candidates {}
+      foreach cell [get_lib_cells */${family}*_ASAP7_75t_SL] {
+        set cell_name [get_name $cell]
+        if {[regexp "^${family}\[0-9p\]+f?_ASAP7_75t_SL\$" $cell_name]} {
+          lappend candidates [list $cell_name [get_property $cell area]]
+        }
+      }
+      set old_area [get_property [get_lib_cells */$old_master] area]
+      set sized 0
+      foreach candidate [lsort -unique -real -index 1 $candidates] {
+        lassign $candidate cell_name area
+        if {$area <= [lindex $old_area 0]} {
+          continue
+        }
+        replace_cell [get_full_name $inst] $cell_name
+        if {[net_slew $net] <= $target && [input_slew $inst] <= max($target, $upstream_before)} {
+          set sized 1
+          break
+        }
+      }
+      if {$sized} {
+        puts [format "eco: %s sized %s -> %s, slew %.0f ps" $net_name $old_master $cell_name [net_slew $net]]
+      } else {
+        replace_cell [get_full_name $inst] $old_master
+        lappend split $net_name $target
+      }
+    }
+
+    # Split the rest: a buffer at the middle of a single load's wire, or at
+    # the centre of the loads over the target
+    set split_index 0
+    foreach {net_name target} $split {
+      set net [get_nets $net_name]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set far {}
+      set x 0
+      set y 0
+      foreach load $loads {
+        if {[get_property $load slew_max] > $target} {
+          lappend far $load
+          lassign [pin_location $load] load_x load_y
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      set x [expr {$x / [llength $far]}]
+      set y [expr {$y / [llength $far]}]
+      if {[llength $loads] == 1} {
+        lassign [driver_location $net] driver_x driver_y
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+      while {[$block findInst slew_split$split_index] ne "NULL"} {
+        incr split_index
+      }
+      set cell slew_split$split_index
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $far \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $cell -net_name ${cell}_net
+      set new_driver [[[[lindex [sta::sta_to_db_pin [lindex $far 0]] 0] getNet] getFirstOutput] getInst]
+      if {[$new_driver getName] ne $cell} {
+        $new_driver rename $cell
+      }
+      puts [format "eco: %s split, %d of %d loads on %s at (%.1f, %.1f)" $net_name [llength $far] [llength $loads] $cell [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
   }
   set resized 0
   foreach inst [$block getInsts] {
@@ -399,7 +539,7 @@ if {$mode eq "slew"} {
       incr resized
     }
   }
-  puts "eco: $session, slew violations $slew_before -> [sta::max_slew_violation_count], $inserted new and $resized resized cells"
+  puts "eco: $session, slew violations $slew_before -> [sta::max_slew_violation_count] before the new nets are routed, $inserted new and $resized resized cells"
   incr inserted $resized
 }
 
@@ -420,7 +560,15 @@ if {$writes_setup} {
 # pass's on a third.
 set new_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend new_cells $inst
+    continue
+  }
+  # A cell sized to another footprint is legalized with the new ones
+  set master [lindex [dict get $before $name] 1]
+  set now_master [[$inst getMaster] getName]
+  if {$master ne $now_master && [lindex [flavour_of $master] 0] ne [lindex [flavour_of $now_master] 0]} {
     lappend new_cells $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
