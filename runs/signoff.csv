@@ -9,7 +9,7 @@ sut_port,exceptions,12
 sut_port,hold_slack_ns,0.005238
 sut_port,max_delays_ns,0.8
 sut_port,period_ns,1
-sut_port,power_mw,51.2963
+sut_port,power_mw,51.2965
 sut_port,setup_slack_ns,0.008885
 sut_port,synth_cells,69120
 sut_port,timed_endpoints,55285
