@@ -73,10 +73,10 @@ to = ["g_tx_reset*u_reset*"]
 modes = ["func"]
 reason = "each port's transmit reset pin, asserted asynchronously into a sut_reset_sync on clk_fab at the top"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_tx_reset*u_reset.stage[1]"]
-reason = "the asynchronously asserted level of that sut_reset_sync, taken into clk_fab logic through a sut_sync"
+# The asynchronously asserted output of that sut_reset_sync reaches
+# g_tx_reset*u_seen, a sut_sync on clk_fab. The sign-off takes the path as
+# one of clk_fab, not as a crossing, and failed an entry for it that matched
+# no crossing, so none is listed.
 
 [[crossing]]
 scheme = "other"
