@@ -75,13 +75,17 @@ if {$all_wires} {
   puts "eco: every signal wire taken up, $destroyed nets to route"
 }
 
-# Trim each pin wider than its layer's width to the track that runs through
-# it. The top's fabric pins were drawn 24 nm wide on M3, whose wires are
-# 18 nm and whose shapes must be rectangles: its route left 1,593 Rect Only
-# violations, three at each of the 531 fabric pins on M3.
+# Trim each signal pin wider than its layer's width to the track that runs
+# through it. The top's fabric pins were drawn 24 nm wide on M3, whose wires
+# are 18 nm and whose shapes must be rectangles: its route left 1,593 Rect
+# Only violations, three at each of the 531 fabric pins on M3. The supply
+# pins keep their shapes: the ninth pass trimmed its 504 M7 straps to 32 nm.
 proc trim_pins {block} {
   set trimmed 0
   foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
