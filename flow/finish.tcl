@@ -20,7 +20,23 @@ foreach flavour {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fill_cells
+
+# Connect the supply pins of the cells held from repair as well. The
+# command skips a cell marked do-not-touch (ODB-0383), and the top's trunk
+# holds its clock buffers before the tree's global_connect, so the ninth
+# pass's sign-off found 1,578 supply pins of them on no net.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "finish: [llength $held] held cells connected to the supplies"
 check_placement -verbose
 
 # Write the database and its netlist, which a session of its own extracts
