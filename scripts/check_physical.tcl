@@ -244,6 +244,40 @@ set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 judge "SLVT cells" [format "%d%% of cells" $slvt] [format "%.2f%% (%d)" $slvt_share $slvt_cells] \
   [expr {$slvt_share <= $slvt}]
 
+# Ports into the hardened partitions. The sign-off's port_buffers item
+# stops at a partition's pin, and the partition's own run finds the buffer
+# behind it, so each such port may meet partition pins and buffers only.
+set partitions [expr {[info exists env(PARTITIONS)] ? $env(PARTITIONS) : "sut_port"}]
+set into 0
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set reaches 0
+  set other 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master in $partitions} {
+      set reaches 1
+    } elseif {![regexp {^(BUF|INV)} $master]} {
+      set other 1
+    }
+  }
+  if {$reaches} {
+    incr into
+    if {$other} {
+      lappend unbuffered [$bterm getName]
+    }
+  }
+}
+foreach name [lrange $unbuffered 0 4] {
+  puts "physical: FAIL port $name meets a partition pin and other logic with no buffer"
+}
+judge "block ports" "partition or buffer" \
+  [format "%d of %d" [expr {$into - [llength $unbuffered]}] $into] [expr {[llength $unbuffered] == 0}]
+
 # Print the table and the verdict
 puts [format "physical: %-13s %-18s %-32s %s" target limit measured result]
 foreach row $rows {

@@ -53,6 +53,7 @@ check_case wide_channel "FAIL channel 20.00 um between u_replay_east and core ea
 check_case hold_share "hold buffers .* FAIL$"
 check_case no_hold "no hold buffers"
 check_case slvt_share "SLVT cells .* FAIL$"
+PARTITIONS=fakeram_256x128 check_case partition_port "FAIL port wdata meets a partition pin and other logic"
 
 # A database that OpenROAD can't read
 echo "test: broken database"

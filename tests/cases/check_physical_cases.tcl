@@ -51,6 +51,7 @@ switch $case {
   hold_share {set holds 1000}
   no_hold {set holds 0}
   slvt_share {set slvt 1500}
+  partition_port {}
   default {
     puts "case: unknown case $case"
     exit 1
@@ -97,5 +98,15 @@ add_cells hold HB1xp67_ASAP7_75t_L $holds
 add_cells tap_ TAPCELL_ASAP7_75t_L 200
 add_cells fill_ FILLER_ASAP7_75t_SL 3000
 add_cells decap_ DECAPx10_ASAP7_75t_SL 2000
+
+# Take a port to the east macro's pin and, unbuffered, to a gate as well.
+# The test names that macro a partition.
+if {$case eq "partition_port"} {
+  set net [odb::dbNet_create $block wdata]
+  set port [odb::dbBTerm_create $net wdata]
+  $port setIoType INPUT
+  [[$block findInst u_replay_east] findITerm {wd_in[0]}] connect $net
+  [[$block findInst logic_1] findITerm A] connect $net
+}
 write_db $output
 puts "case: wrote $output"
