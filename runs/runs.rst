@@ -9,8 +9,9 @@ pass in ``2026-12-21-third-pass.rst``, that of the fourth pass in
 ``2026-12-21-fourth-pass.rst``, that of the fifth pass in
 ``2026-12-21-fifth-pass.rst``, that of the sixth pass in
 ``2026-12-21-sixth-pass.rst``, that of the seventh pass in
-``2026-12-22-seventh-pass.rst`` and that of the eighth pass in
-``2026-12-22-eighth-pass.rst``. The sign-off command's figures of each
+``2026-12-22-seventh-pass.rst``, that of the eighth pass in
+``2026-12-22-eighth-pass.rst`` and that of the ninth pass in
+``2026-12-23-ninth-pass.rst``. The sign-off command's figures of each
 recorded run (``signoff run --record``) are in ``signoff.csv``, which it
 writes. Slack is at the
 SS corner with ideal clocks until the clock trees are built. Hold, overflow and
@@ -449,3 +450,23 @@ DRC are not reached before routing.
      - 0
      - router 0
      - 11,123
+   * - 2026-12-23 ninth pass, partition sign-off
+     - 629a2c5 (RTL), 729a997 (flow)
+     - ``sut_port``
+     - whole sign-off run on the eighth pass's GDS with the slew session: SIGNOFF PASS
+     - +8.9
+     - 0
+     - +5.2 ps (shift at FF), sign-off in both modes at SS, TT and FF
+     - 0
+     - router 0; drc passes
+     - 11,123
+   * - 2026-12-23 ninth pass, top ECO and sign-off
+     - 629a2c5 (RTL), 7bbe4b8 (ECO), 5d2be97 (final)
+     - ``biberach_sut``
+     - ECO on the eighth pass's route, fill, GDS; sign-off groups in parts (drc not run)
+     - +3.6 (final report)
+     - 0
+     - sign-off slack passes in both modes at SS, TT and FF; 3,092 hold buffers (3.07%)
+     - 0
+     - router 0; routing check 0 violations
+     - 10,273

@@ -10,74 +10,49 @@ checks each frame, acts on its acknowledgements, NAKs and credits, and passes
 good payload to the receive transport. It is built in ASAP7 as a top level,
 `biberach_sut`, with four copies of one hardened port partition, `sut_port`.
 
-![Partition after fill, sixth pass: routing layers M3 to M6, the two replay macros at the south corners](runs/2026-12-21-sixth-pass/sut_port_final.png)
+![Top level after fill, ninth pass: the four partitions along the south edge, the queue macros in the strip above them](runs/2026-12-23-ninth-pass/biberach_sut_final.png)
 
-The partition after fill, sixth pass: routing layers M3 to M6, the two
-replay macros at the south corners.
+The top level after fill, ninth pass: the four partitions along the south
+edge, the queue macros in the strip above them.
 
-The design is **not signed off**. In the sixth pass both levels reached GDS
-on the RTL of 629a2c5. The partition routed without a violation, and its
-sign-off run fails only the clock slew at typical on 3 of 13,338 clock pins
-(66.8 ps against 60 ps). The top was built with the planned `clk_fab` trunk
-on the partition's early views and repaired on its final views; by its
-sign-off run it meets setup and hold in both modes at every corner and
-passes LVS and DRC, and it misses the IR-drop limit at the queue macros
-(8.94% against 2%) and the block's clock skew (150.2 ps on `clk_fab`
-against 100 ps). Every open item stands in `signoff/pending` with its
-figure, and `runs/2026-12-21-sixth-pass.rst` records the run.
-
-The seventh pass (`runs/2026-12-22-seventh-pass.rst`) changed the flow for
-those misses: delay lines on the partition's port clocks and the top's trunk
-arrival in its shift SDC, a `clk_fab` tree at the top balanced to the
-partitions, a denser top grid fed along each strap under the pads, and a slew
-ECO session. It reached the partition's global route and the top's clock
-tree before its machine was replaced; neither level was routed with these
-changes there.
-
-The eighth pass (`runs/2026-12-22-eighth-pass.rst`) rebuilt both levels with
-them on a replaced machine. The partition reached GDS and its final views;
-its recorded sign-off run (flow 6ca1625) passes 25 groups, slack among them
-in both modes at SS, TT and FF, and failed the slew limit at SS on one pin
-(330.2 ps against 320 ps). The ECO's slew session (729a997) swaps that
-pin's driver to SLVT, and a partial run (`--only electrical,slack`) on the
-rebuilt partition then passes both; the whole run on that GDS is still to
-be made. The top routed with no violation (2 h 16 min) on the partition's
-early views; its ECO, GDS and sign-off were not reached.
-
-The eighth pass's partition figures, from its recorded sign-off run and the
-project's scripts on it: setup +8.9 ps and hold +5.2 ps over all corners and
-modes (sign-off), hold at TT +21.9 ps func and +8.4 ps shift
-(`scripts/hold_tt.sh`), insertion at most 555.6 ps (`clk_rx` at SS) and
-skew 53.1 ps `clk_tx`, 34.9 ps `clk_rx`, 24.9 ps `clk_fab`
-(`scripts/clock_tree.sh`), utilization 57.8%, hold buffers 1.90%, SLVT
-0.37% (`scripts/check_physical.sh`), both chains shifted through 6,665
-stages (`scripts/scan_shift.sh`). The table below gives the sixth pass's.
+The design is **not signed off**. The partition is: its whole sign-off run
+in the ninth pass (`runs/2026-12-23-ninth-pass.rst`, RTL 629a2c5, flow
+729a997) gives SIGNOFF PASS, and the project's scripts pass on it. The top
+reached GDS on that partition. Its sign-off groups, run in parts, pass
+slack in both modes at SS, TT and FF, routing, LVS, crossings, placement and
+power. They fail the grid on 789 held clock buffers with no supply net (the
+final stage now connects them, and the grid was not yet checked again),
+so the IR drop was not measured, slew at one pin (322.3 ps against
+320 ps), and `port_buffers`, which stops at the partitions' pins (a
+'tool:' row in `signoff/pending`, with `scripts/check_physical.sh` standing
+in). The top's drc was not run on this GDS. Flat timing across both levels
+misses func setup at SS by 24.8 ps and shift hold by up to 51.0 ps. Every
+open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
-Figures marked sixth pass come from `runs/2026-12-21-sixth-pass.rst`: the
-partition's from its sign-off run (`signoff run --record`, RTL 629a2c5, flow
-7c0ca98) and the project's scripts on the same database, the top's from its
-final report (flow 1392fd8). The bench figures come from the partition's
-sign-off run, in which all 12 runs pass.
+Figures come from the ninth pass (`runs/2026-12-23-ninth-pass.rst`): the
+partition's from its recorded sign-off run and the project's scripts on it,
+the top's from its sign-off groups and the project's scripts on its final
+database and the sign-off's netlist and parasitics. The bench figures come
+from the partition's run, in which all 12 bench runs pass.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Port clocks, setup at SS | 941.176 ps | +6.1 ps (clk_tx), sign-off | met by sign-off at every corner; +165.7 ps (clk_tx1), final report | sixth pass |
-| Fabric clock, setup at SS | 1000 ps | +77.6 ps, final report | met by sign-off; +6.4 ps in the final report (-60.2 ps before the setup ECO) | sixth pass |
-| Hold in func mode at SS, TT and FF, extracted | met | +17.9, +17.5, +12.2 ps, sign-off | met by sign-off at SS, TT and FF; +17.9 ps at TT (`scripts/hold_tt.sh`) | sixth pass |
-| Hold in shift mode at SS, TT and FF, extracted | met | +17.8, +14.2, +7.8 ps, output hold +3.9 ps at FF, sign-off | met by sign-off at SS, TT and FF; +5.6 ps at TT (`scripts/hold_tt.sh`) | sixth pass |
+| Setup at SS, port clocks 941.176 ps and `clk_fab` 1000 ps | met | +8.9 ps (sign-off) | met by sign-off at every corner; +3.6 ps at `clk_fab` (final report); flat -24.8 ps at SS on 3 configuration and credit paths (`scripts/flat_timing.sh`) | ninth pass |
+| Hold in func mode at SS, TT and FF, extracted | met | +28.7, +21.9, +12.4 ps (sign-off) | met by sign-off; +19.6 ps at TT (`scripts/hold_tt.sh`); flat +30.7, +19.6, +6.2 ps | ninth pass |
+| Hold in shift mode at SS, TT and FF, extracted | met | +13.7, +14.7, +5.2 ps (sign-off) | met by sign-off; +17.7 ps at TT (`scripts/hold_tt.sh`); flat -51.0, -33.9, -25.1 ps | ninth pass |
 | Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.5 Gb/s | bench `+test=workload` |
 | NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
-| Insertion delay | at most 600 ps | 303.0 ps (clk_tx at SS, `scripts/clock_tree.sh`) | 612.1 ps (clk_fab at SS, `scripts/clock_tree.sh`) | sixth pass |
-| Skew | 80 ps partition, 100 ps block | 47.4 ps clk_tx, 35.2 ps clk_rx, 25.4 ps clk_fab (`scripts/clock_tree.sh`) | 150.2 ps clk_fab, 159.2 to 161.5 ps clk_txP at SS (`scripts/clock_tree.sh`, both levels flat) | sixth pass |
-| Hold buffers, share of cell area | 8% partition, 10% top | 2.73% (`scripts/check_physical.sh`) | 3.27% (`scripts/check_physical.sh`) | sixth pass |
-| Utilization, placed | 58% partition, 52% top | 58.1% (`scripts/check_physical.sh`, held to the whole percent) | 51.1% (`scripts/check_physical.sh`) | sixth pass |
-| Outline | 2:1 | 114.5 x 224.6 um (1.962) | 683.9 x 344.5 um (die) | sixth pass |
-| SLVT share of cells | at most 28% | 0.24% | 0.47% (`scripts/check_physical.sh`) | sixth pass |
-| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 60,459, sign-off | 46,912 | sixth pass; slot-credit RTL |
-| Scan chains shifted end to end | every chain | 2 of 2 on the final database (6,665 stages each) | 8 of 8 at the top and 8 of 8 flat through the partitions, final databases | sixth pass |
-| Static IR drop | 1% partition, 2% top | 0.69% VDD, 0.76% VSS, sign-off | 8.94% VDD, 9.43% VSS at the bumps, sign-off; 0.92% to 1.39% summed at the partitions (`scripts/ir_levels.py`, limit 3%) | sixth pass |
+| Insertion delay | at most 600 ps | 555.6 ps (`clk_rx` at SS) | 556.1 ps (`clk_rxP` at SS), `clk_fab` 545.4 ps | `scripts/clock_tree.sh`, ninth pass |
+| Skew | 80 ps partition, 100 ps block | 53.1 ps `clk_tx`, 34.9 ps `clk_rx`, 24.9 ps `clk_fab` | 99.5 ps `clk_fab`, 56.6 to 77.5 ps `clk_txP`, 34.9 ps `clk_rxP` at SS | `scripts/clock_tree.sh`, both levels flat, ninth pass |
+| Hold buffers, share of cell area | 8% partition, 10% top | 1.90% | 3.07% | `scripts/check_physical.sh`, ninth pass |
+| Utilization, placed | 58% partition, 52% top | 57.8% | 51.1% | `scripts/check_physical.sh`, ninth pass |
+| Outline | 2:1 | 114.5 x 224.6 um (1.962) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, ninth pass |
+| SLVT share of cells | at most 28% | 0.37% | 0.44% | `scripts/check_physical.sh`, ninth pass |
+| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 60,459 (sign-off) | 46,912 | partition ninth pass, top sixth pass |
+| Scan chains shifted end to end | every chain | 2 of 2 (6,665 stages each) | 8 of 8 at the top (1,658 and 1,659 stages) and 8 of 8 flat (8,323 and 8,324) | `scripts/scan_shift.sh`, ninth pass |
+| Static IR drop | 1% partition, 2% top | 0.68% VDD, 0.78% VSS (sign-off) | not measured in the ninth pass; 8.94% VDD, 9.43% VSS on the sixth pass's grid | ninth pass, sixth pass |
 
 ## Using it
 
@@ -124,32 +99,22 @@ itself when the content of its inputs changes.
 Closed so far: the specification and review table, the pipeline model, the
 RTL of both levels at full size with per-port slot credits on the fabric
 ingress, the testbench and reference model (all 12 sign-off runs pass, and
-the extra run `session_wrap` passes session 255; 28 of 30 and 17 of 20
-mutants caught in the partition's sign-off run; 99.4% of lines and 97.9% of
-branches reached), the constraints of both modes, and the partition from
-synthesis to GDS and views, whose sign-off run passes every group but one.
-The top has reached GDS. Open, each with its figure in `signoff/pending` or
-the run records:
+the extra run `session_wrap` passes session 255), the constraints of both
+modes, the partition from synthesis to its SIGNOFF PASS, and the top from
+synthesis to GDS with its slack, routing and LVS passing. Open, each with
+its figure in `signoff/pending` or the run records:
 
-- the partition's whole sign-off run on the GDS with the slew session
-  (its recorded run of the eighth pass failed one pin's slew at SS; the
-  clock-pin slew at TT of the sixth pass now passes);
-- the top's IR drop at the queue macros (8.94% on VDD, 9.43% on VSS against
-  2%; the seventh pass's what-if runs of the IR check on the sixth pass's
-  layout read 3.53% with M7 straps at 2.7 um fed along their run), its
-  `clk_fab` skew over the block (150.2 ps against 100 ps) and
-  insertion (612.1 ps against 600 ps), and the `clk_txP` skew at the queue
-  macros' read clocks (up to 161.5 ps);
-- flat timing across both levels misses shift-mode hold by up to 212.9 ps,
-  because each level's shift budgets leave out the `clk_fab` insertion of
-  the other, and func hold by 1.1 ps at two fabric inputs at FF; with the
-  top's pins timed against the register the top alone picks, 648 endpoints
-  remain, all inside the partitions (seventh pass), which the partition's
-  delay lines address but no rebuilt pair of levels has measured;
-- the top's route left 1,601 violations at the fabric pins (1,593 of them
-  Rect Only on pins drawn wider than the wires, which the ECO route trims on
-  the routed database; the floorplan now draws them at wire width, not yet
-  rebuilt) and 8 metal spacings;
+- the top's grid and IR drop: the grid check found 1,578 supply pins of
+  the trunk's held clock buffers on no net, which the final stage now
+  connects, and neither check has run since; the drop with the current grid
+  has never been measured;
+- the top's drc on the ninth pass's GDS, and one pin over the slew limit;
+- flat timing across both levels: func setup at SS by 24.8 ps on
+  configuration and credit paths into the partitions, and shift hold by up
+  to 51.0 ps at the first stages of the partitions' crossings between
+  `clk_fab` and the port clocks;
+- the queue macros' write-clock lead has not been measured on a routed
+  top;
 - the link model fails its new invariant: a reset of `clk_txP` after a
   restart and before the re-base takes the restart's session again (design
   review M5);
@@ -160,6 +125,13 @@ the run records:
   it is fixed;
 - the cell counts are about three times the plan at any `DESTINATIONS`, and 8,
   the nearest, is used.
+
+The sign-off command's electrical check cannot look behind a hardened
+partition's pins, so at the top it counts the 2,116 MAC ports that the plan
+takes straight to the partitions as unbuffered. That item stands in
+`signoff/pending` as a fault of the command, and `scripts/check_physical.sh`
+holds every port that reaches a partition pin to partition pins and buffers
+in its place.
 
 ## RTL freeze
 
