@@ -424,8 +424,9 @@ if {$mode eq "slew"} {
   # nets of 50 to 170 um that its global-route repair had passed. There
   # repair_design timed without the extracted wires (EST-0027, wire load
   # models) and added no buffer. Here each driver left is sized up on the
-  # extracted wires instead, and a net that no size brings 5% under the
-  # limit is split: its RC dominates (BUFx24 left 482 ps of 572 ps on one).
+  # extracted wires instead, and a net that no size brings 10% under the
+  # limit is split, to 5% under it: its RC dominates (BUFx24 left 482 ps of
+  # 572 ps on one).
   if {$design ne "sut_port"} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -445,11 +446,14 @@ if {$mode eq "slew"} {
       }
     }
 
-    # Size each driver up within its family, smallest area first
+    # Size each driver up within its family, smallest area first, to 10%
+    # under the limit: a sized cell moves in legalization and its net is
+    # routed again, and the ninth pass's BUFx4 sized for 298 ps read
+    # 322.3 ps after that route
     set split {}
     dict for {net_name limit} $slew_nets {
       set net [get_nets $net_name]
-      set target [expr {0.95 * $limit}]
+      set target [expr {0.90 * $limit}]
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       set old_master ""
       if {[llength $driver]} {
@@ -457,7 +461,7 @@ if {$mode eq "slew"} {
         set old_master [get_property $inst ref_name]
       }
       if {![regexp {^(.*x)[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $old_master -> family]} {
-        lappend split $net_name $target
+        lappend split $net_name [expr {0.95 * $limit}]
         continue
       }
       set upstream_before [input_slew $inst]
@@ -485,7 +489,7 @@ if {$mode eq "slew"} {
         puts [format "eco: %s sized %s -> %s, slew %.0f ps" $net_name $old_master $cell_name [net_slew $net]]
       } else {
         replace_cell [get_full_name $inst] $old_master
-        lappend split $net_name $target
+        lappend split $net_name [expr {0.95 * $limit}]
       }
     }
 
