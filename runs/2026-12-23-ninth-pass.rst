@@ -211,7 +211,9 @@ metal, but the IR check cannot count their current. The final stage now
 clears the mark around its ``global_connect`` (5d2be97); the final stage
 alone was run again (``make -o`` on the ECO stamp, whose inputs changed only
 by 5da8f0d) and printed ``finish: 789 held cells connected to the
-supplies``.
+supplies``. The grid group on that database, in a run of its own
+(``--only grid --out build/signoff/biberach_sut-grid``), then failed only
+on its pending row, which is removed (7 of 8 items, 1,066 s).
 
 Electrical leaves one pin over the slew limit, 322.3 ps at ``clone7704/A1``,
 the net that the slew session sized to BUFx4 for 298 ps on the wires before

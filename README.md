@@ -20,10 +20,10 @@ in the ninth pass (`runs/2026-12-23-ninth-pass.rst`, RTL 629a2c5, flow
 729a997) gives SIGNOFF PASS, and the project's scripts pass on it. The top
 reached GDS on that partition. Its sign-off groups, run in parts, pass
 slack in both modes at SS, TT and FF, routing, LVS, crossings, placement and
-power. They fail the grid on 789 held clock buffers with no supply net (the
-final stage now connects them, and the grid was not yet checked again),
-so the IR drop was not measured, slew at one pin (322.3 ps against
-320 ps), and `port_buffers`, which stops at the partitions' pins (a
+power. The grid check first failed on 789 held clock buffers with no supply net,
+so the IR drop was not measured. The final stage now connects them, and the
+grid check passes on that database. They also fail slew at one pin
+(322.3 ps against 320 ps) and `port_buffers`, which stops at the partitions' pins (a
 'tool:' row in `signoff/pending`, with `scripts/check_physical.sh` standing
 in). The top's drc was not run on this GDS. Flat timing across both levels
 misses func setup at SS by 24.8 ps and shift hold by up to 51.0 ps. Every
@@ -104,10 +104,9 @@ modes, the partition from synthesis to its SIGNOFF PASS, and the top from
 synthesis to GDS with its slack, routing and LVS passing. Open, each with
 its figure in `signoff/pending` or the run records:
 
-- the top's grid and IR drop: the grid check found 1,578 supply pins of
-  the trunk's held clock buffers on no net, which the final stage now
-  connects, and neither check has run since; the drop with the current grid
-  has never been measured;
+- the top's IR drop, which has never been measured with the current grid
+  (the grid check passes once the final stage connects the trunk's held
+  clock buffers, and power and IR have not run since);
 - the top's drc on the ninth pass's GDS, and one pin over the slew limit;
 - flat timing across both levels: func setup at SS by 24.8 ps on
   configuration and credit paths into the partitions, and shift hold by up
