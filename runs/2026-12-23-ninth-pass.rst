@@ -272,7 +272,31 @@ unbuffered gate, which must fail.
 
 Not run in this pass: the top's drc on this GDS (stopped for memory), its
 grid, power and IR checks on the database with the held cells connected,
-its bench, coverage and mutants groups (they run in CI), the top's
-``levels``, ``record`` and ``clocks`` groups until the first run ends, and
+its bench, coverage and mutants groups (they run in CI), the IR check of
+the run ``--only power,ir`` (power passed there in 1,116 s, and the IR
+check was still running when the session ended), and
 ``scripts/ir_levels.py``, which needs the top's IR results. The partition's
 database was not rebuilt with the ECO changes of this pass.
+
+The first run ended at 12:00 after 3 h 30 min:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 12544 s
+   FAIL  clocks       8 of 10 items passed, 12544 s
+         fail slew/func/TT: 70.398 ps (at most 60), u_crossbar.g_port[1].u_staging.g_slot[3].word[131]$_DFF_P_/CLK; 126 of 13286 pins over
+   PASS  constrained  19 of 19 items passed, 12545 s
+   FAIL  sdc          26 of 28 items passed, 12558 s
+         fail input_delay/shift: mac_rx0_data[0], ... [0.0543, 2.054] ns against the mean clock arrival at SS (min at most 0, max at least 2)
+         fail output_delay/shift: mac_tx0_data[0], ... [-0.0242, 1.976] ns against the mean clock arrival at SS (min at most 0, max at least 2)
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: synth_cells=46892 cell_area_um2=10273 power_mw=373.85 setup_slack_ns=0.003615 hold_slack_ns=0.006238
+   SIGNOFF FAIL biberach_sut (not signed off): 16 passed; failed: crossings, grid, clocks, sdc, goals, record; open: ir, electrical
+
+The levels check passes on the partition's SIGNOFF PASS. The goals and
+record groups fail only because the run was partial: the bench, which
+measures the goals' figures, was left out, and no run of the top has been
+recorded. The clock-pin slew at TT (126 pins in the crossbar's staging
+registers) and the shift-mode budgets of the MAC ports, about 54 ps and
+24 ps off the bounds that the check places around the mean clock arrival,
+are new findings. Neither was traced.

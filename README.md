@@ -107,7 +107,9 @@ its figure in `signoff/pending` or the run records:
 - the top's IR drop, which has never been measured with the current grid
   (the grid check passes once the final stage connects the trunk's held
   clock buffers, and power and IR have not run since);
-- the top's drc on the ninth pass's GDS, and one pin over the slew limit;
+- the top's drc on the ninth pass's GDS, one pin over the slew limit,
+  the clock-pin slew at TT (70.4 ps against 60 ps on 126 pins), and the
+  shift-mode budgets of the MAC ports, about 54 ps off the check's bounds;
 - flat timing across both levels: func setup at SS by 24.8 ps on
   configuration and credit paths into the partitions, and shift hold by up
   to 51.0 ps at the first stages of the partitions' crossings between
