@@ -136,4 +136,41 @@ puts "abstract: wrote $views/${design}_arrival_$corner.tcl"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   puts "abstract: wrote $views/$design.lef"
+
+  # Describe each supply strap on the pin layer as pieces one M5 pitch long.
+  # The top's IR solver draws a block's current at the middle of each pin
+  # rectangle, so a whole strap would carry the partition's current along
+  # its own length to the middle, where in the partition it leaves the strap
+  # for the M5 straps at every crossing.
+  set piece [expr {[info exists grid_pitches] ? [dict get $grid_pitches M5] : 5.4}]
+  set handle [open $views/$design.lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set written {}
+  set supply 0
+  set layer ""
+  set pieces 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set supply [expr {$pin in {VDD VSS}}]
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$supply && $layer eq $grid_pin_layer
+              && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+              && $x1 - $x0 > $y1 - $y0} {
+      set count [expr {max(1, round(($x1 - $x0) / $piece))}]
+      set step [expr {($x1 - $x0) / $count}]
+      for {set index 0} {$index < $count} {incr index} {
+        set left [expr {$index == 0 ? $x0 : round(($x0 + $index * $step) / 0.004) * 0.004}]
+        set right [expr {$index == $count - 1 ? $x1 : round(($x0 + ($index + 1) * $step) / 0.004) * 0.004}]
+        lappend written [format "%sRECT  %s %s %s %s ;" $indent [format %.3f $left] $y0 [format %.3f $right] $y1]
+        incr pieces
+      }
+      continue
+    }
+    lappend written $line
+  }
+  set handle [open $views/$design.lef w]
+  puts -nonewline $handle [join $written \n]
+  close $handle
+  puts "abstract: supply straps written as $pieces pieces of about $piece um"
 }

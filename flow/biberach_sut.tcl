@@ -54,9 +54,16 @@ set pin_plan {
 # On that layout an M7 pitch of 5.4 um read 4.63% and one of 2.7 um 3.53%,
 # the worst then at the queue macros, which a 5.4 um M5 pitch crosses with
 # one or two straps. M7 carries about 2% of the top's signal wiring.
+#
+# The ninth pass read 3.15% on VDD, worst at the partitions and 2.3% at the
+# queue macros. Most of it was lateral, on M6: with M6 at half its
+# resistance the drop read 2.03%, with M7 at 0.6 of its own 2.91%. So the
+# top's M6 straps take the widest width the kit allows, and M5 straps, which
+# feed the queue macros, almost double theirs.
 set grid_layers {M5 M6 M7}
 set grid_pin_layer M7
 set grid_pitches {M5 2.7 M6 5.4 M7 2.7}
+set grid_widths {M5 0.216 M6 0.544}
 
 # Repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the rule
 # against fractional drives bars with every other xp cell. Each fabric input

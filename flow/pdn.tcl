@@ -19,8 +19,11 @@ if {![info exists grid_pitches]} {
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [dict get $grid_pitches M5] -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [dict get $grid_pitches M6] -offset 0.513
+if {![info exists grid_widths]} {
+  set grid_widths {M5 0.12 M6 0.288}
+}
+add_pdn_stripe -grid core -layer M5 -width [dict get $grid_widths M5] -spacing 0.072 -pitch [dict get $grid_pitches M5] -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width [dict get $grid_widths M6] -spacing 0.096 -pitch [dict get $grid_pitches M6] -offset 0.513
 if {"M7" in $grid_layers} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch [dict get $grid_pitches M7] -offset 1.0
 }

@@ -80,16 +80,21 @@ def main():
             failed += 1
             continue
         own = max(drop(volts, net, args.supply) for _, _, volts in partition)
+        # The solver ties a partition's pin pieces to one node, whose voltage
+        # is their mean, so the top's worst drop anywhere bounds the drop at
+        # the partition's pins
+        anywhere = max(drop(volts, net, args.supply) for _, _, volts in top)
         for instance in instances:
             at_pins = [drop(volts, net, args.supply) for owner, pin, volts in top if owner == instance and pin == net]
             if not at_pins:
                 print(f"ir_levels: FAIL no {net} pin of {instance} in the top's voltage file")
                 failed += 1
                 continue
-            total = max(at_pins) + own
+            top_drop = max(max(at_pins), anywhere)
+            total = top_drop + own
             passed = total <= limit
             failed += not passed
-            table.append((net, instance, len(at_pins), max(at_pins), own, total, passed))
+            table.append((net, instance, len(at_pins), top_drop, own, total, passed))
 
     print(f"ir_levels: {'net':5} {'instance':10} {'pins':>5} {'top_mV':>8} {'own_mV':>8} {'sum_mV':>8} {'sum_pct':>8}  result")
     for net, instance, pins, top_drop, own, total, passed in table:

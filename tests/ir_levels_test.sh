@@ -49,7 +49,7 @@ run_case top_drop "VDD   u_port1 .* 25.70 .* FAIL$"
 # Raise the partition's own ground bounce to 15 mV
 make_case own_drop
 sed -i 's/,0.005200$/,0.015000/' $work/own_drop/partition/VSS.voltage.csv
-run_case own_drop "VSS   u_port1 .* 24.10 .* FAIL$"
+run_case own_drop "VSS   u_port1 .* 26.20 .* FAIL$"
 
 # Add a line that is not a row of the file
 make_case unparsed
