@@ -69,7 +69,11 @@ estimate_parasitics -global_routing
 read_sdc $sdc_func
 report_placed grt_first $out
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 25 -cap_margin 10
+# Break long wires with repeaters. The ninth pass left an INVx5 on the cfg_
+# bus with 603 ps of wire to u_port3, within the slew limit, and flat timing
+# missed setup there by 24.8 ps at SS.
+set max_wire_length 200
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 # Keep a setup margin for the detailed route, as in the partition, where the
 # fourth pass lost 31.5 ps from global route to extraction

@@ -111,8 +111,10 @@ set clock_macro_cluster_diameter 50
 # there lines of one length to that pin and to the register taps and queue
 # group of its column. BUFx12f reached the pins 16 ps sooner at SS than
 # BUFx16f, and steps of up to 130 um were the fastest. Each clock gate is
-# split to 16 registers and sized to drive them without a tree of its own,
-# which keeps a tap's tree near the partition's own latency.
+# split to 12 registers and sized to drive them without a tree of its own,
+# which keeps a tap's tree near the partition's own latency. With 16, an
+# ICGx5 drove up to 33 fF on routed wires, and its registers' clock slew at
+# TT reached 70.4 ps against the 60 ps limit.
 set clock_trunk {
   port clk_fab
   buffer BUFx12f_ASAP7_75t_L
@@ -122,7 +124,7 @@ set clock_trunk {
   tap_span 90
   column_drivers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
   gate ICGx5_ASAP7_75t_L
-  gate_fanout 16
+  gate_fanout 12
   gate_span 20
   queue_drivers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
   queue_control BUFx8_ASAP7_75t_L
