@@ -58,6 +58,8 @@ for corner in $corners; do
   # Copy the figures and count what exceeds a limit
   awk -v corner=$corner '$1 == "domain" { printf "%-6s %-14s %7s %8s %8s %8s %8s %10s %8s %8s\n", corner, $2, $3, $4, $5, $6, $7, $8, $9, $10 }' \
     $work/results.txt >> $summary
+  awk -v corner=$corner '$1 == "memory" { printf "%-6s %-14s %7s %8s %8s  write registers after the memory write clock\n", corner, "memory_lead", $2, $3, $4 }' \
+    $work/results.txt >> $summary
   violations=$(awk '$1 == "violations" { print $2 }' $work/results.txt)
   if ! grep -q '^domain ' $work/results.txt || [ -z "$violations" ]; then
     fail "$corner: no domain figures or count of violations in $work/results.txt"

@@ -195,6 +195,70 @@ dict for {domain entries} $sinks {
 puts $handle ""
 puts $handle "Limits: insertion $insertion_limit, skew $block_skew_limit over the block and $partition_skew_limit inside a partition,\
   [join $budget_pins /] $pin_limit to a partition pin and $inside_limit inside"
+
+# Lead of each queue macro's write clock on the registers that drive its
+# write pins, judged at the fast corner, where write-side hold is tightest
+set memory_pins [expr {[info exists ::env(MEMORY_PINS)] ? $::env(MEMORY_PINS) : {*/wclk}}]
+set memory_inputs [expr {[info exists ::env(MEMORY_INPUTS)] ? $::env(MEMORY_INPUTS) : {w*_in*}}]
+set memory_corner [expr {[info exists ::env(MEMORY_CORNER)] ? $::env(MEMORY_CORNER) : "FF"}]
+lassign [expr {[info exists ::env(MEMORY_LEAD)] ? $::env(MEMORY_LEAD) : {25 30}}] lead_low lead_high
+set clock_pins_found [get_pins -quiet -hierarchical $memory_pins]
+puts $handle ""
+if {![llength $clock_pins_found]} {
+  puts $handle "No memory write clock pins ($memory_pins) at this level"
+  say "no memory write clock pins ($memory_pins) at this level"
+} else {
+  puts $handle [format "%-44s %8s %10s %8s  %s" "memory write clock" clock_ps registers_ps lead_ps registers]
+}
+set lead_min ""
+set lead_max ""
+foreach pin $clock_pins_found {
+  set name [get_full_name $pin]
+  set clock_latency ""
+  foreach entry [arrivals $pin] {
+    set clock_latency [lindex $entry 1]
+  }
+  set registers {}
+  set cell [get_cells -of_objects $pin]
+  foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+    if {![string match $memory_inputs [get_name $input]] || [get_full_name $input] eq $name} {
+      continue
+    }
+    foreach start [get_fanin -to $input -flat -startpoints_only] {
+      if {[get_property $start direction] eq "input" && [get_cells -quiet -of_objects $start] ne ""} {
+        lappend registers $start
+      }
+    }
+  }
+  set registers [lsort -unique $registers]
+  set latencies {}
+  foreach register $registers {
+    foreach entry [arrivals $register] {
+      lappend latencies [lindex $entry 1]
+    }
+  }
+  if {$clock_latency eq "" || ![llength $latencies]} {
+    incr violations
+    say "FAIL no clocked write registers or no clock at $name"
+    puts $results "violation memory_lead_unmeasured_$name 0 0"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set lead [expr {$mean - $clock_latency}]
+  puts $handle [format "%-44s %8.1f %10.1f %8.1f  %d" $name $clock_latency $mean $lead [llength $registers]]
+  set lead_min [expr {$lead_min eq "" ? $lead : min($lead_min, $lead)}]
+  set lead_max [expr {$lead_max eq "" ? $lead : max($lead_max, $lead)}]
+  if {$corner eq $memory_corner && ($lead < $lead_low || $lead > $lead_high)} {
+    incr violations
+    say [format "FAIL write registers of %s arrive %.1f ps after its clock, outside %s to %s ps" $name $lead $lead_low $lead_high]
+    puts $results [format "violation memory_lead_%s %.1f %s" $name $lead [expr {$lead < $lead_low ? $lead_low : $lead_high}]]
+  }
+}
+if {$lead_min ne ""} {
+  say [format "memory write clocks: %d pins, registers %.1f to %.1f ps later%s" [llength $clock_pins_found] $lead_min $lead_max \
+    [expr {$corner eq $memory_corner ? " (judged against $lead_low to $lead_high ps)" : ""}]]
+  puts $results [format "memory %d %.1f %.1f" [llength $clock_pins_found] $lead_min $lead_max]
+}
 close $handle
 
 if {![dict size $sinks]} {

@@ -15,7 +15,8 @@ run_check() {
   env TOP=flat_top PARTITION=flat_port INSTANCES="u_port0 u_port1" \
     TOP_NETLIST=tests/cases/flat_top.v TOP_SPEF=tests/cases/flat_top.spef \
     PARTITION_NETLIST=tests/cases/flat_port.v PARTITION_SPEF=tests/cases/flat_port.spef \
-    SDC_DIR=tests/cases MACRO_LIBS="" CORNERS=TT OUT=$work/$name "$@" \
+    SDC_DIR=tests/cases MACRO_LIBS="" CORNERS=TT OUT=$work/$name \
+    MEMORY_PINS="queue_reg*/CLK" MEMORY_INPUTS=D MEMORY_CORNER=TT MEMORY_LEAD="0 5" "$@" \
     scripts/clock_tree.sh > $work/$name.log 2>&1
 }
 
@@ -55,6 +56,11 @@ expect_fail slow_leaf_alone "FAIL clk_fab skew inside flat_port" TOP=flat_port I
 # Slow the top's fabric clock trunk
 sed 's/^2 fab_trunk:1 fab_trunk:2 0.05$/2 fab_trunk:1 fab_trunk:2 100/' tests/cases/flat_top.spef > $work/slow_trunk.spef
 expect_fail slow_trunk "FAIL clk_fab at u_port0/clk_fab" TOP_SPEF=$work/slow_trunk.spef
+
+# Delay the clock of one register that stands for a queue macro, so that it
+# arrives after the register that drives it
+sed 's/^2 queue_clock0:1 queue_reg0:CLK 0.02$/2 queue_clock0:1 queue_reg0:CLK 100/' tests/cases/flat_top.spef > $work/late_memory.spef
+expect_fail late_memory "FAIL write registers of queue_reg0/CLK arrive .* ps after its clock" TOP_SPEF=$work/late_memory.spef
 
 # Name parasitics that do not exist
 expect_fail missing_spef "parasitics $work/none.spef is missing" TOP_SPEF=$work/none.spef
