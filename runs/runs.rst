@@ -10,8 +10,9 @@ pass in ``2026-12-21-third-pass.rst``, that of the fourth pass in
 ``2026-12-21-fifth-pass.rst``, that of the sixth pass in
 ``2026-12-21-sixth-pass.rst``, that of the seventh pass in
 ``2026-12-22-seventh-pass.rst``, that of the eighth pass in
-``2026-12-22-eighth-pass.rst`` and that of the ninth pass in
-``2026-12-23-ninth-pass.rst``. The sign-off command's figures of each
+``2026-12-22-eighth-pass.rst``, that of the ninth pass in
+``2026-12-23-ninth-pass.rst`` and that of the tenth pass in
+``2026-12-23-tenth-pass.rst``. The sign-off command's figures of each
 recorded run (``signoff run --record``) are in ``signoff.csv``, which it
 writes. Slack is at the
 SS corner with ideal clocks until the clock trees are built. Hold, overflow and
@@ -463,10 +464,10 @@ DRC are not reached before routing.
    * - 2026-12-23 ninth pass, top ECO and sign-off
      - 629a2c5 (RTL), 7bbe4b8 (ECO), 5d2be97 (final)
      - ``biberach_sut``
-     - ECO on the eighth pass's route, fill, GDS; sign-off groups in parts (drc not run)
+     - ECO on the eighth pass's route, fill, GDS; sign-off groups in parts, drc in the tenth pass
      - +3.6 (final report)
      - 0
      - sign-off slack passes in both modes at SS, TT and FF; 3,092 hold buffers (3.07%)
      - 0
-     - router 0; routing check 0 violations
+     - router 0; routing check 0 violations; drc passes
      - 10,273

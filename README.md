@@ -19,15 +19,16 @@ The design is **not signed off**. The partition is: its whole sign-off run
 in the ninth pass (`runs/2026-12-23-ninth-pass.rst`, RTL 629a2c5, flow
 729a997) gives SIGNOFF PASS, and the project's scripts pass on it. The top
 reached GDS on that partition. Its sign-off groups, run in parts, pass
-slack in both modes at SS, TT and FF, routing, LVS, crossings, placement and
-power. The grid check first failed on 789 held clock buffers with no supply net,
-so the IR drop was not measured. The final stage now connects them, and the
-grid check passes on that database. They also fail slew at one pin
-(322.3 ps against 320 ps) and `port_buffers`, which stops at the partitions' pins (a
-'tool:' row in `signoff/pending`, with `scripts/check_physical.sh` standing
-in). The top's drc was not run on this GDS. Flat timing across both levels
-misses func setup at SS by 24.8 ps and shift hold by up to 51.0 ps. Every
-open item stands in `signoff/pending` with its figure.
+slack in both modes at SS, TT and FF, routing, drc, LVS, crossings,
+placement, grid and power. They fail the IR drop (3.15% on VDD against 2%),
+slew at one pin (322.3 ps against 320 ps), clock-pin slew at TT (70.4 ps
+against 60 ps), the MAC pins' shift budgets, and `port_buffers`, which stops
+at the partitions' pins (a 'tool:' row in `signoff/pending`, with
+`scripts/check_physical.sh` standing in). Flat timing across both levels
+misses func setup at SS by 24.8 ps and shift hold by up to 51.0 ps. The
+tenth pass (`runs/2026-12-23-tenth-pass.rst`) rebuilds the top with the
+fixes for the first four and for the flat setup miss; it has not reached
+GDS. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -46,13 +47,14 @@ from the partition's run, in which all 12 bench runs pass.
 | NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
 | Insertion delay | at most 600 ps | 555.6 ps (`clk_rx` at SS) | 556.1 ps (`clk_rxP` at SS), `clk_fab` 545.4 ps | `scripts/clock_tree.sh`, ninth pass |
 | Skew | 80 ps partition, 100 ps block | 53.1 ps `clk_tx`, 34.9 ps `clk_rx`, 24.9 ps `clk_fab` | 99.5 ps `clk_fab`, 56.6 to 77.5 ps `clk_txP`, 34.9 ps `clk_rxP` at SS | `scripts/clock_tree.sh`, both levels flat, ninth pass |
+| Queue write registers after the macro's `wclk` at FF | 25 to 30 ps | | 26.1 to 28.7 ps | `scripts/clock_tree.sh`, both levels flat, ninth pass |
 | Hold buffers, share of cell area | 8% partition, 10% top | 1.90% | 3.07% | `scripts/check_physical.sh`, ninth pass |
 | Utilization, placed | 58% partition, 52% top | 57.8% | 51.1% | `scripts/check_physical.sh`, ninth pass |
 | Outline | 2:1 | 114.5 x 224.6 um (1.962) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, ninth pass |
 | SLVT share of cells | at most 28% | 0.37% | 0.44% | `scripts/check_physical.sh`, ninth pass |
 | Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 60,459 (sign-off) | 46,912 | partition ninth pass, top sixth pass |
 | Scan chains shifted end to end | every chain | 2 of 2 (6,665 stages each) | 8 of 8 at the top (1,658 and 1,659 stages) and 8 of 8 flat (8,323 and 8,324) | `scripts/scan_shift.sh`, ninth pass |
-| Static IR drop | 1% partition, 2% top | 0.68% VDD, 0.78% VSS (sign-off) | not measured in the ninth pass; 8.94% VDD, 9.43% VSS on the sixth pass's grid | ninth pass, sixth pass |
+| Static IR drop | 1% partition, 2% top | 0.68% VDD, 0.78% VSS (sign-off) | 3.15% VDD (sign-off's IR check, VSS not finished); the tenth pass's grid, estimated on its clock-tree database, 1.61% VDD and 1.55% VSS | ninth pass, tenth pass |
 
 ## Using it
 
@@ -72,7 +74,7 @@ platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's
 | `make sut_port-early` | The same views from the partition's global route, on which the top is placed and routed before its hold ECO |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the project's own scripts; fails if any of them fails |
 | `make scan-shift` | Shift through every scan chain of the final databases, at each level and flat (Icarus) |
-| `make flat-timing`, `make clock-tree`, `make hold-tt` | Flat timing of both levels at SS, TT and FF in both modes; insertion delay and skew per domain; hold at TT, on the sign-off command's final netlists and parasitics |
+| `make flat-timing`, `make clock-tree`, `make hold-tt` | Flat timing of both levels at SS, TT and FF in both modes; insertion delay and skew per domain, and the queue write registers' lag behind the macros' write clock; hold at TT, on the sign-off command's final netlists and parasitics |
 | `make sources` | The top's supply feed points under the package bumps, for the sign-off command's IR drop |
 | `make bench-test`, `make scan-shift-test`, `make flat-timing-test`, `make clock-tree-test`, `make hold-tt-test`, `make xcheck-test`, `make stall-class-test` | Each check on an input broken on purpose, where it must fail |
 | `make model` | The Murphi models of the link and the transmit pipeline; the link model fails its invariant on a session repeated after a reset of `clk_txP` (design review M5) |
