@@ -54,12 +54,25 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Break long wires with repeaters, on the placement's estimate. The ninth
+# pass left an INVx5 on the cfg_ bus with 603 ps of wire to u_port3, within
+# the slew limit, and flat timing missed setup there by 24.8 ps at SS. After
+# the first route, the same repair stopped in the router with GRT-0183 (heap
+# underflow during 3D maze routing).
+set max_wire_length 200
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+estimate_parasitics -placement
+
 # The first route only gives the repair its wires, so a little overflow is
 # let stand there: on the fifth pass's larger die it ended with 387 (of 19.2
 # million tracks), beside port 1's fourth queue macro and the fabric pins. The
 # second route must end without any.
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
 global_route -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
   -congestion_report_file $out/reports/grt_congestion.rpt -verbose
 set_wire_values
@@ -69,11 +82,7 @@ estimate_parasitics -global_routing
 read_sdc $sdc_func
 report_placed grt_first $out
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Break long wires with repeaters. The ninth pass left an INVx5 on the cfg_
-# bus with 603 ps of wire to u_port3, within the slew limit, and flat timing
-# missed setup there by 24.8 ps at SS.
-set max_wire_length 200
-repair_design -slew_margin 25 -cap_margin 10 -max_wire_length $max_wire_length
+repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 # Keep a setup margin for the detailed route, as in the partition, where the
 # fourth pass lost 31.5 ps from global route to extraction
