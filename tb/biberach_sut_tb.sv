@@ -288,6 +288,13 @@ module biberach_sut_tb;
   int window_idle [PORTS];
   int window_frames [PORTS][4];
 
+  // Pick spacing seen on mac_tx: the ready run, an idle beat with ready high in the last cycle, a frame
+  // opened right after one, and a new one-entry frame of that kind that ended in the last cycle
+  int ready_run [PORTS];
+  bit tx_idle_last [PORTS];
+  bit tx_after_idle [PORTS];
+  bit short_after_idle [PORTS];
+
   // Data frames that a flush must cut short
   bit cut_expected [PORTS];
   int frames_cut [PORTS];
@@ -763,10 +770,17 @@ module biberach_sut_tb;
     header_t header;
     link_frame frame;
     bit ready_now;
+    bit idle_last;
+    bit behind_short;
+    int new_before;
 
     if (!bench_ready) begin
       return;
     end
+    idle_last = tx_idle_last[port];
+    behind_short = short_after_idle[port];
+    tx_idle_last[port] = 0;
+    short_after_idle[port] = 0;
     if (rst_tx_n[port] === 1'b0) begin
       tx_reset_cycles[port]++;
       if (checks_on && tx_reset_cycles[port] > 3 && mac_tx_valid[port] !== 1'b0) begin
@@ -789,6 +803,14 @@ module biberach_sut_tb;
             tx_frame[port].start_time = $realtime;
             tx_in_frame[port] = 1;
             header = decode_header(mac_tx_data[port]);
+
+            // Picks are 4 cycles apart, so a one-entry frame that the framer started from idle leaves an
+            // idle beat before the next data frame. A stall inside that time lets the picks catch up.
+            tx_after_idle[port] = idle_last && ready_run[port] >= 6;
+            if (behind_short && header.kind == int'(TYPE_DATA) && ready_run[port] >= 10) begin
+              check_fail($sformatf("mac_tx%0d data frame right behind a new one-entry frame that started after an idle beat, less than 4 cycles after its pick",
+                                   port));
+            end
             if (header.kind == int'(TYPE_RESTART) && header.session == restart_on_session[port]) begin
               rst_rx_n[port] = 1'b0;
               restart_on_session[port] = -1;
@@ -830,7 +852,10 @@ module biberach_sut_tb;
               if (rate_window) begin
                 window_frames[port][byte_at(frame.beats[0], 14) % 4]++;
               end
+              new_before = trackers[port].new_frames;
               finish_frame(port, frame);
+              short_after_idle[port] = tx_after_idle[port] && trackers[port].new_frames != new_before
+                                       && frame.header.kind == int'(TYPE_DATA) && frame.header.length == 1;
             end else if (frame.beats.size() >= 10) begin
               check_fail($sformatf("mac_tx%0d frame longer than 10 beats", port));
               tx_in_frame[port] = 0;
@@ -839,6 +864,7 @@ module biberach_sut_tb;
         end else if (mac_tx_valid[port] !== 1'b0) begin
           check_fail($sformatf("mac_tx%0d_valid is unknown", port));
         end else if (ready_history[port][1] === 1'b1) begin
+          tx_idle_last[port] = 1;
           if (rate_window) begin
             window_idle[port]++;
           end
@@ -868,6 +894,7 @@ module biberach_sut_tb;
     endcase
     mac_tx_ready[port] = ready_now;
     ready_history[port] = {ready_history[port][0], ready_now};
+    ready_run[port] = ready_now ? ready_run[port] + 1 : 0;
     if (rate_window) begin
       window_cycles[port]++;
       if (!ready_now) begin
