@@ -169,3 +169,101 @@ summary is the same line for line). After the clock tree:
 The flow's FF hold figure after the tree (-172.5 ps in both passes) is the
 session with two corners loaded, which is known to be false at
 ``queue_rd_en``.
+
+Global route
+------------
+
+The first try of the global-route stage repaired with ``-max_wire_length``
+after the first full route and stopped in the router:
+
+.. code-block:: text
+
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+           0 |     +0.0% |       0 |       0 |             0 |     65673
+   [ERROR GRT-0183] Net net11796: heap underflow during 3D maze routing.
+
+The stage now breaks long wires before the first route, on the placement's
+estimate, and the repair after the first route is as in the ninth pass
+(88c3ea2). The wire-length repair inserted 965 buffers in 458 nets.
+
+The stage then ended with no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow report, global route stage)
+     - Ninth pass
+     - Tenth pass
+   * - Overflow, first and second route
+     - 0 and 0
+     - 0 and 0
+   * - Setup WNS at SS, first route before repair
+     - -52.7 ps
+     - -35.7 ps
+   * - Setup WNS and TNS at SS after repair
+     - -6.6 ps, -11.7 ps
+     - -19.8 ps, -45.3 ps
+   * - Cells
+     - 60,499
+     - 61,622
+   * - Cell area
+     - 10,271.7 um2
+     - 10,499.1 um2
+   * - Hold buffers
+     - 3,092 (3.08%)
+     - 3,353 (3.27%)
+   * - SLVT cells
+     - 170 (0.3%)
+     - 260 (0.4%)
+
+.. image:: 2026-12-23-tenth-pass/biberach_sut_grt.png
+
+The top after global routing (``scripts/layout_png.py``): the crossbar
+(violet) under the fabric pins, the queue macros in the strip, the four
+partitions along the south edge.
+
+The worst path is the same in both passes, a read select of port 0's
+staging FIFO into ``g_writer[0]``'s write data through the repeater chain
+of about 290 um that placement laid from the crossbar to the queue strip.
+It starts 17.6 ps later in this pass (509.7 against 492.1 ps), since the
+staging registers now hang on clock gates of 12 registers. The detailed
+route started on this database. It takes about 3 h 45 min at 8 threads, so
+it was not expected to end within this session, and the ECO's setup
+session has to make up the 19.8 ps.
+
+Bench
+-----
+
+The partition's mutation run left five mutants alive. A new check on
+``mac_txP`` (57872c7) holds the scheduler to its pick spacing: a one-entry
+data frame started from idle, with the MAC ready, must leave an idle beat
+before the next data frame. It catches the mutant that inverts bit 1 of the
+pick spacing (seven of the twelve runs fail on it), and all twelve runs
+pass on the RTL with unchanged simulated end times. ``signoff run --only
+lock,design,bench`` then passes (bench 23 of 23). The other four remain:
+
+- An inverted clock at one receive-FIFO entry's clock gate and the flush
+  answer that falls a cycle early change nothing that the ports show in a
+  zero-delay simulation.
+- The replay's release point, loaded with a stale value for one cycle
+  after a restart, shows at the ports only if a second restart follows two
+  cycles later, which no run does.
+- ``outstanding != 0`` stuck at 1 in the replay timer's fire condition is
+  equivalent: ``replay_expired`` is cleared in every cycle after one with
+  nothing outstanding, and ``outstanding`` falls only through a release or
+  a restart, both of which clear ``replay_expired`` at the same edge.
+
+Checks bound into partition modules would catch the first three in RTL
+simulation, but the sign-off also runs the bench on netlists, where those
+modules no longer exist, so none was added.
+
+What was not done
+-----------------
+
+- The tenth pass has no detailed route, ECO, GDS or sign-off run. The
+  sign-off figures of the top in the README stay those of the ninth pass.
+- The IR figures of the new grid are a scratch estimate, above.
+- ``port_buffers`` was run again (``--only electrical`` on the ninth
+  pass's database) and reports the same 2,116 MAC ports, so its row stays a
+  'tool:' row.
+- The partition was not rebuilt, so the flat shift hold misses stay.

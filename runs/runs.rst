@@ -471,3 +471,13 @@ DRC are not reached before routing.
      - 0
      - router 0; routing check 0 violations; drc passes
      - 10,273
+   * - 2026-12-23 tenth pass, top rebuild
+     - 629a2c5 (RTL), 88c3ea2 (flow)
+     - ``biberach_sut``
+     - global route on the new grid, gates split to 12, long wires broken; detailed route started
+     - -19.8 (global route)
+     - -45.3
+     - not reached; 3,353 hold buffers (3.27%) after repair
+     - 0
+     - not reached
+     - 10,499

@@ -27,8 +27,9 @@ at the partitions' pins (a 'tool:' row in `signoff/pending`, with
 `scripts/check_physical.sh` standing in). Flat timing across both levels
 misses func setup at SS by 24.8 ps and shift hold by up to 51.0 ps. The
 tenth pass (`runs/2026-12-23-tenth-pass.rst`) rebuilds the top with the
-fixes for the first four and for the flat setup miss; it has not reached
-GDS. Every open item stands in `signoff/pending` with its figure.
+fixes for the first four and for the flat setup miss. It has reached global
+routing with no overflow and setup 19.8 ps short at SS, and not GDS. Every
+open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
