@@ -4,9 +4,10 @@
 # One tester clock drives all three clock pins. The top level brings clk_fab
 # through its trunk and clk_tx and clk_rx straight from its pins, so clk_fab
 # is a clock of its own here, with the same period and edges, whose source
-# latency is the trunk's arrival. Without it the paths from clk_tx and
-# clk_rx into clk_fab registers look safe for hold in the partition and miss
-# by about 220 ps at SS in flat timing.
+# latency is the trunk's arrival, derated like the block's own wires and
+# cells. Without it the paths from clk_tx and clk_rx into clk_fab registers
+# look safe for hold in the partition and miss by about 220 ps at SS in flat
+# timing.
 create_clock -name clk_scan -period 10000 [get_ports {clk_tx clk_rx}]
 create_clock -name clk_scan_fab -period 10000 [get_ports clk_fab]
 create_generated_clock -name clk_scan_queue -source [get_ports clk_tx] -master_clock clk_scan -divide_by 1 [get_ports clk_tx_queue]
@@ -18,7 +19,9 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 } else {
   set trunk_corner SS
 }
-set_clock_latency -source [dict get $clock_trunk_arrival $trunk_corner] [get_clocks clk_scan_fab]
+set trunk_arrival [dict get $clock_trunk_arrival $trunk_corner]
+set_clock_latency -source -early [expr {$trunk_arrival * (1.0 - $clock_trunk_ocv)}] [get_clocks clk_scan_fab]
+set_clock_latency -source -late [expr {$trunk_arrival * (1.0 + $clock_trunk_ocv)}] [get_clocks clk_scan_fab]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
