@@ -264,7 +264,11 @@ under its counterexamples.
        sent entries against the old limit.
      - High
      - A port takes acknowledgements, limits and NAKs only while its link is
-       up, and in restart acts only on restart requests.
+       up. In restart it keeps the latest acknowledgement and limits of good
+       control and NAK frames of the recorded far session, applies them once
+       the link is up, and clears them when it records a new far session.
+       The link model drops those frames in restart and does not check the
+       kept values.
      - Link model, ``+test=reset_ports``, ``+test=reset_fab`` (a grant
        raised 32 above the initial credit before a reset of ``clk_fab`` is
        not used after it)

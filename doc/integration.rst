@@ -116,8 +116,11 @@ Resets
 Each clock has its own active-low reset pin. Assertion is asynchronous, and
 release is synchronized inside the block by ``sut_reset_sync``, two edges of
 the clock after the pin rises. The other registers take the synchronized
-reset on a clock edge, so the clock of a domain must run while its reset is
-asserted. The resets may be asserted and released in any order, and each one
+reset on a clock edge, so a domain's reset acts once its clock runs, and
+every clock must run when its reset is released. ``clk_txP`` runs at its
+rated period while ``rst_txP_n`` is released. If it stops, assert
+``rst_txP_n`` before it runs again, and entries sent to port P meanwhile are
+lost with the flush. The resets may be asserted and released in any order, and each one
 alone has the effect given in the interface description.
 
 The queue of a port is shared by ``clk_fab`` and ``clk_txP``, and its receive
@@ -195,9 +198,8 @@ are low. There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Partition P takes chains 2P and 2P+1. Every hop between the top's tree and a
 partition's tree, or between clock domains, goes through a lockup latch. The
 chains are stitched during implementation, and the RTL holds ``scan_out``
-low. In ``shift`` mode the MAC pins are budgeted against the partition's mean
-``clk_txP`` and ``clk_rxP`` arrival, as in ``func`` mode, and every other data
-pin against the mean arrival of the top's registers.
+low. In ``shift`` mode every data pin, the MAC pins included, is timed
+against the tester's reference register.
 
 Registers
 ---------

@@ -37,7 +37,10 @@ Clocks and resets
      - Fabric clock, 1.0 GHz. Fabric ingress, registers, receive transport.
    * - ``clk_tx0`` .. ``clk_tx3``
      - in
-     - Transmit clock of port P, 1.0625 GHz. MAC transmit interface.
+     - Transmit clock of port P, 1.0625 GHz. MAC transmit interface. It runs
+       at its rated period while ``rst_txP_n`` is released. If it stops,
+       assert ``rst_txP_n`` before it runs again, and entries sent to port P
+       meanwhile are lost with the flush.
    * - ``clk_rx0`` .. ``clk_rx3``
      - in
      - Receive clock of port P, 1.0625 GHz +/-100 ppm. MAC receive interface.
@@ -262,14 +265,19 @@ MAC transmit (``clk_txP``)
 
 The MAC takes every beat presented, with no handshake on the beat itself. The
 block presents a beat in cycle ``n`` only if ``mac_txP_ready`` was high in
-cycle ``n-2``. With ``mac_txP_ready`` held high, frames leave back to back with
-no idle beat between them while entries are queued and credit is available.
+cycle ``n-2``. Within a frame, a beat is presented in every cycle ``n`` for
+which ``mac_txP_ready`` was high in cycle ``n-2``. With ``mac_txP_ready`` held
+high, frames leave back to back with no idle beat between them while entries
+are queued and credit is available, except that a one-entry data frame can be
+followed by one idle beat and each replayed frame has one idle beat before its
+header.
 
 Frame format
 ------------
 
 A data frame is a header beat, 1 to 8 payload beats, and an FCS beat. A
-control frame is a header beat, one beat of zeros, and an FCS beat. The FCS
+control frame is a header beat, one beat of zeros, and an FCS beat. NAK and
+restart frames have the form of a control frame. The FCS
 beat holds the frame check sequence in bytes 0 to 3 and zeros elsewhere, and is
 flagged with ``_empty`` = 28. The FCS is the Ethernet CRC-32 (polynomial
 0x04C11DB7, reflected, initial value 0xFFFFFFFF, final inversion) over every
@@ -391,7 +399,10 @@ Receiver
 * A frame is good when its FCS matches, ``mac_rxP_error`` was low on all its
   beats, it starts with ``_first`` and ends with ``_last`` and ``_empty`` = 28,
   its EtherType is 0x88B5, and its beat count matches its type and length.
-  Anything else is a bad frame, and is dropped and counted.
+  Anything else is a bad frame, and is dropped and counted. A data frame
+  with a length of 0 or above 8 is bad even when its beat count matches
+  that length, and it is dropped, counted in ``FRAMES_BAD`` and answered by
+  a NAK.
 * A good data frame whose session matches the far end's session is accepted
   when its sequence number is the expected one. Its payload goes to the receive
   transport, and the expected number grows by one.
@@ -403,8 +414,13 @@ Receiver
   expected number.
 * While a gap persists (a NAK was asked for and no accepted frame has followed),
   the NAK is asked for again every ``NAK_RETRY`` cycles.
+* A NAK asked for before a link restart can still be sent once after the
+  link is up again.
 * A good control or NAK frame of the current far session delivers its
-  acknowledgement and credit limits, as does every accepted data frame. A good
+  acknowledgement and credit limits, as does every accepted data frame. While
+  the port is in restart, it keeps the latest acknowledgement and limits of
+  good control and NAK frames of the recorded far session and applies them
+  once the link is up. It clears them when it records a new far session. A good
   control frame whose sequence field is ahead of the expected number asks for a
   NAK.
 
@@ -426,18 +442,24 @@ restart, the port:
    re-bases the credit limits that it grants, so that the far end, which also
    starts from 0, sees the credits that the receive transport has free:
    ``INITIAL_CREDIT_c`` less the entries of class c that were delivered on
-   ``rxtP_data`` and not yet returned on ``rxtP_credit_valid``;
+   ``rxtP_data`` and not yet returned on ``rxtP_credit_valid``. A negative
+   result is sent modulo 256, which the far end ignores until returned
+   credits bring it to 1 or more;
 5. sends a restart request every ``CONTROL_INTERVAL`` cycles, and at once
-   whenever it learns a new far session. The request carries its own session
+   whenever it learns a new far session or receives the echo of its own
+   session. The request carries its own session
    and, once the port knows the far end's session and has finished step 4, an
    echo of it.
 
 On each good restart request, the receiver records the far end's session and
 sets its expected sequence number to 0 when that session is new. A port in
-restart sends no data frames, and its receiver drops data frames. The port
-leaves restart, and the link is up, once it has received a restart request
-whose echo is its own session and has since sent a restart request that echoes
-the far end's recorded session. Received data frames whose session is not the
+restart sends only restart requests, and its receiver drops data frames. A
+control frame follows as soon as the link is up. The port leaves restart, and
+the link is up, once it has received a restart request whose echo is its own
+session and has since sent a restart request that echoes the far end's
+recorded session. The request counts as sent from the cycle in which the
+transmitter starts it, which can be before its header beat leaves while
+``mac_txP_ready`` is low. Received data frames whose session is not the
 far end's recorded session are always dropped. Entries still queued in the
 port's queue are not lost by a restart of the link alone, and go out once the
 link is up again. The link does not come up while ``rst_fab_n`` is asserted.
@@ -471,7 +493,8 @@ of the port's session.
 Note that a reset of ``clk_fab`` clears that record as well. When
 ``rst_fab_n`` and ``rst_txP_n`` are both asserted, the port starts again from
 session 0, or from session 1 when ``rst_fab_n`` was released before
-``rst_txP_n``, and the new session can repeat one used before the resets. A
+``rst_txP_n``. When the two releases are less than 12 ``clk_fab`` cycles
+apart, either session can be taken. The new session can repeat one used before the resets. A
 late frame of the old session must then be gone before the new exchange
 completes, which holds on a point-to-point link that does not reorder frames.
 
@@ -663,7 +686,8 @@ RO. Fields not listed read 0.
      - ``FILL_TIMEOUT``
      - RW
      - 256
-     - Bits 15:0: ``clk_txP`` cycles after its oldest entry arrives before a
+     - Bits 15:0: ``clk_txP`` cycles after the destination's list became
+       non-empty, or after its last pick if entries remained, before a
        destination with fewer than 8 entries is ready.
    * - 0x02
      - ``NEARLY_FULL``
@@ -742,8 +766,11 @@ RO. Fields not listed read 0.
      - 0
      - Outstanding frames dropped by link restarts, 16 bits, wrapping.
 
-The counters of ``clk_txP`` and ``clk_rxP`` are copied into the ``clk_fab``
-register block continuously. A read returns a value that the counter held at
+``FRAMES_SENT``, ``FRAMES_REPLAYED``, ``NAKS_RECEIVED``, ``NAKS_SENT`` and
+``FRAMES_DROPPED_TX`` count on ``clk_txP`` and are cleared by ``rst_txP_n``.
+``FRAMES_RECEIVED`` and ``FRAMES_BAD`` count on ``clk_rxP`` and are cleared by
+``rst_rxP_n``. The counters of ``clk_txP`` and ``clk_rxP`` are copied into the
+``clk_fab`` register block continuously. A read returns a value that the counter held at
 most 16 ``clk_fab`` cycles before. Settings written on ``clk_fab`` reach the
 port clocks within 16 cycles of the port clock.
 
@@ -752,7 +779,8 @@ transmitter picks it, not when its last beat leaves. With ``mac_txP_ready``
 high, a new data frame is counted at the ``clk_txP`` edge that presents its
 header beat, and a replayed frame one cycle before that edge. While ready is
 low, a frame can be counted some cycles before its header beat is presented.
-A data frame cut short by a flush is counted as well.
+A frame is counted once, when the transmitter starts it, also when a link
+restart or a flush then stops it.
 
 Requests that meet
 ------------------
@@ -806,7 +834,8 @@ until the flush that follows the reset has finished on both sides. Entries
 taken for port P before then can reach its queue and are freed by the
 flush. Entries that the fabric sends later, with the credits that it still
 holds, are discarded and counted. There are at most 8 of them, because port P
-returns no credit from the fifth edge on.
+returns no credit from the fifth edge on. They can be discarded until port P
+returns its first slot credit after the flush.
 
 .. list-table::
    :header-rows: 1
@@ -837,7 +866,9 @@ returns no credit from the fifth edge on.
      - Once the flush has finished on both sides, port P returns the credits
        of every entry sent to it, and its entries are queued again. The MAC
        transmit interface of port P is idle during the reset and sends
-       restart requests after it.
+       restart requests after it. With ``clk_txP`` stopped, the link restart
+       begins only once ``clk_txP`` runs, and until then the receiver keeps
+       taking and delivering data frames of the far session.
    * - ``rst_rxP_n``
      - Port P's receiver state, its counters on ``clk_rxP``, and the entries
        in port P's receive FIFO that had not been delivered (the FIFO is

@@ -355,8 +355,12 @@ where the documents were silent. All nine are now in the RTL, and decisions 1
 to 4 are described below as built.
 
 1. A port takes acknowledgements, credit limits and NAKs from control, NAK and
-   data frames only while its link is up. In restart it acts only on restart
-   requests.
+   data frames only while its link is up. In restart the design keeps the
+   latest acknowledgement and limits of good control and NAK frames of the
+   recorded far session, applies them once the link is up, and clears them
+   when it records a new far session. The link model drops these frames in
+   restart, so it checks that a port in restart acts only on restart
+   requests, and does not check the kept values.
 2. A restart never reuses the last session number. After a reset of
    ``clk_txP`` the transmitter takes one more than ``grant_session``, the
    ``clk_fab`` record of the session last re-based, and 1 where the record is

@@ -117,8 +117,6 @@ its figure in `signoff/pending` or the run records:
   configuration and credit paths into the partitions, and shift hold by up
   to 51.0 ps at the first stages of the partitions' crossings between
   `clk_fab` and the port clocks;
-- the queue macros' write-clock lead has not been measured on a routed
-  top;
 - the link model fails its new invariant: a reset of `clk_txP` after a
   restart and before the re-base takes the restart's session again (design
   review M5);
