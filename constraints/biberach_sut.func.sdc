@@ -46,7 +46,7 @@ set fab_arrival [tester_reference clk_fab]
 set fabric_inputs [get_ports {fab_tdata[*] fab_tuser[*] fab_tvalid}]
 set_input_delay {*}$fab_arrival -max 400 $fabric_inputs
 set_input_delay {*}$fab_arrival -min 0 $fabric_inputs
-set fabric_outputs [get_ports {fab_tready fab_credit[*]}]
+set fabric_outputs [get_ports {fab_tready fab_credit[*] fab_destination_credit[*]}]
 set_output_delay {*}$fab_arrival -max 450 $fabric_outputs
 set_output_delay {*}$fab_arrival -min 0 $fabric_outputs
 

@@ -26,6 +26,7 @@
     "rtl/sut_port.sv",
     "rtl/sut_queue_ram.sv",
     "rtl/sut_queue_writer.sv",
+    "rtl/sut_destination_credit.sv",
     "rtl/sut_register_port.sv",
     "rtl/biberach_sut.sv"
   ],

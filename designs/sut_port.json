@@ -65,6 +65,7 @@
       "rtl/sut_fabric_ingress.sv",
       "rtl/sut_queue_ram.sv",
       "rtl/sut_queue_writer.sv",
+      "rtl/sut_destination_credit.sv",
       "rtl/sut_register_port.sv",
       "rtl/biberach_sut.sv",
       "tb/sut_reference.sv",

@@ -234,13 +234,15 @@ The revised plan was worked through again, with the same method.
        no credit and its other classes stop, so two chips whose requests and
        responses share a port can deadlock.
      - High
-     - Open. Credits are per port. Reserving room per class needs a staging
-       FIFO per class or credits per destination, and either one changes the
-       fabric interface again.
-     - ``+test=stall_class`` (port 0 must deliver 40 entries of one class
-       while another class of port 0 waits for far-end credit), which fails
-       by design while the case is open and is run by ``make stall-class``,
-       outside the sign-off configuration
+     - Destination credits on ``fab_destination_credit``, one per queue
+       slot, held by the fabric per port and destination: every destination
+       keeps 8 slots and the others share a pool, so the staging FIFO never
+       waits for the queue. A destination cap withholds the destination's
+       credits instead of holding the staging head. Closed.
+     - ``+test=stall_port``, which also runs the stall of one class
+       (``+test=stall_class``: 40 entries of another class delivered while
+       one class of port 0 waits for far-end credit), the destination-credit
+       checks of the bench's fabric in every run, ``+test=credit`` (caps)
 
 Findings from the models and placement
 --------------------------------------

@@ -128,12 +128,13 @@ FIFO by ``clk_rxP`` and ``clk_fab``. A reset of either side flushes the shared
 state on both sides through a handshake, which finishes only while both clocks
 run. Keep every clock running when you release a reset. While port P's
 ``clk_txP`` is stopped, a flush of its queue does not finish, and port P
-returns no slot credit on ``fab_credit`` until it does. The other ports are
+returns no slot or destination credit until it does. The other ports are
 not held up. You can assert ``rst_txP_n`` while ``clk_txP`` is stopped, for
 example after the PMA has lost lock. The top level synchronizes the reset pin
 into ``clk_fab`` and keeps port P's queue in flush from it, so port P takes no
 more entries than the fabric held credits for, and it receives entries again
-only once ``clk_txP`` runs and the flush has finished. Clear the fabric's credit counts while ``rst_fab_n`` is
+only once ``clk_txP`` runs and the flush has finished. Clear the fabric's
+slot and destination credit counts while ``rst_fab_n`` is
 asserted. The link of a port does not come up while ``rst_fab_n`` is
 asserted.
 
@@ -153,7 +154,7 @@ must meet them.
    * - ``fab_tdata``, ``fab_tuser``, ``fab_tvalid``
      - ``clk_fab``
      - 400 ps input
-   * - ``fab_tready``, ``fab_credit``
+   * - ``fab_tready``, ``fab_credit``, ``fab_destination_credit``
      - ``clk_fab``
      - 450 ps output
    * - ``mac_txP_*`` outputs and ``mac_txP_ready``
@@ -225,13 +226,6 @@ Open items
 
 The following are open in this release:
 
-* Slot credits are per port, not per class. A class without credit at the
-  far end that fills its port's queue, or reaches its cap, with its next entry
-  at the head of the staging FIFO stops the other classes of that port, and
-  two chips whose requests and responses share a port can deadlock. Other
-  ports keep flowing. The fix changes the fabric interface again. The
-  testbench run ``stall_class`` checks the case and is known to fail on it.
-  It is kept out of the sign-off runs, and ``make stall-class`` runs it.
 * The partition's clock-pin slew at typical is 66.8 ps on 3 of its clock
   pins, against the limit of 60 ps.
 * Timing at every macro rests on typical-only views with a 10% derate.

@@ -79,6 +79,10 @@ Fabric ingress (``clk_fab``)
      - out
      - Bit P high returns one slot credit of port P. Driven straight from a
        register.
+   * - ``fab_destination_credit[4D-1:0]``
+     - out
+     - Bit ``D``\*P + d high returns one destination credit of destination d
+       of port P. Driven straight from a register.
 
 A beat carries zero to four entries, each in its own lane, with its own valid
 bit. A lane whose valid bit is low is ignored. A beat whose lanes are all
@@ -98,11 +102,15 @@ Slot credits
 ~~~~~~~~~~~~
 
 Each port has an eight-entry staging FIFO that drains one entry per
-``clk_fab`` cycle into its queue. The fabric keeps a count of credits for each
-port, and it may send an entry to port P only while it holds a credit of port
-P. Every valid lane spends one credit of its port when the beat is taken,
-whatever its destination. Each high bit of ``fab_credit`` returns one credit,
-and the bits of different ports are independent.
+``clk_fab`` cycle into its queue. The fabric keeps a count of slot credits
+for each port and a count of destination credits for each port and
+destination (see `Queue slots`_). It may send an entry for destination d to
+port P only while it holds a slot credit of port P and a destination credit
+of destination d of port P. Every valid lane spends one slot credit of its
+port when the beat is taken, whatever its destination, and a lane whose
+destination is below ``D`` also spends one destination credit. Each high bit
+of ``fab_credit`` returns one slot credit, and the bits of different ports
+are independent.
 
 Port P returns at most one credit per cycle. The credit of an entry that the
 queue writer takes from the staging FIFO comes in the cycle after it is
@@ -154,10 +162,10 @@ entry per cycle, its owed credits wait.
        staging FIFO or its flush has ended.
 
 Because the fabric never sends more entries than a staging FIFO can hold,
-``fab_tready`` does not depend on any port. A port whose queue is full, or
-whose head entry waits for a destination at its cap (``DEST_CAP``), stops
-draining its staging FIFO and so stops returning credits. The fabric then
-keeps that port's entries, and the other ports keep flowing.
+``fab_tready`` does not depend on any port. Because every entry that the
+fabric sends holds a queue slot through its destination credit, a staging
+FIFO never waits for the queue, and a destination that gets no more credit
+stops only itself.
 
 Credit turnaround
 ~~~~~~~~~~~~~~~~~
@@ -217,23 +225,62 @@ set when port P's staging FIFO has no room for a beat, or when port P owes
 more than 8 credits. Either one happens only when the fabric breaks the rule,
 but not every error shows in this way. An entry for a destination at or above
 ``D`` sent without credit to an open port, for example, is discarded and
-leaves the fabric one credit too many without setting the bit.
+leaves the fabric one credit too many without setting the bit. The bit is
+also set when port P takes an entry of a destination of which it counts no
+destination credit held by the fabric. The entry is queued, and the count of
+that destination stays at 0.
 
-Classes
-~~~~~~~
+Queue slots
+~~~~~~~~~~~
 
-Credits are counted per port, not per class. Within one port, a destination
-whose class has no credit at the far end, or that is at its cap, holds its
-entries at the head of the port's staging FIFO, and the port's other
-destinations and classes wait behind it. Once such a destination has filled
-the queue, or reached its cap with its next entry at the head of the staging
-FIFO, port P returns no more credits until the far end returns credit. Two
-chips whose requests and responses share a port can then wait on each other.
-``DEST_CAP_P_d`` leaves queue room for the other destinations only when it is
-set below 128, and it never keeps the staging FIFO free.
+Each port's queue holds 128 entries, shared among its destinations by
+destination credits, so that a destination whose class has no credit at the
+far end fills only its own share and the port's other destinations and
+classes keep flowing.
 
-Each port's queue holds 128 entries, shared among its destinations. A
-destination holds at most ``DEST_CAP_P_d`` entries (default 128).
+A destination credit holds one queue slot from its return until the entry
+that spends it leaves the queue in a frame, which is when the partition
+frees its slot. A destination's slots are its credits that the fabric holds
+and its entries in the staging FIFO and the queue. ``DEST_CREDITS``, the most
+destination credits that the fabric holds for one destination, is 128 / (2
+x ``D``), at most 8, so 8 in this release. Port P returns a credit of
+destination d, at most one per destination and cycle, when the fabric holds
+fewer than ``DEST_CREDITS`` of them, d has fewer slots than ``DEST_CAP_P_d``,
+the total of all destinations' slots is at most 128 - ``D``, and one of these
+holds:
+
+* Destination d has fewer than ``DEST_CREDITS`` slots.
+* The sum over the destinations of the larger of ``DEST_CREDITS`` and the
+  destination's slots is at most 128 - ``D``.
+
+So every destination can always hold ``DEST_CREDITS`` slots, one destination
+alone can hold up to 65 while every other one holds its credits, and entries
+that the fabric sends never wait for a slot. A destination never holds more
+than ``DEST_CAP_P_d`` slots. A cap written below the slots that it holds
+acts as its entries leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Destination credits of port P that the fabric holds
+   * - While ``rst_fab_n`` is asserted
+     - 0 for every port and destination. Clear the fabric's counts while the
+       reset is asserted. ``fab_destination_credit`` is low from the first
+       ``clk_fab`` edge after ``rst_fab_n`` falls.
+   * - After the release of ``rst_fab_n``
+     - Rises to ``DEST_CREDITS`` for each destination, or to its cap if that
+       is lower, one credit of each destination a cycle, starting in the same
+       cycle as the port's first slot credit.
+   * - From ``rst_txP_n`` until port P's queue has been through a flush
+     - What it held when the reset began, and the credits returned before
+       the fifth ``clk_fab`` edge of the reset. Entries sent meanwhile are
+       discarded, and their destination credits come back after the flush.
+   * - No reset under way
+     - ``DEST_CREDITS``, or the cap if that is lower, for each destination
+       once port P's staging FIFO and queue are empty. A destination credit
+       comes at the earliest in the third cycle after the cycle in which the
+       fabric drove the entry that spent it.
 
 MAC transmit (``clk_txP``)
 --------------------------
@@ -650,8 +697,9 @@ RO. Fields not listed read 0.
      - RO
      - 0
      - Bit P is set when the fabric has sent port P an entry without a
-       credit and the block has seen it (see `Protocol errors`_). Cleared
-       only by ``rst_fab_n``.
+       credit and the block has seen it (see `Protocol errors`_), or an
+       entry of a destination of which it held no destination credit of
+       port P. Cleared only by ``rst_fab_n``.
    * - 0x004 + P
      - ``DISCARD_COUNT_P``
      - RO
@@ -666,8 +714,8 @@ RO. Fields not listed read 0.
      - ``DEST_CAP_P_d``
      - RW
      - 128
-     - Bits 7:0: most entries that destination d may hold in port P's queue.
-       An entry waits in the staging FIFO while its destination is at its cap.
+     - Bits 7:0: most slots, credits and entries together, that destination
+       d holds in port P's queue (see `Queue slots`_).
 
 .. list-table:: Port registers, at 0x400 + 0x100*P + offset
    :header-rows: 1

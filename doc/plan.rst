@@ -36,9 +36,16 @@ Units
    * - ``sut_queue_writer``
      - top
      - ``clk_fab``
-     - One per port. Keeps the 128-slot free map and each destination's
-       occupancy and cap, writes the entry into the queue memory, and sends
-       an append message (destination, slot). Takes freed slots back.
+     - One per port. Keeps the 128-slot free map, writes the entry into the
+       queue memory, and sends an append message (destination, slot). Takes
+       freed slots back.
+   * - ``sut_destination_credit``
+     - top
+     - ``clk_fab``
+     - One per port. Counts each destination's credits that the fabric holds
+       and its entries from take to free, and returns destination credits on
+       ``fab_destination_credit`` so that every destination keeps its share
+       of the queue and stays within its cap.
    * - ``sut_queue_ram``
      - top
      - ``clk_fab`` write, ``clk_tx_queue`` read
@@ -239,9 +246,7 @@ because each port returns its credits only once its own flush is done.
 The staging FIFOs are kept from overflowing by slot credits, not by
 ``fab_tready``. Each port has 8 credits, one for each entry of its staging
 FIFO. A credit is returned when its entry leaves the staging FIFO, taken by
-the writer or discarded, and not when its queue slot is freed, because an
-entry also waits in the staging FIFO while its destination is at its cap with
-free slots in the queue. The crossbar keeps a count of the credits that it
+the writer or discarded, and not when its queue slot is freed. The crossbar keeps a count of the credits that it
 owes each port and returns one per cycle on ``fab_credit`` from a register. A
 pop reaches only the last multiplexer before that register, and discards
 reach the count a cycle later through a step register. The count is set to 8
@@ -268,15 +273,34 @@ one beat per cycle. The bench's fabric takes its credits late by
 keeps one beat per cycle with a delay of 2 cycles, and with 3 it waits for
 credit while every queue has room.
 
-The credits are per port. The queue and the staging FIFO of one port are
-shared by all its classes, so a class without credit at the far end still
-blocks the port's other classes once one of its entries waits at the head of
-the staging FIFO, and two chips whose requests and responses share a port can
-still wait on each other. Reserving room per class needs either a staging FIFO
-per class or credits per destination that the fabric keeps against the caps.
-Either one changes the fabric interface again (the fabric would have to know
-the class of each destination, or keep ``D`` counts per port), and this
-specification does not yet choose between them.
+Queue slots are kept by destination credits, on ``fab_destination_credit``,
+one bit per port and destination. The fabric must hold a slot credit and a
+credit of the entry's destination to send it, so every entry taken has a
+queue slot and the writer takes its staging head whenever it has a spare
+slot. A destination whose class has no far-end credit then fills only its
+share of the queue, and the staging FIFO and the port's other destinations
+and classes keep flowing. Credits per class would serve the same purpose,
+but the fabric and the top would then need each destination's class, and a
+new ``DEST_CLASS`` would move queued entries between classes, which took a
+class sum of every destination's count in each cycle: 2,581 um2 more at the
+top after synthesis, against 464 um2 for credits per destination.
+
+``sut_destination_credit`` counts, for each destination, the credits that
+the fabric holds (at most ``DEST_CREDITS``, 128 / (2 x ``D``) and at most 8,
+so 8 here) and its entries from the beat's take to the free message. Both
+counts move at the same edge, one cycle after the take, so their sum, the
+destination's slots, is exact in every cycle. A credit goes back while the
+destination has fewer than ``DEST_CREDITS`` slots, or while the sum over the
+destinations of the larger of ``DEST_CREDITS`` and their slots is at most
+128 - ``D``, and only while all slots together are at most 128 - ``D`` and the
+destination is below its cap. The margin of ``D`` below the 128 slots covers
+the grants of one cycle, one per destination. Every destination can
+therefore always hold one full frame, and one destination alone can hold 65
+slots while the others hold their 8 credits, which leaves room for the R9
+case of traffic over every destination. ``DEST_CAP`` bounds a destination's
+slots exactly, and the writer keeps no occupancy of its own. An entry of a
+destination of which the fabric holds no credit sets the port's bit in
+``CREDIT_ERROR``.
 
 Each partition's ``queue_ready`` is registered once at the top before it
 reaches the queue writers and the crossbar. It crosses the die into the
@@ -300,10 +324,10 @@ the pin, with or without ``clk_txP``. The partition is not changed.
 * the contents of the staging FIFO when a flush starts,
 * an append presented to the writer while the queue is flushing.
 
-A cap written below the current occupancy of a destination holds that
-destination until frees bring its occupancy under the cap. A cap of 0 blocks
-the destination and, once one of its entries is at the head of the staging
-FIFO, the whole port. ``QUEUE_LEVEL_P`` lags the queue by one cycle.
+A cap written below a destination's slots stops its credits until frees
+bring its slots under the cap. A cap of 0 gives the destination no credit,
+so the fabric keeps its entries, and the rest of the port is unaffected.
+``QUEUE_LEVEL_P`` lags the queue by one cycle.
 
 Writes return 0 on ``reg_rdata``. The data registers of the datapath have no
 reset, and every control register has one.

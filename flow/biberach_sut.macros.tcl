@@ -136,7 +136,7 @@ set fabric_right [expr {[lindex [dict get $receive_spans 2] 0] - 1.0}]
 puts [format "floorplan: receive pins above their partition pins, fabric span %.1f to %.1f um" $fabric_left $fabric_right]
 
 # Order the fabric pins by bit slice, the four lanes' bit k side by side, with
-# the lane tags, the handshake and the slot credits in the middle, evenly over
+# the lane tags, the handshake and the slot and destination credits in the middle, evenly over
 # the fabric span.
 # The pin placer had packed them one track apart in the middle of the span,
 # in the order of their names, before any cell was placed.
@@ -149,6 +149,9 @@ for {set bit 0} {$bit < 256} {incr bit} {
     lappend names fab_tvalid fab_tready
     for {set port 0} {$port < 4} {incr port} {
       lappend names "fab_credit\[$port\]"
+    }
+    for {set index 0} {[$block findBTerm "fab_destination_credit\[$index\]"] ne "NULL"} {incr index} {
+      lappend names "fab_destination_credit\[$index\]"
     }
   }
   for {set lane 0} {$lane < 4} {incr lane} {

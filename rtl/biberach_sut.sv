@@ -28,6 +28,7 @@ module biberach_sut
   input  logic          fab_tvalid,
   output logic          fab_tready,
   output logic [3:0]    fab_credit,
+  output logic [PORTS*DESTINATIONS-1:0] fab_destination_credit,
 
   // Port 0 MAC transmit
   output logic [255:0]  mac_tx0_data,
@@ -153,6 +154,8 @@ module biberach_sut
   logic [PORTS-1:0]                         tx_hold;
   logic [PORTS-1:0]                         tx_hold_flushed;
   logic [PORTS-1:0]                         credit_error;
+  logic [PORTS-1:0]                         slot_error;
+  logic [PORTS-1:0]                         destination_error;
 
   logic                                     beat_valid;
   logic [LANES-1:0][ENTRY_BITS-1:0]         beat_data;
@@ -171,6 +174,8 @@ module biberach_sut
   logic [PORTS-1:0][15:0]                   discard_count;
   logic [PORTS-1:0][7:0]                    queue_level;
   logic [PORTS-1:0][DESTINATIONS-1:0][7:0]  destination_cap;
+  logic [PORTS-1:0]                         freed_valid;
+  logic [PORTS-1:0][DEST_BITS-1:0]          freed_destination;
 
   logic [PORTS-1:0]                         write_enable;
   logic [PORTS-1:0][SLOT_BITS-1:0]          write_address;
@@ -283,7 +288,7 @@ module biberach_sut
     .head_pop         (head_pop),
     .writer_dropped   (writer_dropped),
     .slot_credit      (fab_credit),
-    .credit_error     (credit_error),
+    .credit_error     (slot_error),
     .discard_count    (discard_count)
   );
 
@@ -294,7 +299,6 @@ module biberach_sut
       .rst                     (rst_fab),
       .test_mode               (test_mode),
       .queue_ready             (queue_ready[port]),
-      .destination_cap         (destination_cap[port]),
       .head_valid              (head_valid[port]),
       .head_destination        (head_destination[port]),
       .head_data               (head_data[port]),
@@ -308,10 +312,28 @@ module biberach_sut
       .queue_free_valid        (free_valid[port]),
       .queue_free_destination  (free_destination[port]),
       .queue_free_slot         (free_slot[port]),
+      .freed_valid             (freed_valid[port]),
+      .freed_destination       (freed_destination[port]),
       .level                   (queue_level[port]),
       .dropped                 (writer_dropped[port])
     );
+
+    sut_destination_credit u_destination_credit (
+      .clk               (clk_fab),
+      .rst               (rst_fab),
+      .queue_ready       (queue_ready[port]),
+      .destination_cap   (destination_cap[port]),
+      .take              (beat_pop),
+      .take_lane         (beat_lane_port[port]),
+      .take_destination  (beat_destination),
+      .freed_valid       (freed_valid[port]),
+      .freed_destination (freed_destination[port]),
+      .destination_credit(fab_destination_credit[DESTINATIONS*port +: DESTINATIONS]),
+      .credit_error      (destination_error[port])
+    );
   end
+
+  assign credit_error = slot_error | destination_error;
 
   // Register port
   sut_register_port u_register_port (

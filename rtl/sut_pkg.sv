@@ -20,6 +20,7 @@ package sut_pkg;
   localparam int REPLAY_ADDR_BITS = 8;
   localparam int FRAME_TABLE_ENTRIES = 128;
   localparam int MAX_PAYLOAD_BEATS = 8;
+  localparam int DEST_CREDITS = QUEUE_SLOTS / (2 * DESTINATIONS) < 8 ? QUEUE_SLOTS / (2 * DESTINATIONS) : 8;
 
   // Header fields
   localparam logic [15:0] ETHERTYPE = 16'h88B5;

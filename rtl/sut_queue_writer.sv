@@ -6,7 +6,6 @@ module sut_queue_writer
   input  logic                              rst,
   input  logic                              test_mode,
   input  logic                              queue_ready,
-  input  logic [DESTINATIONS-1:0][7:0]      destination_cap,
 
   // Staging head
   input  logic                              head_valid,
@@ -28,11 +27,12 @@ module sut_queue_writer
   input  logic [SLOT_BITS-1:0]              queue_free_slot,
 
   // Status
+  output logic                              freed_valid,
+  output logic [DEST_BITS-1:0]              freed_destination,
   output logic [7:0]                        level,
   output logic                              dropped
 );
 
-  localparam int INDEX_BITS = $clog2(DESTINATIONS);
   localparam int NIBBLES = QUEUE_SLOTS / 4;
   localparam int GROUPS = QUEUE_SLOTS / 16;
 
@@ -51,15 +51,7 @@ module sut_queue_writer
   logic                                 spare_push;
   logic [1:0][SLOT_BITS-1:0]            spare_slot;
   logic [1:0]                           spare_count;
-  logic [DESTINATIONS-1:0][7:0]         occupancy;
-  logic [INDEX_BITS-1:0]                head_index;
-  logic [DESTINATIONS-1:0][8:0]         headroom;
-  logic [2:0][DESTINATIONS-1:0]         room;
-  logic [1:0]                           recent_allocate;
-  logic [1:0][DEST_BITS-1:0]            recent_destination;
-  logic [1:0]                           pending;
-  logic [2:0]                           head_room;
-  logic                                 under_cap;
+  logic                                 recent_allocate;
   logic                                 allocate;
   logic                                 data_clk;
 
@@ -148,57 +140,26 @@ module sut_queue_writer
     end
   end
 
-  // Remember the last two entries taken, which the occupancy does not count yet
+  // Remember the entry taken, which the level counts a cycle later
   always_ff @(posedge clk) begin
     if (rst || !queue_ready) begin
-      recent_allocate <= 2'b00;
+      recent_allocate <= 1'b0;
     end else begin
-      recent_allocate <= {recent_allocate[0], allocate};
-    end
-    recent_destination <= {recent_destination[0], head_destination};
-  end
-
-  // Compare occupancy with the caps a cycle ahead, for room of one, two and three entries. The headroom
-  // is signed, because a cap can be written below the occupancy.
-  always_comb begin
-    for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      headroom[destination] = {1'b0, destination_cap[destination]} - {1'b0, occupancy[destination]};
+      recent_allocate <= allocate;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      room[0][destination] <= $signed(headroom[destination]) > 9'sd0;
-      room[1][destination] <= $signed(headroom[destination]) > 9'sd1;
-      room[2][destination] <= $signed(headroom[destination]) > 9'sd2;
-    end
-  end
-
-  // Take the head while its destination is under its cap. The room flags lag the two entries taken
-  // before, so each of them for the same destination asks for one more entry of room.
-  assign head_index = head_destination[INDEX_BITS-1:0];
-  assign pending = 2'(recent_allocate[0] && recent_destination[0] == head_destination) + 2'(recent_allocate[1] && recent_destination[1] == head_destination);
-  assign head_room[0] = room[0][head_index];
-  assign head_room[1] = room[1][head_index];
-  assign head_room[2] = room[2][head_index];
-  assign under_cap = head_room[pending];
-  assign allocate = queue_ready && head_valid && spare_count != 2'd0 && under_cap;
+  // Take the head whenever a slot is ready. The destination credits keep a slot for every entry that
+  // the fabric sends, so no destination waits behind another here.
+  assign allocate = queue_ready && head_valid && spare_count != 2'd0;
   assign head_pop = allocate;
 
-  // Count the entry taken in the previous cycle, to keep the occupancy off the allocate net
+  // Count the entry taken in the previous cycle, to keep the level off the allocate net
   always_ff @(posedge clk) begin
     if (rst || !queue_ready) begin
-      occupancy <= '0;
       level <= 8'd0;
     end else begin
-      for (int destination = 0; destination < DESTINATIONS; destination++) begin
-        if (recent_allocate[0] && recent_destination[0] == DEST_BITS'(destination) && !(free_valid && free_destination == DEST_BITS'(destination))) begin
-          occupancy[destination] <= occupancy[destination] + 8'd1;
-        end else if (free_valid && free_destination == DEST_BITS'(destination) && !(recent_allocate[0] && recent_destination[0] == DEST_BITS'(destination))) begin
-          occupancy[destination] <= occupancy[destination] - 8'd1;
-        end
-      end
-      level <= level + 8'(recent_allocate[0]) - 8'(free_valid);
+      level <= level + 8'(recent_allocate) - 8'(free_valid);
     end
   end
 
@@ -235,5 +196,8 @@ module sut_queue_writer
 
   // An append that meets a flush is lost to the partition
   assign dropped = write_enable && !queue_ready;
+
+  assign freed_valid = free_valid;
+  assign freed_destination = free_destination;
 
 endmodule

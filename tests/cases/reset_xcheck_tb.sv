@@ -15,7 +15,7 @@ module reset_xcheck_tb;
   localparam real SAMPLE_STEP = 0.1;
 
   localparam int PORT_COUNT = 4;
-  localparam int OUTPUTS = 4 + 8 * PORT_COUNT;
+  localparam int OUTPUTS = 5 + 8 * PORT_COUNT;
 
   // Clocks and resets
   logic clk_fab = 1'b0;
@@ -28,6 +28,7 @@ module reset_xcheck_tb;
   // Outputs
   logic fab_tready;
   logic [3:0] fab_credit;
+  logic [31:0] fab_destination_credit;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic [7:0] scan_out;
@@ -89,6 +90,7 @@ module reset_xcheck_tb;
     .fab_tvalid         (1'b0),
     .fab_tready         (fab_tready),
     .fab_credit         (fab_credit),
+    .fab_destination_credit   (fab_destination_credit),
 
     // Port 0
     .clk_tx0            (clk_tx[0]),
@@ -221,7 +223,8 @@ module reset_xcheck_tb;
       flags[9 + 8 * port] = $isunknown(rxt_class[port]);
       flags[10 + 8 * port] = $isunknown(rxt_source[port]);
     end
-    flags[OUTPUTS-1] = $isunknown(fab_credit);
+    flags[OUTPUTS-2] = $isunknown(fab_credit);
+    flags[OUTPUTS-1] = $isunknown(fab_destination_credit);
     return flags;
   endfunction
 
@@ -240,7 +243,8 @@ module reset_xcheck_tb;
       output_name[9 + 8 * port] = $sformatf("rxt%0d_class", port);
       output_name[10 + 8 * port] = $sformatf("rxt%0d_source", port);
     end
-    output_name[OUTPUTS-1] = "fab_credit";
+    output_name[OUTPUTS-2] = "fab_credit";
+    output_name[OUTPUTS-1] = "fab_destination_credit";
   end
 
   // Release the resets one domain at a time
