@@ -80,6 +80,7 @@ module sut_scheduler
   logic         apply_valid;
   logic         apply_recredit;
   logic         apply_charge;
+  logic         apply_part;
   logic [2:0]   apply_class;
   logic [3:0]   apply_entries;
   logic [4:0]   apply_destination;
@@ -96,6 +97,8 @@ module sut_scheduler
   logic [7:0]   limit [CLASSES];
   logic [7:0]   credit_delta [CLASSES];
   logic [7:0]   available [CLASSES];
+  logic [3:0]   class_credit [CLASSES];
+  logic [CLASSES-1:0] class_room;
   logic [8:0]   room_beats;
   logic         table_room;
 
@@ -105,6 +108,9 @@ module sut_scheduler
   logic [2:0]   queued_class [2];
   logic [3:0]   queued_entries [2];
   logic [1:0]   queued_credited;
+  logic [3:0]   credited_entries;
+  logic         part_credited;
+  logic         rest_queued;
 
   // Register the append message
   logic         append_q;
@@ -136,12 +142,18 @@ module sut_scheduler
   logic [D-1:0] timer_done;
   logic [D-1:0] credit_ok;
   logic [D-1:0] room_ok;
+  logic [3:0]   count_size [D];
   logic [3:0]   frame_size [D];
   logic [2:0]   class_of [D];
 
   assign append_here = append_q && !flush;
 
+  // Size each frame to the credit of its class. The replay room test is split
+  // over the two operands of the min, which keeps it off the min's path.
   always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      class_room[c] = room_beats >= ({5'd0, class_credit[c]} + 9'd1);
+    end
     for (int d = 0; d < D; d++) begin
       picked[d] = pick_valid && pick_select[d];
       appended[d] = append_here && append_select[d];
@@ -150,10 +162,11 @@ module sut_scheduler
       not_empty[d] = count[d] != 8'd0;
       full_list[d] = count[d] >= 8'd8;
       timer_done[d] = timer[d] >= fill_timeout;
-      frame_size[d] = (count[d] >= 8'd8) ? 4'd8 : count[d][3:0];
+      count_size[d] = full_list[d] ? 4'd8 : count[d][3:0];
       class_of[d] = dest_class[3*d +: 3];
-      credit_ok[d] = available[class_of[d]] >= {4'd0, frame_size[d]};
-      room_ok[d] = room_beats >= ({5'd0, frame_size[d]} + 9'd1);
+      frame_size[d] = (class_credit[class_of[d]] < count_size[d]) ? class_credit[class_of[d]] : count_size[d];
+      credit_ok[d] = class_credit[class_of[d]] != 4'd0;
+      room_ok[d] = (room_beats >= ({5'd0, count_size[d]} + 9'd1)) || class_room[class_of[d]];
     end
   end
 
@@ -170,7 +183,7 @@ module sut_scheduler
     if (stage == 0) begin : g_leaf
       for (genvar node = 0; node < NODES; node++) begin : g_node
         if (node < D) begin : g_used
-          assign node_count[node] = frame_size[node];
+          assign node_count[node] = count_size[node];
         end else begin : g_pad
           assign node_count[node] = 4'd0;
         end
@@ -226,9 +239,14 @@ module sut_scheduler
   logic [D-1:0] candidates_above;
   logic [D-1:0] choose;
   logic         pick_now;
+  logic [3:0]   recredit_credit;
+  logic [3:0]   recredit_entries;
   logic         recredit_now;
 
-  assign all_credited = (queued_credited[0] || (frame_count == 2'd0)) && (queued_credited[1] || (frame_count != 2'd2));
+  // Hold new picks while the first frame is credited for part of its entries,
+  // so that no later frame takes the credit that its rest waits for
+  assign all_credited = ((queued_credited[0] && !part_credited) || (frame_count == 2'd0))
+                     && (queued_credited[1] || (frame_count != 2'd2));
   assign can_pick = link_up && !flush && !restart && (spacing == 2'd0) && (walk_remaining == 4'd0)
                  && (frame_count != 2'd2) && all_credited && table_room && free_room;
   assign candidates = eligible & {D{can_pick}};
@@ -237,10 +255,12 @@ module sut_scheduler
                                            : (candidates & ~lower_or(candidates));
   assign pick_now = candidates != '0;
 
-  // Charge again a queued frame that a restart left without credit
+  // Charge again a queued frame that a restart left without credit, for as
+  // many of its entries as the credit covers
+  assign recredit_credit = class_credit[queued_class[0]];
+  assign recredit_entries = (recredit_credit < queued_entries[0]) ? recredit_credit : queued_entries[0];
   assign recredit_now = link_up && !flush && !restart && (spacing == 2'd0) && !pick_valid && !apply_valid
-                     && (frame_count != 2'd0) && !queued_credited[0]
-                     && (available[queued_class[0]] >= {4'd0, queued_entries[0]});
+                     && (frame_count != 2'd0) && !queued_credited[0] && (recredit_credit != 4'd0);
 
   // Select the picked list
   logic [6:0] picked_head;
@@ -370,9 +390,11 @@ module sut_scheduler
   assign slot_issue = slot_valid && slot_ready;
 
   // Finish the reads of the frame already on the wire through a flush, since
-  // the queue keeps its contents until the far side leaves its flush. Drop any
-  // other walk, and whatever is left when the flush ends.
-  assign walk_on_wire = (frame_count == 2'd0) && !pick_valid && !apply_valid;
+  // the queue keeps its contents until the far side leaves its flush. That
+  // frame can be the first part of a queued frame whose rest waits for credit.
+  // Drop any other walk, and whatever is left when the flush ends.
+  assign walk_on_wire = ((frame_count == 2'd0) || ((frame_count == 2'd1) && rest_queued))
+                     && !pick_valid && !apply_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -414,6 +436,7 @@ module sut_scheduler
       apply_valid <= 1'b0;
       apply_recredit <= 1'b0;
       apply_charge <= 1'b0;
+      apply_part <= 1'b0;
       apply_class <= 3'd0;
       apply_entries <= 4'd0;
       apply_destination <= 5'd0;
@@ -421,6 +444,7 @@ module sut_scheduler
       apply_valid <= 1'b1;
       apply_recredit <= 1'b0;
       apply_charge <= !restart;
+      apply_part <= 1'b0;
       apply_class <= picked_class;
       apply_entries <= picked_entries;
       apply_destination <= picked_index;
@@ -428,8 +452,9 @@ module sut_scheduler
       apply_valid <= 1'b1;
       apply_recredit <= 1'b1;
       apply_charge <= 1'b1;
+      apply_part <= recredit_credit < queued_entries[0];
       apply_class <= queued_class[0];
-      apply_entries <= queued_entries[0];
+      apply_entries <= recredit_entries;
       apply_destination <= queued_destination[0];
     end else begin
       apply_valid <= 1'b0;
@@ -459,7 +484,7 @@ module sut_scheduler
     end
   end
 
-  // Keep limit minus sent per class
+  // Keep limit minus sent per class, and a copy capped at a full frame
   logic charge;
 
   assign charge = apply_valid && apply_charge && !restart;
@@ -468,20 +493,33 @@ module sut_scheduler
     if (rst || restart) begin
       for (int c = 0; c < CLASSES; c++) begin
         available[c] <= 8'd0;
+        class_credit[c] <= 4'd0;
       end
     end else begin
       for (int c = 0; c < CLASSES; c++) begin
-        available[c] <= available[c] + credit_delta[c]
-                      - ((charge && (apply_class == 3'(c))) ? {4'd0, apply_entries} : 8'd0);
+        logic [7:0] next_available;
+        next_available = available[c] + credit_delta[c]
+                       - ((charge && (apply_class == 3'(c))) ? {4'd0, apply_entries} : 8'd0);
+        available[c] <= next_available;
+        class_credit[c] <= (next_available >= 8'd8) ? 4'd8 : next_available[3:0];
       end
     end
   end
 
-  // Reserve replay room at the pick and take it back on release or flush
+  // Reserve replay room at the pick and take it back on release or flush. A
+  // frame sent in parts needs a header beat more for each later part, which
+  // is reserved a cycle after the part before it leaves, to keep the framer's
+  // choice out of the sum. Only a restart leaves a queued frame short of
+  // credit, and it releases every outstanding beat first, so that room is there.
   logic       reserve;
+  logic       part_take;
+  logic       part_taken;
+  logic       frame_leave;
   logic [8:0] flush_return;
 
   assign reserve = apply_valid && !apply_recredit;
+  assign part_take = frame_take && part_credited;
+  assign frame_leave = frame_take && !part_credited;
 
   always_comb begin
     flush_return = 9'd0;
@@ -496,12 +534,15 @@ module sut_scheduler
     if (rst) begin
       room_beats <= 9'(REPLAY_BEATS);
       table_room <= 1'b0;
+      part_taken <= 1'b0;
     end else begin
+      part_taken <= part_take;
       if (flush) begin
-        room_beats <= room_beats + (released_valid ? released_beats : 9'd0) + flush_return;
+        room_beats <= room_beats + (released_valid ? released_beats : 9'd0) + flush_return
+                    - {8'd0, part_taken};
       end else begin
         room_beats <= room_beats + (released_valid ? released_beats : 9'd0)
-                    - (reserve ? ({5'd0, apply_entries} + 9'd1) : 9'd0);
+                    - (reserve ? ({5'd0, apply_entries} + 9'd1) : {8'd0, part_taken});
       end
       table_room <= ({1'b0, outstanding} + {6'd0, frame_count} + {7'd0, pick_valid | apply_valid}) < 8'd127;
     end
@@ -510,37 +551,59 @@ module sut_scheduler
   // Queue picked frames for the framer
   logic push_index;
 
-  assign push_index = frame_count[0] && !frame_take;
+  assign push_index = frame_count[0] && !frame_leave;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       frame_count <= 2'd0;
       queued_credited <= 2'b00;
+      credited_entries <= 4'd0;
+      part_credited <= 1'b0;
+      rest_queued <= 1'b0;
       for (int index = 0; index < 2; index++) begin
         queued_destination[index] <= 5'd0;
         queued_class[index] <= 3'd0;
         queued_entries[index] <= 4'd0;
       end
     end else begin
-      if (frame_take) begin
+      if (frame_leave) begin
         queued_destination[0] <= queued_destination[1];
         queued_class[0] <= queued_class[1];
         queued_entries[0] <= queued_entries[1];
         queued_credited[0] <= queued_credited[1];
+        credited_entries <= queued_entries[1];
+        part_credited <= 1'b0;
+        rest_queued <= 1'b0;
       end
+
+      // Keep the rest of a frame sent in part first, to wait for credit
+      if (part_take) begin
+        queued_entries[0] <= queued_entries[0] - credited_entries;
+        queued_credited[0] <= 1'b0;
+        part_credited <= 1'b0;
+        rest_queued <= 1'b1;
+      end
+
       if (reserve) begin
         queued_destination[push_index] <= apply_destination;
         queued_class[push_index] <= apply_class;
         queued_entries[push_index] <= apply_entries;
         queued_credited[push_index] <= charge;
+        if (!push_index) begin
+          credited_entries <= apply_entries;
+          part_credited <= 1'b0;
+          rest_queued <= 1'b0;
+        end
       end
       if (apply_valid && apply_recredit) begin
         queued_credited[0] <= charge;
+        credited_entries <= apply_entries;
+        part_credited <= apply_part;
       end
       if (restart) begin
         queued_credited <= 2'b00;
       end
-      frame_count <= frame_count + {1'b0, reserve} - {1'b0, frame_take};
+      frame_count <= frame_count + {1'b0, reserve} - {1'b0, frame_leave};
     end
   end
 
@@ -548,6 +611,6 @@ module sut_scheduler
   assign frame_credited = queued_credited[0];
   assign frame_destination = queued_destination[0];
   assign frame_class = queued_class[0];
-  assign frame_entries = queued_entries[0];
+  assign frame_entries = credited_entries;
 
 endmodule

@@ -2213,6 +2213,7 @@ module biberach_sut_tb;
       "nak": test_nak();
       "errors": test_errors();
       "credit": test_credit();
+      "short_credit": test_short_credit();
       "crossbar": test_crossbar();
       "fill": test_fill();
       "drain": test_drain();
@@ -2766,8 +2767,9 @@ module biberach_sut_tb;
     end
     credit_allowance[0][class_id] = 7;
     wait_ns(300.0);
-    if (ledger.unframed(1) != 8) begin
-      check_fail($sformatf("port 1 sent with 7 credits for a destination of 8 entries (%0d left)", ledger.unframed(1)));
+    if (ledger.unframed(1) != 1) begin
+      check_fail($sformatf("port 1 left %0d of 8 entries of a destination unsent with 7 credits, 1 expected",
+                           ledger.unframed(1)));
     end
     channels[0].credit_reference = trackers[0].limits_last;
     channels[0].credit_reference[8*class_id +: 8] = channels[0].credit_reference[8*class_id +: 8] + 8'd1;
@@ -3001,8 +3003,141 @@ module biberach_sut_tb;
     drain("smaller initial credit");
     write_port(3, REG_INITIAL_CREDIT + 8'(class_id), 64);
 
+    test_short_credit(0);
     final_checks("credit");
     check_counters(0);
+  endtask
+
+  // Entries of one destination of port 0 in class 0, the class 0 deliveries at rxt1 before them, and the
+  // frames that carried them
+  entry_record short_batch [$];
+  int short_delivered;
+  sent_frame short_frames [$];
+
+  task automatic short_credit_push(int destination, int count);
+    short_delivered = credits[1].delivered[0];
+    push_entries(0, destination, count);
+    wait_fabric_idle();
+    short_batch.delete();
+    for (int index = ledger.pending[destination].size() - count; index < ledger.pending[destination].size(); index++) begin
+      short_batch.push_back(ledger.pending[destination][index]);
+    end
+  endtask
+
+  // Wait for rxt1 to deliver the batch, then check that no frame of it held more than the grant
+  task automatic short_credit_check(int grant, real bound_ns, string after);
+    realtime started;
+    int delivered;
+    string lengths;
+    started = $realtime;
+    delivered = 0;
+    while (delivered < short_batch.size() && $realtime - started < bound_ns) begin
+      wait_fab(5);
+      delivered = credits[1].delivered[0] - short_delivered;
+    end
+    short_frames.delete();
+    if (delivered < short_batch.size()) begin
+      check_fail($sformatf("port 0: %0d of %0d entries for destination %0d delivered in %0.0f ns after %s, with %0d credits of class 0 granted",
+                           delivered, short_batch.size(), short_batch[0].destination, bound_ns, after, grant));
+      return;
+    end
+    foreach (short_batch[index]) begin
+      if (short_batch[index].frame != null
+          && (short_frames.size() == 0 || short_frames[short_frames.size() - 1] != short_batch[index].frame)) begin
+        short_frames.push_back(short_batch[index].frame);
+      end
+    end
+    lengths = "";
+    foreach (short_frames[index]) begin
+      lengths = {lengths, $sformatf(" %0d", short_frames[index].header.length)};
+      if (short_frames[index].header.length > grant) begin
+        check_fail($sformatf("port 0: frame %0d for destination %0d holds %0d entries, with %0d credits of class 0 granted",
+                             short_frames[index].sequence_number, short_batch[0].destination,
+                             short_frames[index].header.length, grant));
+      end
+    end
+    note($sformatf("port 0: %0d entries for destination %0d delivered %0.0f ns after %s, in frames of%s",
+                   short_batch.size(), short_batch[0].destination, $realtime - started, after, lengths));
+  endtask
+
+  // Port 1 grants port 0 fewer credits of class 0 than a full frame, and returns each credit at once.
+  // Destinations 3 and 4 of port 0 are set to class 0.
+  task automatic test_short_credit(bit alone = 1);
+    int delay_before;
+    int controls;
+    realtime started;
+    if (alone) begin
+      bring_up();
+      set_all_ports(REG_FILL_TIMEOUT, 64);
+      set_all_ports(REG_CONTROL_INTERVAL, 200);
+      drain("link bring-up");
+    end
+    delay_before = return_delay_max;
+    return_delay_max = 1;
+    write_port(0, REG_DEST_CLASS + 8'd3, 0);
+    write_port(0, REG_DEST_CLASS + 8'd4, 0);
+
+    // Re-base the grant of class 0 to 5 with a restart of port 1
+    note("port 1 grants 5 credits of class 0 after a restart");
+    write_port(1, REG_INITIAL_CREDIT + 8'd0, 5);
+    reset_rx(1, 20);
+    wait_ns(100.0);
+    wait_links_up();
+    rx_relaxed[0] = 0;
+    rx_relaxed[1] = 0;
+    wait_ns(200.0);
+
+    // Check a short list, then a full one, against the grant
+    note("port 0: 5 entries for destination 3, then 8 for destination 4, with 5 credits of class 0");
+    short_credit_push(3, 5);
+    short_credit_check(5, 1500.0, "5 entries arrived for destination 3");
+    if (short_frames.size() > 1) begin
+      check_fail($sformatf("port 0: 5 entries for destination 3 went in %0d frames, 1 expected", short_frames.size()));
+    end
+    wait_ns(200.0);
+    short_credit_push(4, 8);
+    short_credit_check(5, 1500.0, "8 entries arrived for destination 4");
+    wait_ns(200.0);
+
+    // Hold the MAC after a control frame, so that the next frame to start stalls the framer and a pick of 5
+    // entries stays queued across a restart that leaves 3 credits
+    note("port 0: 5 of 8 entries for destination 4 picked before a restart after which port 1 grants 3 credits of class 0");
+    write_port(1, REG_INITIAL_CREDIT + 8'd0, 3);
+    controls = control_frames[0];
+    started = $realtime;
+    while (control_frames[0] == controls && $realtime - started < 1000.0) begin
+      wait_fab(1);
+    end
+    if (control_frames[0] == controls) begin
+      check_fail("port 0 sent no control frame in 1000 ns on an idle link");
+    end
+    ready_mode[0] = READY_HELD;
+    wait_ns(300.0);
+    short_credit_push(4, 8);
+    wait_ns(100.0);
+    reset_rx(1, 20);
+    wait_ns(200.0);
+    ready_mode[0] = READY_ALWAYS;
+    wait_links_up();
+    rx_relaxed[0] = 0;
+    rx_relaxed[1] = 0;
+    short_credit_check(3, 1500.0, "the links came up again");
+    foreach (short_frames[index]) begin
+      if (short_frames[index].session != trackers[0].session) begin
+        check_fail($sformatf("port 0: frame %0d for destination 4 sent in session %0d, before the restart to %0d",
+                             short_frames[index].sequence_number, short_frames[index].session, trackers[0].session));
+      end
+    end
+
+    // Put the classes and the credit return back
+    return_delay_max = delay_before;
+    write_port(1, REG_INITIAL_CREDIT + 8'd0, 64);
+    write_port(0, REG_DEST_CLASS + 8'd3, 32'(class_for(0, 3)));
+    write_port(0, REG_DEST_CLASS + 8'd4, 32'(class_for(0, 4)));
+    if (alone) begin
+      final_checks("short credit");
+      check_counters(0);
+    end
   endtask
 
   // Lane conflicts and discards at the crossbar
