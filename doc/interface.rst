@@ -406,6 +406,14 @@ Transmitter
   holds at most 256 beats of header and payload. A data frame of N entries
   starts only when N+1 beats are free in the replay buffer and fewer than 127
   frames are outstanding.
+* A destination is ready when it holds 8 entries, when ``FILL_TIMEOUT``
+  cycles have passed since its list became non-empty or since its last
+  frame, or when it holds the most entries of the port while the queue level
+  is at or above ``NEARLY_FULL``. A ready destination is sent once its class
+  has one credit. Its frame carries the smallest of the entries queued for
+  it, 8, and the credits of its class, so a far end that grants fewer than 8
+  credits of a class gets frames no larger than its grant. The entries left
+  wait for the destination's next frame.
 * A frame of class c with N entries starts only when the class has N credits:
   ``(limit[c] - sent[c]) mod 256 >= N``. ``sent[c]`` then grows by N in the
   same cycle.
@@ -509,7 +517,8 @@ transmitter starts it, which can be before its header beat leaves while
 ``mac_txP_ready`` is low. Received data frames whose session is not the
 far end's recorded session are always dropped. Entries still queued in the
 port's queue are not lost by a restart of the link alone, and go out once the
-link is up again. The link does not come up while ``rst_fab_n`` is asserted.
+link is up again, in frames no larger than the credit that the far end grants
+in the new session. The link does not come up while ``rst_fab_n`` is asserted.
 
 The last restart request of an exchange can be lost. The far end then stays in
 restart, and the port, already up, takes the far end's further requests as

@@ -242,6 +242,10 @@ Left out of the pipeline model:
 * The queue read and prefetch, the MAC ready and the skid buffer. The MAC is
   ready in every cycle.
 * The content of the header rewrite, the FCS stage and link restarts.
+* Frames sized to a class's credit. The model's frame carries
+  ``min(count, MAX_PAYLOAD)`` entries and its pick waits for that many
+  credits, so it does not check frames cut to a smaller credit or a frame
+  charged in parts after a restart.
 
 Results
 -------

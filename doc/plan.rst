@@ -361,10 +361,14 @@ appended and not yet freed. The search for the longest list compares counts
 saturated at 8, breaks ties toward the lowest destination, and can be 2 to 3
 cycles stale.
 
-A frame takes ``min(count, 8)`` entries, with the count as it was sampled two
-cycles before the pick. The pick is round robin over ready destinations whose
-class has that many credits, while the link is up, the replay buffer has
-``min(count, 8) + 1`` free beats, and fewer than 127 frames are outstanding.
+A frame takes ``min(count, 8, credit)`` entries, where ``credit`` is what its
+class has left, with the count and the credit as they were sampled two cycles
+before the pick. The pick is round robin over ready destinations whose class
+has at least one credit, while the link is up, the replay buffer has one free
+beat more than the frame's entries, and fewer than 127 frames are
+outstanding. Each class's credit is also kept in a register capped at 8, so
+the size is a 4-bit minimum, and the room test is made on the count and on
+the capped credit apart.
 The beats, the frame count and the credit are reserved at the pick, and the
 pick is registered before any entry is read. Picks are spaced 4 cycles apart,
 so the credit and room tests always see the previous pick's reservation.
@@ -421,7 +425,12 @@ Restart and queue flush
 
 At a link restart, up to two frames picked but not started keep their
 prefetched entries and their reservation of buffer beats, but lose their
-credit. They are charged again, oldest first, once the link is up.
+credit. They are charged again, oldest first, once the link is up and their
+class has a credit. A frame is charged for as many of its entries as the
+credit covers, and those go out as a frame of their own. The rest stays at
+the head of the frame queue and is charged again when more credit comes, and
+no new frame is picked until it has been. Each further part needs one more
+header beat, which is reserved in the cycle after the part before it leaves.
 
 On ``queue_flush`` the lists, the picked frames that have not started and all
 pending frees are dropped. A data frame already on the wire finishes its reads
