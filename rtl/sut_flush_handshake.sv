@@ -6,6 +6,8 @@ module sut_flush_handshake (
   output logic write_clear,
   input  logic read_clk,
   input  logic read_rst,
+  input  logic read_busy,
+  output logic read_request,
   output logic read_flush,
   output logic read_clear
 );
@@ -51,6 +53,7 @@ module sut_flush_handshake (
   // a pointer jump back while it is still running.
   assign write_clear = drop;
   assign read_clear = read_flush && request_sync;
+  assign read_request = request_sync;
 
   // Writing side: raise the request after a reset or when woken, drop it on
   // the answer, leave flush once the answer has fallen
@@ -80,6 +83,9 @@ module sut_flush_handshake (
   // the answer falls and stays in flush for one more cycle. The answer is
   // written as a branch so that four-state simulation leaves reset with a
   // known value.
+  // Hold the answer while read_busy is high, so that the receive FIFO can
+  // finish the frame that it is delivering. The writing side stays in flush
+  // until the answer and writes nothing over that frame.
   always_ff @(posedge read_clk) begin
     if (read_rst) begin
       if (answer || request_sync) begin
@@ -91,10 +97,12 @@ module sut_flush_handshake (
       wake <= 1'b1;
       read_flush <= 1'b1;
     end else if (request_sync) begin
-      answer <= 1'b1;
-      leaving <= 1'b0;
-      wake <= 1'b0;
-      read_flush <= 1'b1;
+      if (!read_busy) begin
+        answer <= 1'b1;
+        leaving <= 1'b0;
+        wake <= 1'b0;
+        read_flush <= 1'b1;
+      end
     end else if (answer && !leaving) begin
       leaving <= 1'b1;
     end else if (answer && read_flush && !wake) begin

@@ -103,29 +103,35 @@ module sut_port
   logic tx_queue_clear;
   logic rx_fifo_flush;
   logic rx_fifo_clear;
+  logic fab_fifo_request;
   logic fab_fifo_flush;
   logic fab_fifo_clear;
+  logic fifo_busy;
 
   sut_flush_handshake u_queue_flush (
-    .write_clk  (clk_fab),
-    .write_rst  (rst_fab),
-    .write_flush(fab_queue_flush),
-    .write_clear(fab_queue_clear),
-    .read_clk   (clk_tx),
-    .read_rst   (rst_tx),
-    .read_flush (tx_queue_flush),
-    .read_clear (tx_queue_clear)
+    .write_clk   (clk_fab),
+    .write_rst   (rst_fab),
+    .write_flush (fab_queue_flush),
+    .write_clear (fab_queue_clear),
+    .read_clk    (clk_tx),
+    .read_rst    (rst_tx),
+    .read_busy   (1'b0),
+    .read_request(),
+    .read_flush  (tx_queue_flush),
+    .read_clear  (tx_queue_clear)
   );
 
   sut_flush_handshake u_fifo_flush (
-    .write_clk  (clk_rx),
-    .write_rst  (rst_rx),
-    .write_flush(rx_fifo_flush),
-    .write_clear(rx_fifo_clear),
-    .read_clk   (clk_fab),
-    .read_rst   (rst_fab),
-    .read_flush (fab_fifo_flush),
-    .read_clear (fab_fifo_clear)
+    .write_clk   (clk_rx),
+    .write_rst   (rst_rx),
+    .write_flush (rx_fifo_flush),
+    .write_clear (rx_fifo_clear),
+    .read_clk    (clk_fab),
+    .read_rst    (rst_fab),
+    .read_busy   (fifo_busy),
+    .read_request(fab_fifo_request),
+    .read_flush  (fab_fifo_flush),
+    .read_clear  (fab_fifo_clear)
   );
 
   always_ff @(posedge clk_fab) begin
@@ -323,7 +329,6 @@ module sut_port
   );
 
   // Receive credit and its grant to the transmitter
-  logic                 fifo_busy;
   logic                 grant_valid;
   logic [7:0]           grant_session;
   logic [8*CLASSES-1:0] grant_limit;
@@ -441,6 +446,7 @@ module sut_port
     .write_room   (fifo_room),
     .read_clk     (clk_fab),
     .read_rst     (rst_fab),
+    .read_request (fab_fifo_request),
     .read_flush   (fab_fifo_flush),
     .read_clear   (fab_fifo_clear),
     .read_session (fab_session),

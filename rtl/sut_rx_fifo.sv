@@ -21,6 +21,7 @@ module sut_rx_fifo
   // Read side, clk_fab
   input  logic         read_clk,
   input  logic         read_rst,
+  input  logic         read_request,
   input  logic         read_flush,
   input  logic         read_clear,
   input  logic [7:0]   read_session,
@@ -157,6 +158,8 @@ module sut_rx_fifo
   end
 
   // Read one entry per cycle once its frame is committed
+  // A flush request or a flush stops only the start of a frame. A frame under
+  // way runs to its last entry, and the handshake answers once reading falls.
   logic   reading;
   logic   delivering;
   logic   active;
@@ -164,7 +167,7 @@ module sut_rx_fifo
   entry_t read_entry;
 
   assign read_entry = entry[read_address];
-  assign active = !read_flush && (reading || frames_read_gray != frame_gray_sync);
+  assign active = reading || (!read_flush && !read_request && frames_read_gray != frame_gray_sync);
   assign deliver_now = reading ? delivering : read_entry.session == read_session;
   assign read_pointer = {read_gray[POINTER_BITS-1], read_address};
   assign read_pointer_next = read_pointer + 1'b1;
@@ -189,7 +192,7 @@ module sut_rx_fifo
   end
 
   always_ff @(posedge read_clk) begin
-    if (read_rst || read_flush) begin
+    if (read_rst) begin
       reading <= 1'b0;
       delivering <= 1'b0;
       rxt_valid <= 1'b0;

@@ -217,7 +217,6 @@ module biberach_sut_tb;
   realtime fab_reset_end = -1.0e9;
   int tx_reset_cycles [PORTS];
   bit tx_monitor_on [PORTS];
-  bit rx_relaxed [PORTS];
   int tx_edges [PORTS];
   int fab_cycle = 0;
 
@@ -327,6 +326,8 @@ module biberach_sut_tb;
   bit rxt_in_frame [PORTS];
   int rxt_frame_class [PORTS];
   int rxt_frame_source [PORTS];
+  sent_frame rxt_frame_sent [PORTS];
+  int rxt_frame_entries [PORTS];
   int rxt_frames [PORTS];
   int rxt_entries [PORTS];
   int return_class [PORTS][$];
@@ -1483,6 +1484,50 @@ module biberach_sut_tb;
     endcase
   endfunction
 
+  // A frame on rxt is one data frame of the far end, whole: its entries in order, the last with rxt_last
+  function automatic void check_frame_entry(int port);
+    entry_record record;
+    sent_frame frame;
+    int position;
+    string where;
+    record = ledger.last_delivered;
+    if (record == null || record.frame == null) begin
+      rxt_frame_sent[port] = null;
+      rxt_frame_entries[port] = rxt_in_frame[port] ? rxt_frame_entries[port] + 1 : 1;
+      return;
+    end
+    frame = record.frame;
+    position = 0;
+    for (int beat = 1; beat <= frame.header.length; beat++) begin
+      if (frame.beats[beat] == record.data) begin
+        position = beat;
+      end
+    end
+    where = $sformatf("rxt%0d: entry %0d of the %0d of data frame %0d of session %0d", port, position, frame.header.length,
+                      frame.sequence_number, frame.session);
+
+    // Start, or continue the frame under way
+    if (!rxt_in_frame[port]) begin
+      if (position != 1) begin
+        check_fail($sformatf("%s starts a frame", where));
+      end
+      rxt_frame_entries[port] = 0;
+    end else if (rxt_frame_sent[port] != null && (frame != rxt_frame_sent[port] || position != rxt_frame_entries[port] + 1))
+    begin
+      check_fail($sformatf("%s follows entry %0d of data frame %0d of session %0d inside one frame", where,
+                           rxt_frame_entries[port], rxt_frame_sent[port].sequence_number, rxt_frame_sent[port].session));
+    end
+    rxt_frame_sent[port] = frame;
+    rxt_frame_entries[port]++;
+
+    // End exactly at the frame's last entry
+    if (rxt_last[port] === 1'b1 && position != frame.header.length) begin
+      check_fail($sformatf("%s has rxt%0d_last", where, port));
+    end else if (rxt_last[port] !== 1'b1 && position == frame.header.length) begin
+      check_fail($sformatf("%s has no rxt%0d_last", where, port));
+    end
+  endfunction
+
   // Check each delivered entry and return its credit later
   function automatic void transport_cycle(int port);
     int class_id;
@@ -1513,6 +1558,7 @@ module biberach_sut_tb;
       rxt_frame_source[port] = int'(rxt_source[port]);
       ledger.deliver(port, rxt_data[port], class_id, int'(rxt_source[port]));
       note_accepted(port, rxt_data[port]);
+      check_frame_entry(port);
       credits[port].take(class_id);
       session_delivered[port][class_id]++;
       rxt_entries[port]++;
@@ -1525,9 +1571,12 @@ module biberach_sut_tb;
     end else if (rxt_valid[port] !== 1'b0) begin
       check_fail($sformatf("rxt%0d_valid is unknown", port));
     end else if (rxt_in_frame[port]) begin
-      // A restart may cut the frame being delivered, so a gap then only ends it
-      if (!rx_relaxed[port]) begin
-        check_fail($sformatf("rxt%0d gap inside a frame", port));
+      if (rxt_frame_sent[port] != null) begin
+        check_fail($sformatf("rxt%0d gap inside a frame, after %0d of the %0d entries of data frame %0d of session %0d",
+                             port, rxt_frame_entries[port], rxt_frame_sent[port].header.length,
+                             rxt_frame_sent[port].sequence_number, rxt_frame_sent[port].session));
+      end else begin
+        check_fail($sformatf("rxt%0d gap inside a frame, after %0d entries", port, rxt_frame_entries[port]));
       end
       rxt_in_frame[port] = 0;
     end
@@ -1989,8 +2038,6 @@ module biberach_sut_tb;
   // Resets in mid-traffic, each with an access in the first cycle after it ends
   task automatic reset_rx(int port, int cycles);
     note($sformatf("asserting rst_rx%0d_n for %0d cycles", port, cycles));
-    rx_relaxed[port] = 1;
-    rx_relaxed[port ^ 1] = 1;
     ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
     rst_rx_n[port] = 1'b0;
     repeat (cycles) @(negedge clk_rx[port]);
@@ -2041,8 +2088,6 @@ module biberach_sut_tb;
 
   task automatic reset_tx(int port, int cycles);
     note($sformatf("asserting rst_tx%0d_n for %0d cycles", port, cycles));
-    rx_relaxed[port] = 1;
-    rx_relaxed[port ^ 1] = 1;
     ledger.allow_loss(port, 0, ENTRY_LOSSABLE, $realtime - 100.0);
     ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
     accept_state[port] = ENTRY_LOSSABLE;
@@ -2148,7 +2193,6 @@ module biberach_sut_tb;
       accept_state[port] = ENTRY_REQUIRED;
       tx_reset_cycles[port] = 0;
       tx_monitor_on[port] = 0;
-      rx_relaxed[port] = 0;
       tx_edges[port] = 0;
       tx_in_frame[port] = 0;
       ready_history[port] = 2'b11;
@@ -2178,6 +2222,8 @@ module biberach_sut_tb;
       rxt_in_frame[port] = 0;
       rxt_frame_class[port] = 0;
       rxt_frame_source[port] = 0;
+      rxt_frame_sent[port] = null;
+      rxt_frame_entries[port] = 0;
       rxt_frames[port] = 0;
       rxt_entries[port] = 0;
       credit_hold[port] = 8'h00;
@@ -2224,6 +2270,7 @@ module biberach_sut_tb;
       "stall_port": test_stall_port();
       "stall_class": test_stall_class();
       "session_wrap": test_session_wrap();
+      "reset_delivery": test_reset_delivery();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2901,8 +2948,6 @@ module biberach_sut_tb;
     reset_rx(1, 30);
     wait_ns(100.0);
     wait_links_up();
-    rx_relaxed[0] = 0;
-    rx_relaxed[1] = 0;
     channels[1].drop_kind[TYPE_DATA] = 1;
     frames_before = trackers[1].new_frames;
     sequence_number = trackers[1].next_sequence;
@@ -2988,8 +3033,6 @@ module biberach_sut_tb;
     reset_rx(3, 20);
     wait_ns(100.0);
     wait_links_up();
-    rx_relaxed[2] = 0;
-    rx_relaxed[3] = 0;
     credit_hold[3][class_id] = 1'b1;
     push_entries(2, 1, 20);
     wait_held(3, class_id, 20, 3000);
@@ -3581,7 +3624,6 @@ module biberach_sut_tb;
     for (int port = 0; port < PORTS; port++) begin
       ledger.allow_loss(port, 0, ENTRY_LOSSABLE, -1.0e9);
       accept_state[port] = ENTRY_LOSSABLE;
-      rx_relaxed[port] = 1;
     end
     fab_reset_start = $realtime;
     fab_reset_end = 1.0e12;
@@ -3641,9 +3683,6 @@ module biberach_sut_tb;
     set_all_ports(REG_FILL_TIMEOUT, 64);
     set_all_ports(REG_CONTROL_INTERVAL, 200);
     wait_fab(50);
-    for (int port = 0; port < PORTS; port++) begin
-      rx_relaxed[port] = 0;
-    end
   endtask
 
   // A port held in its own reset across a reset of clk_fab gets no credit until its flush is done
@@ -3859,9 +3898,6 @@ module biberach_sut_tb;
     end
     drain($sformatf("reset of %s%0d", transmit ? "clk_tx" : "clk_rx", port));
     close_ledger($sformatf("reset of %s%0d", transmit ? "clk_tx" : "clk_rx", port));
-    for (int index = 0; index < PORTS; index++) begin
-      rx_relaxed[index] = 0;
-    end
     if (transmit) begin
       read_register(12'h004 + 12'(port), discards_after);
       discarded = int'((discards_after - discards_before) & 32'hFFFF);
@@ -3891,6 +3927,7 @@ module biberach_sut_tb;
     port_reset_case(1, 2);
     port_reset_case(0, 3);
     test_mode_reset_rx(0);
+    reset_delivery(0);
     final_checks("port resets");
     check_counters(0);
   endtask
@@ -3919,9 +3956,97 @@ module biberach_sut_tb;
     wait_links_up();
     drain("rst_rx_n in test mode");
     close_ledger("rst_rx_n in test mode");
-    for (int index = 0; index < PORTS; index++) begin
-      rx_relaxed[index] = 0;
+  endtask
+
+  // A pulse of rst_rxP_n while rxtP delivers a data frame of 8 entries, asserted after entry 1, 2, 4 and 7
+  // of the frame. The frame must end with all 8 entries and rxtP_last, and the next frame must start afresh.
+  task automatic reset_delivery(int port);
+    int far_port;
+    int destination;
+    int entries_before [4] = '{1, 2, 4, 7};
+    int frames_before;
+    int delivered_before;
+    realtime started;
+    sent_frame frame;
+    far_port = port ^ 1;
+    destination = scaled_destination(3);
+    foreach (entries_before[index]) begin
+      note($sformatf("port %0d: data frames of 8 entries back to back, rst_rx%0d_n after entry %0d of one on rxt%0d",
+                     port, port, entries_before[index], port));
+      push_entries(far_port, destination, 64);
+
+      // Wait for the entry on rxt, then pulse the reset for 5.6 ns
+      started = $realtime;
+      frame = null;
+      while (frame == null && $realtime - started < 3000.0) begin
+        @(negedge clk_fab);
+        #(0.01);
+        if (rxt_in_frame[port] && rxt_frame_sent[port] != null && rxt_frame_sent[port].header.length == 8
+            && rxt_frame_entries[port] == entries_before[index]) begin
+          frame = rxt_frame_sent[port];
+        end
+      end
+      if (frame == null) begin
+        check_fail($sformatf("rxt%0d delivered no data frame of 8 entries in 3000 ns", port));
+        return;
+      end
+      frames_before = rxt_frames[port];
+      ledger.allow_loss(far_port, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+      rst_rx_n[port] = 1'b0;
+      note($sformatf("asserted rst_rx%0d_n after entry %0d of data frame %0d", port, entries_before[index],
+                     frame.sequence_number));
+      fork
+        begin
+          #(5.6);
+          rst_rx_n[port] = 1'b1;
+          note($sformatf("released rst_rx%0d_n", port));
+        end
+      join_none
+
+      // Follow the frame to its end
+      started = $realtime;
+      while (rxt_in_frame[port] && rxt_frame_sent[port] == frame && $realtime - started < 100.0) begin
+        @(negedge clk_fab);
+        #(0.01);
+      end
+      if (rxt_frames[port] != frames_before + 1 || rxt_frame_sent[port] != frame || rxt_frame_entries[port] != 8) begin
+        check_fail($sformatf("rxt%0d: data frame %0d ended after %0d of its 8 entries, %0s rxt%0d_last, with rst_rx%0d_n asserted after entry %0d",
+                             port, frame.sequence_number, rxt_frame_entries[port],
+                             rxt_frames[port] == frames_before + 1 ? "with" : "without", port, port, entries_before[index]));
+      end else begin
+        note($sformatf("rxt%0d: data frame %0d delivered with its 8 entries and rxt%0d_last", port, frame.sequence_number,
+                       port));
+      end
+
+      // The next frame starts with its first entry
+      delivered_before = rxt_entries[port];
+      push_entries(far_port, destination, 16);
+      started = $realtime;
+      while (rxt_entries[port] == delivered_before && $realtime - started < 5000.0) begin
+        @(negedge clk_fab);
+        #(0.01);
+      end
+      if (rxt_entries[port] == delivered_before) begin
+        check_fail($sformatf("rxt%0d delivered nothing in 5000 ns after rst_rx%0d_n", port, port));
+      end else if (rxt_frame_entries[port] != 1 || rxt_frame_sent[port] == null || rxt_frame_sent[port] == frame) begin
+        check_fail($sformatf("rxt%0d: the first entry after data frame %0d does not start a new frame", port,
+                             frame.sequence_number));
+      end else begin
+        note($sformatf("rxt%0d: next frame is data frame %0d of session %0d, from its first entry", port,
+                       rxt_frame_sent[port].sequence_number, rxt_frame_sent[port].session));
+      end
+      wait_links_up();
+      drain($sformatf("rst_rx%0d_n after entry %0d of a frame", port, entries_before[index]));
+      close_ledger($sformatf("rst_rx%0d_n after entry %0d of a frame", port, entries_before[index]));
     end
+  endtask
+
+  task automatic test_reset_delivery();
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    reset_delivery(0);
+    final_checks("rst_rx0_n during delivery");
+    check_counters(0);
   endtask
 
   // Pulse rst_txP_n for every length in a range, in mid-traffic, and with its release at each of a number of
@@ -3988,9 +4113,6 @@ module biberach_sut_tb;
     reset_tx_sweep(0, 1, 16, 3);
     drain("short resets of clk_tx0");
     close_ledger("short resets of clk_tx0");
-    for (int port = 0; port < PORTS; port++) begin
-      rx_relaxed[port] = 0;
-    end
     check_queue_refill(0, scaled_destination(8));
     clock_stop_case(0);
     for (int port = 0; port < PORTS; port++) begin
@@ -4026,8 +4148,6 @@ module biberach_sut_tb;
     lossable_before = ledger.lost_lossable[port];
 
     // Mark what the port holds as lossable, as a reset would, before its clock stops
-    rx_relaxed[port] = 1;
-    rx_relaxed[port ^ 1] = 1;
     ledger.allow_loss(port, 0, ENTRY_LOSSABLE, $realtime - 100.0);
     ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
     accept_state[port] = ENTRY_LOSSABLE;
@@ -4066,9 +4186,6 @@ module biberach_sut_tb;
     settle_port(port);
     drain($sformatf("reset of clk_tx%0d while stopped", port));
     close_ledger($sformatf("reset of clk_tx%0d while stopped", port));
-    for (int index = 0; index < PORTS; index++) begin
-      rx_relaxed[index] = 0;
-    end
     if (fabric_credit[port] != SLOT_CREDITS) begin
       check_fail($sformatf("fabric holds %0d credits of port %0d after its flush, %0d expected", fabric_credit[port], port,
                            SLOT_CREDITS));
@@ -4094,8 +4211,6 @@ module biberach_sut_tb;
     realtime started;
     far_port = port ^ 1;
     note($sformatf("port %0d: restart requests of far sessions %0d and %0d", port, far_session, 8'(~far_session)));
-    rx_relaxed[port] = 1;
-    rx_relaxed[far_port] = 1;
     for (int kind = 0; kind <= int'(TYPE_RESTART); kind++) begin
       channels[far_port].drop_kind[kind] = 1;
     end
@@ -4138,8 +4253,6 @@ module biberach_sut_tb;
       channels[far_port].drop_kind[kind] = 0;
     end
     wait_links_up();
-    rx_relaxed[port] = 0;
-    rx_relaxed[far_port] = 0;
   endtask
 
   // Frames still outstanding when the far end restarts are dropped and counted
@@ -4175,8 +4288,6 @@ module biberach_sut_tb;
     wait_ns(100.0);
     withhold_acks(port, 0);
     wait_links_up();
-    rx_relaxed[port] = 0;
-    rx_relaxed[far_port] = 0;
     drain($sformatf("frames dropped at a restart of port %0d", port));
     expect_register(port_register(port, REG_FRAMES_DROPPED_TX), (dropped_before + 32'(outstanding)) & 32'hFFFF,
                     $sformatf("FRAMES_DROPPED_TX_%0d", port));
@@ -4259,9 +4370,6 @@ module biberach_sut_tb;
     end
     drain(reason);
     close_ledger(reason);
-    for (int index = 0; index < PORTS; index++) begin
-      rx_relaxed[index] = 0;
-    end
     foreach (links[index]) begin
       note($sformatf("port %0d delivered %0d entries to its far end after %s", links[index],
                      rxt_entries[links[index] ^ 1] - delivered_before[index], reason));
@@ -4299,7 +4407,6 @@ module biberach_sut_tb;
     for (int index = 0; index < PORTS; index++) begin
       ledger.allow_loss(index, 0, ENTRY_LOSSABLE, -1.0e9);
       accept_state[index] = ENTRY_LOSSABLE;
-      rx_relaxed[index] = 1;
     end
     fab_reset_start = $realtime;
     fab_reset_end = 1.0e12;
@@ -4356,8 +4463,6 @@ module biberach_sut_tb;
     set_all_ports(REG_CONTROL_INTERVAL, 100);
     traffic_stop();
     drain("idle before the session steps");
-    rx_relaxed[port] = 1;
-    rx_relaxed[port ^ 1] = 1;
     ledger.allow_loss(port, 1, ENTRY_LOSSABLE, $realtime - 100.0);
     ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
 
@@ -4381,16 +4486,12 @@ module biberach_sut_tb;
     wrap_traffic(port, "a restart from an unbased 255");
 
     // Reset after a re-based 255
-    rx_relaxed[port] = 1;
-    rx_relaxed[port ^ 1] = 1;
     step_session_to(port, 255);
     reset_tx(port, 8);
     expect_next_session(port, 1, $sformatf("rst_tx%0d_n after a re-based 255", port));
     wrap_traffic(port, $sformatf("rst_tx%0d_n after a re-based 255", port));
 
     // Reset of clk_fab after a re-based 255, which steps to 0
-    rx_relaxed[port] = 1;
-    rx_relaxed[port ^ 1] = 1;
     step_session_to(port, 255);
     wrap_fab_reset(port, 8'h5A);
     wrap_traffic(port, "rst_fab_n after a re-based 255");
