@@ -928,8 +928,11 @@ returns its first slot credit after the flush.
        taking and delivering data frames of the far session.
    * - ``rst_rxP_n``
      - Port P's receiver state, its counters on ``clk_rxP``, and the entries
-       in port P's receive FIFO that had not been delivered (the FIFO is
-       emptied by a reset of either of its sides and by every link restart).
+       in port P's receive FIFO of frames whose delivery on ``rxtP`` had not
+       begun (the FIFO is emptied by a reset of either of its sides and by
+       every link restart). A frame whose delivery has begun is delivered in
+       full, one entry per ``clk_fab`` cycle, and ends with ``rxtP_last``.
+       Only a reset of ``clk_fab`` cuts it.
      - Port P's link restarts. Port P's queue is kept. Other ports are
        unaffected.
      - Beats on ``mac_rxP_*`` are ignored until the reset has been released.

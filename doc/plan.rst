@@ -146,7 +146,10 @@ The handshake is a strict four-phase one, and the writing side always raises
 the request. A reset of the writing side raises it directly. A reset of the
 reading side raises only a wake level, which prompts the writing side to raise
 the request. The reading side enters flush and answers, and the writing side
-drops the request once it sees the answer. The reading side leaves flush one
+drops the request once it sees the answer. The receive FIFO's reading side
+answers only after the last entry of a frame that it is delivering, and
+starts no frame once it sees the request. Meanwhile the writing side stays in
+flush and writes nothing. The reading side leaves flush one
 cycle after the request falls and then drops its answer. The writing side
 leaves flush once it sees the answer low, so it is always released last. The
 extra cycle on the reading side covers the skew between the request
