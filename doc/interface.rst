@@ -246,14 +246,14 @@ destination credits that the fabric holds for one destination, is 128 / (2
 x ``D``), at most 8, so 8 in this release. Port P returns a credit of
 destination d, at most one per destination and cycle, when the fabric holds
 fewer than ``DEST_CREDITS`` of them, d has fewer slots than ``DEST_CAP_P_d``,
-the total of all destinations' slots is at most 128 - ``D``, and one of these
-holds:
+and one of these holds:
 
 * Destination d has fewer than ``DEST_CREDITS`` slots.
 * The sum over the destinations of the larger of ``DEST_CREDITS`` and the
   destination's slots is at most 128 - ``D``.
 
-So every destination can always hold ``DEST_CREDITS`` slots, one destination
+The second rule lets every destination take a credit from the pool in the
+same cycle and still keeps that sum at 128 or below. So every destination can always hold ``DEST_CREDITS`` slots, one destination
 alone can hold up to 65 while every other one holds its credits, and entries
 that the fabric sends never wait for a slot. A destination never holds more
 than ``DEST_CAP_P_d`` slots. A cap written below the slots that it holds

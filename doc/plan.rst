@@ -295,10 +295,14 @@ counts move at the same edge, one cycle after the take, so their sum, the
 destination's slots, is exact in every cycle. A credit goes back while the
 destination has fewer than ``DEST_CREDITS`` slots, or while the sum over the
 destinations of the larger of ``DEST_CREDITS`` and their slots is at most
-128 - ``D``, and only while all slots together are at most 128 - ``D`` and the
-destination is below its cap. The margin of ``D`` below the 128 slots covers
-the grants of one cycle, one per destination. Every destination can
-therefore always hold one full frame, and one destination alone can hold 65
+128 - ``D``, and only while the destination is below its cap. The margin of
+``D`` below the 128 slots covers the pool grants of one cycle, one per
+destination, so that sum never passes 128, and a destination below
+``DEST_CREDITS`` slots always finds its own slots free. A check of the slot
+total on top of it would break that: after several pool grants in one cycle
+the total can pass 120 while a destination is still below its share, which
+the bench found with credits per class. Every destination can therefore
+always hold one full frame, and one destination alone can hold 65
 slots while the others hold their 8 credits, which leaves room for the R9
 case of traffic over every destination. ``DEST_CAP`` bounds a destination's
 slots exactly, and the writer keeps no occupancy of its own. An entry of a

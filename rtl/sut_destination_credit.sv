@@ -34,9 +34,7 @@ module sut_destination_credit
   logic [DESTINATIONS-1:0]          short;
   logic [DESTINATIONS-1:0][8:0]     used;
   logic [DESTINATIONS-1:0][8:0]     counted;
-  logic [11:0]                      total_used;
   logic [11:0]                      pool_used;
-  logic                             slot_room;
   logic                             pool_room;
   logic [DESTINATIONS-1:0]          grant;
 
@@ -64,27 +62,25 @@ module sut_destination_credit
   end
 
   // Share the queue: each destination may hold DEST_CREDITS slots, credits and entries together, and
-  // the rest is a pool. Both checks leave one slot for each destination, since every destination can
-  // take one in a cycle.
+  // the rest is a pool. The pool check leaves one slot for each destination, since every destination
+  // can take one from the pool in a cycle, so the sum below never passes 128 and a destination under
+  // DEST_CREDITS always finds its slots free.
   always_comb begin
-    total_used = 12'd0;
     pool_used = 12'd0;
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
       granted_left[destination] = 5'(granted[destination]) - 5'(take_count[destination]);
       short[destination] = granted_left[destination][4];
       used[destination] = 9'(granted[destination]) + 9'(committed[destination]);
       counted[destination] = used[destination] > 9'(DEST_CREDITS) ? used[destination] : 9'(DEST_CREDITS);
-      total_used = total_used + 12'(used[destination]);
       pool_used = pool_used + 12'(counted[destination]);
     end
   end
 
-  assign slot_room = total_used <= 12'(POOL_LIMIT);
   assign pool_room = pool_used <= 12'(POOL_LIMIT);
 
   always_comb begin
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      grant[destination] = queue_ready && slot_room && !short[destination]
+      grant[destination] = queue_ready && !short[destination]
                            && granted_left[destination] < 5'(DEST_CREDITS)
                            && used[destination] < {1'b0, destination_cap[destination]}
                            && (used[destination] < 9'(DEST_CREDITS) || pool_room);
