@@ -19,9 +19,11 @@ set linear_modules {sut_crc32}
 
 # Floorplan. Port buffers, the tree, repair and the hold ECO add about
 # repair_growth to the cell area. At 1.03 the fourth pass's final database
-# stood at 60.2% against the 58% planned: its cells had grown by 8%.
+# stood at 60.2% against the 58% planned: its cells had grown by 8%. With
+# the trunk's derate in the shift constraints the cells had grown by 9.1%
+# at global routing (57.9%), before the ECO's hold buffers.
 set utilization 0.58
-set repair_growth 1.10
+set repair_growth 1.12
 set height_per_width 2.0
 set core_margin 2.16
 set macro_halo 2.0
