@@ -250,12 +250,13 @@ and one of these holds:
 
 * Destination d has fewer than ``DEST_CREDITS`` slots.
 * The sum over the destinations of the larger of ``DEST_CREDITS`` and the
-  destination's slots is at most 128 - ``D``.
+  destination's slots was at most 128 - 2 x ``D`` in the cycle before.
 
-The second rule lets every destination take a credit from the pool in the
-same cycle and still keeps that sum at 128 or below. So every destination can always hold ``DEST_CREDITS`` slots, one destination
-alone can hold up to 65 while every other one holds its credits, and entries
-that the fabric sends never wait for a slot. A destination never holds more
+The second rule keeps that sum at 128 or below while every destination takes
+a credit from the pool in each cycle. So every destination can always hold
+``DEST_CREDITS`` slots, one destination alone can hold up to 58 while every
+other one holds its credits, and entries that the fabric sends never wait for
+a slot. A destination never holds more
 than ``DEST_CAP_P_d`` slots. A cap written below the slots that it holds
 acts as its entries leave.
 

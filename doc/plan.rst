@@ -294,15 +294,18 @@ so 8 here) and its entries from the beat's take to the free message. Both
 counts move at the same edge, one cycle after the take, so their sum, the
 destination's slots, is exact in every cycle. A credit goes back while the
 destination has fewer than ``DEST_CREDITS`` slots, or while the sum over the
-destinations of the larger of ``DEST_CREDITS`` and their slots is at most
-128 - ``D``, and only while the destination is below its cap. The margin of
-``D`` below the 128 slots covers the pool grants of one cycle, one per
-destination, so that sum never passes 128, and a destination below
+destinations of the larger of ``DEST_CREDITS`` and their slots was at most
+128 - 2 x ``D`` in the cycle before, and only while the destination is below
+its cap. The pool check is registered, because the sum of eight counts, the
+compare and the grant did not fit one ``clk_fab`` cycle: a trial top's global
+route missed setup by 36.2 ps at SS on the credit counts. A check a cycle old
+misses the pool grants of two cycles, one per destination in each, so the
+margin is 2 x ``D``. That sum then never passes 128, and a destination below
 ``DEST_CREDITS`` slots always finds its own slots free. A check of the slot
 total on top of it would break that: after several pool grants in one cycle
-the total can pass 120 while a destination is still below its share, which
-the bench found with credits per class. Every destination can therefore
-always hold one full frame, and one destination alone can hold 65
+the total can stand above its limit while a destination is still below its
+share, which the bench found with credits per class. Every destination can
+therefore always hold one full frame, and one destination alone can hold 58
 slots while the others hold their 8 credits, which leaves room for the R9
 case of traffic over every destination. ``DEST_CAP`` bounds a destination's
 slots exactly, and the writer keeps no occupancy of its own. An entry of a

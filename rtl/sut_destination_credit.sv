@@ -22,7 +22,7 @@ module sut_destination_credit
 );
 
   localparam int INDEX_BITS = $clog2(DESTINATIONS);
-  localparam int POOL_LIMIT = QUEUE_SLOTS - DESTINATIONS;
+  localparam int POOL_LIMIT = QUEUE_SLOTS - 2 * DESTINATIONS;
 
   logic [DESTINATIONS-1:0][2:0]     take_now;
   logic [DESTINATIONS-1:0][2:0]     take_count;
@@ -62,9 +62,10 @@ module sut_destination_credit
   end
 
   // Share the queue: each destination may hold DEST_CREDITS slots, credits and entries together, and
-  // the rest is a pool. The pool check leaves one slot for each destination, since every destination
-  // can take one from the pool in a cycle, so the sum below never passes 128 and a destination under
-  // DEST_CREDITS always finds its slots free.
+  // the rest is a pool. The pool check is registered off the grant path, so it is a cycle old, and it
+  // leaves two slots for each destination, since every destination can take one from the pool in each
+  // of the two cycles that it does not see. The sum below then never passes 128, and a destination
+  // under DEST_CREDITS always finds its own slots free.
   always_comb begin
     pool_used = 12'd0;
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
@@ -76,7 +77,13 @@ module sut_destination_credit
     end
   end
 
-  assign pool_room = pool_used <= 12'(POOL_LIMIT);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_room <= 1'b0;
+    end else begin
+      pool_room <= pool_used <= 12'(POOL_LIMIT);
+    end
+  end
 
   always_comb begin
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
