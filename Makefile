@@ -262,8 +262,8 @@ xcheck-test:
 bench-test:
 	$(RUN) tests/bench_fault_test.sh
 
-# The bench run of a class without far-end credit, left out of the sign-off
-# configuration because it fails while slot credits are per port
+# The bench run of a class without far-end credit alone. The sign-off runs it
+# inside +test=stall_port.
 .PHONY: stall-class
 stall-class:
 	$(RUN) scripts/stall_class.sh

@@ -42,6 +42,7 @@ module biberach_sut_tb;
   logic fab_tvalid = 1'b0;
   logic fab_tready;
   logic [3:0] fab_credit;
+  logic [PORTS*DESTINATIONS-1:0] fab_destination_credit;
 
   // MAC transmit
   logic [255:0] mac_tx_data [PORTS];
@@ -103,6 +104,7 @@ module biberach_sut_tb;
     .fab_tvalid        (fab_tvalid),
     .fab_tready        (fab_tready),
     .fab_credit        (fab_credit),
+    .fab_destination_credit (fab_destination_credit),
     .mac_tx0_data      (mac_tx_data[0]),
     .mac_tx0_valid     (mac_tx_valid[0]),
     .mac_tx0_first     (mac_tx_first[0]),
@@ -203,6 +205,7 @@ module biberach_sut_tb;
   realtime source_change_time [PORTS];
   int dest_class [PORTS][DESTINATIONS] = '{default: '{default: 0}};
   int dest_class_previous [PORTS][DESTINATIONS] = '{default: '{default: 0}};
+  int dest_cap [PORTS][DESTINATIONS] = '{default: '{default: 128}};
   realtime dest_class_change_time [PORTS];
   int initial_credit_pending [PORTS][CLASSES];
   int fill_timeout [PORTS];
@@ -224,6 +227,7 @@ module biberach_sut_tb;
   typedef struct {
     logic [1023:0] data;
     logic [31:0] user;
+    bit forced;
   } fabric_beat_t;
 
   fabric_beat_t fabric_beats [$];
@@ -270,6 +274,37 @@ module biberach_sut_tb;
 
   // Send beats whatever the credits, to break the credit rule on purpose
   bit credit_ignore = 0;
+
+  // Destination credits: the driver's own count after its turnaround, and the block's count, which stays
+  // at 0 when an entry comes without a credit. With +destination_credits=0 the driver ignores them, to
+  // run the bench on RTL that has none.
+  localparam int HELD_DEST_CREDITS = 128 / (2 * DESTINATIONS) < 8 ? 128 / (2 * DESTINATIONS) : 8;
+  localparam int POOL_SLOTS = 128 - DESTINATIONS;
+  localparam int DEST_SHARE_LIMIT = POOL_SLOTS - (DESTINATIONS - 1) * HELD_DEST_CREDITS + 1;
+  bit dest_credits_on = 1;
+  int dest_credit [PORTS][DESTINATIONS] = '{default: '{default: 0}};
+  int dest_held [PORTS][DESTINATIONS] = '{default: '{default: 0}};
+  int dest_returned [PORTS][DESTINATIONS] = '{default: '{default: 0}};
+  int dest_spent [PORTS][DESTINATIONS] = '{default: '{default: 0}};
+  logic [DESTINATIONS-1:0] dest_late [PORTS][$];
+  bit dest_short = 0;
+  int dest_short_port = 0;
+  int dest_short_destination = 0;
+  int fab_reset_edges = 0;
+
+  // Waits for a destination credit due by the sharing rule. A free reaches the block a few cycles apart
+  // from the frame end that the bench sees, so a due credit may wait up to DEST_RETURN_WAIT cycles.
+  localparam int DEST_RETURN_WAIT = 16;
+  localparam int DEST_STALL_WAIT = 9;
+  int dest_owed [PORTS][DESTINATIONS] = '{default: '{default: 0}};
+  int dest_owed_longest = 0;
+  int dest_owed_faults = 0;
+  int port_quiet [PORTS] = '{default: 0};
+  bit dest_share_watch = 1;
+
+  // First destination credits after a release of rst_fab_n
+  bit dest_restart_watch [PORTS] = '{default: 0};
+  bit fab_reset_last = 1;
 
   // MAC transmit monitor
   link_frame tx_frame [PORTS];
@@ -450,6 +485,14 @@ module biberach_sut_tb;
     fabric_cycle();
   end
 
+  always @(posedge clk_fab) begin
+    if (rst_fab_n !== 1'b1) begin
+      fab_reset_edges++;
+    end else begin
+      fab_reset_edges = 0;
+    end
+  end
+
   // Settings mirror
   function automatic void settings_defaults();
     for (int port = 0; port < PORTS; port++) begin
@@ -460,6 +503,7 @@ module biberach_sut_tb;
       for (int destination = 0; destination < DESTINATIONS; destination++) begin
         dest_class_previous[port][destination] = dest_class[port][destination];
         dest_class[port][destination] = 0;
+        dest_cap[port][destination] = int'(DEFAULT_DEST_CAP);
       end
       for (int class_id = 0; class_id < CLASSES; class_id++) begin
         initial_credit_pending[port][class_id] = int'(DEFAULT_INITIAL_CREDIT);
@@ -473,6 +517,10 @@ module biberach_sut_tb;
   function automatic void settings_written(logic [11:0] address, logic [31:0] data);
     int port;
     int offset;
+    if (address >= 12'h100 && address < 12'h200 && int'(address[5:0]) < DESTINATIONS) begin
+      dest_cap[int'(address[7:6])][int'(address[5:0])] = int'(data[7:0]);
+      return;
+    end
     if (address < 12'h400 || address > 12'h7FF) begin
       return;
     end
@@ -498,22 +546,38 @@ module biberach_sut_tb;
   endfunction
 
   // Fabric driver, one beat per clk_fab cycle. A lane goes only to a port for which the driver holds a
-  // credit, and a beat made up ahead waits until every one of its lanes is credited.
+  // slot credit and, below destination D, a credit of its destination.
+  int dest_used [PORTS][DESTINATIONS];
+
+  function automatic bit dest_left(int port, int destination);
+    if (!dest_credits_on || destination >= DESTINATIONS) begin
+      return 1;
+    end
+    return dest_used[port][destination] < dest_credit[port][destination];
+  endfunction
+
   function automatic void generate_beat();
     fabric_beat_t beat;
     int port;
     int destination;
     int used [PORTS];
+    int lane_port [LANES];
+    int lane_destination [LANES];
     bit any;
     beat.data = '0;
     beat.user = '0;
+    beat.forced = 0;
     any = 0;
     used = '{default: 0};
+    dest_used = '{default: '{default: 0}};
     if (traffic_mode == TRAFFIC_ROTATE && fabric_credit[rotate_port] < LANES) begin
       credit_short = 1;
       return;
     end
+
+    // Pick every lane first, so that a beat given up leaves no entry behind
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_port[lane] = -1;
       if (traffic_mode == TRAFFIC_ROTATE) begin
         port = rotate_port;
       end else begin
@@ -533,11 +597,35 @@ module biberach_sut_tb;
         destination = random_range(DESTINATIONS, TAG_DESTINATIONS - 1);
       end else begin
         destination = dest_first + random_below(dest_count);
+
+        // Move on to a destination with a credit left
+        if (traffic_mode == TRAFFIC_ROTATE) begin
+          for (int step = 1; step < dest_count && !dest_left(port, destination); step++) begin
+            destination = dest_first + (destination - dest_first + 1) % dest_count;
+          end
+        end
+        if (!dest_left(port, destination)) begin
+          dest_short = 1;
+          dest_short_port = port;
+          dest_short_destination = destination;
+          if (traffic_mode == TRAFFIC_ROTATE) begin
+            return;
+          end
+          continue;
+        end
+        dest_used[port][destination]++;
       end
-      beat.user[8*lane +: 8] = {5'(destination), 2'(port), 1'b1};
-      beat.data[256*lane +: 256] = ledger.create(port, destination);
+      lane_port[lane] = port;
+      lane_destination[lane] = destination;
       used[port]++;
-      any = 1;
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_port[lane] >= 0) begin
+        beat.user[8*lane +: 8] = {5'(lane_destination[lane]), 2'(lane_port[lane]), 1'b1};
+        beat.data[256*lane +: 256] = ledger.create(lane_port[lane], lane_destination[lane]);
+        any = 1;
+      end
     end
     if (traffic_mode == TRAFFIC_ROTATE) begin
       rotate_port = (rotate_port + 1) % PORTS;
@@ -550,30 +638,102 @@ module biberach_sut_tb;
     end
   endfunction
 
-  function automatic bit beat_credited(fabric_beat_t beat);
+  // Credit that a beat lacks: 0 none, 1 slot, 2 destination (dest_short_port, dest_short_destination)
+  function automatic int beat_short(fabric_beat_t beat);
     int needed [PORTS];
+    int port;
+    int destination;
     needed = '{default: 0};
+    dest_used = '{default: '{default: 0}};
     for (int lane = 0; lane < LANES; lane++) begin
       if (beat.user[8*lane]) begin
-        needed[int'(beat.user[8*lane+1 +: 2])]++;
+        port = int'(beat.user[8*lane+1 +: 2]);
+        destination = int'(beat.user[8*lane+3 +: 5]);
+        needed[port]++;
+        if (destination < DESTINATIONS) begin
+          dest_used[port][destination]++;
+        end
       end
     end
-    for (int port = 0; port < PORTS; port++) begin
-      if (needed[port] > fabric_credit[port]) begin
-        return 0;
+    for (int port_index = 0; port_index < PORTS; port_index++) begin
+      if (needed[port_index] > fabric_credit[port_index]) begin
+        return 1;
       end
     end
-    return 1;
+    for (int port_index = 0; port_index < PORTS; port_index++) begin
+      for (int destination_index = 0; destination_index < DESTINATIONS && dest_credits_on; destination_index++) begin
+        if (dest_used[port_index][destination_index] > dest_credit[port_index][destination_index]) begin
+          dest_short_port = port_index;
+          dest_short_destination = destination_index;
+          return 2;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Pick the beat to present. A later beat may pass beats that wait for destination credits only, as
+  // with a queue for each port and destination, but never one with an entry for the same port and
+  // destination.
+  function automatic int pick_beat();
+    bit blocked [PORTS * TAG_DESTINATIONS];
+    bit conflict;
+    int limit;
+    int short_kind;
+    if (fabric_beats.size() == 0) begin
+      return -1;
+    end
+    if (credit_ignore || fabric_beats[0].forced) begin
+      return 0;
+    end
+    blocked = '{default: 0};
+    limit = fabric_beats.size() < 64 ? fabric_beats.size() : 64;
+    for (int index = 0; index < limit; index++) begin
+      conflict = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (fabric_beats[index].user[8*lane] && blocked[int'(fabric_beats[index].user[8*lane+1 +: 7])]) begin
+          conflict = 1;
+        end
+      end
+      if (!conflict) begin
+        if (fabric_beats[index].forced) begin
+          return index;
+        end
+        short_kind = beat_short(fabric_beats[index]);
+        if (short_kind == 0) begin
+          return index;
+        end else if (short_kind == 1) begin
+          return -1;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (fabric_beats[index].user[8*lane]) begin
+          blocked[int'(fabric_beats[index].user[8*lane+1 +: 7])] = 1;
+        end
+      end
+    end
+    return -1;
   endfunction
 
   // Take the credits of this cycle. None may come in a reset, from a port in its own reset, or beyond
   // the staging slots that the block has.
   function automatic void take_credits();
+    bit released;
+    released = rst_fab_n === 1'b1 && fab_reset_last;
+    fab_reset_last = rst_fab_n !== 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       if (rst_tx_n[port] === 1'b0) begin
         tx_reset_fab_cycles[port]++;
       end else begin
         tx_reset_fab_cycles[port] = 0;
+      end
+      if (rst_fab_n === 1'b1 && rst_tx_n[port] === 1'b1 && !tx_clock_stop[port]) begin
+        port_quiet[port]++;
+      end else begin
+        port_quiet[port] = 0;
+      end
+      if (released) begin
+        dest_restart_watch[port] = 1;
       end
       if (rst_fab_n !== 1'b1) begin
         if (checks_on && fab_reset_cycles > 2 && fab_credit[port] !== 1'b0) begin
@@ -583,6 +743,7 @@ module biberach_sut_tb;
         credit_returned[port] = 0;
         credit_spent[port] = 0;
         credit_late[port].delete();
+        take_destination_credits(port);
         continue;
       end
       if (fab_credit[port] === 1'b1) begin
@@ -607,6 +768,145 @@ module biberach_sut_tb;
       while (credit_late[port].size() > credit_delay) begin
         fabric_credit[port] += int'(credit_late[port].pop_front());
       end
+      take_destination_credits(port);
+    end
+  endfunction
+
+  // Take the destination credits of one port, with the bounds of its slot credits and at most
+  // HELD_DEST_CREDITS held per destination
+  function automatic void take_destination_credits(int port);
+    logic [DESTINATIONS-1:0] returned;
+    logic [DESTINATIONS-1:0] expected;
+    int low;
+    returned = fab_destination_credit[DESTINATIONS*port +: DESTINATIONS];
+    low = DESTINATIONS * port;
+    if (!dest_credits_on) begin
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        dest_credit[port][destination] = HELD_DEST_CREDITS;
+        dest_held[port][destination] = HELD_DEST_CREDITS;
+      end
+      return;
+    end
+    if (rst_fab_n !== 1'b1) begin
+      if (checks_on && fab_reset_edges > 0 && returned !== '0) begin
+        check_fail($sformatf("fab_destination_credit[%0d:%0d] reads %b while rst_fab_n is asserted", low + DESTINATIONS - 1,
+                             low, returned));
+      end
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        dest_credit[port][destination] = 0;
+        dest_held[port][destination] = 0;
+        dest_returned[port][destination] = 0;
+        dest_spent[port][destination] = 0;
+        dest_owed[port][destination] = 0;
+      end
+      dest_late[port].delete();
+      return;
+    end
+    if (checks_on && $isunknown(returned)) begin
+      check_fail($sformatf("fab_destination_credit[%0d:%0d] unknown after reset (%b)", low + DESTINATIONS - 1, low,
+                           returned));
+    end
+
+    // Match the first slot credits after the release, up to the cap of each destination
+    if (dest_restart_watch[port]) begin
+      if (credit_spent[port] > 0) begin
+        dest_restart_watch[port] = 0;
+      end else begin
+        for (int destination = 0; destination < DESTINATIONS; destination++) begin
+          expected[destination] = fab_credit[port] === 1'b1 && dest_returned[port][destination] < dest_cap[port][destination];
+        end
+        if (checks_on && returned !== expected) begin
+          check_fail($sformatf("fab_destination_credit[%0d:%0d] reads %b with fab_credit[%0d] %b at slot credit %0d after the release of rst_fab_n, expected %b",
+                               low + DESTINATIONS - 1, low, returned, port, fab_credit[port], credit_returned[port],
+                               expected));
+          dest_restart_watch[port] = 0;
+        end
+        if (credit_returned[port] >= SLOT_CREDITS) begin
+          dest_restart_watch[port] = 0;
+        end
+      end
+    end
+
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      if (returned[destination] !== 1'b1) begin
+        returned[destination] = 1'b0;
+        continue;
+      end
+      if (checks_on && tx_reset_fab_cycles[port] > TX_RESET_CREDIT_CYCLES) begin
+        check_fail($sformatf("fab_destination_credit[%0d] returned a destination credit %0d cycles into rst_tx%0d_n",
+                             low + destination, tx_reset_fab_cycles[port], port));
+      end
+      if (dest_held[port][destination] >= HELD_DEST_CREDITS) begin
+        check_fail($sformatf("fab_destination_credit[%0d] returned credit %0d of port %0d destination %0d, beyond the %0d that the fabric may hold",
+                             low + destination, dest_held[port][destination] + 1, port, destination, HELD_DEST_CREDITS));
+        returned[destination] = 1'b0;
+      end else begin
+        dest_held[port][destination]++;
+        dest_returned[port][destination]++;
+      end
+    end
+    dest_late[port].push_back(returned);
+    while (dest_late[port].size() > credit_delay) begin
+      returned = dest_late[port].pop_front();
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        dest_credit[port][destination] += int'(returned[destination]);
+      end
+    end
+    check_destination_share(port, fab_destination_credit[DESTINATIONS*port +: DESTINATIONS]);
+  endfunction
+
+  // Spend the destination credit of an entry taken
+  function automatic void spend_destination_credit(int port, int destination);
+    if (!dest_credits_on || destination >= DESTINATIONS || dest_held[port][destination] == 0) begin
+      return;
+    end
+    dest_held[port][destination]--;
+    dest_credit[port][destination]--;
+    dest_spent[port][destination]++;
+  endfunction
+
+  // Slots of a destination: its credits held by the fabric, and its entries taken and not yet seen in a
+  // frame. Entries leave this count at the end of their frame on mac_tx, so it can stay above the block's
+  // count while the MAC holds off a frame that has left the queue.
+  function automatic int dest_slots(int port, int destination);
+    return dest_held[port][destination] + ledger.waiting[port * DESTINATIONS + destination];
+  endfunction
+
+  // Flag a destination credit that stays due by the sharing rule and the caps
+  function automatic void check_destination_share(int port, logic [DESTINATIONS-1:0] returned);
+    int slots [DESTINATIONS];
+    int pool;
+    bit due;
+    if (!checks_on || !dest_share_watch || port_quiet[port] < 100) begin
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        dest_owed[port][destination] = 0;
+      end
+      return;
+    end
+    pool = 0;
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      slots[destination] = dest_slots(port, destination);
+      pool += slots[destination] > HELD_DEST_CREDITS ? slots[destination] : HELD_DEST_CREDITS;
+    end
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      due = dest_held[port][destination] < HELD_DEST_CREDITS && slots[destination] < dest_cap[port][destination]
+            && (slots[destination] < HELD_DEST_CREDITS || pool <= POOL_SLOTS);
+      if (due && returned[destination] !== 1'b1) begin
+        dest_owed[port][destination]++;
+      end else begin
+        dest_owed[port][destination] = 0;
+      end
+      if (dest_owed[port][destination] > dest_owed_longest) begin
+        dest_owed_longest = dest_owed[port][destination];
+      end
+      if (dest_owed[port][destination] == DEST_RETURN_WAIT) begin
+        dest_owed_faults++;
+        if (dest_owed_faults <= 4) begin
+          check_fail($sformatf("port %0d returned no credit of destination %0d for %0d cycles while the fabric held %0d, the destination %0d slots of its cap %0d, and the sum of the larger of %0d and each destination's slots %0d",
+                               port, destination, DEST_RETURN_WAIT, dest_held[port][destination], slots[destination],
+                               dest_cap[port][destination], HELD_DEST_CREDITS, pool));
+        end
+      end
     end
   endfunction
 
@@ -622,6 +922,9 @@ module biberach_sut_tb;
 
   function automatic void fabric_cycle();
     fabric_beat_t beat;
+    int pick;
+    int port;
+    int destination;
 
     if (!bench_ready) begin
       return;
@@ -661,11 +964,17 @@ module biberach_sut_tb;
     end
 
     credit_short = 0;
+    dest_short = 0;
     if (traffic_on && fabric_enabled && rst_fab_n === 1'b1 && fabric_beats.size() == 0) begin
       generate_beat();
     end
-    if (fabric_enabled && fabric_beats.size() > 0 && !credit_ignore && !beat_credited(fabric_beats[0])) begin
-      credit_short = 1;
+    pick = fabric_enabled ? pick_beat() : -1;
+    if (fabric_enabled && pick != 0 && fabric_beats.size() > 0) begin
+      case (beat_short(fabric_beats[0]))
+        1: credit_short = 1;
+        2: dest_short = 1;
+        default: ;
+      endcase
     end
     if (credit_short && stall_watch && rst_fab_n === 1'b1 && every_queue_has_room()) begin
       stall_with_room++;
@@ -673,7 +982,19 @@ module biberach_sut_tb;
         check_fail($sformatf("fabric held a beat for credit at fabric cycle %0d although every queue has room", fab_cycle));
       end
     end
-    if (!fabric_enabled || fabric_beats.size() == 0 || !(credit_ignore || beat_credited(fabric_beats[0]))) begin
+
+    // Judge a wait for a destination credit by the sharing rule
+    if (dest_short && stall_watch && rst_fab_n === 1'b1
+        && dest_owed[dest_short_port][dest_short_destination] > DEST_STALL_WAIT + credit_delay) begin
+      stall_with_room++;
+      if (stall_with_room <= 3) begin
+        check_fail($sformatf("fabric held a beat for a credit of port %0d destination %0d at fabric cycle %0d although the destination holds %0d slots and a credit has been due for %0d cycles",
+                             dest_short_port, dest_short_destination, fab_cycle,
+                             dest_slots(dest_short_port, dest_short_destination),
+                             dest_owed[dest_short_port][dest_short_destination]));
+      end
+    end
+    if (pick < 0) begin
       fab_tvalid = 1'b0;
       fab_tuser = 32'(random_below(32'h7FFFFFFF)) | 32'h01010101;
       fab_tdata[31:0] = 32'(random_below(32'h7FFFFFFF));
@@ -681,20 +1002,23 @@ module biberach_sut_tb;
       return;
     end
 
-    // Present the head beat and take it when fab_tready is high in this cycle
-    beat = fabric_beats[0];
+    // Present the picked beat and take it when fab_tready is high in this cycle
+    beat = fabric_beats[pick];
     fab_tdata = beat.data;
     fab_tuser = beat.user;
     fab_tvalid = 1'b1;
     if (fab_tready === 1'b1) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (beat.user[8*lane]) begin
-          fabric_credit[int'(beat.user[8*lane+1 +: 2])]--;
-          credit_spent[int'(beat.user[8*lane+1 +: 2])]++;
-          ledger.accept(beat.data[256*lane +: 256], accept_state[int'(beat.user[8*lane+1 +: 2])]);
+          port = int'(beat.user[8*lane+1 +: 2]);
+          destination = int'(beat.user[8*lane+3 +: 5]);
+          fabric_credit[port]--;
+          credit_spent[port]++;
+          spend_destination_credit(port, destination);
+          ledger.accept(beat.data[256*lane +: 256], accept_state[port]);
         end
       end
-      void'(fabric_beats.pop_front());
+      fabric_beats.delete(pick);
       beats_accepted++;
       stall_run = 0;
     end else if (rst_fab_n === 1'b1) begin
@@ -711,13 +1035,14 @@ module biberach_sut_tb;
     end
   endfunction
 
-  // Queue entries for one port and destination, four lanes a beat
-  function automatic void push_entries(int port, int destination, int count);
+  // Queue entries for one port and destination, four lanes a beat. A forced beat ignores the credits.
+  function automatic void push_entries(int port, int destination, int count, bit forced = 0);
     fabric_beat_t beat;
     int lane;
     lane = 0;
     beat.data = '0;
     beat.user = '0;
+    beat.forced = forced;
     for (int index = 0; index < count; index++) begin
       beat.user[8*lane +: 8] = {5'(destination), 2'(port), 1'b1};
       beat.data[256*lane +: 256] = ledger.create(port, destination);
@@ -728,6 +1053,23 @@ module biberach_sut_tb;
         beat.user = '0;
         lane = 0;
       end
+    end
+  endfunction
+
+  // Queue beats of four entries for one port, lane L for destination first + L
+  function automatic void push_mixed(int port, int first, int beats);
+    fabric_beat_t beat;
+    int destination;
+    for (int index = 0; index < beats; index++) begin
+      beat.data = '0;
+      beat.user = '0;
+      beat.forced = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        destination = (first + lane) % DESTINATIONS;
+        beat.user[8*lane +: 8] = {5'(destination), 2'(port), 1'b1};
+        beat.data[256*lane +: 256] = ledger.create(port, destination);
+      end
+      fabric_beats.push_back(beat);
     end
   endfunction
 
@@ -1815,6 +2157,11 @@ module biberach_sut_tb;
     end
   end
 
+  // Destination credits that the fabric holds with the port empty
+  function automatic int dest_home(int port, int destination);
+    return dest_cap[port][destination] < HELD_DEST_CREDITS ? dest_cap[port][destination] : HELD_DEST_CREDITS;
+  endfunction
+
   // With nothing left in the block, every credit is back: one for each entry sent, and the staging slots
   function automatic void check_credits_home(string reason);
     for (int port = 0; port < PORTS; port++) begin
@@ -1822,6 +2169,16 @@ module biberach_sut_tb;
           && (fabric_credit[port] != SLOT_CREDITS || credit_returned[port] != credit_spent[port] + SLOT_CREDITS)) begin
         check_fail($sformatf("drain after %s: port %0d returned %0d credits for %0d entries, %0d held, expected all %0d",
                              reason, port, credit_returned[port], credit_spent[port], fabric_credit[port], SLOT_CREDITS));
+      end
+      if (rst_fab_n !== 1'b1 || rst_tx_n[port] !== 1'b1) begin
+        continue;
+      end
+      for (int destination = 0; destination < DESTINATIONS && dest_credits_on; destination++) begin
+        if (dest_credit[port][destination] != dest_home(port, destination)
+            || dest_held[port][destination] != dest_home(port, destination)) begin
+          check_fail($sformatf("drain after %s: the fabric holds %0d credits of port %0d destination %0d, expected %0d",
+                               reason, dest_held[port][destination], port, destination, dest_home(port, destination)));
+        end
       end
     end
   endfunction
@@ -1870,6 +2227,15 @@ module biberach_sut_tb;
     if (complete) begin
       note($sformatf("fab_tready rose %0d cycles after the release of rst_fab_n, the first slot credit came after %0d and the last of every port out of its own reset after %0d",
                      ready_cycles, first_credit, cycles));
+      for (int port = 0; port < PORTS; port++) begin
+        for (int destination = 0; destination < DESTINATIONS && dest_credits_on && rst_tx_n[port] === 1'b1; destination++) begin
+          if (dest_returned[port][destination] < dest_home(port, destination)) begin
+            check_fail($sformatf("port %0d returned %0d of %0d credits of destination %0d with its %0d slot credits", port,
+                                 dest_returned[port][destination], dest_home(port, destination), destination,
+                                 SLOT_CREDITS));
+          end
+        end
+      end
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         if (rst_tx_n[port] === 1'b1 && credit_returned[port] < SLOT_CREDITS) begin
@@ -1927,37 +2293,61 @@ module biberach_sut_tb;
     end
   endtask
 
-  // Hold the queue of one port until it is full, then let it drain
+  // Fill the queue of one port as far as its destination credits go, then let it drain. Every destination
+  // keeps one-entry beats waiting while the MAC holds the port off, so the fabric spends every credit. The
+  // block then stops only with every destination at 8 slots or more and the sum of the slots above
+  // 128 - D, which needs every slot back.
   task automatic check_queue_refill(int port, int destination);
     logic [31:0] level;
+    logic [31:0] previous;
     realtime started;
-    int far_port;
-    far_port = port ^ 1;
-    note($sformatf("refilling port %0d queue to 128 entries", port));
-    credit_hold[far_port] = 8'hFF;
-    push_entries(port, destination, 64 + 128 + 12);
+    int slots;
+    string shares;
+    note($sformatf("refilling port %0d queue to its destination-credit limit", port));
+    ready_mode[port] = READY_HELD;
+    for (int index = 0; index < 32 * DESTINATIONS; index++) begin
+      push_entries(port, (destination + index) % DESTINATIONS, 1);
+    end
     started = $realtime;
     level = '0;
-    while (level != 32'd128) begin
+    do begin
+      previous = level;
       wait_fab(60);
       read_register(12'h008 + 12'(port), level);
       if (level > 32'd128) begin
         check_fail($sformatf("QUEUE_LEVEL_%0d reads %0d", port, level));
         break;
       end
-      if ($realtime - started > 4000.0) begin
-        check_fail($sformatf("queue of port %0d did not refill to 128 entries (QUEUE_LEVEL %0d)", port, level));
-        break;
-      end
+    end while ((level != previous || level <= POOL_SLOTS) && $realtime - started < 4000.0);
+    shares = "";
+    for (int index = 0; index < DESTINATIONS; index++) begin
+      shares = {shares, $sformatf(" %0d", dest_slots(port, index))};
     end
-    if (fabric_credit[port] != 0) begin
-      check_fail($sformatf("fabric holds %0d credits of port %0d with its queue and staging FIFO full", fabric_credit[port],
-                           port));
+    note($sformatf("port %0d queue refilled to %0d entries, slots of destinations 0 to %0d:%s, %0d beats wait in the fabric",
+                   port, level, DESTINATIONS - 1, shares, fabric_beats.size()));
+    if (dest_credits_on && (level <= POOL_SLOTS || level > 32'd128)) begin
+      check_fail($sformatf("queue of port %0d did not refill to %0d to 128 entries (QUEUE_LEVEL %0d)", port, POOL_SLOTS + 1,
+                           level));
+    end
+    if (fabric_credit[port] != SLOT_CREDITS) begin
+      check_fail($sformatf("fabric holds %0d slot credits of port %0d with its queue refilled, expected all %0d", fabric_credit[port],
+                           port, SLOT_CREDITS));
+    end
+    for (int index = 0; index < DESTINATIONS && dest_credits_on; index++) begin
+      slots = dest_slots(port, index);
+      if (dest_credit[port][index] != 0) begin
+        check_fail($sformatf("fabric holds %0d credits of port %0d destination %0d with the queue refilled and entries of every destination waiting",
+                             dest_credit[port][index], port, index));
+      end
+      if (slots < HELD_DEST_CREDITS || slots > DEST_SHARE_LIMIT) begin
+        check_fail($sformatf("port %0d destination %0d holds %0d slots with the queue refilled, expected %0d to %0d", port,
+                             index, slots, HELD_DEST_CREDITS, DEST_SHARE_LIMIT));
+      end
     end
     if (fab_tready !== 1'b1) begin
       check_fail($sformatf("fab_tready low with only the queue of port %0d full", port));
     end
-    credit_hold[far_port] = 8'h00;
+    ready_mode[port] = READY_ALWAYS;
     drain($sformatf("refill of port %0d", port));
     expect_register(12'h008 + 12'(port), 32'd0, $sformatf("QUEUE_LEVEL_%0d", port));
   endtask
@@ -2025,6 +2415,9 @@ module biberach_sut_tb;
                      port, ledger.accepted[port], ledger.framed[port], ledger.delivered[port],
                      ledger.lost_lossable[port] + ledger.lost_discardable[port], trackers[port].new_frames,
                      trackers[port].replayed_frames, trackers[port].nak_frames, trackers[port].restarts));
+    end
+    if (dest_credits_on) begin
+      note($sformatf("longest wait for a destination credit due by the sharing rule: %0d cycles", dest_owed_longest));
     end
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -2154,6 +2547,12 @@ module biberach_sut_tb;
       credit_delay = 2;
     end
     void'($value$plusargs("credit_delay=%d", credit_delay));
+    begin
+      int enabled;
+      if ($value$plusargs("destination_credits=%d", enabled)) begin
+        dest_credits_on = enabled != 0;
+      end
+    end
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) begin
@@ -2628,8 +3027,9 @@ module biberach_sut_tb;
     for (int destination = 0; destination < CLASSES; destination++) begin
       push_entries(2, destination, 40);
     end
-    wait_fabric_idle();
-    wait_ns(1000.0);
+
+    // Entries beyond the destination shares of the port wait in the fabric
+    wait_ns(1500.0);
     outstanding = sequence_distance(trackers[2].oldest_known, trackers[2].next_sequence);
     note($sformatf("port 2 stopped with %0d frames of 9 beats outstanding", outstanding));
     if (outstanding != 28) begin
@@ -2860,6 +3260,10 @@ module biberach_sut_tb;
     int frames_before;
     realtime started;
     logic [31:0] level;
+    int capped [PORTS];
+    int other [PORTS];
+    int delivered_other [PORTS];
+    int ready_low;
     bring_up();
     set_all_ports(REG_FILL_TIMEOUT, 64);
     set_all_ports(REG_CONTROL_INTERVAL, 200);
@@ -2975,56 +3379,106 @@ module biberach_sut_tb;
     channels[1].drop_kind[TYPE_DATA] = 0;
     drain("replay of a frame with old limits", 8000);
 
-    // A destination at its cap waits in the staging FIFO
-    note("every port: one destination capped at 4 entries");
+    // A destination at its cap stops there, and the port's other destinations flow. The cap is written while
+    // the fabric holds 8 credits of the destination, and must act as those entries leave.
+    note("every port: one destination capped at 4 slots, with the far end withholding its class");
     for (int port = 0; port < PORTS; port++) begin
-      write_register(cap_register(port, (7 + 3 * port) % DESTINATIONS), 32'd4);
-      credit_hold[port ^ 1][class_for(port, (7 + 3 * port) % DESTINATIONS)] = 1'b1;
+      capped[port] = (7 + 3 * port) % DESTINATIONS;
+      other[port] = (capped[port] + 1) % DESTINATIONS;
+      write_register(cap_register(port, capped[port]), 32'd4);
+      credit_hold[port ^ 1][class_for(port, capped[port])] = 1'b1;
     end
     for (int port = 0; port < PORTS; port++) begin
-      push_entries(port, (7 + 3 * port) % DESTINATIONS, 64 + 4 + 2);
+      push_entries(port, capped[port], 64 + 4 + 2 * HELD_DEST_CREDITS);
     end
     for (int port = 0; port < PORTS; port++) begin
-      wait_held(port ^ 1, class_for(port, (7 + 3 * port) % DESTINATIONS), 64, 4000);
+      wait_held(port ^ 1, class_for(port, capped[port]), 64, 4000);
     end
     wait_ns(400.0);
     for (int port = 0; port < PORTS; port++) begin
       read_register(12'h008 + 12'(port), level);
+      note($sformatf("port %0d: QUEUE_LEVEL_%0d reads %0d with destination %0d at its cap of 4, the fabric holds %0d of its credits",
+                     port, port, level, capped[port], dest_held[port][capped[port]]));
       if (level != 32'd4) begin
-        check_fail($sformatf("QUEUE_LEVEL_%0d reads %0d with destination %0d at its cap of 4", port, level,
-                             (7 + 3 * port) % DESTINATIONS));
+        check_fail($sformatf("QUEUE_LEVEL_%0d reads %0d with destination %0d at its cap of 4", port, level, capped[port]));
       end
     end
     if (fab_tready !== 1'b1) begin
-      check_fail("fab_tready low with two entries a port waiting at their cap");
+      check_fail("fab_tready low with a destination of every port at its cap");
     end
-
-    // A beat beyond the credits waits at the crossbar, and the stream waits behind it
-    expect_register(12'h001, 32'd0, "CREDIT_ERROR before any beat beyond the credits");
     for (int port = 0; port < PORTS; port++) begin
-      note($sformatf("port %0d: a beat beyond its credits while its staging FIFO is blocked", port));
-      credit_ignore = 1;
-      push_entries(port, (7 + 3 * port) % DESTINATIONS, 8);
-      push_entries((port + 1) % PORTS, (8 + 3 * ((port + 1) % PORTS)) % DESTINATIONS, 4);
-      wait_fab(20);
-      credit_ignore = 0;
-      if (fab_tready !== 1'b0) begin
-        check_fail($sformatf("fab_tready high with a beat beyond the credits of port %0d held at the crossbar", port));
-      end
-      credit_hold[port ^ 1][class_for(port, (7 + 3 * port) % DESTINATIONS)] = 1'b0;
-      started = $realtime;
-      while (fab_tready !== 1'b1 && $realtime - started < 2000.0) begin
+      delivered_other[port] = credits[port ^ 1].delivered[class_for(port, other[port])];
+      push_entries(port, other[port], 40);
+    end
+    started = $realtime;
+    for (int port = 0; port < PORTS; port++) begin
+      while (credits[port ^ 1].delivered[class_for(port, other[port])] - delivered_other[port] < 40
+             && $realtime - started < 2000.0) begin
         wait_fab(10);
       end
-      expect_register(12'h001, 32'((1 << (port + 1)) - 1), $sformatf("CREDIT_ERROR after a beat beyond the credits of port %0d", port));
+      if (credits[port ^ 1].delivered[class_for(port, other[port])] - delivered_other[port] != 40) begin
+        check_fail($sformatf("port %0d delivered %0d of 40 entries of destination %0d while destination %0d waits at its cap",
+                             port, credits[port ^ 1].delivered[class_for(port, other[port])] - delivered_other[port],
+                             other[port], capped[port]));
+      end
     end
     for (int port = 0; port < PORTS; port++) begin
       credit_hold[port] = 8'h00;
     end
     drain("destination cap");
     for (int port = 0; port < PORTS; port++) begin
-      write_register(cap_register(port, (7 + 3 * port) % DESTINATIONS), 32'd128);
+      write_register(cap_register(port, capped[port]), 32'd128);
     end
+
+    // An entry without a destination credit is queued and sets CREDIT_ERROR. A cap of 0 stops the credits
+    // of its destination, once the fabric has spent those it holds.
+    expect_register(12'h001, 32'd0, "CREDIT_ERROR before any entry beyond the credits");
+    write_register(cap_register(3, capped[3]), 32'd0);
+    note($sformatf("port 3: destination %0d capped at 0, then %0d entries with its credits and one without",
+                   capped[3], dest_held[3][capped[3]]));
+    push_entries(3, capped[3], dest_held[3][capped[3]]);
+    wait_fabric_idle();
+    wait_fab(40);
+    if (dest_credits_on && dest_held[3][capped[3]] != 0) begin
+      check_fail($sformatf("port 3 returned %0d credits of destination %0d capped at 0", dest_held[3][capped[3]],
+                           capped[3]));
+    end
+    push_entries(3, capped[3], 1, 1);
+    wait_fabric_idle();
+    wait_fab(20);
+    if (fab_tready !== 1'b1) begin
+      check_fail("fab_tready low after an entry without a destination credit");
+    end
+    expect_register(12'h001, 32'h8, "CREDIT_ERROR after an entry of port 3 without a destination credit");
+    write_register(cap_register(3, capped[3]), 32'd128);
+    drain("entry without a destination credit");
+
+    // Beats beyond the slot credits wait at the crossbar, and the stream waits behind them. Four beats of
+    // four destinations overrun the staging FIFO, which drains one entry a cycle.
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("port %0d: four beats beyond its slot credits", port));
+      credit_ignore = 1;
+      push_mixed(port, port, 4);
+      push_entries((port + 1) % PORTS, (8 + 3 * ((port + 1) % PORTS)) % DESTINATIONS, 4);
+      ready_low = 0;
+      for (int cycle = 0; cycle < 20; cycle++) begin
+        wait_fab(1);
+        if (fab_tready === 1'b0) begin
+          ready_low++;
+        end
+      end
+      credit_ignore = 0;
+      if (ready_low == 0) begin
+        check_fail($sformatf("fab_tready stayed high with beats beyond the credits of port %0d", port));
+      end
+      started = $realtime;
+      while (fab_tready !== 1'b1 && $realtime - started < 2000.0) begin
+        wait_fab(10);
+      end
+      expect_register(12'h001, 32'(((1 << (port + 1)) - 1) | 8),
+                      $sformatf("CREDIT_ERROR after a beat beyond the credits of port %0d", port));
+    end
+    drain("beats beyond the slot credits");
 
     // A new INITIAL_CREDIT applies from the next restart
     note("port 3 grants 20 credits of one class after a restart");
@@ -3126,8 +3580,6 @@ module biberach_sut_tb;
     reset_rx(1, 20);
     wait_ns(100.0);
     wait_links_up();
-    rx_relaxed[0] = 0;
-    rx_relaxed[1] = 0;
     wait_ns(200.0);
 
     // Check a short list, then a full one, against the grant
@@ -3162,8 +3614,6 @@ module biberach_sut_tb;
     wait_ns(200.0);
     ready_mode[0] = READY_ALWAYS;
     wait_links_up();
-    rx_relaxed[0] = 0;
-    rx_relaxed[1] = 0;
     short_credit_check(3, 1500.0, "the links came up again");
     foreach (short_frames[index]) begin
       if (short_frames[index].session != trackers[0].session) begin
@@ -3392,12 +3842,17 @@ module biberach_sut_tb;
         push_entries(port, destination, 112 / DESTINATIONS);
       end
     end
-    wait_fabric_idle();
-    wait_fab(100);
+
+    // Let the destinations fill their shares, the rest waits in the fabric
+    wait_fab(400);
+    note($sformatf("%0d beats wait in the fabric for destination credits with every MAC held off", fabric_beats.size()));
 
     note("clk_fab at 2.5 times its period, MAC ready high, an idle beat before every received FCS beat");
     nominal_period = fab_period;
     fab_period = 2.5 * nominal_period;
+
+    // Frees back up at this clock and reach the destination credits late, so the sharing check is off
+    dest_share_watch = 0;
     rx_gap_rate = 100;
     rx_last_gap = 1;
     for (int port = 0; port < PORTS; port++) begin
@@ -3407,6 +3862,7 @@ module biberach_sut_tb;
     end
     drain("slow fabric clock", 40000);
     fab_period = nominal_period;
+    dest_share_watch = 1;
     rx_gap_rate = 0;
     rx_last_gap = 0;
 
@@ -4139,6 +4595,9 @@ module biberach_sut_tb;
     int returned_before;
     int taken;
     int returned;
+    int dest_held_before [DESTINATIONS];
+    int dest_spent_before [DESTINATIONS];
+    int dest_returned_before [DESTINATIONS];
 
     note($sformatf("clk_tx%0d stops, then rst_tx%0d_n is asserted", port, port));
     traffic_random(400, 4'hF, 0, DESTINATIONS);
@@ -4164,6 +4623,11 @@ module biberach_sut_tb;
     held = fabric_credit[port];
     spent_before = credit_spent[port];
     returned_before = credit_returned[port];
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      dest_held_before[destination] = dest_held[port][destination];
+      dest_spent_before[destination] = dest_spent[port][destination];
+      dest_returned_before[destination] = dest_returned[port][destination];
+    end
     wait_fab(300);
     #(0.05);
     rst_tx_n[port] = 1'b1;
@@ -4177,6 +4641,14 @@ module biberach_sut_tb;
       check_fail($sformatf("port %0d returned %0d credits and took %0d entries with %0d credits held while clk_tx%0d was stopped across its reset",
                            port, returned, taken, held, port));
     end
+    for (int destination = 0; destination < DESTINATIONS && dest_credits_on; destination++) begin
+      taken = dest_spent[port][destination] - dest_spent_before[destination];
+      returned = dest_returned[port][destination] - dest_returned_before[destination];
+      if (returned != 0 || taken > dest_held_before[destination]) begin
+        check_fail($sformatf("port %0d returned %0d credits of destination %0d and took %0d of its entries with %0d held while clk_tx%0d was stopped across its reset",
+                             port, returned, destination, taken, dest_held_before[destination], port));
+      end
+    end
 
     // Start the clock again, which lets the flush run
     tx_clock_stop[port] = 0;
@@ -4189,6 +4661,12 @@ module biberach_sut_tb;
     if (fabric_credit[port] != SLOT_CREDITS) begin
       check_fail($sformatf("fabric holds %0d credits of port %0d after its flush, %0d expected", fabric_credit[port], port,
                            SLOT_CREDITS));
+    end
+    for (int destination = 0; destination < DESTINATIONS && dest_credits_on; destination++) begin
+      if (dest_credit[port][destination] != dest_home(port, destination)) begin
+        check_fail($sformatf("fabric holds %0d credits of port %0d destination %0d after its flush, %0d expected",
+                             dest_credit[port][destination], port, destination, dest_home(port, destination)));
+      end
     end
     read_register(12'h004 + 12'(port), discards_after);
     discarded = int'((discards_after - discards_before) & 32'hFFFF);
@@ -4498,9 +4976,38 @@ module biberach_sut_tb;
     final_checks("session wrap");
   endtask
 
+  // Check the shares of the destinations of a port, some of which have no far-end credit. The others keep
+  // their own share, as credits or as entries.
+  task automatic check_destination_shares(int port, logic [DESTINATIONS-1:0] stopped, output int total);
+    int slots;
+    string shares;
+    total = 0;
+    shares = "";
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      slots = dest_slots(port, destination);
+      shares = {shares, $sformatf(" %0d", slots)};
+      if (stopped[destination]) begin
+        total += slots;
+      end
+      if (!dest_credits_on) begin
+        continue;
+      end
+      if (stopped[destination] && (slots < HELD_DEST_CREDITS || slots > DEST_SHARE_LIMIT)) begin
+        check_fail($sformatf("port %0d destination %0d without far-end credit stopped at %0d slots, expected %0d to %0d", port,
+                             destination, slots, HELD_DEST_CREDITS, DEST_SHARE_LIMIT));
+      end else if (!stopped[destination] && slots < dest_home(port, destination)) begin
+        check_fail($sformatf("port %0d destination %0d holds %0d slots, %0d of them credits, while other destinations wait for far-end credit, expected %0d",
+                             port, destination, slots, dest_held[port][destination], dest_home(port, destination)));
+      end
+    end
+    note($sformatf("port %0d: slots of destinations 0 to %0d:%s, %0d of them in the destinations without far-end credit",
+                   port, DESTINATIONS - 1, shares, total));
+  endtask
+
   // One far end stops returning credit: the other ports must keep flowing
   task automatic test_stall_port();
     int delivered_before [PORTS];
+    int total;
     bring_up();
     set_all_ports(REG_FILL_TIMEOUT, 64);
     note("port 1 returns no credit for what port 0 sends");
@@ -4517,45 +5024,61 @@ module biberach_sut_tb;
         check_fail($sformatf("port %0d stopped while the far end of port 0 withholds credit", port));
       end
     end
+
+    // Check that every destination of port 0 stops at its share. With entries of each offered, the block
+    // stops only once the sum of the slots passes 128 - D, and the sharing rule keeps it at 128 or below.
+    check_destination_shares(0, '1, total);
+    if (dest_credits_on && (total <= POOL_SLOTS || total > 128)) begin
+      check_fail($sformatf("port 0 destinations without far-end credit hold %0d slots in all, expected %0d to 128", total,
+                           POOL_SLOTS + 1));
+    end
     credit_hold[1] = 8'h00;
     traffic_stop();
     final_checks("stalled far end");
     expect_clean_link();
     check_counters(1);
+    test_stall_class();
   endtask
 
-  // One class of port 0 without far-end credit fills its queue and staging FIFO, and the other
-  // classes of port 0 must keep flowing. This fails while slot credits are per port only.
+  // One class of port 0 without far-end credit fills the share of its destination, and the other
+  // destinations and classes of port 0 must keep flowing
   task automatic test_stall_class();
     int class_id;
     int other_class;
     int other_before;
     int other_delivered;
     int class_entries;
+    int lanes;
+    int total;
+    logic [31:0] level;
     realtime started;
     bring_up();
     set_all_ports(REG_FILL_TIMEOUT, 64);
-    note("port 0: class of destination 2 without far-end credit fills the queue and the staging FIFO");
     class_id = class_for(0, 2);
     other_class = class_for(0, 3);
+    note($sformatf("port 0: destination 2 in class %0d without far-end credit fills its share of the queue", class_id));
     credit_hold[1][class_id] = 1'b1;
 
-    // Send one entry at a time while the fabric holds a credit, so that none waits in the fabric
+    // Send one entry at a time while the fabric holds both credits
     class_entries = 0;
     started = $realtime;
     while ($realtime - started < 2000.0) begin
-      if (fabric_beats.size() == 0 && fabric_credit[0] > 0) begin
+      if (fabric_beats.size() == 0 && fabric_credit[0] > 0 && dest_credit[0][2] > 0) begin
         push_entries(0, 2, 1);
         class_entries++;
         started = $realtime;
       end
       wait_fab(1);
     end
-    note($sformatf("port 0 took %0d entries of class %0d and then returned no credit for 2000 ns", class_entries,
-                   class_id));
+    note($sformatf("port 0 took %0d entries of class %0d and then returned no credit of destination 2 for 2000 ns",
+                   class_entries, class_id));
+    check_destination_shares(0, DESTINATIONS'(1) << 2, total);
     other_before = credits[1].delivered[other_class];
     push_entries(0, 3, 40);
-    wait_ns(1500.0);
+    started = $realtime;
+    while (credits[1].delivered[other_class] - other_before < 40 && $realtime - started < 1500.0) begin
+      wait_fab(10);
+    end
     other_delivered = credits[1].delivered[other_class] - other_before;
     note($sformatf("port 0 delivered %0d of 40 entries of class %0d while class %0d waits for far-end credit, the fabric holds %0d credits of port 0",
                    other_delivered, other_class, class_id, fabric_credit[0]));
@@ -4564,6 +5087,56 @@ module biberach_sut_tb;
                            other_delivered, other_class, class_id));
     end
     credit_hold[1] = 8'h00;
+    drain("class without far-end credit");
+
+    // Send destination 0 in class 1 with every credit for 4000 ns, then 40 entries for destination 1 in
+    // class 2, which must all reach the far end within 5000 ns
+    note("port 0: destination 0 in class 1, the others in class 2, no class 1 credit from the far end");
+    write_port(0, REG_DEST_CLASS, 32'd1);
+    for (int destination = 1; destination < DESTINATIONS; destination++) begin
+      write_port(0, REG_DEST_CLASS + 8'(destination), 32'd2);
+    end
+    wait_fab(20);
+    credit_hold[1][1] = 1'b1;
+    class_entries = 0;
+    started = $realtime;
+    while ($realtime - started < 4000.0) begin
+      if (fabric_beats.size() == 0) begin
+        lanes = fabric_credit[0] < dest_credit[0][0] ? fabric_credit[0] : dest_credit[0][0];
+        lanes = lanes < LANES ? lanes : LANES;
+        if (lanes > 0) begin
+          push_entries(0, 0, lanes);
+          class_entries += lanes;
+        end
+      end
+      wait_fab(1);
+    end
+    read_register(12'h008, level);
+    note($sformatf("port 0 took %0d entries of class 1 in 4000 ns, QUEUE_LEVEL_0 reads %0d, the fabric holds %0d slot credits of port 0",
+                   class_entries, level, fabric_credit[0]));
+    check_destination_shares(0, DESTINATIONS'(1), total);
+    if (dest_credits_on && (level > 32'(DEST_SHARE_LIMIT) || fabric_credit[0] != SLOT_CREDITS)) begin
+      check_fail($sformatf("QUEUE_LEVEL_0 reads %0d and the fabric holds %0d slot credits of port 0 with class 1 stopped, expected at most %0d and all %0d",
+                           level, fabric_credit[0], DEST_SHARE_LIMIT, SLOT_CREDITS));
+    end
+    other_before = credits[1].delivered[2];
+    push_entries(0, 1, 40);
+    started = $realtime;
+    while (credits[1].delivered[2] - other_before < 40 && $realtime - started < 5000.0) begin
+      wait_fab(10);
+    end
+    other_delivered = credits[1].delivered[2] - other_before;
+    note($sformatf("port 0 delivered %0d of 40 entries of class 2 in %0.0f ns while class 1 waits for far-end credit",
+                   other_delivered, $realtime - started));
+    if (other_delivered != 40) begin
+      check_fail($sformatf("port 0 delivered %0d of 40 entries of class 2 in 5000 ns behind class 1 without far-end credit",
+                           other_delivered));
+    end
+    credit_hold[1] = 8'h00;
+    drain("class 1 without far-end credit");
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      write_port(0, REG_DEST_CLASS + 8'(destination), 32'(class_for(0, destination)));
+    end
     final_checks("class without far-end credit");
     expect_clean_link();
     check_counters(1);
