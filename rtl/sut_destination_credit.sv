@@ -24,6 +24,7 @@ module sut_destination_credit
   localparam int INDEX_BITS = $clog2(DESTINATIONS);
   localparam int POOL_LIMIT = QUEUE_SLOTS - 2 * DESTINATIONS;
 
+  logic [LANES-1:0][INDEX_BITS-1:0] take_index;
   logic [DESTINATIONS-1:0][2:0]     take_now;
   logic [DESTINATIONS-1:0][2:0]     take_count;
   logic                             take_store;
@@ -39,11 +40,15 @@ module sut_destination_credit
   logic [DESTINATIONS-1:0]          grant;
 
   // Count the lanes of the beat taken for each destination
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign take_index[lane] = take_destination[lane][INDEX_BITS-1:0];
+  end
+
   always_comb begin
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
       take_now[destination] = 3'd0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (take_lane[lane] && take_destination[lane][INDEX_BITS-1:0] == INDEX_BITS'(destination)) begin
+        if (take_lane[lane] && take_index[lane] == INDEX_BITS'(destination)) begin
           take_now[destination] = take_now[destination] + 3'd1;
         end
       end
@@ -70,11 +75,14 @@ module sut_destination_credit
     pool_used = 12'd0;
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
       granted_left[destination] = 5'(granted[destination]) - 5'(take_count[destination]);
-      short[destination] = granted_left[destination][4];
       used[destination] = 9'(granted[destination]) + 9'(committed[destination]);
       counted[destination] = used[destination] > 9'(DEST_CREDITS) ? used[destination] : 9'(DEST_CREDITS);
       pool_used = pool_used + 12'(counted[destination]);
     end
+  end
+
+  for (genvar destination = 0; destination < DESTINATIONS; destination++) begin : g_short
+    assign short[destination] = granted_left[destination][4];
   end
 
   always_ff @(posedge clk) begin

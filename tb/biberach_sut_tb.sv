@@ -279,8 +279,9 @@ module biberach_sut_tb;
   // at 0 when an entry comes without a credit. With +destination_credits=0 the driver ignores them, to
   // run the bench on RTL that has none.
   localparam int HELD_DEST_CREDITS = 128 / (2 * DESTINATIONS) < 8 ? 128 / (2 * DESTINATIONS) : 8;
-  localparam int POOL_SLOTS = 128 - DESTINATIONS;
-  localparam int DEST_SHARE_LIMIT = POOL_SLOTS - (DESTINATIONS - 1) * HELD_DEST_CREDITS + 1;
+  // The pool rule reads the sum of the cycle before, so one destination alone gains two credits past it.
+  localparam int POOL_SLOTS = 128 - 2 * DESTINATIONS;
+  localparam int DEST_SHARE_LIMIT = POOL_SLOTS - (DESTINATIONS - 1) * HELD_DEST_CREDITS + 2;
   bit dest_credits_on = 1;
   int dest_credit [PORTS][DESTINATIONS] = '{default: '{default: 0}};
   int dest_held [PORTS][DESTINATIONS] = '{default: '{default: 0}};
