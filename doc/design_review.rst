@@ -42,7 +42,8 @@ Findings on the plan
        discarded and counted, and a reset of ``clk_fab`` restarts every link.
      - ``+test=reset_fab``, ``+test=reset_ports`` (each reset alone in
        mid-traffic, access in the first cycle after release, no entry sent
-       twice, the queue refills to 128), ``+test=reset_fab`` (a data frame
+       twice, the queue refills to 113 to 128 entries, as far as the destination
+       credits allow), ``+test=reset_fab`` (a data frame
        held at the MAC across a reset of 12 cycles ends, cut, with an
        uninverted FCS)
    * - R3

@@ -256,8 +256,8 @@ The second rule keeps that sum at 128 or below while every destination takes
 a credit from the pool in each cycle. So every destination can always hold
 ``DEST_CREDITS`` slots, one destination alone can hold up to 58 while every
 other one holds its credits, and entries that the fabric sends never wait for
-a slot. A destination never holds more
-than ``DEST_CAP_P_d`` slots. A cap written below the slots that it holds
+a slot. No credit takes a destination
+past ``DEST_CAP_P_d`` slots. A cap written below the slots that it holds
 acts as its entries leave.
 
 .. list-table::
@@ -279,7 +279,9 @@ acts as its entries leave.
        discarded, and their destination credits come back after the flush.
    * - No reset under way
      - ``DEST_CREDITS``, or the cap if that is lower, for each destination
-       once port P's staging FIFO and queue are empty. A destination credit
+       once port P's staging FIFO and queue are empty. Credits that the
+       fabric holds when a lower cap is written stay with it until it spends
+       them. A destination credit
        comes at the earliest in the third cycle after the cycle in which the
        fabric drove the entry that spent it.
 
