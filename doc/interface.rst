@@ -256,9 +256,8 @@ The second rule keeps that sum at 128 or below while every destination takes
 a credit from the pool in each cycle. So every destination can always hold
 ``DEST_CREDITS`` slots, one destination alone can hold up to 58 while every
 other one holds its credits, and entries that the fabric sends never wait for
-a slot. No credit takes a destination
-past ``DEST_CAP_P_d`` slots. A cap written below the slots that it holds
-acts as its entries leave.
+a slot. No credit takes a destination past ``DEST_CAP_P_d`` slots. A cap
+written below the slots that it holds acts as its entries leave.
 
 .. list-table::
    :header-rows: 1
