@@ -42,6 +42,12 @@ set core_area [expr {($cell_area * $repair_growth + $macro_area) / $utilization}
 set core_width [expr {sqrt($core_area / $height_per_width)}]
 set core_width [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
 set core_height [expr {ceil($core_width * $height_per_width / (2 * $row_height)) * 2 * $row_height}]
+
+# Take the outline that the level fixes, once its RTL is frozen
+if {[info exists core_outline]} {
+  puts [format "floorplan: core %.3f x %.3f um from the cells, %.3f x %.3f um fixed" $core_width $core_height {*}$core_outline]
+  lassign $core_outline core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]

@@ -24,6 +24,11 @@ set linear_modules {sut_crc32}
 # at global routing (57.9%), before the ECO's hold buffers.
 set utilization 0.58
 set repair_growth 1.12
+
+# The outline is fixed at the one that these settings gave on the RTL of the
+# eleventh pass (10,291.9 um2 of cells), so that the top's floorplan and the
+# partition's pins do not move with a small RTL change.
+set core_outline {111.240 222.480}
 set height_per_width 2.0
 set core_margin 2.16
 set macro_halo 2.0
