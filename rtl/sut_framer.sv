@@ -106,6 +106,7 @@ module sut_framer
   logic [3:0]   payload_left;
   logic [7:0]   store_base;
   logic [7:0]   read_address;
+  logic [7:0]   replay_session;
   logic         stomp;
 
   // Queue read pipeline and prefetch buffer
@@ -227,12 +228,20 @@ module sut_framer
   end
 
   // Refresh session, acknowledgement and limits in a replayed header
+  // Take the session with the pick, as a new header does. A restart in the
+  // cycle of the pick steps the session before the header is read.
   logic [255:0] replay_beat;
+
+  always_ff @(posedge clk) begin
+    if (choose_replay) begin
+      replay_session <= session;
+    end
+  end
 
   always_comb begin
     replay_beat = ram_read_data;
     if (beat_index == 4'd0) begin
-      replay_beat[8*19 +: 8] = session;
+      replay_beat[8*19 +: 8] = replay_session;
       replay_beat[8*22 +: 8] = header_ack[15:8];
       replay_beat[8*23 +: 8] = header_ack[7:0];
       replay_beat[8*24 +: 64] = header_limit;
