@@ -218,8 +218,25 @@ module sut_link_control
         nak_served <= rx_nak_request_count;
         control_served <= rx_control_request_count;
       end else if (held) begin
+        // Drop every request while held. After a reset of clk_tx the hold
+        // lasts until 16 cycles after the flush, so the copy of the receiver
+        // state, which the reset cleared, has crossed again by then.
         request_pending <= 1'b1;
+        restart_seen <= rx_restart_count;
+        nak_served <= rx_nak_request_count;
+        control_served <= rx_control_request_count;
       end else if (!link_up) begin
+        // Drop NAK and control requests until the link is up. The link comes
+        // up only on receiver state that crossed after the restart began, so
+        // counts that a reset of clk_rx cleared have been taken as served.
+        nak_served <= rx_nak_request_count;
+        control_served <= rx_control_request_count;
+
+        // Follow the restart count while no far session is recorded, since a
+        // reset of clk_rx clears both and the next request sets both
+        if (!rx_far_valid) begin
+          restart_seen <= rx_restart_count;
+        end
         if (restart_event) begin
           restart_seen <= rx_restart_count;
           if (new_far) begin

@@ -33,14 +33,18 @@ module sut_nak_cross (
   );
 
   // Send at once when idle, else keep the latest as pending
-  // A reset here takes the toggle back to the echo, which can show a NAK in
-  // flight a second time. The link restarts with that reset, so the repeat
-  // is harmless.
   assign send = !source_rst && request == acknowledge_sync && (source_valid || pending);
 
+  // Keep the toggle through a reset, so that a NAK in flight is seen once
+  // Both arms keep its value. The branch is there so that four-state
+  // simulation leaves reset with the known value of the echo.
   always_ff @(posedge source_clk) begin
     if (source_rst) begin
-      request <= acknowledge_sync;
+      if (request != acknowledge_sync) begin
+        request <= !acknowledge_sync;
+      end else begin
+        request <= acknowledge_sync;
+      end
       pending <= 1'b0;
     end else if (send) begin
       request <= !request;

@@ -330,6 +330,10 @@ module biberach_sut_tb;
   bit tx_after_idle [PORTS];
   bit short_after_idle [PORTS];
 
+  // Replays of one sequence number on mac_tx, counted while it is watched
+  int replay_watch [PORTS] = '{default: -1};
+  int replay_watch_count [PORTS] = '{default: 0};
+
   // Data frames that a flush must cut short
   bit cut_expected [PORTS];
   int frames_cut [PORTS];
@@ -1341,6 +1345,9 @@ module biberach_sut_tb;
       if (trackers[port].new_frames != new_before) begin
         sent_times[port].push_back(frame.start_time);
       end
+    end
+    if (frame.replay && header.sequence_number == replay_watch[port]) begin
+      replay_watch_count[port]++;
     end
     if (trackers[port].restart_event) begin
       link_restarted(port);
@@ -2429,6 +2436,17 @@ module biberach_sut_tb;
     $finish;
   endtask
 
+  // Delay of about 0.05 ns that does not end on a clk_fab edge
+  // In Verilator 5.046 a clk_fab edge has been seen lost, in the design and in the bench alike, when the bench
+  // released rst_rx0_n in the same time step, so rst_rxP_n is moved a little off that edge.
+  function automatic real off_fab_edge();
+    real half;
+    real past;
+    half = fab_period / 2.0;
+    past = $realtime + 0.05 - half * $floor(($realtime + 0.05) / half);
+    return (past < 0.005 || half - past < 0.005) ? 0.07 : 0.05;
+  endfunction
+
   // Resets in mid-traffic, each with an access in the first cycle after it ends
   task automatic reset_rx(int port, int cycles);
     note($sformatf("asserting rst_rx%0d_n for %0d cycles", port, cycles));
@@ -2437,7 +2455,7 @@ module biberach_sut_tb;
     repeat (cycles) @(negedge clk_rx[port]);
     rx_release_pending[port] = 1;
     @(negedge clk_rx[port]);
-    #(0.05);
+    #(off_fab_edge());
     rst_rx_n[port] = 1'b1;
     note($sformatf("released rst_rx%0d_n", port));
   endtask
@@ -2668,6 +2686,8 @@ module biberach_sut_tb;
       "reset_ports": test_reset_ports();
       "restart_tx0": test_restart_tx0();
       "stall_port": test_stall_port();
+      "reset_nak": test_reset_nak();
+      "reset_nak_request": test_reset_nak_request();
       "stall_class": test_stall_class();
       "session_wrap": test_session_wrap();
       "reset_delivery": test_reset_delivery();
@@ -4383,9 +4403,209 @@ module biberach_sut_tb;
     port_reset_case(0, 1);
     port_reset_case(1, 2);
     port_reset_case(0, 3);
+    nak_reset_sweep(1);
+    nak_request_reset(0, 0, 1, 3);
+    nak_request_reset(3, 1, 1, 6);
     test_mode_reset_rx(0);
     reset_delivery(0);
     final_checks("port resets");
+    check_counters(0);
+  endtask
+
+  // A NAK that crosses to clk_tx as rst_rxP_n is asserted starts at most one replay. The far end names the first of
+  // two lost frames, and the reset follows the clk_rx edge that takes the NAK's last beat by 0 to 6.5 cycles, in
+  // steps of half a cycle, since where the reset falls in a cycle decides which clk_tx edge first sees it.
+  task automatic nak_reset_sweep(int port);
+    int far_port;
+    int timeout_before;
+    int first;
+    int frames_before;
+    int delivered_before;
+    int restarts_before;
+    int counted;
+    logic [31:0] naks_before;
+    logic [31:0] naks_after;
+    realtime started;
+    far_port = port ^ 1;
+    timeout_before = replay_timeout[port];
+    traffic_stop();
+    drain("idle before the NAK resets");
+    write_port(port, REG_REPLAY_TIMEOUT, 65535);
+
+    // Only the bench's NAK may reach the port. The far end asks for its own once a control frame of the port
+    // shows the lost frames.
+    channels[far_port].drop_kind[TYPE_NAK] = 1;
+    for (int step = 0; step < 14; step++) begin
+      // Lose two new frames, so that both stay outstanding
+      first = trackers[port].next_sequence;
+      frames_before = trackers[port].new_frames;
+      channels[port].drop_data = 2;
+      push_entries(port, 0, 16);
+      started = $realtime;
+      while (trackers[port].new_frames - frames_before < 2 && $realtime - started < 2000.0) begin
+        wait_fab(10);
+      end
+      wait_fab(40);
+      if (trackers[port].new_frames - frames_before != 2 || ledger.unframed(port) != 0) begin
+        check_fail($sformatf("port %0d sent %0d frames for 16 entries, expected 2", port,
+                             trackers[port].new_frames - frames_before));
+      end
+      read_port(port, REG_NAKS_RECEIVED, naks_before);
+      replay_watch[port] = first;
+      replay_watch_count[port] = 0;
+
+      // Name the first in a NAK, and reset the receiver after its last beat
+      delivered_before = naks_delivered[port];
+      restarts_before = trackers[port].restarts;
+      inject_frame(far_port, make_nak(far_port, first));
+      started = $realtime;
+      while (naks_delivered[port] == delivered_before && $realtime - started < 1000.0) begin
+        @(posedge clk_rx[port]);
+      end
+      if (naks_delivered[port] == delivered_before) begin
+        check_fail($sformatf("the NAK of frame %0d never reached mac_rx%0d", first, port));
+      end
+      repeat (step / 2) @(posedge clk_rx[port]);
+      if (step % 2 == 1) begin
+        @(negedge clk_rx[port]);
+      end
+      #(off_fab_edge());
+      reset_rx(port, 30);
+
+      // Count the NAKs taken and the replays of the first frame
+      started = $realtime;
+      while (trackers[port].restarts == restarts_before && $realtime - started < 1000.0) begin
+        wait_fab(5);
+      end
+      wait_links_up();
+      read_port(port, REG_NAKS_RECEIVED, naks_after);
+      counted = int'((naks_after - naks_before) & 32'hFFFF);
+      note($sformatf("port %0d: rst_rx%0d_n %0.1f cycles after the NAK of frame %0d, NAKS_RECEIVED up by %0d, %0d replays of it",
+                     port, port, step / 2.0, first, counted, replay_watch_count[port]));
+      if (counted > 1) begin
+        check_fail($sformatf("NAKS_RECEIVED_%0d went up by %0d for one NAK, rst_rx%0d_n %0.1f cycles after its last beat",
+                             port, counted, port, step / 2.0));
+      end
+      if (replay_watch_count[port] > 1) begin
+        check_fail($sformatf("port %0d replayed frame %0d %0d times for one NAK, rst_rx%0d_n %0.1f cycles after its last beat",
+                             port, first, replay_watch_count[port], port, step / 2.0));
+      end
+      replay_watch[port] = -1;
+    end
+    channels[far_port].drop_kind[TYPE_NAK] = 0;
+    write_port(port, REG_REPLAY_TIMEOUT, 32'(timeout_before));
+    drain($sformatf("NAKs and resets of clk_rx%0d", port));
+    close_ledger($sformatf("NAKs and resets of clk_rx%0d", port));
+    for (int index = 0; index < PORTS; index++) begin
+      rx_relaxed[index] = 0;
+    end
+  endtask
+
+  // A port whose receiver has asked for NAKs sends no NAK frame after a short reset of clk_rx or clk_tx, while
+  // traffic flows both ways on a clean link and no bad frame, gap or retry asks for one
+  task automatic nak_request_reset(int port, bit transmit, int shortest, int longest);
+    int far_port;
+    int naks_before;
+    int bad_before;
+    int restarts_before;
+    bit quiet;
+    string name;
+    realtime started;
+    far_port = port ^ 1;
+    name = $sformatf("%s%0d_n", transmit ? "rst_tx" : "rst_rx", port);
+    traffic_random(300, (1 << port) | (1 << far_port), 0, DESTINATIONS);
+    for (int cycles = shortest; cycles <= longest; cycles++) begin
+      // Damage frames of the far end until the port has sent NAK frames, then let every gap close
+      naks_before = trackers[port].nak_frames;
+      channels[far_port].corrupt_rate = 200;
+      started = $realtime;
+      while (trackers[port].nak_frames - naks_before < 2 && $realtime - started < 3000.0) begin
+        wait_fab(10);
+      end
+      channels[far_port].clear_faults();
+      if (trackers[port].nak_frames - naks_before < 2) begin
+        check_fail($sformatf("port %0d sent %0d NAK frames for damaged frames", port,
+                             trackers[port].nak_frames - naks_before));
+      end
+      quiet = 0;
+      started = $realtime;
+      while (!quiet && $realtime - started < 4000.0) begin
+        naks_before = trackers[port].nak_frames;
+        wait_ns(200.0);
+        quiet = trackers[port].nak_frames == naks_before;
+      end
+
+      // Reset for a whole number of cycles from just after a falling edge
+      naks_before = trackers[port].nak_frames;
+      bad_before = bad_delivered[port];
+      restarts_before = trackers[port].restarts;
+      if (transmit) begin
+        repeat (1 + random_below(8)) @(negedge clk_tx[port]);
+        reset_tx(port, cycles);
+      end else begin
+        repeat (1 + random_below(8)) @(negedge clk_rx[port]);
+        #(off_fab_edge());
+        note($sformatf("asserting %s for %0d cycles", name, cycles));
+        rx_relaxed[port] = 1;
+        rx_relaxed[far_port] = 1;
+        ledger.allow_loss(far_port, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+        rst_rx_n[port] = 1'b0;
+        repeat (cycles - 1) @(negedge clk_rx[port]);
+        rx_release_pending[port] = 1;
+        @(negedge clk_rx[port]);
+        #(off_fab_edge());
+        rst_rx_n[port] = 1'b1;
+      end
+
+      // Watch the port's frames from the restart until a while after the first that is not a restart request
+      started = $realtime;
+      while (trackers[port].restarts == restarts_before && $realtime - started < 2000.0) begin
+        wait_fab(5);
+      end
+      while (!trackers[port].data_mode && $realtime - started < 4000.0) begin
+        wait_fab(5);
+      end
+      wait_links_up();
+      wait_ns(100.0);
+      note($sformatf("port %0d: %0d NAK frames after %s of %0d cycles, %0d bad frames received", port,
+                     trackers[port].nak_frames - naks_before, name, cycles, bad_delivered[port] - bad_before));
+      if (trackers[port].nak_frames != naks_before && bad_delivered[port] == bad_before) begin
+        check_fail($sformatf("port %0d sent %0d NAK frames after %s of %0d cycles that no bad frame, gap or retry asked for",
+                             port, trackers[port].nak_frames - naks_before, name, cycles));
+      end
+      if (transmit) begin
+        settle_port(port);
+      end
+    end
+    traffic_stop();
+    drain($sformatf("NAK requests and %s", name));
+    close_ledger($sformatf("NAK requests and %s", name));
+    for (int index = 0; index < PORTS; index++) begin
+      rx_relaxed[index] = 0;
+    end
+  endtask
+
+  // The NAK cases of a port reset, alone
+  task automatic reset_nak_setup();
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 150);
+    set_all_ports(REG_NAK_RETRY, 150);
+    set_all_ports(REG_REPLAY_TIMEOUT, 600);
+  endtask
+
+  task automatic test_reset_nak();
+    reset_nak_setup();
+    nak_reset_sweep(1);
+    final_checks("NAKs across resets of clk_rx1");
+    check_counters(0);
+  endtask
+
+  task automatic test_reset_nak_request();
+    reset_nak_setup();
+    nak_request_reset(0, 0, 1, 3);
+    nak_request_reset(3, 1, 1, 6);
+    final_checks("NAK requests across port resets");
     check_counters(0);
   endtask
 
