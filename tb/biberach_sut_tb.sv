@@ -4496,9 +4496,6 @@ module biberach_sut_tb;
     write_port(port, REG_REPLAY_TIMEOUT, 32'(timeout_before));
     drain($sformatf("NAKs and resets of clk_rx%0d", port));
     close_ledger($sformatf("NAKs and resets of clk_rx%0d", port));
-    for (int index = 0; index < PORTS; index++) begin
-      rx_relaxed[index] = 0;
-    end
   endtask
 
   // A port whose receiver has asked for NAKs sends no NAK frame after a short reset of clk_rx or clk_tx, while
@@ -4546,8 +4543,6 @@ module biberach_sut_tb;
         repeat (1 + random_below(8)) @(negedge clk_rx[port]);
         #(off_fab_edge());
         note($sformatf("asserting %s for %0d cycles", name, cycles));
-        rx_relaxed[port] = 1;
-        rx_relaxed[far_port] = 1;
         ledger.allow_loss(far_port, 1, ENTRY_LOSSABLE, $realtime - 100.0);
         rst_rx_n[port] = 1'b0;
         repeat (cycles - 1) @(negedge clk_rx[port]);
@@ -4580,9 +4575,6 @@ module biberach_sut_tb;
     traffic_stop();
     drain($sformatf("NAK requests and %s", name));
     close_ledger($sformatf("NAK requests and %s", name));
-    for (int index = 0; index < PORTS; index++) begin
-      rx_relaxed[index] = 0;
-    end
   endtask
 
   // The NAK cases of a port reset, alone
