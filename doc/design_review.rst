@@ -480,3 +480,65 @@ changes the architecture.
        power-up (25 and 32 cycles); the handshake is unchanged.
      - Every bench run's power-up, from random starts in the gate-level
        check
+
+Findings at the ports after layout
+----------------------------------
+
+These faults were shown at the top level's ports after both levels had been
+laid out. The first changes the fabric interface and is S5b above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A far end that grants 5 credits of a class: 8 queued entries of one
+       destination of that class never left, because a frame took
+       ``min(count, 8)`` entries and waited for that many credits. A frame
+       picked before a restart waited for its whole size after it.
+     - High
+     - A frame takes at most the class's credit, and a frame picked before
+       a restart is charged and sent in parts.
+     - ``+test=credit`` (``short_credit``: grants of 5 and, after a
+       restart, 3)
+   * - T2
+     - A reset of ``clk_rxP`` just after a good NAK counted two NAKs and
+       started two replays: the source reset took the toggle back to its
+       echo. A short reset of ``clk_rxP`` or ``clk_txP`` also made the port
+       send a NAK frame that nothing asked for, because the cleared request
+       count differed from the transmitter's served count.
+     - Medium
+     - The toggle is kept through the reset. The transmitter takes the NAK
+       and control counts as served while the link is down and while it is
+       held after a reset.
+     - ``+test=reset_ports`` (``reset_nak`` at 14 reset offsets,
+       ``reset_nak_request`` for resets of ``clk_rx0`` and ``clk_tx3``)
+   * - T3
+     - A replay picked in the cycle of a link restart took the new session
+       into its header, and left before the restart request that opens it.
+     - Medium
+     - The replayed header takes the session at the pick, as a new header
+       does.
+     - ``+test=reset_ports`` (``reset_nak``)
+   * - T4
+     - A reset of ``clk_rxP`` during a frame's delivery on ``rxtP`` cut the
+       frame after its first entries, with no ``rxtP_last``.
+     - High
+     - The receive FIFO's reading side finishes the frame under way before
+       it answers the flush.
+     - ``+test=reset_ports`` (``reset_delivery`` after entries 1, 2, 4 and
+       7), the whole-frame monitor on every ``rxtP`` in every run
+   * - T5
+     - The partition's shift constraints gave the ``clk_fab`` trunk as one
+       source latency, which OpenSTA does not derate, so the partition's
+       shift hold was credited up to 18.4 ps that flat timing did not give,
+       and flat timing missed shift hold by up to 51.0 ps.
+     - Medium
+     - The trunk's source latency is 0.95 and 1.05 times its arrival as
+       early and late values.
+     - The partition's shift hold sessions after the tree; flat timing

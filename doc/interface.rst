@@ -471,8 +471,9 @@ Receiver
   expected number.
 * While a gap persists (a NAK was asked for and no accepted frame has followed),
   the NAK is asked for again every ``NAK_RETRY`` cycles.
-* A NAK asked for before a link restart can still be sent once after the
-  link is up again.
+* A NAK or control frame that the receiver asks for while the link is down is
+  not sent, except one asked for in the last cycles before the link comes
+  up, which can reach the transmitter after it and is then sent once.
 * A good control or NAK frame of the current far session delivers its
   acknowledgement and credit limits, as does every accepted data frame. While
   the port is in restart, it keeps the latest acknowledgement and limits of
@@ -863,6 +864,8 @@ follows.
    * - A replay and a new data frame on the replay buffer
      - The replay goes first. A frame already on the wire finishes, and no new
        data frame starts until the replay has ended.
+   * - A reset of ``clk_rxP`` while a received NAK crosses to ``clk_txP``
+     - The NAK starts at most one replay.
    * - A NAK received during a frame
      - The frame finishes. The replay starts at the next frame boundary.
    * - A NAK received during a replay
@@ -920,7 +923,8 @@ returns its first slot credit after the flush.
      - Port P's queue is flushed on both sides: its entries are freed and not
        sent. Port P returns no slot credit until the flush has finished, and
        entries that the fabric sends it with the credits that it still holds
-       are discarded and counted (see above). Port P's link restarts.
+       are discarded and counted (see above). Port P's link restarts, and
+       the reset itself makes port P send no NAK or control frame.
        ``fab_tready``, the register port and the other ports are unaffected.
      - Once the flush has finished on both sides, port P returns the credits
        of every entry sent to it, and its entries are queued again. The MAC
@@ -932,11 +936,14 @@ returns its first slot credit after the flush.
      - Port P's receiver state, its counters on ``clk_rxP``, and the entries
        in port P's receive FIFO of frames whose delivery on ``rxtP`` had not
        begun (the FIFO is emptied by a reset of either of its sides and by
-       every link restart). A frame whose delivery has begun is delivered in
+       every link restart), and a received NAK that had not yet started to
+       cross to ``clk_txP``. A frame whose delivery has begun is delivered in
        full, one entry per ``clk_fab`` cycle, and ends with ``rxtP_last``.
        Only a reset of ``clk_fab`` cuts it.
-     - Port P's link restarts. Port P's queue is kept. Other ports are
-       unaffected.
+     - Port P's link restarts. Port P's queue is kept. A NAK that had
+       started to cross to ``clk_txP`` starts at most one replay, and the
+       reset itself makes port P send no NAK or control frame. Other ports
+       are unaffected.
      - Beats on ``mac_rxP_*`` are ignored until the reset has been released.
        The first beat after release is taken when it has ``_first``.
 

@@ -201,7 +201,8 @@ Crossings
    * - Received NAK
      - ``clk_rx`` to ``clk_tx``
      - ``sut_nak_cross``: its own toggle and holding register, with a sticky
-       pending flag, so a NAK never waits behind other state.
+       pending flag, so a NAK never waits behind other state. The toggle is
+       kept through a reset of ``clk_rx``, so a NAK in flight is taken once.
    * - Receive FIFO state
      - ``clk_rx`` to ``clk_fab``, back
      - ``sut_rx_fifo``: a Gray count of committed frames forward, a Gray read
@@ -237,7 +238,12 @@ restart request every ``CONTROL_INTERVAL`` until this count moves.
 A request count (NAK, control frame, restart) crosses as a value. The
 transmitter acts once whenever the count differs from the one it last served,
 so several requests that meet in one handshake give one frame, which is what
-they ask for.
+they ask for. While the link is down, and while the port is
+held after a reset, the transmitter takes each NAK and control count as
+served. It takes the restart count as seen while held and while no far
+session is recorded. The link comes up only on receiver state that crossed
+after the restart began, so a count that a reset cleared is never taken for
+a request.
 
 Fabric ingress and queue writers
 --------------------------------
@@ -412,8 +418,9 @@ Replay
 The frame table has 128 entries, indexed by the low seven bits of the sequence
 number, each with the frame's start address in the replay buffer and its beat
 count (2 to 9). The buffer is a ring of 256 beats. A replay reads the frame
-table, then the buffer, one beat per cycle, rewrites bytes 19 and 22 to 31 of
-the header with the current session, acknowledgement and limits, and sends the
+table, then the buffer, one beat per cycle, rewrites byte 19 of the header
+with the session at the replay's pick and bytes 22 to 31 with the current
+acknowledgement and limits, and sends the
 beats through the same FCS stage as new frames. Each replayed frame has one
 idle beat before its header, for the buffer read. New frames are not started
 while a replay runs, because the buffer has one port.
