@@ -15,29 +15,38 @@ good payload to the receive transport. It is built in ASAP7 as a top level,
 The top level after fill, ninth pass: the four partitions along the south
 edge, the queue macros in the strip above them.
 
-The design is **not signed off**. The partition is: its whole sign-off run
-in the ninth pass (`runs/2026-12-23-ninth-pass.rst`, RTL 629a2c5, flow
-729a997) gives SIGNOFF PASS, and the project's scripts pass on it. The top
-reached GDS on that partition. Its sign-off groups, run in parts, pass
-slack in both modes at SS, TT and FF, routing, drc, LVS, crossings,
-placement, grid and power. They fail the IR drop (3.15% on VDD against 2%),
-slew at one pin (322.3 ps against 320 ps), clock-pin slew at TT (70.4 ps
-against 60 ps), the MAC pins' shift budgets, and `port_buffers`, which stops
-at the partitions' pins (a 'tool:' row in `signoff/pending`, with
-`scripts/check_physical.sh` standing in). Flat timing across both levels
-misses func setup at SS by 24.8 ps and shift hold by up to 51.0 ps. The
-tenth pass (`runs/2026-12-23-tenth-pass.rst`) rebuilds the top with the
-fixes for the first four and for the flat setup miss. It has reached global
-routing with no overflow and setup 19.8 ps short at SS, and not GDS. Every
-open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The eleventh pass
+(`runs/2026-12-24-eleventh-pass.rst`) changed the RTL of both levels: the
+fabric now returns destination credits on `fab_destination_credit`, so that
+a class without far-end credit no longer stops its port's other classes, a
+frame carries at most its class's credit, a reset of `clk_rxP` no longer
+shows the transmitter NAK events that never happened nor cuts a frame being
+delivered on `rxtP`, and a replayed header keeps the session of its pick.
+The partition's shift constraints now derate the `clk_fab` trunk. Neither
+level has been laid out to GDS and signed off on this RTL yet. In this pass
+the partition reached detailed routing on it and the top global routing, on
+the partition's early views (see the run record).
+
+The figures in the table below are from the ninth pass
+(`runs/2026-12-23-ninth-pass.rst`), on the RTL before these mends. There the
+partition gave SIGNOFF PASS (RTL 629a2c5, flow 729a997), and the top
+reached GDS with its sign-off groups passing slack in both modes at SS, TT
+and FF, routing, drc, LVS, crossings, placement, grid and power, and failing
+the IR drop (3.15% on VDD against 2%), slew at one pin (322.3 ps against
+320 ps), clock-pin slew at TT (70.4 ps against 60 ps), the MAC pins' shift
+budgets and `port_buffers` (a 'tool:' row in `signoff/pending`, with
+`scripts/check_physical.sh` standing in). The tenth pass's fixes for these
+are in the flow and constraints, and not yet measured on a routed top.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
-Figures come from the ninth pass (`runs/2026-12-23-ninth-pass.rst`): the
-partition's from its recorded sign-off run and the project's scripts on it,
-the top's from its sign-off groups and the project's scripts on its final
-database and the sign-off's netlist and parasitics. The bench figures come
-from the partition's run, in which all 12 bench runs pass.
+Figures come from the ninth pass (`runs/2026-12-23-ninth-pass.rst`), on the
+RTL before the eleventh pass: the partition's from its recorded sign-off run
+and the project's scripts on it, the top's from its sign-off groups and the
+project's scripts on its final database and the sign-off's netlist and
+parasitics. The bench figures are the eleventh pass's, on the current RTL,
+in which all 12 sign-off runs of the bench pass.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
@@ -53,7 +62,7 @@ from the partition's run, in which all 12 bench runs pass.
 | Utilization, placed | 58% partition, 52% top | 57.8% | 51.1% | `scripts/check_physical.sh`, ninth pass |
 | Outline | 2:1 | 114.5 x 224.6 um (1.962) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, ninth pass |
 | SLVT share of cells | at most 28% | 0.37% | 0.44% | `scripts/check_physical.sh`, ninth pass |
-| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 60,459 (sign-off) | 46,912 | partition ninth pass, top sixth pass |
+| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 60,459 (sign-off) | 50,266 | partition ninth pass, top eleventh pass |
 | Scan chains shifted end to end | every chain | 2 of 2 (6,665 stages each) | 8 of 8 at the top (1,658 and 1,659 stages) and 8 of 8 flat (8,323 and 8,324) | `scripts/scan_shift.sh`, ninth pass |
 | Static IR drop | 1% partition, 2% top | 0.68% VDD, 0.78% VSS (sign-off) | 3.15% VDD (sign-off's IR check, VSS not finished); the tenth pass's grid, estimated on its clock-tree database, 1.61% VDD and 1.55% VSS | ninth pass, tenth pass |
 
@@ -68,8 +77,8 @@ platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off of the bench, its coverage and its mutants (`lock,design,bench,coverage,mutants`), the four-state reset simulation and its test, the tests of the physical-target, IR-sum and `stall-class` checks, the partition's flow through global placement, the floorplan and constraint checks, and `signoff run --early` on both levels |
-| `make xcheck` | Four-state reset simulation in Icarus: no control output is unknown after reset (36 checked, 0 unknown) |
-| `make stall-class` | The bench run `stall_class` in Verilator, which the sign-off configuration leaves out: port 0 must deliver 40 entries of one class while another of its classes waits for far-end credit; fails while slot credits are per port (0 of 40 delivered) |
+| `make xcheck` | Four-state reset simulation in Icarus: no control output is unknown after reset (37 checked, 0 unknown) |
+| `make stall-class` | The bench run `stall_class` alone in Verilator, which the sign-off runs inside `stall_port`: a destination of port 0 whose class has no far-end credit must stop at 8 to 58 queue slots while the port's other destinations keep theirs, and port 0 must deliver 40 entries of another class meanwhile (the RTL before destination credits delivers 0 of 40) |
 | `make sut_port`, `make biberach_sut` | A level from synthesis through floorplan, grid, placement, clock tree, global and detailed routing, hold ECO in both modes, fill and GDS, into `build/LEVEL/`; `make LEVEL-STAGE` stops after one stage (`synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
 | `make sut_port-abstract` | The partition's LEF, its Liberty views (one corner a session) and its mean register arrivals for the top's SDC |
 | `make sut_port-early` | The same views from the partition's global route, on which the top is placed and routed before its hold ECO |
@@ -100,31 +109,21 @@ itself when the content of its inputs changes.
 ## Status
 
 Closed so far: the specification and review table, the pipeline model, the
-RTL of both levels at full size with per-port slot credits on the fabric
-ingress, the testbench and reference model (all 12 sign-off runs pass, and
-the extra run `session_wrap` passes session 255), the constraints of both
-modes, the partition from synthesis to its SIGNOFF PASS, and the top from
-synthesis to GDS with its slack, routing and LVS passing. Open, each with
-its figure in `signoff/pending` or the run records:
+RTL of both levels at full size with slot and destination credits on the
+fabric ingress, the testbench and reference model (all 12 sign-off runs
+pass, with the stall of one class inside `stall_port`, and the extra run
+`session_wrap` passes session 255), and the constraints of both modes. Open,
+each with its figure in `signoff/pending` or the run records:
 
-- the top's IR drop, which has never been measured with the current grid
-  (the grid check passes once the final stage connects the trunk's held
-  clock buffers, and power and IR have not run since);
-- the top's drc on the ninth pass's GDS, one pin over the slew limit,
-  the clock-pin slew at TT (70.4 ps against 60 ps on 126 pins), and the
-  shift-mode budgets of the MAC ports, about 54 ps off the check's bounds;
-- flat timing across both levels: func setup at SS by 24.8 ps on
-  configuration and credit paths into the partitions, and shift hold by up
-  to 51.0 ps at the first stages of the partitions' crossings between
-  `clk_fab` and the port clocks;
-- the link model fails its new invariant: a reset of `clk_txP` after a
-  restart and before the re-base takes the restart's session again (design
-  review M5);
-- slot credits are per port, not per class, so a class without far-end
-  credit that fills its port's queue stops the other classes of that port;
-  the bench run `stall_class` fails on it by design and stands outside the
-  sign-off configuration, so `make stall-class` and `make signoff` fail until
-  it is fixed;
+- the layout of both levels on the current RTL, and their sign-off;
+- the top's IR drop, clock-pin slew at TT, slew at one pin and the MAC
+  pins' shift budgets, whose fixes have not been measured on a routed top;
+- flat timing across both levels: func setup at SS by 24.8 ps and shift
+  hold by up to 51.0 ps in the ninth pass; the fixes (long wires broken at
+  the top's global route, the trunk's derate in the partition's shift
+  constraints) are not yet measured flat;
+- the link model fails its invariant "no session repeated across a reset
+  of clk_tx" (design review M5);
 - the cell counts are about three times the plan at any `DESTINATIONS`, and 8,
   the nearest, is used.
 
@@ -137,12 +136,16 @@ in its place.
 
 ## RTL freeze
 
-The RTL is frozen at commit a338e58, which brought the slot credits and the
-fixes from their review; the partition's RTL has not changed since e61fe12.
-A later RTL change needs a reason from a run report, a review or a failing
-test, and the commit that makes it names that reason. Since the freeze, one
-such change has landed: commit 629a2c5 keeps a port's session record
-through a short reset of `clk_tx` (the bench's `restart_tx0` sweep failed
-47 of 60 seeded runs without it). The sixth pass's layouts are built on it.
-The open per-class stall (`make stall-class`) is another
-such failing test.
+The RTL was frozen at commit a338e58, which brought the slot credits and the
+fixes from their review. A later RTL change needs a reason from a run
+report, a review or a failing test, and the commit that makes it names that
+reason. Since the freeze these have landed: 629a2c5 keeps a port's session
+record through a short reset of `clk_tx` (the bench's `restart_tx0` sweep
+failed 47 of 60 seeded runs without it); 1241af4, ee4ff51 and f4ac377 bring
+the destination credits (the bench run `stall_class` delivered 0 of 40
+entries of the free class); 3ea24fa sizes frames to the class's credit
+(`short_credit`, 0 of 8 entries sent); 4750b26 lets a frame under way on
+`rxtP` finish through a reset of `clk_rxP` (`reset_delivery`); a77d300 and
+9760ca7 keep the replayed header's session and the NAK crossing's events
+through resets (`reset_nak`, `reset_nak_request`). The partition's outline
+is fixed at 111.240 x 222.480 um of core from the eleventh pass on.
