@@ -97,6 +97,7 @@ set scan_tail partition
 set clock_order {clk_fab}
 set synchronizer_patterns {*sync*}
 set queue_macro_pattern {u_queue_ram*}
+set output_register_pattern {fab_*credit*}
 
 # Clock tree. The builder puts the partitions and the clock gates on one
 # macro tree. Clustered in fours up to 437 um across, its default, that tree

@@ -49,6 +49,31 @@ if {[info exists queue_macro_pattern]} {
   puts "gplace: [dict size $loads] queue write registers moved to their macro pins"
 }
 
+# Move each register that drives an output of the set pattern to its pin,
+# inside the core, for legalization beside it. Placed by their fan-in, the
+# destination credit registers of port 0 stood by its queue writer, about
+# 300 um from their pins in the middle of the north edge, and missed the
+# 450 ps output budget by 20.4 ps at the eleventh pass's global route.
+if {[info exists output_register_pattern]} {
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match $output_register_pattern [$bterm getName]]} {
+      continue
+    }
+    set register [driving_register [$bterm getNet]]
+    if {$register eq ""} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+    $register setLocation $x $y
+    incr moved
+  }
+  puts "gplace: $moved output registers moved to their pins"
+}
+
 # Find each chain's head net, at its scan input, and its tail pin: the scan
 # output, or the scan input of the partition that the chain runs on into
 set heads {}
