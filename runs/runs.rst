@@ -481,3 +481,53 @@ DRC are not reached before routing.
      - 0
      - not reached
      - 10,499
+   * - 2026-12-24 eleventh pass, partition shakedown
+     - dbb05eb (RTL), a70a0b7 (constraints)
+     - ``sut_port``
+     - global route and early views, trunk derated in shift
+     - +26.9 (global route)
+     - 0
+     - not reached; 3,493 hold buffers (2.27%)
+     - 0
+     - not reached
+     - 11,225
+   * - 2026-12-24 eleventh pass, top trial on class then destination credits
+     - 1241af4 (RTL)
+     - ``biberach_sut``
+     - global route on the shakedown's early views; stopped in repair
+     - -36.2 (global route, before repair)
+     - -5,158
+     - not reached; 3,164 hold buffers (2.99%) after the tree
+     - 0
+     - not reached
+     - 10,831 (tree)
+   * - 2026-12-24 eleventh pass, partition on ee4ff51
+     - ee4ff51 (RTL), 8be162e (flow)
+     - ``sut_port``
+     - global route and early views
+     - +12.2 (global route)
+     - 0
+     - not reached; 3,858 hold buffers (2.50%)
+     - 0
+     - not reached
+     - 11,240
+   * - 2026-12-24 eleventh pass, partition on the final RTL
+     - 3088d2a
+     - ``sut_port``
+     - detailed route, ECO
+     - +8.7 (ECO setup session)
+     - 0
+     - not reached; 3,539 hold buffers (2.30%) at global route
+     - 0
+     - router 0
+     - 11,213 (global route)
+   * - 2026-12-24 eleventh pass, top on the final RTL
+     - f4ac377 (top RTL), d6adf70 (flow), early views of the partition on ee4ff51
+     - ``biberach_sut``
+     - global route
+     - -26.1 (global route)
+     - -60.2
+     - not reached; 3,289 hold buffers (3.11%) after repair
+     - 0
+     - not reached
+     - 10,841
