@@ -184,8 +184,10 @@ The final-RTL run went on from its global route:
      - its first try stopped with DRT-1231 (no access point at
        ``u_transmitter.u_framer.free_buffer[1][7]``/SE), as in the fifth
        and eighth passes; the second stopped the same way at
-       ``u_rx_fifo.entry[2053]``/SE, and the third, with 34 nets, was
-       running when this record was written
+       ``u_rx_fifo.entry[2053]``/SE and the third at
+       ``u_transmitter.u_replay.frame_start[32][7]``/SI; the fourth takes
+       up every signal wire (77,652 nets) and was running when the session
+       ended
 
 The eighth pass met the same stops and took the delay-cell floor to 1 ps,
 so that its ECO needed no route. This ECO's one delay cell is for an
@@ -245,7 +247,11 @@ there. The second is new: the destination credit registers were placed by
 their fan-in beside the queue writer, far from their pins in the middle of
 the north edge. Global placement now moves each register that drives a
 ``fab_*credit*`` output to its pin, as it does the queue write registers
-(dd151e5). The top was not routed further in this pass, since its
+(dd151e5). A second run from synthesis with that step, on the same
+partition views, reached global routing with overflow 0 and 51.2%: the
+credit outputs now keep +5.3 ps, and the worst slack is the staging-to-writer
+path alone, -20.4 ps WNS and -63.2 ps TNS at SS on 7 endpoints, with 3,301
+hold buffers (3.12%). The top was not routed further in this pass, since its
 detailed route (about 3 h 45 min) could not end before the session did, and
 its placement changes with that step.
 

@@ -532,3 +532,13 @@ DRC are not reached before routing.
      - 0
      - not reached
      - 10,841
+   * - 2026-12-24 eleventh pass, top with credit registers at their pins
+     - f4ac377 (top RTL), dd151e5 (flow), early views of the partition on ee4ff51
+     - ``biberach_sut``
+     - global route
+     - -20.4 (global route)
+     - -63.2
+     - not reached; 3,301 hold buffers (3.12%) after repair
+     - 0
+     - not reached
+     - 10,849
