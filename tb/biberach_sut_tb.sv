@@ -364,6 +364,8 @@ module biberach_sut_tb;
 
   // Receive transport model
   bit rxt_in_frame [PORTS];
+  realtime rxt_watch_start [PORTS] = '{default: -1.0};
+  int rxt_after_reset [PORTS] = '{default: 0};
   int rxt_frame_class [PORTS];
   int rxt_frame_source [PORTS];
   sent_frame rxt_frame_sent [PORTS];
@@ -488,6 +490,16 @@ module biberach_sut_tb;
   always @(negedge clk_fab) begin
     fab_cycle++;
     fabric_cycle();
+  end
+
+  // Count rxt entries after the release of a reset of clk_fab that began under the watch
+  always @(negedge clk_fab) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (rxt_watch_start[port] >= 0.0 && fab_reset_start > rxt_watch_start[port] && $realtime > fab_reset_end
+          && rxt_valid[port] === 1'b1) begin
+        rxt_after_reset[port]++;
+      end
+    end
   end
 
   always @(posedge clk_fab) begin
@@ -2675,6 +2687,7 @@ module biberach_sut_tb;
     case (test_name)
       "workload": test_workload();
       "nak": test_nak();
+      "nak_stall": test_nak_stall();
       "errors": test_errors();
       "credit": test_credit();
       "short_credit": test_short_credit();
@@ -2683,8 +2696,10 @@ module biberach_sut_tb;
       "drain": test_drain();
       "registers": test_registers();
       "reset_fab": test_reset_fab();
+      "reset_fab_commit": test_reset_fab_commit();
       "reset_ports": test_reset_ports();
       "restart_tx0": test_restart_tx0();
+      "restart_pair": test_restart_pair();
       "stall_port": test_stall_port();
       "reset_nak": test_reset_nak();
       "reset_nak_request": test_reset_nak_request();
@@ -2908,6 +2923,7 @@ module biberach_sut_tb;
     window_rules();
     sequence_halves();
     window_limits();
+    nak_requests_stalled(0);
     set_all_ports(REG_CONTROL_INTERVAL, 512);
     final_checks("NAK trials");
     check_counters(1);
@@ -2936,6 +2952,76 @@ module biberach_sut_tb;
       end
     end
     set_all_ports(REG_CONTROL_INTERVAL, 512);
+  endtask
+
+  // A control frame of the far end whose payload beat is damaged, so that its FCS fails
+  function automatic link_frame make_bad(int sender);
+    link_frame frame;
+    frame = make_control(sender, int'(TYPE_CONTROL), trackers[sender].ack_last, trackers[sender].limits_last);
+    frame.beats[1][random_below(256)] ^= 1'b1;
+    frame.bad = 1;
+    return frame;
+  endfunction
+
+  // NAK requests while the MAC holds the port off. The framer takes the NAK for the first bad frame into its
+  // output stage, and 128 more bad frames then ask again. That is half the range of the 8-bit request count,
+  // and it must still bring a second NAK frame once ready rises.
+  task automatic nak_requests_stalled(int port);
+    int far_port;
+    int naks_before;
+    logic [31:0] retry_before;
+    realtime started;
+    far_port = port ^ 1;
+    note($sformatf("port %0d: 129 bad frames while mac_tx%0d_ready is low", port, port));
+
+    // Keep retries out of the count
+    read_port(port, REG_NAK_RETRY, retry_before);
+    write_port(port, REG_NAK_RETRY, 65535);
+    wait_fab(20);
+    ready_mode[port] = READY_HELD;
+    wait_fab(30);
+    naks_before = trackers[port].nak_frames;
+
+    // Ask once, then 128 times more
+    inject_frame(far_port, make_bad(far_port));
+    wait_fab(60);
+    for (int copy = 0; copy < 128; copy++) begin
+      inject_frame(far_port, make_bad(far_port));
+    end
+    started = $realtime;
+    while ((channels[far_port].frames.size() > 0 || rx_active[port]) && $realtime - started < 2000.0) begin
+      wait_fab(10);
+    end
+    wait_fab(60);
+    ready_mode[port] = READY_ALWAYS;
+
+    // Expect the NAK held in the framer and one more
+    started = $realtime;
+    while (trackers[port].nak_frames - naks_before < 2 && $realtime - started < 500.0) begin
+      wait_fab(10);
+    end
+    note($sformatf("port %0d sent %0d NAK frames after ready rose", port, trackers[port].nak_frames - naks_before));
+    if (trackers[port].nak_frames - naks_before < 2) begin
+      check_fail($sformatf("port %0d sent %0d NAK frames for a NAK request while mac_tx%0d_ready was low and 128 more behind it, expected 2",
+                           port, trackers[port].nak_frames - naks_before, port));
+    end
+
+    // Close the gap at the expected number
+    inject_frame(far_port, make_control(far_port, int'(TYPE_CONTROL), trackers[far_port].ack_last,
+                                        trackers[far_port].limits_last));
+    wait_fab(100);
+    write_port(port, REG_NAK_RETRY, retry_before);
+  endtask
+
+  task automatic test_nak_stall();
+    bring_up();
+    set_all_ports(REG_REPLAY_TIMEOUT, 65535);
+    set_all_ports(REG_CONTROL_INTERVAL, 65535);
+    wait_fab(50);
+    nak_requests_stalled(0);
+    set_all_ports(REG_CONTROL_INTERVAL, 512);
+    final_checks("NAK requests behind a stalled MAC");
+    check_counters(1);
   endtask
 
   // Acknowledgements and NAKs outside the outstanding window are ignored
@@ -4291,11 +4377,69 @@ module biberach_sut_tb;
     close_ledger($sformatf("stale grant of class %0d", class_id));
   endtask
 
+  // A reset of clk_fab of two cycles just after the last beat of a data frame of 8 entries at mac_rxP. The
+  // frame commits into the receive FIFO about then, and the reset is over before the flush request crosses
+  // back, so the FIFO still holds entries of the frame after the release. The flush must drop them, and no
+  // entry may reach rxtP until the far end sends data again. The port must be in session 0, because the
+  // clk_fab copy of the session reads 0 right after the reset, so the entries' session tag alone does not
+  // hold them back.
+  task automatic fab_reset_after_commit(int port);
+    int far_port;
+    link_frame seen;
+    bit found;
+    realtime started;
+    far_port = port ^ 1;
+    drain("idle before the short reset of clk_fab");
+    note($sformatf("port %0d: rst_fab_n for 2 cycles just after a data frame of 8 entries at mac_rx%0d, session %0d", port,
+                   port, trackers[port].session));
+
+    // Wait for the frame's last beat at the pins
+    seen = rx_last_frame[port];
+    push_entries(far_port, 0, 8);
+    started = $realtime;
+    found = 0;
+    while (!found && $realtime - started < 2000.0) begin
+      @(negedge clk_rx[port]);
+      if (rx_last_frame[port] != seen) begin
+        seen = rx_last_frame[port];
+        found = decode_header(seen.beats[0]).kind == int'(TYPE_DATA);
+      end
+    end
+    if (!found) begin
+      check_fail($sformatf("port %0d sent no data frame to port %0d for the short reset of clk_fab", far_port, port));
+    end
+
+    // Count rxt entries from the release on
+    rxt_watch_start[port] = $realtime;
+    rxt_after_reset[port] = 0;
+    wait_fab(2);
+    reset_fab(1, 0);
+    rxt_watch_start[port] = -1.0;
+    note($sformatf("port %0d: %0d entries on rxt%0d between the release of rst_fab_n and the links up again", port,
+                   rxt_after_reset[port], port));
+    if (rxt_after_reset[port] != 0) begin
+      check_fail($sformatf("rxt%0d delivered %0d entries received before a reset of clk_fab of 2 cycles", port,
+                           rxt_after_reset[port]));
+    end
+    drain($sformatf("short reset of clk_fab behind a frame to port %0d", port));
+    close_ledger($sformatf("short reset of clk_fab behind a frame to port %0d", port));
+  endtask
+
+  task automatic test_reset_fab_commit();
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 200);
+    fab_reset_after_commit(0);
+    final_checks("short rst_fab_n");
+    check_counters(0);
+  endtask
+
   task automatic test_reset_fab();
     int expected [PORTS];
     bring_up();
     set_all_ports(REG_FILL_TIMEOUT, 64);
     set_all_ports(REG_CONTROL_INTERVAL, 200);
+    fab_reset_after_commit(0);
 
     // Saturate every port, so that a frame is on every wire when the reset hits
     traffic_rotate(0, DESTINATIONS);
@@ -4789,6 +4933,7 @@ module biberach_sut_tb;
     end
     dropped_at_restart(2, 13);
     dropped_at_restart(1, 18);
+    restart_pair(0);
     final_checks("restart of one end");
     check_counters(0);
   endtask
@@ -4984,6 +5129,114 @@ module biberach_sut_tb;
                     $sformatf("FRAMES_DROPPED_TX_%0d", port));
     expect_register(port_register(far_port, REG_FRAMES_DROPPED_TX), (far_dropped_before + 32'(far_outstanding)) & 32'hFFFF,
                     $sformatf("FRAMES_DROPPED_TX_%0d", far_port));
+  endtask
+
+  // A restart request of a new far session, and right behind it one of the recorded far session that echoes
+  // the port's own session. Where the receiver state crosses to clk_tx only after the second, the port takes
+  // it as a late copy and stays up, and its receiver has recorded a new far session with no acknowledgement
+  // yet. That must release no frame, so a NAK for the oldest of 20 outstanding frames still replays it. Where
+  // the port restarts on the first request, the trial is made again in its new session, with the pair sent
+  // one clk_rx cycle later than before, at most six times.
+  task automatic restart_pair(int port);
+    int far_port;
+    int gap_rate_before;
+    int timeout_before;
+    int frames_before;
+    int restarts_before;
+    int first;
+    int far_session;
+    bit decided;
+    realtime started;
+    far_port = port ^ 1;
+    traffic_stop();
+    drain("idle before the restart request pairs");
+    gap_rate_before = rx_gap_rate;
+    rx_gap_rate = 0;
+    timeout_before = replay_timeout[port];
+    write_port(port, REG_REPLAY_TIMEOUT, 65535);
+
+    // Start from a young session, so that its first frames are outstanding
+    if (trackers[port].next_sequence > 4) begin
+      restarts_before = trackers[port].restarts;
+      reset_rx(port, 4);
+      started = $realtime;
+      while (trackers[port].restarts == restarts_before && $realtime - started < 2000.0) begin
+        wait_fab(10);
+      end
+    end
+    decided = 0;
+    for (int trial = 0; trial < 6 && !decided; trial++) begin
+      wait_links_up();
+      started = $realtime;
+      while (!trackers[far_port].data_mode && $realtime - started < 2000.0) begin
+        wait_fab(10);
+      end
+      wait_fab(50);
+
+      // Send 20 frames whose acknowledgements never come back
+      withhold_acks(port, 1);
+      frames_before = trackers[port].new_frames;
+      for (int frame = 0; frame < 20; frame++) begin
+        push_entries(port, frame % DESTINATIONS, 8);
+      end
+      started = $realtime;
+      while (trackers[port].new_frames - frames_before < 20 && $realtime - started < 3000.0) begin
+        wait_fab(10);
+      end
+      wait_fab(50);
+      first = trackers[port].oldest_known;
+      far_session = trackers[far_port].session;
+      note($sformatf("port %0d: frames %0d to %0d outstanding, restart requests of far sessions %0d and %0d echoing %0d",
+                     port, first, (trackers[port].next_sequence + 65535) % 65536, (far_session + 128) % 256,
+                     far_session, trackers[port].session));
+      ledger.allow_loss(port, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+
+      // Send the pair back to back
+      restarts_before = trackers[port].restarts;
+      repeat (trial) @(negedge clk_rx[port]);
+      inject_frame(far_port, make_restart(far_port, (far_session + 128) % 256, 0, 0));
+      inject_frame(far_port, make_restart(far_port, far_session, 1, trackers[port].session));
+      wait_fab(200);
+      if (trackers[port].restarts != restarts_before) begin
+        note($sformatf("port %0d restarted on the new far session", port));
+        withhold_acks(port, 0);
+        continue;
+      end
+
+      // Name the oldest frame in a NAK
+      decided = 1;
+      replay_watch[port] = first;
+      replay_watch_count[port] = 0;
+      inject_frame(far_port, make_nak(far_port, first));
+      started = $realtime;
+      while (replay_watch_count[port] == 0 && $realtime - started < 1000.0) begin
+        wait_fab(10);
+      end
+      if (replay_watch_count[port] == 0) begin
+        check_fail($sformatf("port %0d did not replay frame %0d for a NAK after a late copy of a restart request behind one of a new far session",
+                             port, first));
+      end
+      replay_watch[port] = -1;
+      withhold_acks(port, 0);
+    end
+    if (!decided) begin
+      note($sformatf("port %0d restarted on every pair", port));
+    end
+    rx_gap_rate = gap_rate_before;
+    write_port(port, REG_REPLAY_TIMEOUT, 32'(timeout_before));
+    wait_links_up();
+    drain($sformatf("restart request pairs at port %0d", port));
+    close_ledger($sformatf("restart request pairs at port %0d", port));
+  endtask
+
+  task automatic test_restart_pair();
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 150);
+    set_all_ports(REG_REPLAY_TIMEOUT, 600);
+    restart_pair(0);
+    final_checks("restart request pairs");
+    check_counters(0);
   endtask
 
   // Step the session of a port by one with a short pulse of rst_rxP_n, and wait for its restart request
