@@ -93,37 +93,12 @@ $$($(1)_dir)/route.stamp: $$($(1)_dir)/grt.stamp flow/route.tcl flow/closing.tcl
 $$($(1)_dir)/5_2_route.odb: $$($(1)_dir)/route.stamp | $$($(1)_dir)/5_1_grt.odb
 	LEVEL=$(1) $$($(1)_early) $(OPENROAD_LATE) flow/route.tcl 2>&1 | tee $$($(1)_dir)/logs/5_2_route.log | $(PROGRESS)
 
-$$($(1)_dir)/eco.stamp: $$($(1)_dir)/route.stamp flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/report.tcl flow/stage_reports.tcl flow/closing.tcl $$($(1)_sdc) $$($(1)_settings) $$($(1)_final_views) FORCE
+$$($(1)_dir)/eco.stamp: $$($(1)_dir)/route.stamp flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/report.tcl flow/stage_reports.tcl flow/closing.tcl $$($(1)_sdc) $$($(1)_settings) $$($(1)_final_views) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	@{ cat $$(filter-out FORCE,$$^); echo "sessions: $$($(1)_eco_sessions)"; } | sha256sum > $$@.new
 	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; echo "$$@: inputs changed"; fi
 $$($(1)_dir)/5_3_eco.odb: $$($(1)_dir)/eco.stamp | $$($(1)_dir)/5_2_route.odb
-	input=5_2_route.odb; \
-	for session in $$($(1)_eco_sessions); do \
-	  mode=$$$${session%%:*}; corners=$$$${session#*:}; corners=$$$${corners//+/ }; \
-	  output=5_3_eco_$$$${session//[:+]/_}.odb; \
-	  LEVEL=$(1) INPUT=$$$$input SPEF=$$$${input%.odb}.spef $(OPENROAD_LATE) flow/extract.tcl 2>&1 \
-	    | tee $$($(1)_dir)/logs/5_3_extract_$$$${session//[:+]/_}.log | $(PROGRESS); \
-	  LEVEL=$(1) MODE=$$$$mode CORNERS="$$$$corners" INPUT=$$$$input SPEF=$$$${input%.odb}.spef OUTPUT=$$$$output \
-	    $(OPENROAD_LATE) flow/eco.tcl 2>&1 \
-	    | tee $$($(1)_dir)/logs/5_3_eco_$$$${session//[:+]/_}.log | $(PROGRESS); \
-	  input=$$$$output; \
-	done; \
-	if [ $$$$input = 5_2_route.odb ]; then \
-	  echo "eco: no sessions, the routed database taken as it is"; cp $$($(1)_dir)/5_2_route.odb $$($(1)_dir)/5_3_eco.odb; exit 0; \
-	fi; \
-	stopped=; \
-	for attempt in 1 2 3 4; do \
-	  log=$$($(1)_dir)/logs/5_3_eco_route_$$$$attempt.log; \
-	  all=$$$$([ $$$$attempt = 4 ] && echo 1 || echo 0); \
-	  if LEVEL=$(1) INPUT=$$$$input OUTPUT=5_3_eco.odb CLEAR_INSTANCES="$$$$stopped" ALL_WIRES=$$$$all $(OPENROAD_LATE) flow/eco_route.tcl 2>&1 \
-	      | tee $$$$log | $(PROGRESS); then exit 0; fi; \
-	  pin=$$$$(grep -o -m1 'Pin [^ ]* does not have access point' $$$$log | cut -d' ' -f2); \
-	  if [ -z "$$$$pin" ]; then echo "eco: route failed, see $$$$log"; exit 1; fi; \
-	  echo "eco: try $$$$attempt stopped at $$$$pin without an access point, its nets are routed again$$$$([ $$$$attempt = 3 ] && echo ', with every other wire')"; \
-	  stopped="$$$$stopped $$$${pin%/*}"; \
-	done; \
-	echo "eco: route stopped in each of 4 tries"; exit 1
+	LEVEL=$(1) SESSIONS="$$($(1)_eco_sessions)" OPENROAD="$(OPENROAD_LATE)" flow/eco.sh
 
 $$($(1)_dir)/final.stamp: $$($(1)_dir)/eco.stamp flow/finish.tcl flow/extract.tcl flow/final_report.tcl flow/report.tcl flow/stage_reports.tcl flow/closing.tcl $$($(1)_sdc) $$($(1)_settings) $$($(1)_gds_inputs) FORCE
 	$$(stamp)

@@ -1,0 +1,74 @@
+#!/bin/bash
+# ECO sessions and their route
+set -eo pipefail
+dir=build/$LEVEL
+progress() { grep --line-buffered -E '^[a-z]+: |ERROR|^Error' || true; }
+
+# Run each session on the database that the last one wrote
+run_sessions() {
+  local round=$1
+  input=$2
+  local tag=5_3_eco$([ $round = 1 ] || echo $round)
+  for session in $SESSIONS; do
+    local mode=${session%%:*}
+    local corners=${session#*:}
+    local name=${session//[:+]/_}
+    LEVEL=$LEVEL INPUT=$input SPEF=${input%.odb}.spef $OPENROAD flow/extract.tcl 2>&1 \
+      | tee $dir/logs/${tag/eco/extract}_$name.log | progress
+    LEVEL=$LEVEL MODE=$mode CORNERS="${corners//+/ }" INPUT=$input SPEF=${input%.odb}.spef OUTPUT=${tag}_$name.odb \
+      $OPENROAD flow/eco.tcl 2>&1 | tee $dir/logs/${tag}_$name.log | progress
+    input=${tag}_$name.odb
+  done
+}
+
+# Route the sessions' new nets. The router can stop on a pin of an untouched
+# cell without an access point (DRT-1231): take up the nets around it and try
+# again, and on the last try route every wire.
+route_changes() {
+  local round=$1
+  local input=$2
+  local tag=5_3_eco$([ $round = 1 ] || echo $round)
+  local stopped=
+  for attempt in 1 2 3 4; do
+    local log=$dir/logs/${tag}_route_$attempt.log
+    all_wires=$([ $attempt = 4 ] && echo 1 || echo 0)
+    if LEVEL=$LEVEL INPUT=$input OUTPUT=5_3_eco.odb CLEAR_INSTANCES="$stopped" ALL_WIRES=$all_wires \
+        $OPENROAD flow/eco_route.tcl 2>&1 | tee $log | progress; then
+      return 0
+    fi
+    local pin=$(grep -o -m1 'Pin [^ ]* does not have access point' $log | cut -d' ' -f2)
+    if [ -z "$pin" ]; then
+      echo "eco: route failed, see $log"
+      exit 1
+    fi
+    echo "eco: try $attempt stopped at $pin without an access point, its nets are routed again$([ $attempt = 3 ] && echo ', with every other wire')"
+    stopped="$stopped ${pin%/*}"
+  done
+  echo "eco: route stopped in each of 4 tries"
+  exit 1
+}
+
+if [ -z "$SESSIONS" ]; then
+  echo "eco: no sessions, the routed database taken as it is"
+  cp $dir/5_2_route.odb $dir/5_3_eco.odb
+  exit 0
+fi
+
+# Repeat the sessions once where the route took up every wire, since the new
+# wires move every slack that the first round read. ROUND=2 starts there from
+# a kept first round.
+if [ "${ROUND:-1}" = 1 ]; then
+  run_sessions 1 5_2_route.odb
+  route_changes 1 $input
+  if [ "$all_wires" = 0 ]; then
+    exit 0
+  fi
+  cp $dir/5_3_eco.odb $dir/5_3_eco_round1.odb
+fi
+[ -f $dir/5_3_eco_round1.odb ] || { echo "eco: no first round in $dir/5_3_eco_round1.odb"; exit 1; }
+echo "eco: the first round's route took up every wire, so the sessions run again on its database"
+run_sessions 2 5_3_eco_round1.odb
+route_changes 2 $input
+if [ "$all_wires" = 1 ]; then
+  echo "eco: the second round's route took up every wire too, so the final report's slack has not been repaired"
+fi
