@@ -578,8 +578,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-if {[llength $new_cells] > 0} {
-  set_placement_padding -instances [lmap inst $new_cells {$inst getName}] -left 1 -right 1
+# Pad the database instances themselves: a list of their names goes through
+# the timer's pattern match, which takes an escaped bracket as two backslashes
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst [$block getInsts] {
