@@ -12,8 +12,9 @@ pass in ``2026-12-21-third-pass.rst``, that of the fourth pass in
 ``2026-12-22-seventh-pass.rst``, that of the eighth pass in
 ``2026-12-22-eighth-pass.rst``, that of the ninth pass in
 ``2026-12-23-ninth-pass.rst``, that of the tenth pass in
-``2026-12-23-tenth-pass.rst`` and that of the eleventh pass in
-``2026-12-24-eleventh-pass.rst``. The sign-off command's figures of each
+``2026-12-23-tenth-pass.rst``, that of the eleventh pass in
+``2026-12-24-eleventh-pass.rst`` and that of the twelfth pass in
+``2026-12-24-twelfth-pass.rst``. The sign-off command's figures of each
 recorded run (``signoff run --record``) are in ``signoff.csv``, which it
 writes. Slack is at the
 SS corner with ideal clocks until the clock trees are built. Hold, overflow and
@@ -542,3 +543,23 @@ DRC are not reached before routing.
      - 0
      - not reached
      - 10,849
+   * - 2026-12-24 twelfth pass, partition signed off
+     - 3088d2a (RTL), 8a9443e (flow)
+     - ``sut_port``
+     - sign-off, SIGNOFF PASS
+     - +5.1
+     - 0
+     - +3.5 ps (shift, FF); 3,540 hold buffers (2.30%)
+     - 0
+     - 0 (sign-off's routing rules)
+     - 11,213
+   * - 2026-12-24 twelfth pass, top on the final partition's early views
+     - 3088d2a (RTL), 8a9443e (flow)
+     - ``biberach_sut``
+     - detailed route (0 violations); ECO route under way
+     - -7.9 (global route)
+     - -7.9
+     - not reached; 3,297 hold buffers (3.12%) after repair
+     - 0
+     - router 0
+     - 10,844 (global route)

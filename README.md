@@ -22,49 +22,53 @@ a class without far-end credit no longer stops its port's other classes, a
 frame carries at most its class's credit, a reset of `clk_rxP` no longer
 shows the transmitter NAK events that never happened nor cuts a frame being
 delivered on `rxtP`, and a replayed header keeps the session of its pick.
-The partition's shift constraints now derate the `clk_fab` trunk. Neither
-level has been laid out to GDS and signed off on this RTL yet. In this pass
-the partition reached detailed routing on it and the top global routing, on
-the partition's early views (see the run record).
+The partition's shift constraints now derate the `clk_fab` trunk.
 
-The figures in the table below are from the ninth pass
-(`runs/2026-12-23-ninth-pass.rst`), on the RTL before these mends. There the
-partition gave SIGNOFF PASS (RTL 629a2c5, flow 729a997), and the top
-reached GDS with its sign-off groups passing slack in both modes at SS, TT
-and FF, routing, drc, LVS, crossings, placement, grid and power, and failing
-the IR drop (3.15% on VDD against 2%), slew at one pin (322.3 ps against
-320 ps), clock-pin slew at TT (70.4 ps against 60 ps), the MAC pins' shift
-budgets and `port_buffers` (a 'tool:' row in `signoff/pending`, with
-`scripts/check_physical.sh` standing in). The tenth pass's fixes for these
-are in the flow and constraints, and not yet measured on a routed top.
-Every open item stands in `signoff/pending` with its figure.
+On this RTL the partition gives SIGNOFF PASS (twelfth pass,
+`runs/2026-12-24-twelfth-pass.rst`: RTL 3088d2a, flow 8a9443e). The top has
+been placed and routed on that partition's early views (0 violations after
+detailed routing), but its ECO route had not finished, so it has no GDS and
+no sign-off on this RTL yet.
+
+The top's figures in the table below are still from the ninth pass
+(`runs/2026-12-23-ninth-pass.rst`), on the RTL before the mends. There the
+top reached GDS with its sign-off groups passing slack in both modes at SS,
+TT and FF, routing, drc, LVS, crossings, placement, grid and power, and
+failing the IR drop (3.15% on VDD against 2%), slew at one pin (322.3 ps
+against 320 ps), clock-pin slew at TT (70.4 ps against 60 ps), the MAC
+pins' shift budgets and `port_buffers` (a 'tool:' row in `signoff/pending`,
+with `scripts/check_physical.sh` standing in). The tenth pass's fixes for
+these are in the flow and constraints, and not yet measured on a routed
+top. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
-Figures come from the ninth pass (`runs/2026-12-23-ninth-pass.rst`), on the
-RTL before the eleventh pass: the partition's from its recorded sign-off run
-and the project's scripts on it, the top's from its sign-off groups and the
-project's scripts on its final database and the sign-off's netlist and
-parasitics. The bench figures are the eleventh pass's, on the current RTL,
-in which all 12 sign-off runs of the bench pass.
+The partition's figures come from the twelfth pass
+(`runs/2026-12-24-twelfth-pass.rst`), on the current RTL: its recorded
+sign-off run and the project's scripts on its final database. The top's
+come from the ninth pass (`runs/2026-12-23-ninth-pass.rst`), on the RTL
+before the eleventh pass's mends, as do the partition's insertion delay,
+skew and scan figures, which the project's scripts measure on both levels
+together. The bench figures are the eleventh pass's, on the current RTL, in
+which all 12 sign-off runs of the bench pass.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, port clocks 941.176 ps and `clk_fab` 1000 ps | met | +8.9 ps (sign-off) | met by sign-off at every corner; +3.6 ps at `clk_fab` (final report); flat -24.8 ps at SS on 3 configuration and credit paths (`scripts/flat_timing.sh`) | ninth pass |
-| Hold in func mode at SS, TT and FF, extracted | met | +28.7, +21.9, +12.4 ps (sign-off) | met by sign-off; +19.6 ps at TT (`scripts/hold_tt.sh`); flat +30.7, +19.6, +6.2 ps | ninth pass |
-| Hold in shift mode at SS, TT and FF, extracted | met | +13.7, +14.7, +5.2 ps (sign-off) | met by sign-off; +17.7 ps at TT (`scripts/hold_tt.sh`); flat -51.0, -33.9, -25.1 ps | ninth pass |
+| Setup at SS, port clocks 941.176 ps and `clk_fab` 1000 ps | met | +5.1 ps (sign-off) | met by sign-off at every corner; +3.6 ps at `clk_fab` (final report); flat -24.8 ps at SS on 3 configuration and credit paths (`scripts/flat_timing.sh`) | partition twelfth pass, top ninth pass |
+| Hold in func mode at SS, TT and FF, extracted | met | +26.3, +19.4, +12.1 ps (sign-off); +19.4 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +19.6 ps at TT (`scripts/hold_tt.sh`); flat +30.7, +19.6, +6.2 ps | partition twelfth pass, top ninth pass |
+| Hold in shift mode at SS, TT and FF, extracted | met | +17.5, +14.7, +3.5 ps (sign-off); +14.7 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +17.7 ps at TT (`scripts/hold_tt.sh`); flat -51.0, -33.9, -25.1 ps | partition twelfth pass, top ninth pass |
 | Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.5 Gb/s | bench `+test=workload` |
 | NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
 | Insertion delay | at most 600 ps | 555.6 ps (`clk_rx` at SS) | 556.1 ps (`clk_rxP` at SS), `clk_fab` 545.4 ps | `scripts/clock_tree.sh`, ninth pass |
 | Skew | 80 ps partition, 100 ps block | 53.1 ps `clk_tx`, 34.9 ps `clk_rx`, 24.9 ps `clk_fab` | 99.5 ps `clk_fab`, 56.6 to 77.5 ps `clk_txP`, 34.9 ps `clk_rxP` at SS | `scripts/clock_tree.sh`, both levels flat, ninth pass |
 | Queue write registers after the macro's `wclk` at FF | 25 to 30 ps | | 26.1 to 28.7 ps | `scripts/clock_tree.sh`, both levels flat, ninth pass |
-| Hold buffers, share of cell area | 8% partition, 10% top | 1.90% | 3.07% | `scripts/check_physical.sh`, ninth pass |
-| Utilization, placed | 58% partition, 52% top | 57.8% | 51.1% | `scripts/check_physical.sh`, ninth pass |
-| Outline | 2:1 | 114.5 x 224.6 um (1.962) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, ninth pass |
-| SLVT share of cells | at most 28% | 0.37% | 0.44% | `scripts/check_physical.sh`, ninth pass |
-| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 60,459 (sign-off) | 50,266 | partition ninth pass, top eleventh pass |
+| Hold buffers, share of cell area | 8% partition, 10% top | 2.30% | 3.07% | `scripts/check_physical.sh`, partition twelfth pass, top ninth pass |
+| Utilization, placed | 58% partition, 52% top | 57.0% | 51.1% | `scripts/check_physical.sh`, partition twelfth pass, top ninth pass |
+| Outline | 2:1 | 115.6 x 226.8 um (1.963) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, partition twelfth pass, top ninth pass |
+| SLVT share of cells | at most 28% | 0.24% | 0.44% | `scripts/check_physical.sh`, partition twelfth pass, top ninth pass |
+| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 69,702 (sign-off) | 50,266 | partition twelfth pass, top eleventh pass |
 | Scan chains shifted end to end | every chain | 2 of 2 (6,665 stages each) | 8 of 8 at the top (1,658 and 1,659 stages) and 8 of 8 flat (8,323 and 8,324) | `scripts/scan_shift.sh`, ninth pass |
-| Static IR drop | 1% partition, 2% top | 0.68% VDD, 0.78% VSS (sign-off) | 3.15% VDD (sign-off's IR check, VSS not finished); the tenth pass's grid, estimated on its clock-tree database, 1.61% VDD and 1.55% VSS | ninth pass, tenth pass |
+| Static IR drop | 1% partition, 2% top | 0.41% VDD, 0.36% VSS (sign-off) | 3.15% VDD (sign-off's IR check, VSS not finished); the tenth pass's grid, estimated on its clock-tree database, 1.61% VDD and 1.55% VSS | partition twelfth pass, top ninth and tenth passes |
 
 ## Using it
 
@@ -112,10 +116,11 @@ Closed so far: the specification and review table, the pipeline model, the
 RTL of both levels at full size with slot and destination credits on the
 fabric ingress, the testbench and reference model (all 12 sign-off runs
 pass, with the stall of one class inside `stall_port`, and the extra run
-`session_wrap` passes session 255), and the constraints of both modes. Open,
+`session_wrap` passes session 255), the constraints of both modes, and the
+partition's layout, which gives SIGNOFF PASS on the current RTL. Open,
 each with its figure in `signoff/pending` or the run records:
 
-- the layout of both levels on the current RTL, and their sign-off;
+- the top's ECO, GDS and sign-off on the current RTL (the partition passes);
 - the top's IR drop, clock-pin slew at TT, slew at one pin and the MAC
   pins' shift budgets, whose fixes have not been measured on a routed top;
 - flat timing across both levels: func setup at SS by 24.8 ps and shift
