@@ -39,6 +39,10 @@ swaps only, so no route:
    eco: shift_FF, 15 cells swapped to RVT, 0 endpoints left for delay cells
    eco: no net to route, wrote build/sut_port/5_3_eco.odb
 
+.. image:: 2026-12-24-twelfth-pass/sut_port_final.png
+   :alt: Partition after fill, twelfth pass: the two replay macros along the
+         lower west and east edges, and the registers coloured by unit
+
 The make rule's second round was run by hand with ``ROUND=2`` from the kept
 first round, which is what ``make sut_port`` does from a clean build.
 
