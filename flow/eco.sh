@@ -48,6 +48,26 @@ route_changes() {
   exit 1
 }
 
+# Route again the nets and cells that a route left in violation, up to
+# twice. The top's ECO route ended with 6 shorts on M2 at two cells that
+# the slew session had sized, against wires of nets that it kept.
+repair_violations() {
+  local report=$dir/reports/eco_drc.rpt
+  for attempt in 1 2; do
+    [ -s $report ] || return 0
+    local nets=$(grep -o 'net:[^ ]*' $report | cut -d: -f2 | sort -u | tr '\n' ' ')
+    local cells=$(grep -o 'inst:[^ ]*' $report | cut -d: -f2 | sort -u | tr '\n' ' ')
+    echo "eco: $(grep -c '^violation type' $report) violations left, routed again with their nets and cells"
+    cp $dir/5_3_eco.odb $dir/5_3_eco_violations.odb
+    LEVEL=$LEVEL INPUT=5_3_eco_violations.odb OUTPUT=5_3_eco.odb CLEAR_INSTANCES="$cells" CLEAR_NETS="$nets" ALL_WIRES=0 \
+      $OPENROAD flow/eco_route.tcl 2>&1 | tee $dir/logs/5_3_eco_violations_$attempt.log | progress
+  done
+  if [ -s $report ]; then
+    echo "eco: $(grep -c '^violation type' $report) violations left after two more routes, see $report"
+    exit 1
+  fi
+}
+
 if [ -z "$SESSIONS" ]; then
   echo "eco: no sessions, the routed database taken as it is"
   cp $dir/5_2_route.odb $dir/5_3_eco.odb
@@ -61,6 +81,7 @@ if [ "${ROUND:-1}" = 1 ]; then
   run_sessions 1 5_2_route.odb
   route_changes 1 $input
   if [ "$all_wires" = 0 ]; then
+    repair_violations
     exit 0
   fi
   cp $dir/5_3_eco.odb $dir/5_3_eco_round1.odb
@@ -69,6 +90,7 @@ fi
 echo "eco: the first round's route took up every wire, so the sessions run again on its database"
 run_sessions 2 5_3_eco_round1.odb
 route_changes 2 $input
+repair_violations
 if [ "$all_wires" = 1 ]; then
   echo "eco: the second round's route took up every wire too, so the final report's slack has not been repaired"
 fi

@@ -9,6 +9,9 @@ read_db $out/$::env(INPUT)
 set_routing_layers -signal $signal_min_layer-$top_layer -clock $clock_min_layer-$top_layer
 set block [ord::get_db_block]
 
+# Drop the last route's violations, which only a route of this session writes again
+file delete -force $out/reports/eco_drc.rpt
+
 # Destroy the wires of every net on the instances whose pins stopped an
 # earlier try. The router can find a pin of an untouched cell without an
 # access point (DRT-1231) once a new neighbour or a rerouted net takes it,
@@ -60,6 +63,28 @@ foreach inst $near {
   }
 }
 puts "eco: [llength $stopped] instances from earlier tries, [llength $near] cells near them, $destroyed more nets to route"
+
+# Destroy the wires of the nets that a route left in violation
+if {[info exists ::env(CLEAR_NETS)]} {
+  set cleared_nets 0
+  foreach name [split [string trim $::env(CLEAR_NETS)]] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name in $::env(INPUT)"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared_nets
+    }
+  }
+  puts "eco: $cleared_nets nets in violation to route again"
+}
 
 # Take up every signal wire on the last try, and route the whole block again
 # on the new guides, where taking up the stopped pins' nets was not enough
