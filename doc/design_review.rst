@@ -45,7 +45,8 @@ Findings on the plan
        twice, the queue refills to 113 to 128 entries, as far as the destination
        credits allow), ``+test=reset_fab`` (a data frame
        held at the MAC across a reset of 12 cycles ends, cut, with an
-       uninverted FCS)
+       uninverted FCS, and a reset of 2 cycles just after a data frame
+       reaches ``mac_rx0`` delivers none of its entries)
    * - R3
      - No replay timer. When the last frame before an idle period fails its
        FCS, or its NAK is lost, no later frame shows the gap and the frame is
@@ -54,7 +55,9 @@ Findings on the plan
      - Replay timer (``REPLAY_TIMEOUT``), NAK on a bad FCS and on
        ``mac_rx_error``, and NAK repeated every ``NAK_RETRY`` while a gap
        persists.
-     - ``+test=errors`` (dropped last frame, lost NAK), link model
+     - ``+test=errors`` (dropped last frame, lost NAK), ``+test=nak``
+       (129 NAK requests while ``mac_tx0_ready`` is low give two NAK frames),
+       link model
    * - R4
      - Acknowledgements, NAKs and credits shared one handshake crossing. A NAK
        behind a data frame waits for the transfer in progress, about 20 port
@@ -274,7 +277,8 @@ under its counterexamples.
        kept values.
      - Link model, ``+test=reset_ports``, ``+test=reset_fab`` (a grant
        raised 32 above the initial credit before a reset of ``clk_fab`` is
-       not used after it)
+       not used after it), ``+test=restart_tx0`` (a restart request of a new
+       far session followed by a late copy releases no unacknowledged frame)
    * - M2
      - A port whose ``clk_tx`` was reset took its old session again, came up
        on the far end's old echo, and released a frame on an acknowledgement
