@@ -2700,6 +2700,7 @@ module biberach_sut_tb;
       "reset_ports": test_reset_ports();
       "restart_tx0": test_restart_tx0();
       "restart_pair": test_restart_pair();
+      "restart_twice": test_restart_twice();
       "stall_port": test_stall_port();
       "reset_nak": test_reset_nak();
       "reset_nak_request": test_reset_nak_request();
@@ -4933,6 +4934,7 @@ module biberach_sut_tb;
     end
     dropped_at_restart(2, 13);
     dropped_at_restart(1, 18);
+    restart_twice(3);
     restart_pair(0);
     final_checks("restart of one end");
     check_counters(0);
@@ -5129,6 +5131,115 @@ module biberach_sut_tb;
                     $sformatf("FRAMES_DROPPED_TX_%0d", port));
     expect_register(port_register(far_port, REG_FRAMES_DROPPED_TX), (far_dropped_before + 32'(far_outstanding)) & 32'hFFFF,
                     $sformatf("FRAMES_DROPPED_TX_%0d", far_port));
+  endtask
+
+  // True when a time falls within 5 ps of a clk_fab edge
+  function automatic bit near_fab_edge(realtime at);
+    real half;
+    real past;
+    half = fab_period / 2.0;
+    past = at - half * $floor(at / half);
+    return past < 0.005 || half - past < 0.005;
+  endfunction
+
+  // Two short pulses of rst_rxP_n, each seen by exactly one clk_tx edge and with one edge between them,
+  // restart the transmitter twice with one cycle between the restarts. The frames that the first restart
+  // drops must not be released again by the second, so with acknowledgements withheld afterwards the port
+  // must still stop at the 28 full frames that the replay buffer holds.
+  task automatic restart_twice(int port);
+    int frames_before;
+    int outstanding;
+    int tries;
+    realtime rx_edge;
+    realtime tx_edge;
+    realtime window;
+    realtime started;
+    bit found;
+    traffic_stop();
+    drain("idle before two restarts one cycle apart");
+
+    // Leave full frames outstanding
+    withhold_acks(port, 1);
+    wait_fab(100);
+    frames_before = trackers[port].new_frames;
+    for (int frame = 0; frame < 12; frame++) begin
+      push_entries(port, frame % DESTINATIONS, 8);
+    end
+    started = $realtime;
+    while (trackers[port].new_frames - frames_before < 12 && $realtime - started < 3000.0) begin
+      wait_fab(10);
+    end
+    wait_fab(50);
+    outstanding = sequence_distance(trackers[port].oldest_known, trackers[port].next_sequence);
+
+    // Find a clk_tx edge well inside a clk_rx cycle, and pulses that keep off the clk_fab edges
+    found = 0;
+    for (tries = 0; tries < 2000 && !found; tries++) begin
+      @(posedge clk_rx[port]);
+      rx_edge = $realtime;
+      @(posedge clk_tx[port]);
+      tx_edge = $realtime;
+      window = rx_edge + RX_PERIOD - tx_edge;
+      found = tx_edge - rx_edge >= 0.02 && window >= 0.03;
+      for (int pulse = 0; pulse < 2 && found; pulse++) begin
+        for (int step = 1; step <= 2; step++) begin
+          if (near_fab_edge(tx_edge + 2.0 * pulse * TX_PERIOD + step * window / 3.0)) begin
+            found = 0;
+          end
+        end
+      end
+    end
+    if (!found) begin
+      check_fail($sformatf("port %0d: no clk_tx edge found for the pulses of rst_rx%0d_n", port, port));
+      withhold_acks(port, 0);
+      return;
+    end
+    note($sformatf("port %0d: %0d frames outstanding, two pulses of rst_rx%0d_n %0.3f ns after clk_tx edges two cycles apart",
+                   port, outstanding, port, window / 3.0));
+
+    // Pulse the pin after this clk_tx edge and after the second one from it
+    // The first restart gets no request out before the second, so the session steps by two.
+    ledger.allow_loss(port ^ 1, 1, ENTRY_LOSSABLE, $realtime - 100.0);
+    trackers[port].sessions_skipped = 1;
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      if (pulse == 1) begin
+        repeat (2) @(posedge clk_tx[port]);
+      end
+      #(window / 3.0);
+      rst_rx_n[port] = 1'b0;
+      #(window / 3.0);
+      rst_rx_n[port] = 1'b1;
+    end
+    wait_ns(100.0);
+    withhold_acks(port, 0);
+    wait_links_up();
+    drain($sformatf("two restarts of port %0d one cycle apart", port));
+
+    // Fill the replay buffer again
+    withhold_acks(port, 1);
+    for (int destination = 0; destination < CLASSES; destination++) begin
+      push_entries(port, destination, 40);
+    end
+    wait_ns(1500.0);
+    outstanding = sequence_distance(trackers[port].oldest_known, trackers[port].next_sequence);
+    note($sformatf("port %0d stopped with %0d frames of 9 beats outstanding after the two restarts", port, outstanding));
+    if (outstanding != 28) begin
+      check_fail($sformatf("port %0d stopped with %0d full frames outstanding after two restarts one cycle apart, the replay buffer holds 28",
+                           port, outstanding));
+    end
+    withhold_acks(port, 0);
+    drain($sformatf("full replay buffer after two restarts of port %0d", port));
+    close_ledger($sformatf("two restarts of port %0d one cycle apart", port));
+  endtask
+
+  task automatic test_restart_twice();
+    bring_up();
+    set_all_ports(REG_FILL_TIMEOUT, 64);
+    set_all_ports(REG_CONTROL_INTERVAL, 150);
+    set_all_ports(REG_REPLAY_TIMEOUT, 600);
+    restart_twice(3);
+    final_checks("two restarts one cycle apart");
+    check_counters(0);
   endtask
 
   // A restart request of a new far session, and right behind it one of the recorded far session that echoes

@@ -692,6 +692,9 @@ package sut_reference;
     realtime far_heard_time = -1.0;
     bit expect_restart_request = 0;
 
+    // Restarts that leave no restart request of their own, as two restarts a cycle apart do
+    int sessions_skipped = 0;
+
     // Counts
     int new_frames = 0;
     int replayed_frames = 0;
@@ -763,9 +766,11 @@ package sut_reference;
               check_fail($sformatf("%s: session went from 255 to %0d, expected 1, or 0 once re-based", where,
                                    header.session));
             end
-          end else if (header.session != (session + 1) % 256) begin
-            check_fail($sformatf("%s: session went from %0d to %0d, expected one more", where, session, header.session));
+          end else if (header.session != (session + 1 + sessions_skipped) % 256) begin
+            check_fail($sformatf("%s: session went from %0d to %0d, expected %s", where, session, header.session,
+                                 sessions_skipped == 0 ? "one more" : $sformatf("%0d more", 1 + sessions_skipped)));
           end
+          sessions_skipped = 0;
         end
         if (header.kind != int'(TYPE_RESTART)) begin
           check_fail($sformatf("%s: new session %0d opened without a restart request", where, header.session));
