@@ -135,7 +135,7 @@ entry per cycle, its owed credits wait.
        than the sixteenth ``clk_fab`` cycle after the release, and every port
        out of its own reset has returned all 8 by the twenty-third. These
        bounds hold with each ``clk_txP`` at its nominal period and a reset of
-       at least 10 cycles. The bench measures 13 or 14 and 21.
+       at least 10 cycles. The bench measures 13 or 14 and 21 or 22.
    * - After the first release of ``rst_fab_n`` at power-up
      - As above, but with the first credit no later than the twenty-fifth
        cycle and all 8 by the thirty-second, when the flops start in any
