@@ -108,8 +108,7 @@ estimates, and the shift-mode hold at FF (+3.5 ps) lies within the 4 to
 6 ps by which flat timing has read partition hold worse than the partition
 alone. The partition's own scripts on this database are given below.
 
-The partition's draw of mutants has five survivors, none yet answered by a
-better test: 17 (a receive FIFO entry's clock gate clocked by the
+The partition's draw of mutants has five survivors: 17 (a receive FIFO entry's clock gate clocked by the
 inverted clock), 22 (the queue flush handshake's answer never raised on the
 read side), 94 (the replay buffer's oldest start loaded without a valid
 account), 105 (the replay timer firing with nothing outstanding) and 109
@@ -206,5 +205,42 @@ padding the database instances. The second attempt:
        untouched, and the router's pin access had found an access point for
        every pin before it started.
        The third try, with the nets of both registers and of their
-       neighbours taken up, passed that point in its first iteration and was
-       running when this record was written.
+       neighbours taken up, routed in 38 min but ended its iterations with
+       6 shorts on M2 at two registers that the slew session had sized
+       (``g_writer[2].u_queue_writer.queue_append_valid`` and
+       ``write_data[229]``), against wires of nets that it kept
+   * - Route of the violations (7eb34c8)
+     - the 6 nets and both registers' neighbourhoods taken up, 27 nets
+       routed: 217, 11, 9 and 0 violations by iteration, 1,222,969 um of
+       wire
+
+The final stage then wrote the GDS. Its report, with both corners in one
+session, reads setup +5.5 ps at ``clk_fab`` and hold +31.0 ps at SS,
+3,297 hold buffers (3.12%). Its FF hold (-174.7 ps) is the known effect of
+that session's mixed corners on the MAC clocks, which the ECO's sessions
+and the sign-off time one corner at a time.
+
+.. image:: 2026-12-24-twelfth-pass/biberach_sut_final.png
+   :alt: Top level after fill, twelfth pass: the four partitions along the
+         south edge, the queue macros above them and the top's cells
+
+The top's sign-off was not run on this database in this pass, nor were the
+project's scripts that read both levels (scan shift, flat timing, clock
+tree, TT hold at the top). ``signoff run --only
+lock,design,bench,coverage,mutants`` on the top with the bench of 71d7785
+passes: bench 23 of 23, lines 99.6%, branches 98.5%, mutants 28 of 30 and
+19 of 20, with 16 and 28 left as above.
+
+Mutant 94 of the partition's draw is caught by ``restart_twice``
+(bdeeeb4), inside ``restart_tx0``: two restarts of port 3 one ``clk_tx``
+cycle apart must not return the beats of the dropped frames twice. On the
+mutant port 3 goes on past the 28 frames that its replay buffer holds.
+Mutants 17, 22, 105 and 109 of that draw are still alive. By argument, 105
+is redundant (the replay timer is cleared in any cycle with nothing
+outstanding), 109 changes only reads that the framer discards during a
+flush, 17 writes a receive FIFO entry half a cycle early with the same
+value, and 22 ends the queue flush one ``clk_tx`` cycle early, so the first
+slot credit after a reset of ``clk_fab`` comes after 12 cycles where the
+interface allows 6 to 16. None of these was proved by the sign-off
+command. The bench with ``restart_twice`` has not yet been through the
+sign-off's mutants.

@@ -556,10 +556,10 @@ DRC are not reached before routing.
    * - 2026-12-24 twelfth pass, top on the final partition's early views
      - 3088d2a (RTL), 8a9443e (flow)
      - ``biberach_sut``
-     - detailed route (0 violations); ECO route under way
-     - -7.9 (global route)
-     - -7.9
-     - not reached; 3,297 hold buffers (3.12%) after repair
+     - GDS, not signed off
+     - +5.5 (final report)
      - 0
-     - router 0
+     - +31.0 ps at SS (final report); 3,297 hold buffers (3.12%)
+     - 0
+     - router 0 after the ECO route of the violations
      - 10,844 (global route)

@@ -26,9 +26,10 @@ The partition's shift constraints now derate the `clk_fab` trunk.
 
 On this RTL the partition gives SIGNOFF PASS (twelfth pass,
 `runs/2026-12-24-twelfth-pass.rst`: RTL 3088d2a, flow 8a9443e). The top has
-been placed and routed on that partition's early views (0 violations after
-detailed routing), but its ECO route had not finished, so it has no GDS and
-no sign-off on this RTL yet.
+been placed and routed on that partition's early views and repaired on its
+final views, and has a GDS (final report: setup +5.5 ps, hold +31.0 ps at
+SS), but its sign-off and the project's scripts have not been run on this
+RTL yet.
 
 The top's figures in the table below are still from the ninth pass
 (`runs/2026-12-23-ninth-pass.rst`), on the RTL before the mends. There the
@@ -120,7 +121,8 @@ pass, with the stall of one class inside `stall_port`, and the extra run
 partition's layout, which gives SIGNOFF PASS on the current RTL. Open,
 each with its figure in `signoff/pending` or the run records:
 
-- the top's ECO, GDS and sign-off on the current RTL (the partition passes);
+- the top's sign-off on the current RTL (the partition passes), and the
+  project's scripts that read both levels;
 - the top's IR drop, clock-pin slew at TT, slew at one pin and the MAC
   pins' shift budgets, whose fixes have not been measured on a routed top;
 - flat timing across both levels: func setup at SS by 24.8 ps and shift
