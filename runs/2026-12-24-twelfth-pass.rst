@@ -224,8 +224,21 @@ and the sign-off time one corner at a time.
    :alt: Top level after fill, twelfth pass: the four partitions along the
          south edge, the queue macros above them and the top's cells
 
-The top's sign-off was not run on this database in this pass, nor were the
-project's scripts that read both levels (scan shift, flat timing, clock
+A run of the top's sign-off limited to timing, ``signoff run
+signoff/biberach_sut.toml --only lock,design,parasitics,slack,clocks,electrical
+-j 10 --out build/signoff/top-timing``, started on this GDS at 18:07:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1773 s
+   PASS  slack        45 of 45 items passed, 1774 s
+           note: paths that touch fakeregfile_128x64 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: sut_port
+
+Setup and hold pass in both modes at SS, TT and FF on the partition's final
+views. Its clocks and electrical groups were still running when this record
+was written. The top's whole sign-off was not run on this database in this
+pass, nor were the project's scripts that read both levels (scan shift, flat timing, clock
 tree, TT hold at the top). ``signoff run --only
 lock,design,bench,coverage,mutants`` on the top with the bench of 71d7785
 passes: bench 23 of 23, lines 99.6%, branches 98.5%, mutants 28 of 30 and
