@@ -95,10 +95,10 @@ $$($(1)_dir)/5_2_route.odb: $$($(1)_dir)/route.stamp | $$($(1)_dir)/5_1_grt.odb
 
 $$($(1)_dir)/eco.stamp: $$($(1)_dir)/route.stamp flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/report.tcl flow/stage_reports.tcl flow/closing.tcl $$($(1)_sdc) $$($(1)_settings) $$($(1)_final_views) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ cat $$(filter-out FORCE,$$^); echo "sessions: $$($(1)_eco_sessions)"; } | sha256sum > $$@.new
+	@{ cat $$(filter-out FORCE,$$^); echo "sessions: $$($(1)_eco_sessions) route: $$($(1)_eco_route)"; } | sha256sum > $$@.new
 	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; echo "$$@: inputs changed"; fi
 $$($(1)_dir)/5_3_eco.odb: $$($(1)_dir)/eco.stamp | $$($(1)_dir)/5_2_route.odb
-	LEVEL=$(1) SESSIONS="$$($(1)_eco_sessions)" OPENROAD="$(OPENROAD_LATE)" flow/eco.sh
+	LEVEL=$(1) SESSIONS="$$($(1)_eco_sessions)" ECO_ROUTE=$$($(1)_eco_route) OPENROAD="$(OPENROAD_LATE)" flow/eco.sh
 
 $$($(1)_dir)/final.stamp: $$($(1)_dir)/eco.stamp flow/finish.tcl flow/extract.tcl flow/final_report.tcl flow/report.tcl flow/stage_reports.tcl flow/closing.tcl $$($(1)_sdc) $$($(1)_settings) $$($(1)_gds_inputs) FORCE
 	$$(stamp)
@@ -157,6 +157,9 @@ biberach_sut_shift_hold_sessions := SS FF
 # as it is.
 sut_port_eco_sessions := slew:SS setup:SS+FF func:SS func:FF shift:SS shift:FF
 biberach_sut_eco_sessions := slew:SS func:SS func:FF shift:SS shift:FF setup:SS+FF
+# The ECO's route: the changed nets, or every wire (see flow/eco.sh)
+sut_port_eco_route := every
+biberach_sut_eco_route := changed
 
 # The top repairs after global routing without the router's incremental mode
 sut_port_grt := flow/grt.tcl

@@ -24,12 +24,17 @@ run_sessions() {
 # Route the sessions' new nets. The router can stop on a pin of an untouched
 # cell without an access point (DRT-1231): take up the nets around it and try
 # again, and on the last try route every wire.
+# With ECO_ROUTE=every the first try routes every wire. The partition's routed
+# database reads back with about 890 markers of the router's own, metal
+# spacing on M1 and M2 inside single nets, which its first 37-minute iteration
+# of a route of the new nets alone left standing.
 route_changes() {
   local round=$1
   local input=$2
   local tag=5_3_eco$([ $round = 1 ] || echo $round)
   local stopped=
-  for attempt in 1 2 3 4; do
+  local first=$([ "${ECO_ROUTE:-changed}" = every ] && echo 4 || echo 1)
+  for attempt in $(seq $first 4); do
     local log=$dir/logs/${tag}_route_$attempt.log
     all_wires=$([ $attempt = 4 ] && echo 1 || echo 0)
     if LEVEL=$LEVEL INPUT=$input OUTPUT=5_3_eco.odb CLEAR_INSTANCES="$stopped" ALL_WIRES=$all_wires \
