@@ -2,9 +2,9 @@
 
 # Earliest and latest arrival of clk_fab at the partitions' pins from the top
 # level's trunk, in ps at each corner, without derates, as the top's
-# clock-tree check measured them in the twelfth pass (u_port3 earliest,
-# u_port1 latest). The plan's trunk budget is 380 ps.
-set clock_trunk_range {SS {363.4 381.8} TT {286.0 302.5} FF {242.6 258.1}}
+# clock-tree check measured them on its routed database of the fourteenth
+# pass (u_port3 earliest, u_port1 latest). The plan's trunk budget is 380 ps.
+set clock_trunk_range {SS {352.9 371.6} TT {277.1 293.7} FF {234.7 250.0}}
 
 # Their mean, which the port clocks' delay lines aim at
 set clock_trunk_arrival {}

@@ -1086,7 +1086,7 @@ where there is no trunk, in the partition.
    leaf, and their clock pins missed the 60 ps slew limit at TT (66.8 ps).
 7. In the partition, ``clk_tx`` and ``clk_rx`` each get a line of BUFx4 at
    their port, so that their registers arrive with ``clk_fab``'s registers
-   plus the mean of the top's trunk delays to the partition pins (372.6 ps
+   plus the mean of the top's trunk delays to the partition pins (362.3 ps
    at SS, ``constraints/sut_port_trunk.tcl``). In scan shift the three clocks are
    one, and without the lines every path from a port clock's register into a
    ``clk_fab`` register missed hold by up to 213 ps at SS in flat timing
