@@ -584,3 +584,23 @@ DRC are not reached before routing.
      - 0
      - not reached
      - 10,782 (global route)
+   * - 2026-12-25 fourteenth pass, top on the partition's early views
+     - afa8c0c (RTL), 4bb04f3 (flow)
+     - ``biberach_sut``
+     - detailed route; ``clk_fab`` trunk measured (352.9 to 371.6 ps at SS)
+     - -12.4 (global route)
+     - -17.1
+     - +27.1 ps at SS (global route)
+     - 0
+     - 0 after detailed route
+     - 10,782 (global route)
+   * - 2026-12-25 fourteenth pass, partition ECO
+     - afa8c0c (RTL), f42ed12 (flow)
+     - ``sut_port``
+     - ECO route of every wire after the first round of sessions
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 after the ECO's route
+     - not measured

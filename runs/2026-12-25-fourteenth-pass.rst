@@ -1,0 +1,134 @@
+Fourteenth pass, 2026-12-25
+===========================
+
+This pass routes the top on the partition's early views, measures the
+``clk_fab`` trunk on it, and takes the partition of the thirteenth pass from
+its routed database through a new ECO to its final database, on the RTL of
+afa8c0c. The thirteenth pass's build folder was still on the machine.
+OpenROAD stages use 8 threads after placement.
+
+Top: detailed route
+-------------------
+
+The top's detailed route ran alone on the global route of 4bb04f3:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 20:22:33, elapsed time = 02:47:04, memory = 31718.25 (MB), peak = 34037.86 (MB)
+   route: wrote build/biberach_sut/5_2_route.odb
+
+Violations by iteration were 41,066, 10,792, 9,483, 559, 41, 11, 10, 10 and
+0, for 1,226,317 um of wire and 1,030,793 vias (twelfth pass: 34,184 after
+the first iteration, 1,224,199 um, 2 h 14 min, peak 29.1 GB).
+
+.. image:: 2026-12-25-fourteenth-pass/biberach_sut_route.png
+   :alt: Top level after detailed routing, fourteenth pass: the four
+         partitions along the south edge, the queue macros above them and the
+         top's registers coloured by unit
+
+The ``clk_fab`` trunk
+---------------------
+
+``scripts/clock_tree.sh`` read the top's routed database (its own
+extraction, one SPEF for every corner) flat with the partition's routed
+netlist and SPEF. The check passes at SS, TT and FF. The trunk reaches the
+partition pins about 10 ps earlier than on the twelfth pass's top:
+
+.. list-table:: ``clk_fab`` at the partition pins, no derates, ps
+   :header-rows: 1
+
+   * - Corner
+     - ``u_port0``
+     - ``u_port1``
+     - ``u_port2``
+     - ``u_port3``
+     - Twelfth pass
+   * - SS
+     - 369.0
+     - 371.6
+     - 362.5
+     - 352.9
+     - 363.4 to 381.8
+   * - TT
+     - 290.4
+     - 293.7
+     - 285.7
+     - 277.1
+     - 286.0 to 302.5
+   * - FF
+     - 245.9
+     - 250.0
+     - 242.6
+     - 234.7
+     - 242.6 to 258.1
+
+.. code-block:: text
+
+   corner domain           sinks      min      max     mean     skew  partition      pin   inside
+   SS     clk_fab          18502    452.4    543.0    494.4     90.6       26.3    371.6    137.4
+   SS     clk_tx1           6868    498.8    546.5    512.1     47.7       37.6        -        -
+   SS     clk_rx0           5340    492.1    538.9    522.2     46.8       46.8        -        -
+   FF     memory_lead         16     26.2     28.6  write registers after the memory write clock
+
+``constraints/sut_port_trunk.tcl`` now carries these figures (3c6d414), so
+the partition's shift constraints give ``clk_scan_fab`` 335.3 ps early and
+390.2 ps late at SS. The partition's stages up to its detailed route were
+kept from the thirteenth pass, whose tree aimed the port clocks' delay lines
+at the earlier mean (372.6 ps at SS, now 362.3 ps); a clean ``make`` builds
+them on the new figures.
+
+Partition: the ECO's route
+--------------------------
+
+A route of the three delay cells' six nets could not be made to converge in
+the thirteenth pass. The reason is now clear. The router's own check
+(``drt::check_drc``) on a 20 by 20 um window of the unchanged routed
+database finds 18 markers, each on a single net: metal spacing, end-of-line
+and corner spacing on M2 between a net's own via enclosures and wire ends.
+The router reported 0 violations before it wrote that database, so these
+come from its write-back, and a route that keeps the other nets' wires reads
+them again (887 over the partition). The twelfth pass's partition, routed
+and written the same way, passed the sign-off's drc, which runs the kit's
+deck on the GDS. The same check over the whole partition ran out of memory
+at 40 GB beside the top's route.
+
+``flow/eco.sh`` now goes straight to the route of every wire where the
+level's settings ask for it (``sut_port_eco_route = every``, f42ed12). Each
+partial try costs at least 37 minutes, and the eleventh, twelfth and
+thirteenth passes all ended on the route of every wire. The route of the
+first round's database (three delay cells, 76 RVT swaps) ran beside the top's
+trunk measurement and, for 30 minutes, the partition's gate-level bench:
+
+.. code-block:: text
+
+   eco: every signal wire taken up, 79048 nets to route
+   [INFO DRT-0267] cpu time = 17:58:58, elapsed time = 02:24:28, memory = 25464.39 (MB), peak = 28497.72 (MB)
+   eco: wrote build/sut_port/5_3_eco.odb
+
+Violations by iteration were 21,990, 3,204, 2,039, 45, 9, 5, 5 and 0, for
+582,302 um of wire and 868,223 vias. The second round of sessions, on this
+database and with the new trunk figures, was started by hand
+(``ROUND=2 flow/eco.sh``), as ``make sut_port-eco`` does after a route of
+every wire.
+
+Partition: bench
+----------------
+
+``signoff run signoff/sut_port.toml --only lock,design,bench,coverage,mutants
+-j 6`` on the current RTL and bench:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 1416 s
+           note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 1437 s
+   PASS  mutants      2 of 2 items passed, 3448 s
+           note: survivor 17 (all): rtl/sut_clock_gate.sv:9: u_rx_fifo.g_entry[0].u_gate.clk inverted at pin CLK of u_rx_fifo.g_entry[9].u_gate.u_icg
+           note: survivor 23 (all): rtl/sut_flush_handshake.sv:109: u_queue_flush.answer stuck at 0 in 'read_flush <= 1'b0;', in the logic of u_queue_flush.answer
+           note: survivor 106 (control): rtl/sut_replay.sv:191: 'outstanding != 7'd0' stuck at 1 in 'replay_expired && (outstanding != 7'd0)', in the logic of u_transmitter.u_replay.timer_fire
+
+The draw on this RTL has three survivors, the same faults as the twelfth
+pass's 17, 22 and 105. A run of ``size,equiv,rtl,structure,crossings,gatesim``
+passed size (2 of 2); equiv, rtl, structure and crossings need the final
+database, and gatesim was stopped after 30 minutes to give its cores to the
+route.

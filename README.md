@@ -29,14 +29,17 @@ On RTL 3088d2a the partition gave SIGNOFF PASS (twelfth pass,
 on that partition (final report: setup +5.5 ps, hold +31.0 ps at SS)
 without its sign-off. Since then afa8c0c has changed the partition's
 scheduler and framer, so that a frame picked before a link restart goes
-back to its list, and the partition's shift constraints take the trunk's
-early and late arrival from the twelfth pass's top (6eabe89). Neither level
-has been laid out to GDS on the current RTL: the thirteenth pass
-(`runs/2026-12-25-thirteenth-pass.rst`) routed the partition, whose ECO
-route had not converged when it ended, and took the top through global
-routing. `make` builds both levels from a clean checkout, and takes longer
-than one working session on this machine, since the two levels' detailed
-routes cannot run side by side in 48 GB.
+back to its list. Neither level has been laid out to GDS on the current
+RTL. The fourteenth pass (`runs/2026-12-25-fourteenth-pass.rst`) routed the
+top on the partition's early views (0 violations) and routed the partition
+again with its ECO's cells, every wire (0 violations). The partition's
+shift constraints now take the trunk's early and late arrival from that
+routed top (3c6d414), where the clock-tree check passes at SS, TT and FF
+(371.6 ps at the latest partition pin against 380 ps). The partition's
+second round of ECO sessions, both levels' final stages and their sign-off
+were not finished in that pass. `make` builds both levels from a clean
+checkout, and takes longer than one working session on this machine, since
+the two levels' detailed routes cannot run side by side in 48 GB.
 
 The top's figures in the table below are still from the ninth pass
 (`runs/2026-12-23-ninth-pass.rst`), on the RTL before the mends. There the
