@@ -36,9 +36,9 @@ route_changes() {
   local first=$([ "${ECO_ROUTE:-changed}" = every ] && echo 4 || echo 1)
   for attempt in $(seq $first 4); do
     local log=$dir/logs/${tag}_route_$attempt.log
-    all_wires=$([ $attempt = 4 ] && echo 1 || echo 0)
-    if LEVEL=$LEVEL INPUT=$input OUTPUT=5_3_eco.odb CLEAR_INSTANCES="$stopped" ALL_WIRES=$all_wires \
+    if LEVEL=$LEVEL INPUT=$input OUTPUT=5_3_eco.odb CLEAR_INSTANCES="$stopped" ALL_WIRES=$([ $attempt = 4 ] && echo 1 || echo 0) \
         $OPENROAD flow/eco_route.tcl 2>&1 | tee $log | progress; then
+      all_wires=$(grep -q '^eco: every signal wire taken up' $log && echo 1 || echo 0)
       return 0
     fi
     local pin=$(grep -o -m1 'Pin [^ ]* does not have access point' $log | cut -d' ' -f2)

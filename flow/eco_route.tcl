@@ -86,10 +86,22 @@ if {[info exists ::env(CLEAR_NETS)]} {
   puts "eco: $cleared_nets nets in violation to route again"
 }
 
+# Count the nets that have pins to join and no wires
+proc count_open_nets {block} {
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr open
+    }
+  }
+  return $open
+}
+
 # Take up every signal wire on the last try, and route the whole block again
-# on the new guides, where taking up the stopped pins' nets was not enough
+# on the new guides, where taking up the stopped pins' nets was not enough.
+# Where the sessions left no net to route, every wire stays.
 set all_wires [expr {[info exists ::env(ALL_WIRES)] && $::env(ALL_WIRES)}]
-if {$all_wires} {
+if {$all_wires && [count_open_nets $block] > 0} {
   set destroyed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -140,12 +152,7 @@ proc trim_pins {block} {
 
 # Write the database as it is where every net kept its wires, as after an
 # ECO of threshold-voltage swaps alone
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-    incr open_nets
-  }
-}
+set open_nets [count_open_nets $block]
 puts "eco: [trim_pins $block] pins trimmed to their tracks"
 if {$open_nets == 0} {
   write_db $out/$::env(OUTPUT)
