@@ -106,10 +106,44 @@ trunk measurement and, for 30 minutes, the partition's gate-level bench:
    eco: wrote build/sut_port/5_3_eco.odb
 
 Violations by iteration were 21,990, 3,204, 2,039, 45, 9, 5, 5 and 0, for
-582,302 um of wire and 868,223 vias. The second round of sessions, on this
-database and with the new trunk figures, was started by hand
-(``ROUND=2 flow/eco.sh``), as ``make sut_port-eco`` does after a route of
-every wire.
+582,302 um of wire and 868,223 vias.
+
+The second round of sessions ran on this database with the new trunk
+figures, started by hand (``ROUND=2 flow/eco.sh``) as ``make sut_port-eco``
+does after a route of every wire. No session in either mode found an
+endpoint under 5 ps of hold at SS or FF, so the three delay cells and the
+first round's swaps carry over to the new trunk:
+
+.. code-block:: text
+
+   eco: u_transmitter.replay_address[2]$_SDFFE_PP0P_/D setup 3.2 -> 13.8 ps with 1 cells swapped to SLVT
+   eco: setup_SS_FF, 1 cells swapped to SLVT, worst setup 7.1 ps
+   eco: shift_SS, 0 endpoints under 5.0 ps of hold
+   eco: shift_FF, 0 endpoints under 5.0 ps of hold
+
+Its route, with ``sut_port_eco_route = every``, began to take up every wire
+of a database with no net to route. It was stopped, and 60c2018 keeps every
+wire where no net is open. The route step then wrote ``5_3_eco.odb`` at
+once. The stamps of the stages up to the route were brought up to the new
+trunk file by hand and their databases kept, so ``make sut_port-final
+sut_port-abstract`` ran only the final stages:
+
+.. code-block:: text
+
+   setup_wns_ps 7.1
+   setup_wns_clk_fab_ps 9.8
+   hold_wns_SS_ps 16.0
+   hold_buffers 3079
+   hold_buffer_area_pct 1.97
+
+The final report's FF hold (-38.4 ps) comes from that session's mixed
+corners, as in the earlier passes. The abstract's mean register arrivals
+(``constraints/sut_port_arrival.tcl``) moved by up to 24 ps at SS from the
+twelfth pass's partition (``clk_tx`` 530.2 to 506.0 ps).
+
+.. image:: 2026-12-25-fourteenth-pass/sut_port_final.png
+   :alt: Partition after fill, fourteenth pass: the replay macros along the
+         lower west and east edges, registers coloured by unit
 
 Partition: bench
 ----------------
