@@ -166,3 +166,108 @@ pass's 17, 22 and 105. A run of ``size,equiv,rtl,structure,crossings,gatesim``
 passed size (2 of 2); equiv, rtl, structure and crossings need the final
 database, and gatesim was stopped after 30 minutes to give its cores to the
 route.
+
+Top: ECO on the partition's final views
+---------------------------------------
+
+``make biberach_sut-eco`` started on the routed top once the partition's
+views of this pass existed, beside the partition's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - Slew at SS
+     - 554 pins over the limit; 401 after 90 SLVT swaps, 13 after sizing 92
+       cells and splitting 29 nets (207 nets to route)
+   * - Func hold at SS
+     - 4 endpoints under 5 ps; one RVT swap and 3 delay cells on scan
+       inputs of the staging slots and a queue writer (worst -26.5 to +23.3 ps)
+   * - Func hold at FF
+     - 10 endpoints under 5 ps; 3 RVT swaps and 4 delay cells (worst -3.1 to
+       +9.3 ps at ``u_fabric_ingress.skid[575]``)
+   * - Shift hold at SS and FF
+     - SS none; FF 2 endpoints under 5 ps, one RVT swap
+   * - Setup at SS and FF
+     - 48 endpoints under 5 ps, 92 SLVT swaps, worst +5.4 ps
+   * - Route of the changed nets
+     - 215 nets; stopped at 15:17 in its first iteration (9 violations at
+       10%) by a memory guard that keeps 5 GB free for the partition's
+       sign-off
+
+The sessions' databases stay in the build folder. The route was not run
+again in this pass, so the top has no final database on this RTL.
+
+Partition: sign-off
+-------------------
+
+``signoff run signoff/sut_port.toml --record -j 12`` started at 14:46 on the
+final database. When this record was written (16:01) it had passed these
+groups and was still running the rest (mutants, gatesim, clocks, routing,
+power, ir, sdc and the constraint groups among them):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 46 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  grid         7 of 7 items passed, 138 s
+   PASS  placement    4 of 4 items passed, 157 s
+   PASS  crossings    10 of 10 items passed, 172 s
+   PASS  equiv        6 of 6 items passed, 342 s
+   PASS  lvs          7 of 7 items passed, 480 s
+   PASS  macros       7 of 7 items passed, 1546 s
+   PASS  parasitics   3 of 3 items passed, 2354 s
+   PASS  electrical   13 of 13 items passed, 2355 s
+   PASS  slack        45 of 45 items passed, 2360 s
+   PASS  corners      11 of 11 items passed, 2361 s
+   PASS  rtl          7 of 7 items passed, 2628 s
+   PASS  bench        17 of 17 items passed, 3137 s
+   PASS  drc          3 of 3 items passed, 3581 s
+   PASS  coverage     3 of 3 items passed, 3685 s
+
+Its timing reports give these worst slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Twelfth pass (RTL 3088d2a)
+     - This pass (RTL afa8c0c)
+   * - Setup at SS
+     - +5.1 ps
+     - +7.1 ps (``u_transmitter.replay_address[1]``)
+   * - Func hold at SS, TT, FF
+     - +26.3, +19.4, +12.1 ps
+     - +16.0, +15.7, +10.6 ps (FF: ``fifo_write_data[194]``)
+   * - Shift hold at SS, TT, FF
+     - +17.5, +14.7, +3.5 ps
+     - +14.8, +8.9, +6.7 ps (FF: ``u_reset_rx.stage[1]``)
+
+The project's scripts on the final database and the sign-off's netlist
+and parasitics:
+
+.. code-block:: text
+
+   physical: utilization   58% max            57.7%                            pass
+   physical: hold buffers  8% of cell area    1.97% (3079, 224.4 um2)          pass
+   physical: SLVT cells    28% of cells       0.82% (642)                      pass
+   physical: outline       2.00 +-5%          1.963 (115.6 x 226.8 um)         pass
+   hold_tt: func TT, hold 15.7 ps; shift TT, hold 8.9 ps; PASS
+
+The sign-off's drc passes on this GDS, whose routing carries the router's
+own markers described above.
+
+Not run in this pass
+--------------------
+
+The top's ECO route, final stage and sign-off; the flat timing, scan shift
+and clock-tree scripts on both final levels (the trunk figures above come
+from the routed top before its ECO, with the partition's routed database
+before its ECO); the partition's scan shift and IR figures. The ``flat_timing`` row of
+``signoff/pending`` therefore still carries the ninth pass's figures.

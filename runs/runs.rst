@@ -594,13 +594,13 @@ DRC are not reached before routing.
      - 0
      - 0 after detailed route
      - 10,782 (global route)
-   * - 2026-12-25 fourteenth pass, partition ECO
-     - afa8c0c (RTL), f42ed12 (flow)
+   * - 2026-12-25 fourteenth pass, partition ECO to GDS
+     - afa8c0c (RTL), 60c2018 (flow), 3c6d414 (constraints)
      - ``sut_port``
-     - ECO route of every wire after the first round of sessions
-     - not measured
-     - not measured
-     - not measured
+     - GDS; sign-off run not finished (18 groups passed, slack and drc among them)
+     - +7.1 (sign-off)
      - 0
-     - 0 after the ECO's route
-     - not measured
+     - +16.0, +15.7, +10.6 ps func and +14.8, +8.9, +6.7 ps shift at SS, TT, FF (sign-off); 3,079 hold buffers (1.97%)
+     - 0
+     - 0 after the ECO's route; sign-off drc passes
+     - 11,391 (final)

@@ -25,21 +25,23 @@ delivered on `rxtP`, and a replayed header keeps the session of its pick.
 The partition's shift constraints now derate the `clk_fab` trunk.
 
 On RTL 3088d2a the partition gave SIGNOFF PASS (twelfth pass,
-`runs/2026-12-24-twelfth-pass.rst`, flow 8a9443e), and the top reached GDS
-on that partition (final report: setup +5.5 ps, hold +31.0 ps at SS)
-without its sign-off. Since then afa8c0c has changed the partition's
-scheduler and framer, so that a frame picked before a link restart goes
-back to its list. Neither level has been laid out to GDS on the current
-RTL. The fourteenth pass (`runs/2026-12-25-fourteenth-pass.rst`) routed the
-top on the partition's early views (0 violations) and routed the partition
-again with its ECO's cells, every wire (0 violations). The partition's
-shift constraints now take the trunk's early and late arrival from that
-routed top (3c6d414), where the clock-tree check passes at SS, TT and FF
-(371.6 ps at the latest partition pin against 380 ps). The partition's
-second round of ECO sessions, both levels' final stages and their sign-off
-were not finished in that pass. `make` builds both levels from a clean
-checkout, and takes longer than one working session on this machine, since
-the two levels' detailed routes cannot run side by side in 48 GB.
+`runs/2026-12-24-twelfth-pass.rst`, flow 8a9443e). Since then afa8c0c has
+changed the partition's scheduler and framer, so that a frame picked before
+a link restart goes back to its list. The fourteenth pass
+(`runs/2026-12-25-fourteenth-pass.rst`) took the partition of this RTL to
+GDS. Its whole sign-off run (`signoff run signoff/sut_port.toml --record`)
+had passed every group that had finished when the pass ended, slack in both
+modes at SS, TT and FF, drc, LVS, equivalence, crossings, bench and coverage
+among them, and had not yet given its verdict, so the partition is not
+signed off on this RTL. That pass also routed the top on the partition's
+early views (0 violations). The partition's shift constraints take the
+trunk's early and late arrival from that routed top (3c6d414), where the
+clock-tree check passes at SS, TT and FF (371.6 ps at the latest partition
+pin against 380 ps). The top's ECO on the partition's final views stopped
+in its route, so the top has no final database on this RTL. `make` builds
+both levels from a clean checkout, and takes longer than one working
+session on this machine, since the two levels' detailed routes cannot run
+side by side in 48 GB.
 
 The top's figures in the table below are still from the ninth pass
 (`runs/2026-12-23-ninth-pass.rst`), on the RTL before the mends. There the
@@ -54,9 +56,11 @@ top. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
-The partition's figures come from the twelfth pass
-(`runs/2026-12-24-twelfth-pass.rst`), on RTL 3088d2a, before afa8c0c: its
-recorded sign-off run and the project's scripts on its final database. The top's
+The partition's timing and physical figures come from the fourteenth pass
+(`runs/2026-12-25-fourteenth-pass.rst`), on the current RTL: the slack group
+of its sign-off run and the project's scripts on its final database. Its
+cell count and IR drop are still the twelfth pass's
+(`runs/2026-12-24-twelfth-pass.rst`), on RTL 3088d2a. The top's
 come from the ninth pass (`runs/2026-12-23-ninth-pass.rst`), on the RTL
 before the eleventh pass's mends, as do the partition's insertion delay,
 skew and scan figures, which the project's scripts measure on both levels
@@ -65,18 +69,18 @@ which all 12 sign-off runs of the bench pass.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, port clocks 941.176 ps and `clk_fab` 1000 ps | met | +5.1 ps (sign-off) | met by sign-off at every corner; +3.6 ps at `clk_fab` (final report); flat -24.8 ps at SS on 3 configuration and credit paths (`scripts/flat_timing.sh`) | partition twelfth pass, top ninth pass |
-| Hold in func mode at SS, TT and FF, extracted | met | +26.3, +19.4, +12.1 ps (sign-off); +19.4 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +19.6 ps at TT (`scripts/hold_tt.sh`); flat +30.7, +19.6, +6.2 ps | partition twelfth pass, top ninth pass |
-| Hold in shift mode at SS, TT and FF, extracted | met | +17.5, +14.7, +3.5 ps (sign-off); +14.7 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +17.7 ps at TT (`scripts/hold_tt.sh`); flat -51.0, -33.9, -25.1 ps | partition twelfth pass, top ninth pass |
+| Setup at SS, port clocks 941.176 ps and `clk_fab` 1000 ps | met | +7.1 ps (sign-off) | met by sign-off at every corner; +3.6 ps at `clk_fab` (final report); flat -24.8 ps at SS on 3 configuration and credit paths (`scripts/flat_timing.sh`) | partition fourteenth pass, top ninth pass |
+| Hold in func mode at SS, TT and FF, extracted | met | +16.0, +15.7, +10.6 ps (sign-off); +15.7 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +19.6 ps at TT (`scripts/hold_tt.sh`); flat +30.7, +19.6, +6.2 ps | partition fourteenth pass, top ninth pass |
+| Hold in shift mode at SS, TT and FF, extracted | met | +14.8, +8.9, +6.7 ps (sign-off); +8.9 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +17.7 ps at TT (`scripts/hold_tt.sh`); flat -51.0, -33.9, -25.1 ps | partition fourteenth pass, top ninth pass |
 | Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.5 Gb/s | bench `+test=workload` |
 | NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
 | Insertion delay | at most 600 ps | 555.6 ps (`clk_rx` at SS) | 556.1 ps (`clk_rxP` at SS), `clk_fab` 545.4 ps | `scripts/clock_tree.sh`, ninth pass |
 | Skew | 80 ps partition, 100 ps block | 53.1 ps `clk_tx`, 34.9 ps `clk_rx`, 24.9 ps `clk_fab` | 99.5 ps `clk_fab`, 56.6 to 77.5 ps `clk_txP`, 34.9 ps `clk_rxP` at SS | `scripts/clock_tree.sh`, both levels flat, ninth pass |
 | Queue write registers after the macro's `wclk` at FF | 25 to 30 ps | | 26.1 to 28.7 ps | `scripts/clock_tree.sh`, both levels flat, ninth pass |
-| Hold buffers, share of cell area | 8% partition, 10% top | 2.30% | 3.07% | `scripts/check_physical.sh`, partition twelfth pass, top ninth pass |
-| Utilization, placed | 58% partition, 52% top | 57.0% | 51.1% | `scripts/check_physical.sh`, partition twelfth pass, top ninth pass |
-| Outline | 2:1 | 115.6 x 226.8 um (1.963) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, partition twelfth pass, top ninth pass |
-| SLVT share of cells | at most 28% | 0.24% | 0.44% | `scripts/check_physical.sh`, partition twelfth pass, top ninth pass |
+| Hold buffers, share of cell area | 8% partition, 10% top | 1.97% | 3.07% | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
+| Utilization, placed | 58% partition, 52% top | 57.7% | 51.1% | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
+| Outline | 2:1 | 115.6 x 226.8 um (1.963) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
+| SLVT share of cells | at most 28% | 0.82% | 0.44% | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
 | Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 69,702 (sign-off) | 50,266 | partition twelfth pass, top eleventh pass |
 | Scan chains shifted end to end | every chain | 2 of 2 (6,665 stages each) | 8 of 8 at the top (1,658 and 1,659 stages) and 8 of 8 flat (8,323 and 8,324) | `scripts/scan_shift.sh`, ninth pass |
 | Static IR drop | 1% partition, 2% top | 0.41% VDD, 0.36% VSS (sign-off) | 3.15% VDD (sign-off's IR check, VSS not finished); the tenth pass's grid, estimated on its clock-tree database, 1.61% VDD and 1.55% VSS | partition twelfth pass, top ninth and tenth passes |
@@ -130,9 +134,9 @@ pass, with the stall of one class inside `stall_port`, and the extra run
 `session_wrap` passes session 255), and the constraints of both modes.
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the layout of both levels on the current RTL, their sign-off and the
-  project's scripts that read both levels (the partition passed on RTL
-  3088d2a, before afa8c0c);
+- the top's ECO route, final database and sign-off on the current RTL,
+  the partition's sign-off verdict on it, and the project's scripts that
+  read both levels (the partition passed on RTL 3088d2a, before afa8c0c);
 - the top's IR drop, clock-pin slew at TT, slew at one pin and the MAC
   pins' shift budgets, whose fixes have not been measured on a routed top;
 - flat timing across both levels: func setup at SS by 24.8 ps and shift
