@@ -3,7 +3,7 @@ Fourteenth pass, 2026-12-25
 
 This pass routes the top on the partition's early views, measures the
 ``clk_fab`` trunk on it, and takes the partition of the thirteenth pass from
-its routed database through a new ECO to its final database, on the RTL of
+its routed database through a new ECO to GDS and SIGNOFF PASS, on the RTL of
 afa8c0c. The thirteenth pass's build folder was still on the machine.
 OpenROAD stages use 8 threads after placement.
 
@@ -202,34 +202,21 @@ again in this pass, so the top has no final database on this RTL.
 Partition: sign-off
 -------------------
 
-``signoff run signoff/sut_port.toml --record -j 12`` started at 14:46 on the
-final database. When this record was written (16:01) it had passed these
-groups and was still running the rest (mutants, gatesim, clocks, routing,
-power, ir, sdc and the constraint groups among them):
+``signoff run signoff/sut_port.toml --record -j 12``, started at 14:46 on
+the final database, gave at 16:18
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  size         2 of 2 items passed, 39 s
-   PASS  structure    7 of 7 items passed, 46 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 74 s
-   PASS  grid         7 of 7 items passed, 138 s
-   PASS  placement    4 of 4 items passed, 157 s
-   PASS  crossings    10 of 10 items passed, 172 s
-   PASS  equiv        6 of 6 items passed, 342 s
-   PASS  lvs          7 of 7 items passed, 480 s
-   PASS  macros       7 of 7 items passed, 1546 s
-   PASS  parasitics   3 of 3 items passed, 2354 s
-   PASS  electrical   13 of 13 items passed, 2355 s
    PASS  slack        45 of 45 items passed, 2360 s
-   PASS  corners      11 of 11 items passed, 2361 s
-   PASS  rtl          7 of 7 items passed, 2628 s
-   PASS  bench        17 of 17 items passed, 3137 s
    PASS  drc          3 of 3 items passed, 3581 s
-   PASS  coverage     3 of 3 items passed, 3685 s
+   PASS  ir           2 of 2 items passed, 5026 s
+   PASS  gatesim      24 of 24 items passed, 5046 s
+   PASS  mutants      2 of 2 items passed, 5168 s
+   SIGNOFF PASS sut_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with 62,052 cells synthesized (buffers and ties aside), IR drop 0.33% on
+VDD and VSS, lines 99.7% and branches 98.1% covered, and mutants 28 of 30
+and 19 of 20 (survivors 17, 23 and 106, as in the run above).
 
 Its timing reports give these worst slacks:
 
@@ -269,5 +256,5 @@ Not run in this pass
 The top's ECO route, final stage and sign-off; the flat timing, scan shift
 and clock-tree scripts on both final levels (the trunk figures above come
 from the routed top before its ECO, with the partition's routed database
-before its ECO); the partition's scan shift and IR figures. The ``flat_timing`` row of
-``signoff/pending`` therefore still carries the ninth pass's figures.
+before its ECO). The ``flat_timing`` row of ``signoff/pending`` therefore
+still carries the ninth pass's figures.

@@ -597,7 +597,7 @@ DRC are not reached before routing.
    * - 2026-12-25 fourteenth pass, partition ECO to GDS
      - afa8c0c (RTL), 60c2018 (flow), 3c6d414 (constraints)
      - ``sut_port``
-     - GDS; sign-off run not finished (18 groups passed, slack and drc among them)
+     - GDS, SIGNOFF PASS
      - +7.1 (sign-off)
      - 0
      - +16.0, +15.7, +10.6 ps func and +14.8, +8.9, +6.7 ps shift at SS, TT, FF (sign-off); 3,079 hold buffers (1.97%)

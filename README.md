@@ -29,11 +29,8 @@ On RTL 3088d2a the partition gave SIGNOFF PASS (twelfth pass,
 changed the partition's scheduler and framer, so that a frame picked before
 a link restart goes back to its list. The fourteenth pass
 (`runs/2026-12-25-fourteenth-pass.rst`) took the partition of this RTL to
-GDS. Its whole sign-off run (`signoff run signoff/sut_port.toml --record`)
-had passed every group that had finished when the pass ended, slack in both
-modes at SS, TT and FF, drc, LVS, equivalence, crossings, bench and coverage
-among them, and had not yet given its verdict, so the partition is not
-signed off on this RTL. That pass also routed the top on the partition's
+GDS and **SIGNOFF PASS** (`signoff run signoff/sut_port.toml --record`,
+flow 60c2018, constraints 3c6d414). That pass also routed the top on the partition's
 early views (0 violations). The partition's shift constraints take the
 trunk's early and late arrival from that routed top (3c6d414), where the
 clock-tree check passes at SS, TT and FF (371.6 ps at the latest partition
@@ -56,11 +53,9 @@ top. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
-The partition's timing and physical figures come from the fourteenth pass
-(`runs/2026-12-25-fourteenth-pass.rst`), on the current RTL: the slack group
-of its sign-off run and the project's scripts on its final database. Its
-cell count and IR drop are still the twelfth pass's
-(`runs/2026-12-24-twelfth-pass.rst`), on RTL 3088d2a. The top's
+The partition's figures come from the fourteenth pass
+(`runs/2026-12-25-fourteenth-pass.rst`), on the current RTL: its recorded
+sign-off run and the project's scripts on its final database. The top's
 come from the ninth pass (`runs/2026-12-23-ninth-pass.rst`), on the RTL
 before the eleventh pass's mends, as do the partition's insertion delay,
 skew and scan figures, which the project's scripts measure on both levels
@@ -81,9 +76,9 @@ which all 12 sign-off runs of the bench pass.
 | Utilization, placed | 58% partition, 52% top | 57.7% | 51.1% | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
 | Outline | 2:1 | 115.6 x 226.8 um (1.963) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
 | SLVT share of cells | at most 28% | 0.82% | 0.44% | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
-| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 69,702 (sign-off) | 50,266 | partition twelfth pass, top eleventh pass |
+| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 62,052 (sign-off) | 50,266 | partition fourteenth pass, top eleventh pass |
 | Scan chains shifted end to end | every chain | 2 of 2 (6,665 stages each) | 8 of 8 at the top (1,658 and 1,659 stages) and 8 of 8 flat (8,323 and 8,324) | `scripts/scan_shift.sh`, ninth pass |
-| Static IR drop | 1% partition, 2% top | 0.41% VDD, 0.36% VSS (sign-off) | 3.15% VDD (sign-off's IR check, VSS not finished); the tenth pass's grid, estimated on its clock-tree database, 1.61% VDD and 1.55% VSS | partition twelfth pass, top ninth and tenth passes |
+| Static IR drop | 1% partition, 2% top | 0.33% VDD, 0.33% VSS (sign-off) | 3.15% VDD (sign-off's IR check, VSS not finished); the tenth pass's grid, estimated on its clock-tree database, 1.61% VDD and 1.55% VSS | partition fourteenth pass, top ninth and tenth passes |
 
 ## Using it
 
@@ -135,8 +130,7 @@ pass, with the stall of one class inside `stall_port`, and the extra run
 Open, each with its figure in `signoff/pending` or the run records:
 
 - the top's ECO route, final database and sign-off on the current RTL,
-  the partition's sign-off verdict on it, and the project's scripts that
-  read both levels (the partition passed on RTL 3088d2a, before afa8c0c);
+  and the project's scripts that read both levels;
 - the top's IR drop, clock-pin slew at TT, slew at one pin and the MAC
   pins' shift budgets, whose fixes have not been measured on a routed top;
 - flat timing across both levels: func setup at SS by 24.8 ps and shift
