@@ -144,7 +144,8 @@ early_views := $(BUILD)/sut_port/early
 # Shift-mode hold repair after the tree, one session for each entry
 sut_port_shift_hold_sessions := SS FF
 biberach_sut_shift_hold_sessions := SS FF
-# ECO sessions on the routed database, MODE:CORNERS each: slew by SLVT
+# ECO sessions on the routed database, MODE:CORNERS each: clock-pin slew
+# at TT by a buffer on the far register's wire, slew by SLVT
 # swaps (and at the top by buffers and sizing), setup by threshold-voltage
 # swaps, and hold in each mode. Hold sessions take one corner each: with
 # two loaded, a generated clock's latency mixes them, and the partition's
@@ -155,11 +156,11 @@ biberach_sut_shift_hold_sessions := SS FF
 # so it comes first among them. With none
 # (LEVEL_eco_sessions= on the command line), the routed database goes on
 # as it is.
-sut_port_eco_sessions := slew:SS setup:SS+FF func:SS func:FF shift:SS shift:FF
+sut_port_eco_sessions := clock:TT slew:SS setup:SS+FF func:SS func:FF shift:SS shift:FF
 biberach_sut_eco_sessions := slew:SS func:SS func:FF shift:SS shift:FF setup:SS+FF
 # The ECO's route: the changed nets, or every wire (see flow/eco.sh)
 sut_port_eco_route := every
-biberach_sut_eco_route := changed
+biberach_sut_eco_route := every
 
 # The top repairs after global routing without the router's incremental mode
 sut_port_grt := flow/grt.tcl

@@ -27,7 +27,9 @@ run_sessions() {
 # With ECO_ROUTE=every the first try routes every wire. The partition's routed
 # database reads back with about 890 markers of the router's own, metal
 # spacing on M1 and M2 inside single nets, which its first 37-minute iteration
-# of a route of the new nets alone left standing.
+# of a route of the new nets alone left standing. A route of the top's 220
+# changed nets rose the same way across the whole die, to 3,242 violations
+# at 90% of its first iteration, and stopped there once on DRT-1231.
 route_changes() {
   local round=$1
   local input=$2

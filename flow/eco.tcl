@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 }
 
 set endpoints {}
-set hold_paths [expr {$mode in {setup slew} ? {} : [find_timing_paths -path_delay min -slack_max $eco_margin -group_path_count 10000 -endpoint_path_count 1]}]
+set hold_paths [expr {$mode in {setup slew clock} ? {} : [find_timing_paths -path_delay min -slack_max $eco_margin -group_path_count 10000 -endpoint_path_count 1]}]
 foreach path $hold_paths {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
@@ -100,7 +100,7 @@ puts "eco: $session, [dict size $endpoints] endpoints under $eco_margin ps of ho
 set func_setup {}
 set writes_setup [expr {$mode eq "func" && "SS" in $corners}]
 set delay_scale [expr {"SS" in $corners ? 1.0 : 2.5}]
-if {!$writes_setup && $mode ni {setup slew}} {
+if {!$writes_setup && $mode ni {setup slew clock}} {
   set handle [open $out/reports/eco_func_setup.txt]
   foreach {name slack} [read $handle] {
     if {![dict exists $func_setup $name] || $slack < [dict get $func_setup $name]} {
@@ -545,6 +545,62 @@ if {$mode eq "slew"} {
   }
   puts "eco: $session, slew violations $slew_before -> [sta::max_slew_violation_count] before the new nets are routed, $inserted new and $resized resized cells"
   incr inserted $resized
+}
+
+# Clock session: a register clock pin over the clock-slew target at the
+# session's corner gets a buffer of the tree's threshold voltage halfway
+# along the wire from its driver. The specification holds the slew at
+# registers' clock pins to 60 ps at the typical corner. The partition's
+# placement leaves one receive FIFO write register (fifo_write_data[114])
+# 80 um from the rest of its clock leaf, with no other leaf of its tree
+# within 40 um for flow/clocks.tcl to move it to, and its clock pin reads
+# 71.0 ps at TT without the buffer. Half the wire has a quarter of its RC,
+# and the buffer's delay roughly makes up the half of the wire delay that
+# it saves, so the register's clock moves little.
+set clock_slew_limit 60.0
+set clock_slew_buffer BUFx4_ASAP7_75t_L
+if {$mode eq "clock"} {
+  set clock_target [expr {0.9 * $clock_slew_limit}]
+  set clock_index 0
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    # A macro's clock pin is no register's: the memories hang on the tree
+    # above its leaves on purpose (flow/clocks.tcl)
+    if {[[[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_target} {
+      lappend clock_pins [list $pin $slew]
+    }
+  }
+  puts [format "eco: %s, %d register clock pins over %.1f ps" $session [llength $clock_pins] $clock_target]
+  foreach entry $clock_pins {
+    lassign $entry pin slew
+    set net [get_nets -of_objects $pin]
+    lassign [pin_location $pin] x y
+    lassign [driver_location $net] driver_x driver_y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+    while {[$block findInst clock_slew$clock_index] ne "NULL"} {
+      incr clock_index
+    }
+    set cell clock_slew$clock_index
+    insert_buffer -buffer_cell $clock_slew_buffer -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name $cell -net_name ${cell}_net
+    set load_net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
+    set driver [[$load_net getFirstOutput] getInst]
+    if {[$driver getName] ne $cell} {
+      $driver rename $cell
+    }
+    # The new wire is part of the clock tree: route it on the clock layers
+    $load_net setSigType CLOCK
+    incr inserted
+    puts [format "eco: %s clock slew %.1f ps, %s at (%.1f, %.1f) on %s" [get_full_name $pin] $slew $cell \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [get_full_name $net]]
+  }
+  puts "eco: $session, $inserted clock buffers"
 }
 
 # Keep the func setup slack of every endpoint near its limit for the shift
