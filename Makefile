@@ -145,7 +145,7 @@ early_views := $(BUILD)/sut_port/early
 sut_port_shift_hold_sessions := SS FF
 biberach_sut_shift_hold_sessions := SS FF
 # ECO sessions on the routed database, MODE:CORNERS each: clock-pin slew
-# at TT by a buffer on the far register's wire, slew by SLVT
+# at TT by SLVT drivers and buffers, slew by SLVT
 # swaps (and at the top by buffers and sizing), setup by threshold-voltage
 # swaps, and hold in each mode. Hold sessions take one corner each: with
 # two loaded, a generated clock's latency mixes them, and the partition's
@@ -157,7 +157,7 @@ biberach_sut_shift_hold_sessions := SS FF
 # (LEVEL_eco_sessions= on the command line), the routed database goes on
 # as it is.
 sut_port_eco_sessions := clock:TT slew:SS setup:SS+FF func:SS func:FF shift:SS shift:FF
-biberach_sut_eco_sessions := slew:SS func:SS func:FF shift:SS shift:FF setup:SS+FF
+biberach_sut_eco_sessions := clock:TT slew:SS func:SS func:FF shift:SS shift:FF setup:SS+FF
 # The ECO's route: the changed nets, or every wire (see flow/eco.sh)
 sut_port_eco_route := every
 biberach_sut_eco_route := every

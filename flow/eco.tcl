@@ -547,60 +547,129 @@ if {$mode eq "slew"} {
   incr inserted $resized
 }
 
-# Clock session: a register clock pin over the clock-slew target at the
-# session's corner gets a buffer of the tree's threshold voltage halfway
-# along the wire from its driver. The specification holds the slew at
-# registers' clock pins to 60 ps at the typical corner. The partition's
-# placement leaves one receive FIFO write register (fifo_write_data[114])
-# 80 um from the rest of its clock leaf, with no other leaf of its tree
-# within 40 um for flow/clocks.tcl to move it to, and its clock pin reads
-# 71.0 ps at TT without the buffer. Half the wire has a quarter of its RC,
-# and the buffer's delay roughly makes up the half of the wire delay that
-# it saves, so the register's clock moves little.
+# Clock session: register clock pins over 90% of the specification's
+# clock-slew limit (60 ps at the typical corner), net by net. Where half the
+# net's registers or more are over, its driver goes to SLVT, and if that is
+# not enough one buffer at the centre of its loads takes them all. Single
+# pins get a buffer halfway along the wire from the driver: half the wire
+# has a quarter of its RC, and the buffer's delay roughly makes up the half
+# of the wire delay that it saves, so the register's clock moves little.
+# The partition's placement leaves one receive FIFO write register
+# (fifo_write_data[114]) 80 um from the rest of its clock leaf, with no
+# other leaf of its tree within 40 um for flow/clocks.tcl to move it to
+# (71.0 ps at TT), and the top's staging slots' clock gates drive eight
+# registers each, up to 74.4 ps at TT. Buffers are of the tree's threshold
+# voltage.
 set clock_slew_limit 60.0
 set clock_slew_buffer BUFx4_ASAP7_75t_L
 if {$mode eq "clock"} {
   set clock_target [expr {0.9 * $clock_slew_limit}]
   set clock_index 0
-  set clock_pins {}
+  set clock_swaps 0
+  set clock_nets {}
   foreach pin [all_registers -clock_pins] {
     # A macro's clock pin is no register's: the memories hang on the tree
     # above its leaves on purpose (flow/clocks.tcl)
     if {[[[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster] isBlock]} {
       continue
     }
-    set slew [get_property $pin slew_max]
-    if {$slew > $clock_target} {
-      lappend clock_pins [list $pin $slew]
+    if {[get_property $pin slew_max] > $clock_target} {
+      dict lappend clock_nets [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
-  puts [format "eco: %s, %d register clock pins over %.1f ps" $session [llength $clock_pins] $clock_target]
-  foreach entry $clock_pins {
-    lassign $entry pin slew
-    set net [get_nets -of_objects $pin]
-    lassign [pin_location $pin] x y
-    lassign [driver_location $net] driver_x driver_y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
-    while {[$block findInst clock_slew$clock_index] ne "NULL"} {
-      incr clock_index
+  puts [format "eco: %s, %d register clock pins over %.1f ps on %d nets" $session \
+    [llength [concat {*}[dict values $clock_nets]]] $clock_target [dict size $clock_nets]]
+  dict for {net_name pins} $clock_nets {
+    set net [get_nets $net_name]
+    # Where half the net's registers or more are over, first the driver to
+    # SLVT, which needs no route and moves the clock of every register on
+    # the net alike: the top's staging slots' clock gates (ICGx5, the
+    # largest) put out about 53 ps into their eight registers
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] && 2 * [llength $pins] >= [llength $loads]} {
+      set inst [get_cells -of_objects $driver]
+      set old_master [get_property $inst ref_name]
+      lassign [flavour_of $old_master] base flavour
+      if {$flavour in {L R}} {
+        set before_worst [net_slew $net]
+        replace_cell [get_full_name $inst] ${base}SL
+        if {[net_slew $net] < $before_worst} {
+          incr clock_swaps
+          puts [format "eco: %s driver %s to SLVT, slew %.1f -> %.1f ps" $net_name $old_master $before_worst [net_slew $net]]
+        } else {
+          replace_cell [get_full_name $inst] $old_master
+        }
+      }
     }
-    set cell clock_slew$clock_index
-    insert_buffer -buffer_cell $clock_slew_buffer -load_pins $pin \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name $cell -net_name ${cell}_net
-    set load_net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
-    set driver [[$load_net getFirstOutput] getInst]
-    if {[$driver getName] ne $cell} {
-      $driver rename $cell
+    # Then, where half the net's registers or more are still over, one
+    # buffer at the centre of all of them takes the whole net, so that they
+    # keep one clock; otherwise a buffer halfway along the wire of each pin
+    # still over
+    set over {}
+    foreach pin $pins {
+      if {[get_property $pin slew_max] > $clock_target} {
+        lappend over $pin
+      }
     }
-    # The new wire is part of the clock tree: route it on the clock layers
-    $load_net setSigType CLOCK
-    incr inserted
-    puts [format "eco: %s clock slew %.1f ps, %s at (%.1f, %.1f) on %s" [get_full_name $pin] $slew $cell \
-      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [get_full_name $net]]
+    if {[llength $over] > 1 && 2 * [llength $over] >= [llength $loads]} {
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [pin_location $load] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set x [expr {$x / [llength $loads]}]
+      set y [expr {$y / [llength $loads]}]
+      while {[$block findInst clock_slew$clock_index] ne "NULL"} {
+        incr clock_index
+      }
+      set cell clock_slew$clock_index
+      set worst [net_slew $net]
+      insert_buffer -buffer_cell $clock_slew_buffer -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $cell -net_name ${cell}_net
+      set load_net [[lindex [sta::sta_to_db_pin [lindex $loads 0]] 0] getNet]
+      set new_driver [[$load_net getFirstOutput] getInst]
+      if {[$new_driver getName] ne $cell} {
+        $new_driver rename $cell
+      }
+      $load_net setSigType CLOCK
+      incr inserted
+      puts [format "eco: %s clock slew %.1f ps at %d of %d registers, %s at (%.1f, %.1f) takes them all" $net_name \
+        $worst [llength $over] [llength $loads] $cell [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      continue
+    }
+    foreach pin $over {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $clock_target} {
+        continue
+      }
+      lassign [pin_location $pin] x y
+      lassign [driver_location $net] driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+      while {[$block findInst clock_slew$clock_index] ne "NULL"} {
+        incr clock_index
+      }
+      set cell clock_slew$clock_index
+      insert_buffer -buffer_cell $clock_slew_buffer -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $cell -net_name ${cell}_net
+      set load_net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
+      set new_driver [[$load_net getFirstOutput] getInst]
+      if {[$new_driver getName] ne $cell} {
+        $new_driver rename $cell
+      }
+      # The new wire is part of the clock tree: route it on the clock layers
+      $load_net setSigType CLOCK
+      incr inserted
+      puts [format "eco: %s clock slew %.1f ps, %s at (%.1f, %.1f) on %s" [get_full_name $pin] $slew $cell \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net_name]
+    }
   }
-  puts "eco: $session, $inserted clock buffers"
+  puts "eco: $session, $clock_swaps drivers swapped to SLVT, $inserted clock buffers"
 }
 
 # Keep the func setup slack of every endpoint near its limit for the shift
