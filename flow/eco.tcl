@@ -395,6 +395,27 @@ proc driver_location {net} {
   return [list [$box xCenter] [$box yCenter]]
 }
 
+# Put a buffer named PREFIX and the first free number at (x, y) in dbu in
+# front of the given loads, and return its name and the loads' new net. The
+# command may number the name that it was given.
+proc eco_buffer {master loads x y prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst $prefix$index] ne "NULL"} {
+    incr index
+  }
+  set cell $prefix$index
+  insert_buffer -buffer_cell $master -load_pins $loads \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name $cell -net_name ${cell}_net
+  set net [[lindex [sta::sta_to_db_pin [lindex $loads 0]] 0] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {[$driver getName] ne $cell} {
+    $driver rename $cell
+  }
+  return [list $cell $net]
+}
+
 if {$mode eq "slew"} {
   set slew_before [sta::max_slew_violation_count]
   sta::redirect_string_begin
@@ -495,7 +516,6 @@ if {$mode eq "slew"} {
 
     # Split the rest: a buffer at the middle of a single load's wire, or at
     # the centre of the loads over the target
-    set split_index 0
     foreach {net_name target} $split {
       set net [get_nets $net_name]
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -520,17 +540,7 @@ if {$mode eq "slew"} {
         set x [expr {($x + $driver_x) / 2}]
         set y [expr {($y + $driver_y) / 2}]
       }
-      while {[$block findInst slew_split$split_index] ne "NULL"} {
-        incr split_index
-      }
-      set cell slew_split$split_index
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $far \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name $cell -net_name ${cell}_net
-      set new_driver [[[[lindex [sta::sta_to_db_pin [lindex $far 0]] 0] getNet] getFirstOutput] getInst]
-      if {[$new_driver getName] ne $cell} {
-        $new_driver rename $cell
-      }
+      set cell [lindex [eco_buffer BUFx6f_ASAP7_75t_SL $far $x $y slew_split] 0]
       puts [format "eco: %s split, %d of %d loads on %s at (%.1f, %.1f)" $net_name [llength $far] [llength $loads] $cell [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     }
   }
@@ -564,7 +574,6 @@ set clock_slew_limit 60.0
 set clock_slew_buffer BUFx4_ASAP7_75t_L
 if {$mode eq "clock"} {
   set clock_target [expr {0.9 * $clock_slew_limit}]
-  set clock_index 0
   set clock_swaps 0
   set clock_nets {}
   foreach pin [all_registers -clock_pins] {
@@ -622,19 +631,8 @@ if {$mode eq "clock"} {
       }
       set x [expr {$x / [llength $loads]}]
       set y [expr {$y / [llength $loads]}]
-      while {[$block findInst clock_slew$clock_index] ne "NULL"} {
-        incr clock_index
-      }
-      set cell clock_slew$clock_index
       set worst [net_slew $net]
-      insert_buffer -buffer_cell $clock_slew_buffer -load_pins $loads \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name $cell -net_name ${cell}_net
-      set load_net [[lindex [sta::sta_to_db_pin [lindex $loads 0]] 0] getNet]
-      set new_driver [[$load_net getFirstOutput] getInst]
-      if {[$new_driver getName] ne $cell} {
-        $new_driver rename $cell
-      }
+      lassign [eco_buffer $clock_slew_buffer $loads $x $y clock_slew] cell load_net
       $load_net setSigType CLOCK
       incr inserted
       puts [format "eco: %s clock slew %.1f ps at %d of %d registers, %s at (%.1f, %.1f) takes them all" $net_name \
@@ -650,18 +648,7 @@ if {$mode eq "clock"} {
       lassign [driver_location $net] driver_x driver_y
       set x [expr {($x + $driver_x) / 2}]
       set y [expr {($y + $driver_y) / 2}]
-      while {[$block findInst clock_slew$clock_index] ne "NULL"} {
-        incr clock_index
-      }
-      set cell clock_slew$clock_index
-      insert_buffer -buffer_cell $clock_slew_buffer -load_pins $pin \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name $cell -net_name ${cell}_net
-      set load_net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
-      set new_driver [[$load_net getFirstOutput] getInst]
-      if {[$new_driver getName] ne $cell} {
-        $new_driver rename $cell
-      }
+      lassign [eco_buffer $clock_slew_buffer $pin $x $y clock_slew] cell load_net
       # The new wire is part of the clock tree: route it on the clock layers
       $load_net setSigType CLOCK
       incr inserted
