@@ -226,8 +226,11 @@ Open items
 
 The following are open in this release:
 
-* The partition's clock-pin slew at typical is 66.8 ps on 3 of its clock
-  pins, against the limit of 60 ps.
+* The partition's last build run through sign-off (fifteenth pass,
+  012644e) has one register clock pin at 70.98 ps at typical,
+  ``fifo_write_data[114]``, against the limit of 60 ps. The flow's ECO
+  buffers it from 73939df on; a partition built so has not yet been signed
+  off.
 * Timing at every macro rests on typical-only views with a 10% derate.
 * A reset of ``rst_txP_n`` after a restart and before the ``clk_fab`` side
   has re-based for the new session takes that session again. Neither end had

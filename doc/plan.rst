@@ -1084,6 +1084,8 @@ where there is no trunk, in the partition.
    from its leaf buffer is moved to the nearest other leaf of its tree. In
    the sixth pass three receive FIFO registers sat about 60 um from their
    leaf, and their clock pins missed the 60 ps slew limit at TT (66.8 ps).
+   A register with no other leaf of its tree within that distance stays,
+   and the ECO's clock session buffers its wire (see below).
 7. In the partition, ``clk_tx`` and ``clk_rx`` each get a line of BUFx4 at
    their port, so that their registers arrive with ``clk_fab``'s registers
    plus the mean of the top's trunk delays to the partition pins (362.3 ps
@@ -1134,6 +1136,18 @@ long register-port and configuration nets across the four partitions and on
 BUFx2 and delay-cell drivers of 70 to 140 um nets, all of which its global
 route's repair had left within a slew margin of 10%. That margin is now 25%,
 as in the partition.
+
+Both levels' ECO begins with a clock session at TT for the slew at
+registers' clock pins (60 ps at TT), net by net, on pins over 54 ps. Where
+half a net's registers or more are over, its driver goes to SLVT and, if
+that is not enough, one BUFx4 at the centre of its loads takes them all, so
+that they keep one clock; a pin alone gets a BUFx4 halfway along its wire
+from the driver, which moves its clock little. Memory clock pins are left
+as the tree builds them. The sessions' new cells are then routed with every
+other wire of the level taken up and routed again: a route of the new nets
+alone, with the other wires kept, rose to hundreds of violations in the
+partition and thousands in the top, from markers that the router reads
+back from its own routed database, and did not converge.
 
 The fabric inputs were left out of the hold estimate above. Their input
 delay counts from the register nearest the mean ``clk_fab`` arrival with no

@@ -14,8 +14,10 @@ pass in ``2026-12-21-third-pass.rst``, that of the fourth pass in
 ``2026-12-23-ninth-pass.rst``, that of the tenth pass in
 ``2026-12-23-tenth-pass.rst``, that of the eleventh pass in
 ``2026-12-24-eleventh-pass.rst``, that of the twelfth pass in
-``2026-12-24-twelfth-pass.rst`` and that of the thirteenth pass in
-``2026-12-25-thirteenth-pass.rst``. The sign-off command's figures of each
+``2026-12-24-twelfth-pass.rst``, that of the thirteenth pass in
+``2026-12-25-thirteenth-pass.rst``, that of the fourteenth pass in
+``2026-12-25-fourteenth-pass.rst`` and that of the fifteenth pass in
+``2026-12-26-fifteenth-pass.rst``. The sign-off command's figures of each
 recorded run (``signoff run --record``) are in ``signoff.csv``, which it
 writes. Slack is at the
 SS corner with ideal clocks until the clock trees are built. Hold, overflow and
@@ -604,3 +606,23 @@ DRC are not reached before routing.
      - 0
      - 0 after the ECO's route; sign-off drc passes
      - 11,391 (final)
+   * - 2026-12-26 fifteenth pass, partition from an empty build folder
+     - 012644e (afa8c0c RTL, 60c2018 flow, 3c6d414 constraints)
+     - ``sut_port``
+     - GDS; SIGNOFF FAIL, clocks only (70.98 ps at TT at one register clock pin against 60)
+     - +5.3 (sign-off)
+     - 0
+     - +16.6, +17.4, +9.4 ps func and +16.4, +12.1, +3.3 ps shift at SS, TT, FF (sign-off); 2,980 hold buffers (1.91%)
+     - 0
+     - 0 after detailed route (no ECO route); sign-off drc passes
+     - 11,385 (final)
+   * - 2026-12-26 fifteenth pass, top from an empty build folder on the partition's early views
+     - 012644e
+     - ``biberach_sut``
+     - detailed route; ECO sessions on the final views, route of the changed nets stopped (2,768 violations at 80% of its first iteration)
+     - -2.4 (global route)
+     - -2.6
+     - +35.6 ps at SS (global route); 3,286 hold buffers (3.12%)
+     - 0
+     - 0 after detailed route
+     - 10,782 (global route)

@@ -15,70 +15,70 @@ good payload to the receive transport. It is built in ASAP7 as a top level,
 The top level after fill, ninth pass: the four partitions along the south
 edge, the queue macros in the strip above them.
 
-The design is **not signed off**. The eleventh pass
-(`runs/2026-12-24-eleventh-pass.rst`) changed the RTL of both levels: the
-fabric now returns destination credits on `fab_destination_credit`, so that
-a class without far-end credit no longer stops its port's other classes, a
-frame carries at most its class's credit, a reset of `clk_rxP` no longer
-shows the transmitter NAK events that never happened nor cuts a frame being
-delivered on `rxtP`, and a replayed header keeps the session of its pick.
-The partition's shift constraints now derate the `clk_fab` trunk.
+The design is **not signed off**, and the block's GDS does not yet carry
+the current RTL at both levels. The last top that reached GDS is the
+twelfth pass's (`runs/2026-12-24-twelfth-pass.rst`), on RTL 3088d2a, whose
+partition scheduler predates afa8c0c: there a frame picked before a link
+restart held every other class of its port. The current RTL (afa8c0c and
+later) returns such a frame to its list.
 
-On RTL 3088d2a the partition gave SIGNOFF PASS (twelfth pass,
-`runs/2026-12-24-twelfth-pass.rst`, flow 8a9443e). Since then afa8c0c has
-changed the partition's scheduler and framer, so that a frame picked before
-a link restart goes back to its list. The fourteenth pass
-(`runs/2026-12-25-fourteenth-pass.rst`) took the partition of this RTL to
-GDS and **SIGNOFF PASS** (`signoff run signoff/sut_port.toml --record`,
-flow 60c2018, constraints 3c6d414). That pass also routed the top on the partition's
-early views (0 violations). The partition's shift constraints take the
-trunk's early and late arrival from that routed top (3c6d414), where the
-clock-tree check passes at SS, TT and FF (371.6 ps at the latest partition
-pin against 380 ps). The top's ECO on the partition's final views stopped
-in its route, so the top has no final database on this RTL. `make` builds
-both levels from a clean checkout, and takes longer than one working
-session on this machine, since the two levels' detailed routes cannot run
-side by side in 48 GB.
+On the current RTL the partition has reached GDS twice:
 
-The top's figures in the table below are still from the ninth pass
-(`runs/2026-12-23-ninth-pass.rst`), on the RTL before the mends. There the
-top reached GDS with its sign-off groups passing slack in both modes at SS,
-TT and FF, routing, drc, LVS, crossings, placement, grid and power, and
-failing the IR drop (3.15% on VDD against 2%), slew at one pin (322.3 ps
-against 320 ps), clock-pin slew at TT (70.4 ps against 60 ps), the MAC
-pins' shift budgets and `port_buffers` (a 'tool:' row in `signoff/pending`,
-with `scripts/check_physical.sh` standing in). The tenth pass's fixes for
-these are in the flow and constraints, and not yet measured on a routed
-top. Every open item stands in `signoff/pending` with its figure.
+- the fourteenth pass (`runs/2026-12-25-fourteenth-pass.rst`, flow 60c2018,
+  constraints 3c6d414) gave **SIGNOFF PASS**, but its stages up to and
+  including detailed route were kept from the thirteenth pass's build, whose
+  port clocks' delay lines aimed at the earlier trunk mean; no commit's
+  `make` builds that database;
+- the fifteenth pass (`runs/2026-12-26-fifteenth-pass.rst`) built it with
+  `make` from an empty build folder at 012644e. Its recorded sign-off
+  gave **SIGNOFF FAIL** on one item: the slew at one register's clock pin
+  at TT, 70.98 ps against 60 ps (`fifo_write_data[114]`, placed 80 um from
+  the rest of its clock leaf). The ECO's clock session (73939df, 47c79fd)
+  buffers that pin; the partition built with it has not yet been signed
+  off.
+
+The top was placed and routed from an empty build folder on the
+fifteenth pass's early partition views (0 violations after detailed
+route). Its ECO on the final views ran its sessions, but the route of the
+changed nets alone did not converge and was stopped; the top's ECO now
+routes every wire. The top has no final database on the current RTL, and
+no database of the top has passed its whole sign-off.
+
+`make` builds both levels from a clean checkout. On this machine the
+partition takes about 1 h 35 min to its views, the top about 1 h 10 min
+to global route beside it and 1 h 16 min of detailed route alone; the two
+levels' detailed routes do not fit side by side in 48 GB.
 
 ## Targets
 
-The partition's figures come from the fourteenth pass
-(`runs/2026-12-25-fourteenth-pass.rst`), on the current RTL: its recorded
-sign-off run and the project's scripts on its final database. The top's
-come from the ninth pass (`runs/2026-12-23-ninth-pass.rst`), on the RTL
-before the eleventh pass's mends, as do the partition's insertion delay,
-skew and scan figures, which the project's scripts measure on both levels
-together. The bench figures are the eleventh pass's, on the current RTL, in
-which all 12 sign-off runs of the bench pass.
+The partition's figures come from the fifteenth pass's clean make at
+012644e (`runs/2026-12-26-fifteenth-pass.rst`): its recorded sign-off run,
+which failed the clock-pin slew at TT, and the project's scripts on its
+final database. The top's come from the ninth pass
+(`runs/2026-12-23-ninth-pass.rst`), on the RTL before the eleventh pass's
+mends, as do the partition's insertion delay, skew and scan figures, which
+the project's scripts measure on both levels together. The bench figures
+are the eleventh pass's, on the current RTL, in which all 12 sign-off runs
+of the bench pass.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, port clocks 941.176 ps and `clk_fab` 1000 ps | met | +7.1 ps (sign-off) | met by sign-off at every corner; +3.6 ps at `clk_fab` (final report); flat -24.8 ps at SS on 3 configuration and credit paths (`scripts/flat_timing.sh`) | partition fourteenth pass, top ninth pass |
-| Hold in func mode at SS, TT and FF, extracted | met | +16.0, +15.7, +10.6 ps (sign-off); +15.7 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +19.6 ps at TT (`scripts/hold_tt.sh`); flat +30.7, +19.6, +6.2 ps | partition fourteenth pass, top ninth pass |
-| Hold in shift mode at SS, TT and FF, extracted | met | +14.8, +8.9, +6.7 ps (sign-off); +8.9 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +17.7 ps at TT (`scripts/hold_tt.sh`); flat -51.0, -33.9, -25.1 ps | partition fourteenth pass, top ninth pass |
+| Setup at SS, port clocks 941.176 ps and `clk_fab` 1000 ps | met | +5.3 ps (sign-off) | met by sign-off at every corner; +3.6 ps at `clk_fab` (final report); flat -24.8 ps at SS on 3 configuration and credit paths (`scripts/flat_timing.sh`) | partition fifteenth pass, top ninth pass |
+| Hold in func mode at SS, TT and FF, extracted | met | +16.6, +17.4, +9.4 ps (sign-off); +17.4 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +19.6 ps at TT (`scripts/hold_tt.sh`); flat +30.7, +19.6, +6.2 ps | partition fifteenth pass, top ninth pass |
+| Hold in shift mode at SS, TT and FF, extracted | met | +16.4, +12.1, +3.3 ps (sign-off); +8.7 ps at TT (`scripts/hold_tt.sh`) | met by sign-off; +17.7 ps at TT (`scripts/hold_tt.sh`); flat -51.0, -33.9, -25.1 ps | partition fifteenth pass, top ninth pass |
 | Payload rate per port, MAC always ready | at least 200 Gb/s | | 217.5 Gb/s | bench `+test=workload` |
 | NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
 | Insertion delay | at most 600 ps | 555.6 ps (`clk_rx` at SS) | 556.1 ps (`clk_rxP` at SS), `clk_fab` 545.4 ps | `scripts/clock_tree.sh`, ninth pass |
 | Skew | 80 ps partition, 100 ps block | 53.1 ps `clk_tx`, 34.9 ps `clk_rx`, 24.9 ps `clk_fab` | 99.5 ps `clk_fab`, 56.6 to 77.5 ps `clk_txP`, 34.9 ps `clk_rxP` at SS | `scripts/clock_tree.sh`, both levels flat, ninth pass |
+| Slew at registers' clock pins at TT | at most 60 ps | 70.98 ps at 1 of 13,476 pins, `fifo_write_data[114]` (sign-off, fails; the ECO's clock session since buffers it) | 70.4 ps at 126 of 13,286 pins (sign-off, fails) | partition fifteenth pass, top ninth pass |
 | Queue write registers after the macro's `wclk` at FF | 25 to 30 ps | | 26.1 to 28.7 ps | `scripts/clock_tree.sh`, both levels flat, ninth pass |
-| Hold buffers, share of cell area | 8% partition, 10% top | 1.97% | 3.07% | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
-| Utilization, placed | 58% partition, 52% top | 57.7% | 51.1% | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
-| Outline | 2:1 | 115.6 x 226.8 um (1.963) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
-| SLVT share of cells | at most 28% | 0.82% | 0.44% | `scripts/check_physical.sh`, partition fourteenth pass, top ninth pass |
-| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 62,052 (sign-off) | 50,266 | partition fourteenth pass, top eleventh pass |
+| Hold buffers, share of cell area | 8% partition, 10% top | 1.91% | 3.07% | `scripts/check_physical.sh`, partition fifteenth pass, top ninth pass |
+| Utilization, placed | 58% partition, 52% top | 57.7% | 51.1% | `scripts/check_physical.sh`, partition fifteenth pass, top ninth pass |
+| Outline | 2:1 | 115.6 x 226.8 um (1.963) | 684.2 x 344.5 um (1.986) | `scripts/check_physical.sh`, partition fifteenth pass, top ninth pass |
+| SLVT share of cells | at most 28% | 0.81% | 0.44% | `scripts/check_physical.sh`, partition fifteenth pass, top ninth pass |
+| Cells, synthesized, buffers and ties aside (planned 48,000 and 34,000) | 72,000 and 51,000 | 62,052 (sign-off) | 50,266 | partition fifteenth pass, top eleventh pass |
 | Scan chains shifted end to end | every chain | 2 of 2 (6,665 stages each) | 8 of 8 at the top (1,658 and 1,659 stages) and 8 of 8 flat (8,323 and 8,324) | `scripts/scan_shift.sh`, ninth pass |
-| Static IR drop | 1% partition, 2% top | 0.33% VDD, 0.33% VSS (sign-off) | 3.15% VDD (sign-off's IR check, VSS not finished); the tenth pass's grid, estimated on its clock-tree database, 1.61% VDD and 1.55% VSS | partition fourteenth pass, top ninth and tenth passes |
+| Static IR drop | 1% partition, 2% top | 0.33% VDD, 0.37% VSS (sign-off) | 3.15% VDD (sign-off's IR check, VSS not finished); the tenth pass's grid, estimated on its clock-tree database, 1.61% VDD and 1.55% VSS | partition fifteenth pass, top ninth and tenth passes |
 
 ## Using it
 
@@ -93,7 +93,7 @@ platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's
 | `make ci` | The test command: sign-off of the bench, its coverage and its mutants (`lock,design,bench,coverage,mutants`), the four-state reset simulation and its test, the tests of the physical-target, IR-sum and `stall-class` checks, the partition's flow through global placement, the floorplan and constraint checks, and `signoff run --early` on both levels |
 | `make xcheck` | Four-state reset simulation in Icarus: no control output is unknown after reset (37 checked, 0 unknown) |
 | `make stall-class` | The bench run `stall_class` alone in Verilator, which the sign-off runs inside `stall_port`: a destination of port 0 whose class has no far-end credit must stop at 8 to 58 queue slots while the port's other destinations keep theirs, and port 0 must deliver 40 entries of another class meanwhile (the RTL before destination credits delivers 0 of 40) |
-| `make sut_port`, `make biberach_sut` | A level from synthesis through floorplan, grid, placement, clock tree, global and detailed routing, hold ECO in both modes, fill and GDS, into `build/LEVEL/`; `make LEVEL-STAGE` stops after one stage (`synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
+| `make sut_port`, `make biberach_sut` | A level from synthesis through floorplan, grid, placement, clock tree, global and detailed routing, an ECO on the extracted wires (clock-pin slew at TT, slew, setup, and hold in both modes), fill and GDS, into `build/LEVEL/`; `make LEVEL-STAGE` stops after one stage (`synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
 | `make sut_port-abstract` | The partition's LEF, its Liberty views (one corner a session) and its mean register arrivals for the top's SDC |
 | `make sut_port-early` | The same views from the partition's global route, on which the top is placed and routed before its hold ECO |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the project's own scripts; fails if any of them fails |
@@ -129,8 +129,11 @@ pass, with the stall of one class inside `stall_port`, and the extra run
 `session_wrap` passes session 255), and the constraints of both modes.
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the top's ECO route, final database and sign-off on the current RTL,
-  and the project's scripts that read both levels;
+- the partition's sign-off with the ECO's clock session, and the top's
+  ECO, final database and sign-off on the current RTL, with the project's
+  scripts that read both levels;
+- the partition's clock-pin slew at TT (70.98 ps at one pin in the
+  fifteenth pass's sign-off), which the ECO's clock session buffers;
 - the top's IR drop, clock-pin slew at TT, slew at one pin and the MAC
   pins' shift budgets, whose fixes have not been measured on a routed top;
 - flat timing across both levels: func setup at SS by 24.8 ps and shift
