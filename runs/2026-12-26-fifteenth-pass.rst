@@ -92,6 +92,62 @@ not enough, one buffer at the centre of the loads takes them all. The
 partition's session buffers ``fifo_write_data[114]`` alone; ``make``
 then routes every wire of the partition again.
 
+Partition: the ECO with the clock session
+-----------------------------------------
+
+``make sut_port-final sut_port-abstract`` at 6c57202 ran the partition's
+ECO again on the routed database of the clean make, from 03:46 to 05:07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Clock at TT
+     - 1 register clock pin over 54 ps, ``fifo_write_data[114]`` at
+       71.0 ps; ``clock_slew0`` (BUFx4) at (62.7, 46.2) um, halfway along
+       its wire from the leaf buffer
+   * - Slew, setup, hold
+     - as in the first ECO: 1 SLVT swap for slew, 6 for setup (worst
+       +5.3 ps), 43 RVT swaps for shift hold at FF
+   * - Route of every wire
+     - 59 min 58 s alone at 8 threads, peak 27.7 GB; 21,968, 3,269, 2,254,
+       50, 12, 12 and 0 violations by iteration, 581,901 um, 867,450 vias
+   * - Second round
+     - clock at TT: no pin over 54 ps; slew: 3 pins over, 1 SLVT swap;
+       setup: worst +8.5 ps, no swap; shift hold at FF: 34 endpoints under
+       5 ps, 33 RVT swaps; no net to route
+   * - Final
+     - setup +8.5 ps, hold +16.4 ps at SS, 2,980 hold buffers (1.91%)
+
+``scripts/check_physical.sh``: 57.7%, hold buffers 1.91% (2,980), SLVT
+0.81% (635), outline, channels and block ports pass. The views' mean
+register arrivals moved by up to 3.5 ps (``clk_rx`` at SS, 512.9 ps),
+f79c01c.
+
+``signoff run signoff/sut_port.toml --only clocks,slack -j 12 --out
+build/signoff/sut_port-clock`` on this final database (not a sign-off):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 128 s
+   FAIL  clocks       19 of 20 items passed, 648 s
+           fail pending/slew/*: nothing fails under the pending row sut_port:clocks:slew/*: remove the row
+   figures: period_ns=1 setup_slack_ns=0.008487 hold_slack_ns=0.003359
+
+Every clock item passes, the slew at TT among them (worst 34.4 ps, at
+``fifo_write_data[50]``), so the pending row came out. The buffered
+register now arrives 41.0 ps after its port clock's mean at SS, against the
+port-skew limit of 47.1 ps (27.9 ps at most before); that margin is thin.
+Hold is +16.3, +16.1 and +8.4 ps in func mode and +13.7, +16.9 and +3.5 ps
+in shift mode at SS, TT and FF. The whole sign-off of this database has not
+run.
+
+.. image:: 2026-12-26-fifteenth-pass/sut_port_final_clock.png
+   :alt: Partition after fill with the ECO's clock session, fifteenth
+         pass: the replay macros along the lower west and east edges,
+         registers coloured by unit
+
 Top: the clean make to detailed route
 -------------------------------------
 
@@ -159,3 +215,13 @@ gate an ICGx5 driving eight registers. It swapped three gates to SLVT
 (74.4 to 70.3 ps on the worst net), put one buffer at the centre of that
 net's eight registers and seven buffers on single pins. The ninth pass's
 top failed this check at TT with 126 pins over (70.4 ps).
+
+``make biberach_sut-eco`` started again at 05:07 on the partition views of
+f79c01c, with the clock session. Its sessions gave: clock at TT, the same
+28 pins on six nets, 3 gates to SLVT and 8 buffers; slew at SS, 550 pins
+over, 15 after 101 SLVT swaps, 102 resized and 32 new cells; func hold, 7
+RVT swaps and 7 delay cells at SS and FF; shift hold, 1 RVT swap at FF;
+setup, 46 SLVT swaps (the port 0 queue writer's write data up to
+-102.3 ps), worst +5.3 ps. Its route of every wire (70,186 nets) began at
+about 05:20 and was stopped by the end of the session, so the top has no
+final database in this pass.

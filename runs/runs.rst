@@ -626,3 +626,13 @@ DRC are not reached before routing.
      - 0
      - 0 after detailed route
      - 10,782 (global route)
+   * - 2026-12-26 fifteenth pass, partition ECO with the clock session
+     - f79c01c (6c57202 flow)
+     - ``sut_port``
+     - GDS; ``--only clocks,slack`` passes every item (clock-pin slew 34.4 ps at TT); whole sign-off not run
+     - +8.5 (sign-off's slack group)
+     - 0
+     - +16.3, +16.1, +8.4 ps func and +13.7, +16.9, +3.5 ps shift at SS, TT, FF (sign-off's slack group); 2,980 hold buffers (1.91%)
+     - 0
+     - 0 after the ECO's route of every wire
+     - 11,385 of 012644e and one BUFx4

@@ -22,7 +22,7 @@ partition scheduler predates afa8c0c: there a frame picked before a link
 restart held every other class of its port. The current RTL (afa8c0c and
 later) returns such a frame to its list.
 
-On the current RTL the partition has reached GDS twice:
+On the current RTL the partition has reached GDS in two passes:
 
 - the fourteenth pass (`runs/2026-12-25-fourteenth-pass.rst`, flow 60c2018,
   constraints 3c6d414) gave **SIGNOFF PASS**, but its stages up to and
@@ -34,19 +34,25 @@ On the current RTL the partition has reached GDS twice:
   gave **SIGNOFF FAIL** on one item: the slew at one register's clock pin
   at TT, 70.98 ps against 60 ps (`fifo_write_data[114]`, placed 80 um from
   the rest of its clock leaf). The ECO's clock session (73939df, 47c79fd)
-  buffers that pin; the partition built with it has not yet been signed
-  off.
+  buffers that pin. The partition built with it (f79c01c) passes the
+  sign-off's clocks and slack groups in a run of those two alone (worst
+  clock-pin slew 34.4 ps at TT, setup +8.5 ps, hold +3.5 ps); its whole
+  sign-off has not run.
 
 The top was placed and routed from an empty build folder on the
 fifteenth pass's early partition views (0 violations after detailed
 route). Its ECO on the final views ran its sessions, but the route of the
 changed nets alone did not converge and was stopped; the top's ECO now
-routes every wire. The top has no final database on the current RTL, and
+routes every wire. A second ECO, on the views of f79c01c and with the clock
+session, ran its sessions and was stopped in that route by the end of the
+working session. The top has no final database on the current RTL, and
 no database of the top has passed its whole sign-off.
 
 `make` builds both levels from a clean checkout. On this machine the
-partition takes about 1 h 35 min to its views, the top about 1 h 10 min
-to global route beside it and 1 h 16 min of detailed route alone; the two
+partition takes about 2 h 40 min to its views (two detailed routes of an
+hour each, the second the ECO's route of every wire), the top about
+1 h 10 min to global route beside it and 1 h 16 min of detailed route
+alone, and its ECO routes every wire again; the two
 levels' detailed routes do not fit side by side in 48 GB.
 
 ## Targets
@@ -70,7 +76,7 @@ of the bench pass.
 | NAK to first replayed beat | at most 17 port clocks | | 13 | bench `+test=nak` |
 | Insertion delay | at most 600 ps | 555.6 ps (`clk_rx` at SS) | 556.1 ps (`clk_rxP` at SS), `clk_fab` 545.4 ps | `scripts/clock_tree.sh`, ninth pass |
 | Skew | 80 ps partition, 100 ps block | 53.1 ps `clk_tx`, 34.9 ps `clk_rx`, 24.9 ps `clk_fab` | 99.5 ps `clk_fab`, 56.6 to 77.5 ps `clk_txP`, 34.9 ps `clk_rxP` at SS | `scripts/clock_tree.sh`, both levels flat, ninth pass |
-| Slew at registers' clock pins at TT | at most 60 ps | 70.98 ps at 1 of 13,476 pins, `fifo_write_data[114]` (sign-off, fails; the ECO's clock session since buffers it) | 70.4 ps at 126 of 13,286 pins (sign-off, fails) | partition fifteenth pass, top ninth pass |
+| Slew at registers' clock pins at TT | at most 60 ps | 70.98 ps at 1 of 13,476 pins, `fifo_write_data[114]` (sign-off of 012644e, fails); 34.4 ps with the ECO's clock session (f79c01c, `--only clocks,slack`) | 70.4 ps at 126 of 13,286 pins (sign-off, fails) | partition fifteenth pass, top ninth pass |
 | Queue write registers after the macro's `wclk` at FF | 25 to 30 ps | | 26.1 to 28.7 ps | `scripts/clock_tree.sh`, both levels flat, ninth pass |
 | Hold buffers, share of cell area | 8% partition, 10% top | 1.91% | 3.07% | `scripts/check_physical.sh`, partition fifteenth pass, top ninth pass |
 | Utilization, placed | 58% partition, 52% top | 57.7% | 51.1% | `scripts/check_physical.sh`, partition fifteenth pass, top ninth pass |
@@ -129,11 +135,11 @@ pass, with the stall of one class inside `stall_port`, and the extra run
 `session_wrap` passes session 255), and the constraints of both modes.
 Open, each with its figure in `signoff/pending` or the run records:
 
-- the partition's sign-off with the ECO's clock session, and the top's
-  ECO, final database and sign-off on the current RTL, with the project's
-  scripts that read both levels;
-- the partition's clock-pin slew at TT (70.98 ps at one pin in the
-  fifteenth pass's sign-off), which the ECO's clock session buffers;
+- the top's ECO, final database and sign-off on the current RTL, with the
+  project's scripts that read both levels;
+- the partition's whole sign-off with the ECO's clock session, which
+  brought its one clock pin over the TT slew limit (70.98 ps) to 34.4 ps
+  at worst in a run of the clocks and slack groups alone;
 - the top's IR drop, clock-pin slew at TT, slew at one pin and the MAC
   pins' shift budgets, whose fixes have not been measured on a routed top;
 - flat timing across both levels: func setup at SS by 24.8 ps and shift
